@@ -1,0 +1,247 @@
+Adige-CLD design review
+=======================
+
+The plan went to reviewers who had no part in it and who were given only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults that they could show. Rows R1 to R8 come from that review,
+and R9 to R13 from a second reading of the plan. Rows R14 to R22 were found
+while the plan was written out as the specification. Where a fix is marked
+open, the block does not carry it yet and the plan states the limit of use
+instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After reset every pixel holds the same expired byte. The first event at
+       (100, 100) sees 36 equal ages, ties broken by ring position give the
+       first positions the lowest ranks, and those positions form qualifying
+       arcs, so an isolated event is tagged a corner.
+     - high
+     - A pixel's rank counts every other ring pixel whose age is less than or
+       equal to its own. An arc of length L qualifies only when all its pixels
+       are live and rank below L, which means strictly newer than the rest of
+       the ring.
+     - test=review
+   * - R2
+     - Time advanced in each partition only with its own events. After 1 ms
+       of activity in stripe 1 alone, the first event of ``u_part2`` jumped
+       about 500 ticks and was held for a full sweep pass, and the in-order
+       merge held every later event behind it (a latency of about 1,934 cycles
+       against 17).
+       A 13-bit wrap also counted as a jump.
+     - high
+     - One time base in the top drives every partition and the segment unit,
+       a wrap is ordinary modulo time, and only a time break refills the
+       surface.
+     - test=timebase
+   * - R3
+     - With bank = (2 y + w) mod 4, row y + 4 uses the banks of row y, so the
+       bank of the event's own word is busy in all six cycles of the slot. A
+       hot pixel at ``x_local`` 20, y 100 keeps bank 2 busy, its words are
+       never swept, and a quarter of the stripe wraps to fresh after 128 ticks.
+     - high
+     - bank = (2 (y[0] xor y[2]) + w) mod 4, which gives every bank at least
+       one idle cycle per slot for every event position. The worst pass is
+       1,920 slots, and the slice is derived from it.
+     - test=review
+   * - R4
+     - The sweep reads a word and finds a byte expired. An event then writes
+       another byte of the word, and the whole write-back is cancelled. With an
+       event on that word in every slot, the expired byte is never rewritten
+       and its age wraps to 0.
+     - high
+     - Only the event's byte is taken out of the sweep's mask.
+     - test=review
+   * - R5
+     - Chain k ended on the partition's lockup latch, which drove
+       ``scan_out[k]``. The latch opens at half the period, and with about
+       3 ns of insertion delay and 1.8 mm of route the pin missed its 40%
+       budget (about -3.5 ns in func and -1.5 ns in shift at the slow corner).
+       The top's last flop also fed the partition's first flop across two
+       trees with no latch.
+     - high
+     - Chain k runs from ``scan_in[k]`` through the partition segment and its
+       lockup latch, then through a share of the top's flops, and ends on a top
+       flop next to ``scan_out[k]``.
+     - setup and hold of adige_top in all four modes, scan shift simulation
+       on the final netlist
+   * - R6
+     - Every event is a corner in one 20 x 20 tile. The record is updated
+       every six cycles and never ages, and a 9-bit count wraps with its sums
+       after 512 corners. With corners from all stripes the single-port macros
+       are busy in every cycle, the aging sweep never runs, and a record idle
+       for 8,192 ticks looks young again.
+     - high
+     - A record is released when its count reaches 127, the largest value of
+       its 7-bit field, and every sum is sized for that count. Every fourth
+       read turn of the macros belongs to the aging sweep, which visits every
+       record within 2,048 cycles.
+     - test=segments
+   * - R7
+     - ``trst_n`` during March C- clears ``BIST_SEL``, and ``A_BIST_EN``
+       falls right after an access of the BIST port, which the SRAM datasheet
+       forbids and no timing arc shows. Functional work then resumes on March
+       data (every byte 0x00, read as live). With ``rst_n`` during BIST, the
+       fill writes go to the disabled functional port.
+     - high
+     - A sequencer in each engine withholds credits, stops the sweep and
+       keeps both ports idle for a cycle before and after each change of
+       ``A_BIST_EN``. Leaving BIST by any route refills the surface and
+       empties the segment records, and the fill after ``rst_n`` waits for the
+       BIST enable to be low.
+     - test=bist, test=resets
+   * - R8
+     - A 20 um central channel has 82 to 94 horizontal tracks on Metal3 and
+       Metal5, against about 75 nets and the pin access of their repeaters.
+     - medium
+     - The central channel is 40 um (190 tracks) and the top grows to about
+       2,450 um tall (aspect 1.84).
+     - global route of adige_top, channel-width script
+   * - R9
+     - The sweep rewrote the expired bytes of one word at time 41 and of the
+       next at time 40. An event then corrected the time back by one tick. The
+       bytes rewritten at 41 read age 63 and became live, and since they were
+       strictly newer than the rest of the ring the event was tagged a corner
+       with no real neighbour.
+     - high
+     - ``T`` never steps back. A late event takes the current time as its
+       stamp, and the ring test uses each event's own effective stamp.
+     - test=timebase
+   * - R10
+     - A time break refilled the surface while an accepted event still waited
+       in a partition queue, so that event read refilled pixels against the new
+       time. Entering BIST switched the macros under queued events in the same
+       way.
+     - high
+     - Every earlier event finishes in every partition before ``T`` changes,
+       before the refill starts and before BIST switches the macros.
+     - test=timebase, test=bist
+   * - R11
+     - Ages were taken against the free-running time when the test ran. Events
+       held in the queues by a stalled ``ev_out`` aged meanwhile, so the same
+       stream gave different corners for different host stalls.
+     - high
+     - The ring test uses the event's own effective stamp, and the sweep time
+       is held behind the oldest event in flight.
+     - test=traffic
+   * - R12
+     - A pixel rewritten at age 64 at sweep time s holds s - 64. A forward
+       correction of up to the whole horizon was accepted, so ``T`` could reach
+       s + 64 before the next visit and the pixel read as newest.
+     - high
+     - Forward corrections are limited to 16 stored ticks, larger steps are
+       time breaks, and the slice is derived so that a pass plus 16 stays below
+       64 stored ticks.
+     - test=timebase
+   * - R13
+     - After ``SLICE`` changed from 2 to 1, stored stamps ``t[8:2]`` were
+       compared with new stamps ``t[7:1]``, so ages were meaningless and stale
+       pixels could read as new.
+     - medium
+     - A change of ``SLICE`` makes the next event a time break.
+     - test=timebase
+   * - R14
+     - ``TICK_CYCLES`` 100, SLICE 2, a stream in real time. The host holds
+       ``ev_out_ready`` low for 80 us, the block holds ``ev_in``, and ``T``
+       counts 20 stored ticks past the waiting event. That event is a break
+       and the surface is refilled. With a 30 us hold it is late and takes
+       ``T`` as its stamp. Either way later tags differ from those of the same
+       stream without the hold.
+     - medium
+     - ``T``'s own count stops while an event is offered at ``ev_in`` and
+       not taken, so output back-pressure never moves ``T`` past a waiting
+       event. With the count running, tags still depend on idle time between
+       events at the input, which the interface note states.
+     - test=timebase
+   * - R15
+     - Five events taken back to back have stamps s, s + 16, s + 32, s + 48
+       and s + 64, each a legal forward correction. A byte last rewritten at
+       sweep time s holds s - 64 and reads age 0 for the fifth event. The same
+       happens when a recorded stream is replayed at full rate, when a backlog
+       drains after a break, or when ``TICK_CYCLES`` is shorter than the
+       sensor tick.
+     - high
+     - Open. Proposed: the time base makes an event a break when its stamp is
+       more than 63 stored ticks ahead of the sweep time of one worst pass
+       (11,520 cycles) earlier. Until then the plan limits the stream to
+       stamps that follow real time and ``TICK_CYCLES`` to 0 or at least the
+       sensor tick.
+     - none
+   * - R16
+     - SLICE 2 and ``T`` at 101. A late event (t = 96) takes 101 as its
+       effective time and is a corner in tile A, whose record gets
+       ``update_t`` 101. The next corner in tile A has t = 100, in the same
+       stored tick as ``T``, so d = 0 and its effective time is 100.
+       The record's age seen by this corner is 8,191, above ``SEG_AGE``, so
+       the record is ended before the corner is added. ``T`` has also stepped
+       back.
+     - medium
+     - The comparison is made in sensor ticks against a window of 16 stored
+       ticks (``16 * 2^SLICE``). An event earlier than ``T`` is late and takes
+       ``T``, so effective times never decrease between breaks.
+     - test=timebase
+   * - R17
+     - The interface note does not say whether a realignment of ``T`` by an
+       event restarts the count of ``TICK_CYCLES``. Two readings give values
+       of ``T`` up to one tick apart, and so different late events and
+       ``TIME`` reads.
+     - low
+     - The plan fixes it. An event that moves ``T`` restarts the count, and a
+       late event does not.
+     - none
+   * - R18
+     - ``TICK_CYCLES`` 100 and ``SEG_AGE`` 2,048. The host holds
+       ``seg_out_ready`` low for 7 ms, the release queue fills, and the aging
+       sweep waits on an aged record. Another record's age meanwhile passes
+       8,191 unvisited and wraps to young, so it is not released, and a later
+       corner of its tile is added to it.
+     - medium
+     - Open. The plan specifies aging for holds of ``seg_out`` shorter than
+       8,192 - ``SEG_AGE`` ticks.
+     - none
+   * - R19
+     - Counted from the port widths, the nets that cross from the west strip
+       to the east strip are about 136, not 75. Routed through the central
+       channel they take 72% of its 190 tracks, against the rule of half.
+     - medium
+     - Only the nets that change every cycle use the central channel (about
+       82). Configuration, the time-base registers, the near pair's BIST wiring
+       and its chain crossings run in the 25 um north and south margins.
+     - global route of adige_top, channel-width script
+   * - R20
+     - ``rst_n`` during BIST ends BIST mode, but ``BIST_SEL`` stays 1. If
+       the ``clk`` side starts BIST on a rising edge of its synchronised copy,
+       the copy, cleared by the reset, rises again after the release and BIST
+       starts again. If it follows the level, BIST mode never ends. Either way
+       traffic does not resume.
+     - medium
+     - After ``rst_n`` the edge detector starts from the synchronised level. A
+       new BIST needs ``BIST_SEL`` written 0 and then 1.
+     - test=resets
+   * - R21
+     - Four saturated partitions in which every event is a corner, each in a
+       different tile, yield 2/3 of a corner per cycle. The segment unit
+       applies at most 3/8, so ``ev_in`` slows to about one event every 11
+       cycles per partition.
+     - low
+     - None. Back-pressure loses no corner, and the interval target is set
+       for one saturated partition, which yields at most one corner in six
+       cycles.
+     - test=segments
+   * - R22
+     - A record has aged but the aging sweep has not reached it. The host
+       raises ``SEG_AGE``, or a break moves ``T`` back, and the record is young
+       again at its visit, so whether it is released depends on where the
+       sweep was.
+     - low
+     - A time break releases the records as a flush does before ``T``
+       changes. For register writes the plan asks the host to write
+       ``SEG_AGE`` and ``SEG_MIN`` only after a flush.
+     - test=segments

@@ -1,0 +1,642 @@
+Adige-CLD plan
+==============
+
+Adige-CLD takes the event stream of a 320 x 320 sensor, tags every event that
+is a corner, grows line segments from the corners and returns every event in
+the order it came. One detector partition, ``adige_part``, is hardened once and
+placed four times as ``u_part0`` to ``u_part3``. Partition ``p`` owns the
+stripe of columns ``80 p`` to ``80 p + 79``. The top, ``adige_top``, holds the
+router, the time base, the in-order merge, the segment unit, the register
+file, the TAP and its own BIST engine. The kit is IHP SG13G2 and the core clock
+runs at 100 MHz.
+
+Ports, words, registers, resets, the TAP and the outcome wherever two requests
+meet are specified in the interface note (``doc/interface.rst``). This plan
+does not repeat its tables. Rows of the design review
+(``doc/design_review.rst``) are cited as R1, R2 and so on.
+
+Names
+-----
+
+==================== ==========================================================
+item                 names
+==================== ==========================================================
+levels               ``adige_part`` (placed as ``u_part0`` to ``u_part3``), ``adige_top``
+clocks               ``clk`` 10 ns, ``reg_clk`` 40 ns, ``tck`` 50 ns, asynchronous to each other
+resets               ``rst_n``, ``reg_rst_n``, ``trst_n``, all active low
+modes                ``func``, ``shift``, ``capture``, ``bist``
+partition SRAMs      ``u_bank0`` to ``u_bank3``, RM_IHPSG13_1P_1024x64_c2_bm_bist
+top SRAMs            ``u_seg_lo``, ``u_seg_hi``, RM_IHPSG13_1P_256x64_c2_bm_bist
+sizing parameter     ``RANK_COLUMNS`` of ``adige_part``, 20 by default, legal from 10 to 20
+==================== ==========================================================
+
+Function
+--------
+
+Events enter on the west edge. The ingress registers each word, decodes its
+owner (``x div 80``) and, for an event within four columns of a stripe
+boundary, the neighbour that keeps a write-only copy of it. Partitions work on
+the stripe-local column ``x_local = x - 80 p + 4`` (0 to 87), so the four
+placements are identical and take no parameter override. An owned event gets a
+result, and a copy only updates the neighbour's surface. Invalid words are
+returned with the invalid tag and never dispatched.
+
+Each partition keeps a surface of the latest event at every pixel of its
+stripe plus four columns on each side. For every owned event it reads the 9 x 9
+window, ranks the radius-3 and radius-4 rings, tests them for an arc of newest
+pixels and writes the event into its own pixel. The merge returns every event
+tagged, in order of acceptance. Corners also go to the segment unit, which
+keeps the least-squares sums and end points of the corners of each 20 x 20
+tile and releases finished records on ``seg_out``.
+
+A partition takes one event every six cycles. The sensor sends at most one
+word every two cycles, so four evenly loaded partitions keep up with it, and
+a stripe that gets more than one event in six cycles holds ``ev_in`` back.
+
+Surface memory
+--------------
+
+A pixel is one byte, holding the polarity and a 7-bit stamp. Eight adjacent
+pixels form a 64-bit word, so a row of 88 local columns is 11 words (``w =
+x_local div 8``, 0 to 10) and the stripe holds 3,520 words in four 1024 x 64
+banks. We map them so that the window spreads over all four banks:
+
+- bank = (2 (y[0] xor y[2]) + w) mod 4
+- address = 3 y + floor(w / 4)
+- byte = ``x_local`` mod 8
+
+Within one row the words of one bank are those with ``w`` congruent to a fixed
+value mod 4, at most three of them (``c``, ``c + 4``, ``c + 8``), and their
+``floor(w / 4)`` is 0, 1 and 2. Each row therefore owns addresses ``3 y`` to
+``3 y + 2`` in every bank, and no two words share an address. The highest
+address is 3 x 319 + 2 = 959, so 960 of the 1024 addresses are used. Word 11
+does not exist, which leaves address ``3 y + 2`` empty in the bank that takes
+``c = 3``. Banks 0 and 2 hold 960 words and banks 1 and 3 hold 800.
+
+The window of an owned event covers ``x_local - 4`` to ``x_local + 4``. Nine
+adjacent pixels always fall in exactly two adjacent words, ``w`` and ``w + 1``,
+and in one row these lie in two banks that we call the row's pair. Adding 4 to
+``y`` flips ``y[2]`` and keeps ``y[0]``, so rows four apart use opposite
+pairs. Rows ``y - 4`` to ``y + 4`` pair up as (``y - 4``, ``y``), (``y - 3``,
+``y + 1``), (``y - 2``, ``y + 2``) and (``y - 1``, ``y + 3``), one row of each
+pair, and row ``y + 4`` adds a fifth row of the pair that row ``y`` does not
+use. We read one row of each pair per cycle, so the 18 window words take five
+cycles, and row ``y``'s pair is idle in the fifth.
+
+The slot
+~~~~~~~~
+
+The event's own byte is written with the bit mask in a sixth cycle, after its
+reads, so that the next event's reads see it. A slot is therefore six cycles
+and holds 18 reads and one write in 24 bank-cycles, which leaves five idle:
+
+- the banks of the other pair read in all five read cycles and are idle in the
+  write cycle
+- row ``y``'s pair is idle in the fifth read cycle, and at most one of its banks
+  is written in the sixth
+
+Every bank thus has at least one idle cycle in every slot, for every event
+position. We checked this by enumeration over rows 0 to 319 and owned columns 4
+to 83, with rows outside the sensor not read. A copy takes a full slot with its
+write alone, which leaves more idle cycles still.
+
+The macro's clock-to-output at the slow corner is 7.35 ns. With the 0.3 ns
+setup uncertainty and the 5% late derate (7.72 ns), 1.98 ns remain for the wire
+and the setup time, so every ``A_DOUT`` bit is captured in a flop placed at the
+macro edge with no logic in front of it. ``A_DLY`` is tied to 1, and ``A_CLK``
+and ``A_BIST_CLK`` are both on ``clk``.
+
+Sweep
+~~~~~
+
+Each partition receives the sweep time ``time_now`` in stored ticks from the
+top. A pixel whose age against it (modulo 128) has reached 64 is expired. The
+sweep walks the 960 addresses of every bank, reads a word in an idle cycle of
+its bank, and writes back only the expired bytes with the bit mask, each
+rewritten to age 64 (stamp ``time_now - 64``). Every live age then stays in 0
+to 63 and every expired age in 64 to 127 until the next visit.
+
+When an event writes a byte of the word between the sweep's read and its
+write-back, only that event's byte is taken out of the sweep's mask, and the
+other expired bytes are still rewritten (review R4).
+
+A word needs at most two accesses per visit, and every bank has at least one
+idle cycle per slot. A full pass at full load therefore takes at most 960 x 2 =
+1,920 slots, which is 11,520 cycles or 115.2 us. A quiet stripe sweeps in 1,920
+cycles.
+
+Corner test
+-----------
+
+Ring offsets, ages, liveness and ranks are as in the interface note (section
+"Corner rule"). The rank rule makes the arc test exact. Take an arc ``A`` of
+length ``L`` whose pixels all rank below ``L``, and let ``p`` be its oldest
+pixel. The other ``L - 1`` pixels of ``A`` are no older than ``p`` and already
+give it a rank of ``L - 1``. No pixel outside ``A`` can then be as new as
+``p``, so every pixel outside the arc is strictly older than every pixel in it.
+Conversely, when ``A`` is strictly newer than the rest of the ring, a pixel of
+``A`` is counted only by the other pixels of ``A``, so its rank is at most
+``L - 1``.
+
+It follows that a ring of equal ages is never a corner, because every pixel
+then ranks 15 (inner) or 19 (outer), above every arc length. Nor is a ring of
+expired pixels, because an arc must be live (review R1).
+
+Each ring is ranked in a matrix that compares every pixel with every other, one
+comparator per pair (120 inner and 190 outer), since ``a <= b`` is the inverse
+of ``b < a``. ``RANK_COLUMNS`` columns of the matrix are evaluated per cycle,
+so ranking takes one cycle at 20 and two at 10. At 20 every outer stamp fans
+out to 19 comparators. The arc test checks inner lengths 3 to 6 and outer
+lengths 4 to 8 at every start position and masks the lengths with ``ARC``.
+
+Pipeline and latency
+--------------------
+
+Latency is counted in ``clk`` cycles from the edge that takes an event at
+``ev_in`` to the edge that loads its tagged word into the ``ev_out`` register.
+It is given for an uncontended event: empty queues, an idle partition,
+``ev_out_ready`` high and no time break.
+
+============================================================ ===========
+step                                                         cycles
+============================================================ ===========
+top input register with owner decode                         1
+long haul through the central channel                        1
+partition input register and first read address              1
+five reads, the last one captured at the macro edge          6
+ring select                                                  1
+rank (``RANK_COLUMNS`` 20 or 10)                             1 or 2
+arc test and result register                                 1
+merge, tag and output register                               2
+total, against the limit of 17                               14 or 15
+============================================================ ===========
+
+The far pair (``u_part1`` and ``u_part3``) spends its long-haul cycle before
+the partition, on the way east. The near pair (``u_part0`` and ``u_part2``) is
+dispatched from the west strip and spends it after the partition, when its
+result travels east to the merge. Both totals are the same, and the margin is
+three cycles at ``RANK_COLUMNS`` 20 and two at 10.
+
+The sweep only uses idle bank-cycles, so it never delays an event.
+
+Time base
+---------
+
+The top keeps the current time ``T`` as in the interface note (section "Time
+base"). The derivations below rest on these properties:
+
+- ``T`` never steps back outside a time break. The comparison is made in
+  sensor ticks against a window of 16 stored ticks. An event up to the window
+  ahead moves ``T`` to its timestamp, an event up to the window behind is late
+  and takes ``T`` as its effective time, and anything else is a break. Effective
+  times therefore never decrease between breaks.
+- ``T``'s own count stops while an event waits at ``ev_in``, so back-pressure
+  at the outputs never moves ``T`` past a waiting event.
+- When an event moves ``T``, the count of ``TICK_CYCLES`` restarts, so ``n``
+  cycles later ``T`` is ``t + floor(n / TICK_CYCLES)`` until the next move. A
+  late event changes neither.
+- An event's stamp is its own effective time. It is used both for its ring test
+  and for the byte it writes, so no tag depends on when the test runs.
+- The sweep time is ``T`` when no event is in flight, and otherwise the
+  effective time of the oldest event in flight. The surface is never swept ahead
+  of an event that is still to be tested.
+
+Timestamp slice
+~~~~~~~~~~~~~~~
+
+A byte rewritten at sweep time ``s`` holds ``s - 64`` and is read correctly as
+long as every stamp that tests it is at most ``s + 63``. The next visit comes
+within one pass, 11,520 cycles at most. Over that pass ``T`` advances by the
+ticks that elapse, and a forward correction of up to 16 stored ticks can come
+on top. With a stored tick of ``τ`` cycles, the pass crosses at most
+``ceil(11,520 / τ)`` tick boundaries, so we need:
+
+- ``ceil(11,520 / τ) + 16 <= 63``, which holds for ``τ >= 11,520 / 47 = 245.1``
+  cycles (2.45 us)
+
+The stored tick is ``2^SLICE`` sensor ticks. For the 1 us tick of our sensor,
+SLICE 1 gives 57.6 stored ticks per pass and leaves 6.4, too little for the
+16-tick correction window. SLICE 2 gives 28.8 and leaves 35, so 2 is the
+smallest slice for a 1 us tick and is the reset value. The horizon of 64
+stored ticks is then 256 us.
+
+===== ============ ================================
+SLICE stored tick  shortest sensor tick allowed
+===== ============ ================================
+0     1 tick       2.46 us (246 cycles)
+1     2 ticks      1.23 us (123 cycles)
+2     4 ticks      0.62 us (62 cycles)
+3     8 ticks      0.31 us (31 cycles)
+4     16 ticks     0.16 us (16 cycles)
+5     32 ticks     0.08 us (8 cycles)
+6     64 ticks     0.04 us (4 cycles)
+===== ============ ================================
+
+The same bound holds for ``T``'s own count, so ``TICK_CYCLES`` must be 0 or
+at least the sensor tick in cycles.
+
+The bound takes the advance of ``T`` from real time. It holds when the
+timestamps of the events follow real time, and fails when they advance faster.
+That happens when a recorded stream is replayed at full rate and when several
+events in a row each correct ``T`` forward by up to 16 ticks. A word can then
+stay unvisited while ``T`` moves 64 stored ticks past its stamp, and an expired
+byte reads as new. The interface note has no guard against this (review R15).
+Until it has one, the block is specified for streams in which any two events
+taken ``n`` cycles apart differ by at most ``n / τ + 16`` stored ticks.
+
+Time breaks
+~~~~~~~~~~~
+
+A break occurs on the first event after reset, the first after a change of
+``SLICE``, the first after BIST mode, and on any event outside the correction
+window. The time base then withholds ``ev_in`` credits and waits until every
+earlier event has finished in every partition (``ev_in_idle`` high in all
+four). Only then does it set ``T`` to ``t``, pulse ``time_fill`` and wait for
+``time_fill_busy`` to fall everywhere before it takes the event. The fill writes
+all 960 addresses of the four banks in parallel with bytes expired against the
+new ``T``.
+
+A break costs the drain, at most about 40 cycles (four queued events per
+partition and the pipeline) while ``ev_out`` is not held, plus the 960 fill
+cycles and a few cycles of hand-over, about 1,000 cycles in all.
+
+Limits of use
+~~~~~~~~~~~~~
+
+The block relies on the sensor's timestamps following real time. A stream
+whose stamps run ahead of it (a replay at full rate, chained forward
+corrections, or ``TICK_CYCLES`` shorter than the sensor tick) can advance the
+time by more than 63 stored ticks between two sweep visits of one word, and an
+expired pixel then reads as live again (review R15). The host keeps
+``TICK_CYCLES`` at 0 or at least the sensor tick.
+
+Segment unit
+------------
+
+Corners pass from the merge through a corner queue into the segment unit. The
+record of tile (``tx``, ``ty``) sits at address ``16 ty + tx``, bits 63:0 in
+``u_seg_lo`` and 127:64 in ``u_seg_hi``. Sums and end points are taken relative
+to the tile origin, so ``u`` and ``v`` run from 0 to 19, and the widths follow
+from the largest count.
+
+=================================== ======================== ====
+field                               largest value            bits
+=================================== ======================== ====
+``count``                           127                      7
+``sum_u``, ``sum_v``                127 x 19 = 2,413         12
+``sum_uu``, ``sum_uv``, ``sum_vv``  127 x 19 x 19 = 45,847   16
+end points, four coordinates        19                       5
+``start_t``, ``update_t``           8,191                    13
+total                                                        125
+=================================== ======================== ====
+
+That leaves three spare bits of 128. The sums are sized for the largest value
+of the 7-bit count, so a corner that brings the count to 127 releases the
+record, and no sum can overflow.
+
+A corner reads its record, updates it and writes it back in a later cycle. The
+256 x 64 macro's clock-to-output is 5.22 ns at the slow corner, which leaves
+about 4.2 ns after derate and uncertainty for the update. When a corner follows
+another of the same tile before that one's write-back, its record is taken
+from the update stage instead of the macro.
+
+Aging
+~~~~~
+
+Reads and writes alternate on the two macros, and every fourth read turn
+belongs to the aging sweep. A visit reads one record and, when it has aged,
+writes the tile empty in the write turn that follows, so a pass over the 256
+records takes 256 x 8 = 2,048 cycles (20.5 us). At a 1 us tick that is 21
+ticks, against the 8,192 after which a 13-bit age wraps. A record is therefore found aged long before its age can
+wrap, provided that ``SEG_AGE`` plus one aging pass and one correction (64
+ticks at SLICE 2) stays below 8,192. At a 1 us tick and SLICE 2 that allows
+``SEG_AGE`` up to about 8,000.
+
+The segment time is ``T``, held behind every corner not yet applied. Since no
+later corner has an earlier effective time, a
+record that the sweep finds aged would also be found aged by any later corner
+of its tile. The released
+content is the same either way and depends only on the stream and the
+registers.
+
+A release waits while ``seg_out`` is held. If the aging sweep waits that way
+with ``T`` still moving for longer than ``8,192 - SEG_AGE`` ticks, a record
+can pass its wrap unvisited and look young again (review R18). Aging is
+specified for holds of ``seg_out`` shorter than that.
+
+A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can
+change the fate of an aged record that the sweep has not reached yet. These
+registers are therefore written only while no record is held, after a flush
+(review R22).
+
+Capacity
+~~~~~~~~
+
+A corner takes a read turn and a write turn, and three read turns in four
+serve corners, so the unit applies at most 3/8 of a corner per cycle. One saturated partition yields at most one corner in six cycles. Four
+saturated partitions in which every event is a corner would need 2/3 per cycle,
+and the corner queue then holds ``ev_out`` and, behind it, ``ev_in``. No corner
+is lost (review R21).
+
+A flush starts once every corner of the events returned so far has been
+applied, and then uses every macro cycle, two per record.
+
+Register port and resets
+------------------------
+
+The register-port interface runs on ``reg_clk`` and the registers on ``clk``.
+A transfer crosses as a four-phase handshake, with the request and the
+acknowledge each passing a two-flop synchroniser.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser in its own domain. The minimum lengths of the interface note come
+from what each reset has to finish while it is asserted, with the other clocks
+running.
+
+=============== ========= ======================================================
+reset           minimum   reason
+=============== ========= ======================================================
+``rst_n``       4 clk     In BIST mode the sequencer must take ``A_BIST_EN``
+                          low at an edge after one idle edge and keep both
+                          ports idle for the edge after it. Four cycles give
+                          those three edges under reset wherever in a cycle the
+                          reset arrives. The register port needs nothing, since
+                          the ``clk`` side repeats a transfer that it finds
+                          requested after the release.
+``reg_rst_n``   4 reg_clk The ``clk`` side must see the request fall through
+                          its synchroniser and lower its acknowledge, up to
+                          about six ``clk`` cycles (60 ns). The acknowledge must
+                          be low at the ``reg_clk`` synchroniser before the
+                          release, or a request raised in the first cycle after
+                          it meets a stale acknowledge. 160 ns covers that.
+``trst_n``      1 tck     Every TAP flop resets asynchronously and nothing else
+                          has to finish under it. The ``clk`` side sees
+                          ``BIST_SEL`` and ``SCAN_SEL`` low within two ``clk``
+                          cycles, and neither can be set again before an IR
+                          scan and a DR update, many ``tck`` cycles later.
+=============== ========= ======================================================
+
+TAP, BIST and scan
+------------------
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 state machine on ``tck`` with the 4-bit instruction
+register and the codes of the interface note. ``SCAN_SEL`` drives the test-mode
+bit that the scan modes hold. ``BIST_SEL`` reaches ``clk`` through a two-flop
+synchroniser, and a BIST starts when the ``clk`` side sees it change from 0 to
+1. After ``rst_n`` the edge detector takes the synchronised level as its
+previous value, so a ``BIST_SEL`` left at 1 does not start another test. The
+host writes 0 and then 1 to run again (review R20).
+
+The result stays in ``BIST_STATUS`` until the next BIST starts, and a core
+reset must not clear it.
+
+BIST
+~~~~
+
+A March C- engine drives the BIST ports of the four banks in each partition,
+and one in the top drives ``u_seg_lo`` and ``u_seg_hi``. Each engine switches
+its macros through a sequencer:
+
+1. Stop taking events, let every accepted event finish and every pending corner
+   be applied, and stop the sweep and the aging.
+2. Hold ``A_MEN`` and ``A_BIST_MEN`` low for one edge, change ``A_BIST_EN`` at
+   the next, and keep both low for one more edge. The SRAM datasheet forbids
+   any access in the cycle before and the cycle after the change, and no timing
+   arc shows it (review R7).
+3. Run March C- on every word with all-zero and all-one data and the bit mask
+   fully set.
+4. Report done and the fail bits. On leaving BIST mode by any route, switch
+   back with the same idle edges as in step 2, refill the surface (960
+   cycles), empty every segment record (256 cycles, in parallel with the fill)
+   and only then take events.
+
+March C- makes ten accesses per word: up(w0) and up(r0) one each, and the four
+read-write elements two each. All 18 macros run at once.
+
+================================ ===== ===================== ===========
+macro                            words cycles (10 N)         at 100 MHz
+================================ ===== ===================== ===========
+RM_IHPSG13_1P_1024x64_c2_bm_bist 1,024 10,240                102.4 us
+RM_IHPSG13_1P_256x64_c2_bm_bist  256   2,560                 25.6 us
+================================ ===== ===================== ===========
+
+A whole BIST, with the drain, the switching and the refill, takes about
+11,300 cycles.
+
+Scan
+~~~~
+
+The design has sixteen full-scan chains. Chain ``k`` starts at ``scan_in[k]``
+and runs through segment ``k mod 4`` of partition ``k div 4``. It leaves the
+partition through that segment's lockup latch, continues through a sixteenth of
+the top's flops and ends on a top flop placed next to ``scan_out[k]``.
+
+- The four segments of a partition are equal within one flop, and so are the
+  sixteen shares of the top, so the chains are equal within two flops, far
+  inside the 2% target.
+- The partition's latch is transparent while ``clk`` is low. It hands its bit to
+  a top flop across the two clock trees with half a period of hold margin, and
+  no latch drives a pin (review R5).
+- In the top, chains are stitched in placement order. A lockup latch is placed
+  wherever a chain passes between ``clk`` and ``reg_clk`` flops, whose trees
+  differ even when the tester drives both clocks in phase.
+- No chain ends on the first stage of a synchroniser.
+- The TAP's flops are kept out of the chains, because they hold the test mode.
+
+Clocks and modes
+----------------
+
+========= ======== ========== ====== ===============================================
+mode      clk (ns) reg_clk    tck    held by case analysis
+========= ======== ========== ====== ===============================================
+func      10       40         50     ``scan_en`` 0, test mode 0, BIST enable 0
+shift     40       40         50     ``scan_en`` 1, test mode 1
+capture   20       20         50     ``scan_en`` 0, test mode 1
+bist      10       40         50     ``scan_en`` 0, test mode 0, BIST enable 1
+========= ======== ========== ====== ===============================================
+
+In ``shift`` and ``capture`` the tester drives ``clk`` and ``reg_clk`` in phase
+from their own pins, and the two are timed as one family. ``tck`` is
+asynchronous in every mode. The setup uncertainty is 3% of each period and the
+hold uncertainty 50 ps. Derates are 5% early and late on cells and nets. Setup
+and hold are signed off at slow_1p08V_125C, hold also at fast_1p32V_m40C, and
+power at typical.
+
+Port budgets
+------------
+
+Top
+~~~
+
+The external delays come from the locked limits. The time left inside is the
+period less the delay and the setup uncertainty, counted from the mean clock
+arrival at the port registers.
+
+==================================================== ========= =============== ===========
+ports                                                clock     external delay  inside
+==================================================== ========= =============== ===========
+``ev_in_valid``, ``ev_in_data``, ``ev_in_ready``     clk       4.5 ns          5.2 ns
+``ev_out_*``, ``seg_out_*``                          clk       5.0 ns          4.7 ns
+``reg_*``                                            reg_clk   18 ns           20.8 ns
+``tms``, ``tdi``                                     tck       20 ns (40%)     28.5 ns
+``tdo``, launched on the falling edge                tck       20 ns (40%)     3.5 ns
+``scan_en``, ``scan_in``, ``scan_out``               clk       4 ns (40%)      5.7 ns
+==================================================== ========= =============== ===========
+
+In ``shift`` and ``capture`` every port is a tester pin with 40% of its
+clock's period outside, which leaves 22.8 ns at 40 ns and 11.4 ns at 20 ns.
+The minimum external delays are zero. Every port path starts or ends at a flop
+of the top with no logic between it and the pin, except that ``ev_out_ready``
+and ``seg_out_ready`` may feed one skid-buffer select. ``tdo`` is the tightest
+port, so its flop is placed at the pin.
+
+Partition
+~~~~~~~~~
+
+Every partition port is registered inside and meets a top flop outside, so the
+partition's budgets follow from the longest top-side route in any of the four
+placements. That is the near pair's result path, from the partition's west edge
+down the west strip and along the central channel to the merge, about 4 mm in
+one cycle. We give the top 60% of the period and keep 40% inside, which is
+3.7 ns at 10 ns after the uncertainty and ample for a port flop and its wire to
+the pin.
+
+``scan_out`` leaves a latch that opens at mid-cycle, so its outside share is
+only 25% of the period (10 ns in ``shift``). The top flop that follows it is
+placed at the port.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 1610 x 1180 um. Its two macro rows hold two 784.48 um
+wide banks each, side by side (1,568.96 um), with about 20 um at each side. The
+upper banks are placed R0 with their pins facing down, the lower banks MX
+facing up, and the logic strip runs between them with the ``A_DOUT`` capture
+flops along both macro edges. Two rows of 336.46 um take 672.92 um of the
+height, which leaves 507 um for the logic strip and the edge margins.
+
+Utilisation is the placed standard-cell area (no fill) over the core area less
+the macros, and is held at 52% on the routed partition. The core less the four
+macros is 1,899,800 - 4 x 263,946 = 844,000 um2. At 52% that holds 439,000 um2
+of cells, an average of 25.8 um2 for the planned 17,000 cells, which lies
+between a resettable scan flop (69 um2) and a two-input NAND (7.3 um2). The
+height is fixed from the area of the first synthesis, with scan, the tree and
+repair added.
+
+Ports are on the west edge (Metal3) within the logic strip. Signals route on
+Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that cross the
+macros' Metal4 supply pins (``VDDARRAY`` joins ``VDD``) and TopMetal1 straps,
+and the supply pins are on TopMetal1.
+
+Top
+~~~
+
+The top is about 4500 x 2450 um with the four partitions in a 2 x 2 array.
+
+- Height: two partitions (2,360 um), the central channel (40 um) and a 25 um
+  margin on the north and the south edge.
+- Width: two partitions (3,220 um), the vertical channel (20 to 40 um) and the
+  east strip (about 825 um, the 784.48 um segment macros and their margins)
+  come to about 4,085 um. The aspect ratio of at least 1.8 needs 4,410 um, so
+  the west strip takes what is left of 4,500 um, about 415 um (aspect 1.84).
+- ``u_part0`` is placed R0 and ``u_part2`` MX with their ports on the west edge,
+  facing the west strip. ``u_part1`` is placed MY and ``u_part3`` R180, with
+  their ports on the east edge facing the east strip.
+
+The top's 14,000 cells fill only a small part of the strips. The strips are set
+by the macros, the pins and the aspect ratio.
+
+============ =========================================================================
+edge         pins
+============ =========================================================================
+west         ``clk``, ``rst_n``, ``ev_in_*``
+east         ``ev_out_*``, ``seg_out_*``
+north        ``reg_clk``, ``reg_rst_n``, ``reg_*``, over the east strip
+south        ``scan_in`` of chains 0 to 3 and 8 to 11 under the west strip, the TAP, ``scan_en`` and the other scan pins under the east strip
+============ =========================================================================
+
+Channels
+~~~~~~~~
+
+The central channel is 40 um. Metal3 and Metal5 run horizontally at a 0.42 um
+pitch, which gives 95 tracks each and 190 in all (the platform's stock tracks
+at 0.48 um give 166). The nets that change every cycle must stay under half of
+them. The count below is estimated from the port widths.
+
+=============================================================== ====
+nets in the central channel                                     nets
+=============================================================== ====
+long haul: event word, valid, owner and invalid flag            36
+effective time of the event (far pair and segment unit)         13
+sweep time and fill request to the far pair                     8
+results and result credits of the near pair                     6
+idle and fill-busy flags of the far pair                        4
+``T`` for the segment time and the ``TIME`` register            13
+clock trunk and core reset                                      2
+total, against 95                                               82
+=============================================================== ====
+
+The static and test nets cross in the 25 um edge margins instead, which give
+about 118 tracks each on the same layers: the near pair's ``cfg_arc`` (16),
+``SLICE`` and ``TICK_CYCLES`` to the time base (19), the near pair's BIST
+enable, done and fail bits (11), and one crossing per near-pair chain (8)
+(review R19). The vertical channel carries little and is 20 to 40 um.
+
+Power grid
+~~~~~~~~~~
+
+The top's TopMetal2 straps join the partitions' TopMetal1 pins through vias
+only. The kit's TM2.bR rule asks for 5 um between TopMetal2 lines where one is
+wider than 5 um and they run side by side for over 50 um, so every strap is
+either at most 5 um wide or 5 um from its neighbours, rings included. Supply
+enters through five taps per rail on TopMetal2, alternating between the north
+and the south edge. The kit's density minima (Metal5 35%, TopMetal1 and
+TopMetal2 25%) are left to the platform's metal fill and checked by DRC.
+
+Clock
+~~~~~
+
+``clk`` enters at mid-height on the west edge, on the line of the central
+channel. One trunk runs east along the channel, with taps at the four partition
+clock ports (the near pair at its west end, the far pair at its east end) and
+at the top's flops in both strips. The top's tree is balanced against the
+insertion delay that each partition's timing view gives. Skew is at most 0.8 ns
+over all flops of the hierarchy. ``reg_clk`` and ``tck`` serve only the east
+strip and are buffered locally.
+
+Budgets
+-------
+
+IR drop
+~~~~~~~
+
+The limit is 2% per rail at 1.25 times the heaviest workload's power, which is
+1.6% at the measured power. The drops of the two levels add, so each partition
+gets 0.8% and the top 0.8% (9.6 mV each at 1.2 V). BIST on all 18 macros at
+once is expected to be the heaviest workload. From the datasheets' typical
+power (118.1 uW/MHz for the 1024 x 64 macro and 72.6 uW/MHz for the 256 x 64),
+the macros alone draw about 16 x 11.8 + 2 x 7.3 = 204 mW at 100 MHz. This is an
+estimate from typical figures only. The sustained event run is checked as well.
+
+Other targets
+~~~~~~~~~~~~~
+
+===================================== ===========================================
+target                                value
+===================================== ===========================================
+cells, partition                      about 17,000, signoff ceiling 34,000
+cells, top                            about 14,000, signoff ceiling 28,000
+latency, uncontended                  at most 17 cycles
+interval of a saturated partition     at most 6 cycles
+partition utilisation                 52%
+channels between partitions           at most 40 um
+``clk`` skew over the hierarchy       at most 0.8 ns
+hold buffers                          under 10% of the standard-cell area
+chain lengths                         within 2% of each other
+===================================== ===========================================
