@@ -1,0 +1,16 @@
+// Integrated clock gate, the kit's latch-based cell.
+module adige_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_en)
+  );
+
+endmodule
