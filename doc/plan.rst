@@ -96,8 +96,9 @@ and holds 18 reads and one write in 24 bank-cycles, which leaves five idle:
   is written in the sixth
 
 Every bank thus has at least one idle cycle in every slot, for every event
-position. We checked this by enumeration over rows 0 to 319 and owned columns 4
-to 83, with rows outside the sensor not read. A copy takes a full slot with its
+position. ``scripts/check_bank_map.py`` checks this by enumeration over rows 0
+to 319 and owned columns 4 to 83, with rows outside the sensor not read, and
+fails on the unskewed mapping of review R3. A copy takes a full slot with its
 write alone, which leaves more idle cycles still.
 
 The macro's clock-to-output at the slow corner is 7.35 ns. With the 0.3 ns
