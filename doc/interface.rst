@@ -8,7 +8,9 @@ numbers are in the plan (``doc/plan.rst``).
 
 All three clocks (``clk`` 100 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz) are
 asynchronous to each other. Every reset is active low, asserted asynchronously
-and released synchronously inside the block. Every output of the top comes
+and released synchronously inside the block, except ``trst_n``, which acts on
+the TAP directly both ways as IEEE 1149.1 asks. The first rising edge of
+``tck`` after ``trst_n`` is released already samples ``tms``. Every output of the top comes
 from a flop of the top.
 
 Top ports

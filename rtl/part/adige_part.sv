@@ -243,6 +243,7 @@ module adige_part #(
   logic [3:0][7:0]        access_byte;
   logic [3:0][7:0]        access_lanes;
   logic [3:0][63:0]       bank_dout;
+  logic [3:0][63:0]       bank_mask;
   logic                   mem_bist_en;
   logic                   bist_men;
   logic                   bist_wen;
@@ -260,7 +261,6 @@ module adige_part #(
     logic [9:0] sweep_addr;
     logic [7:0] sweep_byte;
     logic [7:0] sweep_lanes;
-    logic [63:0] bank_mask;
 
     assign bank_free = !slot_read[bank] && !slot_write[bank] && !fill_write;
 
@@ -312,28 +312,86 @@ module adige_part #(
     end
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      assign bank_mask[8*lane +: 8] = {8{access_lanes[bank][lane]}};
+      assign bank_mask[bank][8*lane +: 8] = {8{access_lanes[bank][lane]}};
     end
-
-    adige_sram_1024x64 u_bank (
-      .clk       (clk),
-      .men       (access_men[bank]),
-      .wen       (access_wen[bank]),
-      .ren       (access_ren[bank]),
-      .addr      (access_addr[bank]),
-      .din       ({8{access_byte[bank]}}),
-      .bm        (bank_mask),
-      .dout      (bank_dout[bank]),
-      .bist_en   (mem_bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din),
-      .bist_bm   (bist_bm),
-      .test_mode (test_mode)
-    );
   end
+
+  // SURFACE BANKS
+  adige_sram_1024x64 u_bank0 (
+    .clk       (clk),
+    .men       (access_men[0]),
+    .wen       (access_wen[0]),
+    .ren       (access_ren[0]),
+    .addr      (access_addr[0]),
+    .din       ({8{access_byte[0]}}),
+    .bm        (bank_mask[0]),
+    .dout      (bank_dout[0]),
+    .bist_en   (mem_bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm),
+    .test_mode (test_mode)
+  );
+
+  adige_sram_1024x64 u_bank1 (
+    .clk       (clk),
+    .men       (access_men[1]),
+    .wen       (access_wen[1]),
+    .ren       (access_ren[1]),
+    .addr      (access_addr[1]),
+    .din       ({8{access_byte[1]}}),
+    .bm        (bank_mask[1]),
+    .dout      (bank_dout[1]),
+    .bist_en   (mem_bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm),
+    .test_mode (test_mode)
+  );
+
+  adige_sram_1024x64 u_bank2 (
+    .clk       (clk),
+    .men       (access_men[2]),
+    .wen       (access_wen[2]),
+    .ren       (access_ren[2]),
+    .addr      (access_addr[2]),
+    .din       ({8{access_byte[2]}}),
+    .bm        (bank_mask[2]),
+    .dout      (bank_dout[2]),
+    .bist_en   (mem_bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm),
+    .test_mode (test_mode)
+  );
+
+  adige_sram_1024x64 u_bank3 (
+    .clk       (clk),
+    .men       (access_men[3]),
+    .wen       (access_wen[3]),
+    .ren       (access_ren[3]),
+    .addr      (access_addr[3]),
+    .din       ({8{access_byte[3]}}),
+    .bm        (bank_mask[3]),
+    .dout      (bank_dout[3]),
+    .bist_en   (mem_bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm),
+    .test_mode (test_mode)
+  );
 
   // BIST
   logic write_flight;
