@@ -1,0 +1,89 @@
+{
+  "top": "adige_part",
+  "files": [
+    "rtl/common/adige_clock_gate.sv",
+    "rtl/common/adige_march.sv",
+    "rtl/common/adige_reset_sync.sv",
+    "rtl/common/adige_sram_1024x64.sv",
+    "rtl/common/adige_sram_256x64.sv",
+    "rtl/common/adige_sync.sv",
+    "rtl/part/adige_part.sv",
+    "rtl/part/adige_part_arc.sv",
+    "rtl/part/adige_part_queue.sv",
+    "rtl/part/adige_part_rank.sv",
+    "rtl/part/adige_part_slot.sv",
+    "rtl/part/adige_part_sweep.sv",
+    "rtl/part/adige_part_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "adige_tb",
+    "files": [
+      "rtl/top/adige_top_pkg.sv",
+      "rtl/top/adige_control.sv",
+      "rtl/top/adige_fifo.sv",
+      "rtl/top/adige_ingress.sv",
+      "rtl/top/adige_merge.sv",
+      "rtl/top/adige_reg_file.sv",
+      "rtl/top/adige_reg_port.sv",
+      "rtl/top/adige_segment.sv",
+      "rtl/top/adige_skid.sv",
+      "rtl/top/adige_tap.sv",
+      "rtl/top/adige_top.sv",
+      "tb/adige_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=ports +seed=3",
+      "+test=resets +seed=4",
+      "+test=review +seed=5",
+      "+test=timebase +seed=6",
+      "+test=segments +seed=7",
+      "+test=bist +seed=8",
+      "+test=bist_fault +seed=9 +sram_fault=u_part2,u_bank1|g_bank[1]",
+      "+test=workload +seed=10",
+      "+test=traffic +seed=11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/adige_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/adige_part/config.mk",
+    "sdc": [
+      "constraints/adige_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

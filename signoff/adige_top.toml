@@ -1,0 +1,37 @@
+include = "signoff/adige_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_synth.v"
+odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.odb"
+gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adige_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adige_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/adige_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/adige_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "adige_part"
+lef = "build/flow/adige_part/views/adige_part.lef"
+gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.gds"
+lib = { slow = "build/flow/adige_part/views/adige_part_slow.lib", typical = "build/flow/adige_part/views/adige_part_typ.lib", fast = "build/flow/adige_part/views/adige_part_fast.lib" }
