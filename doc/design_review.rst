@@ -5,7 +5,7 @@ The plan went to reviewers who had no part in it and who were given only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Rows R1 to R8 come from that review,
 and R9 to R13 from a second reading of the plan. Rows R14 to R22 were found
-while the plan was written out as the specification. Where a fix is marked
+while the plan was written out as the specification, and R23 by the testbench. Where a fix is marked
 open, the block does not carry it yet and the plan states the limit of use
 instead.
 
@@ -245,3 +245,16 @@ instead.
        changes. For register writes the plan asks the host to write
        ``SEG_AGE`` and ``SEG_MIN`` only after a flush.
      - test=segments
+   * - R23
+     - Four stripes saturated, with the corner queue full every other cycle.
+       The order queue backs up and ``time_now`` stays at the oldest event in
+       flight (stored 81), while ``u_part2`` goes on writing events with stamp
+       84. Its sweep reads that word, takes age 81 - 84 = 125 as expired and
+       rewrites two fresh pixels, so later events lose or gain the corner tag
+       depending on host timing.
+     - high
+     - Each partition sweeps against the newer of ``time_now`` and the last
+       stamp it has written, reloaded from ``time_now`` at a fill. Events of
+       one stripe arrive in order with effective times that never decrease,
+       so no waiting event of that stripe is older than the sweep time.
+     - test=segments (seed 21), test=traffic

@@ -242,9 +242,11 @@ tags depend only on the event stream and the registers. With the count
 running they depend also on the idle time between events at ``ev_in``, and
 never on back-pressure at the outputs.
 
-The time used by the sweep (``time_now`` of the partitions) is ``T`` in stored
-ticks when no event is in flight, and otherwise the effective time of the
-oldest event in flight, so the sweep never passes an event that is waiting.
+The time sent to the partitions (``time_now``) is ``T`` in stored ticks when
+no event is in flight, and otherwise the effective time of the oldest event in
+flight. Each partition sweeps against the newer of ``time_now`` and the last
+stamp it has written, so the sweep never passes an event that is waiting in
+that stripe and never takes a byte written ahead of ``time_now`` as expired.
 The segment time used for aging is ``T``, held the same way behind every
 corner not yet applied.
 

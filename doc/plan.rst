@@ -110,11 +110,14 @@ and ``A_BIST_CLK`` are both on ``clk``.
 Sweep
 ~~~~~
 
-Each partition receives the sweep time ``time_now`` in stored ticks from the
-top. A pixel whose age against it (modulo 128) has reached 64 is expired. The
-sweep walks the 960 addresses of every bank, reads a word in an idle cycle of
-its bank, and writes back only the expired bytes with the bit mask, each
-rewritten to age 64 (stamp ``time_now - 64``). Every live age then stays in 0
+Each partition receives ``time_now`` in stored ticks from the top and sweeps
+against the newer of it and the last stamp that it has written itself. The top
+holds ``time_now`` behind the oldest event in flight anywhere, so a stripe that
+runs ahead of a congested one would otherwise see its own fresh bytes as 125
+ticks old and expire them (review R23). A pixel whose age against the sweep
+time (modulo 128) has reached 64 is expired. The sweep walks the 960 addresses
+of every bank, reads a word in an idle cycle of its bank, and writes back only
+the expired bytes with the bit mask, each rewritten to age 64. Every live age then stays in 0
 to 63 and every expired age in 64 to 127 until the next visit.
 
 When an event writes a byte of the word between the sweep's read and its

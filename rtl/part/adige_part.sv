@@ -234,6 +234,27 @@ module adige_part #(
     end
   end
 
+  // SWEEP TIME
+  // The sweep runs on the newer of time_now and the last stamp written here. Another partition can
+  // hold time_now behind stamps that this stripe has already written, and the sweep would take those
+  // bytes as expired. A fill restarts it from time_now, which can step back at a time break.
+  logic [6:0] sweep_time;
+  logic [6:0] sweep_source;
+  logic [6:0] sweep_lead;
+
+  assign sweep_source = (slot_write != '0) ? event_stamp : time_q;
+  assign sweep_lead = sweep_source - sweep_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_time <= '0;
+    end else if (fill_request || fill_active) begin
+      sweep_time <= time_q;
+    end else if ((sweep_lead != '0) && !sweep_lead[6]) begin
+      sweep_time <= sweep_source;
+    end
+  end
+
   // SWEEP AND BANK ACCESS
   logic                   sweep_enable;
   logic [3:0]             access_men;
@@ -271,7 +292,7 @@ module adige_part #(
       .rst_n         (rst_n),
       .enable        (sweep_enable),
       .bank_free     (bank_free),
-      .time_now      (time_q),
+      .time_now      (sweep_time),
       .dout          (bank_dout[bank]),
       .event_write   (slot_write[bank]),
       .event_addr    (write_addr),
