@@ -518,20 +518,22 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 1610 x 1180 um. Its two macro rows hold two 784.48 um
-wide banks each, side by side (1,568.96 um), with about 20 um at each side. The
-upper banks are placed R0 with their pins facing down, the lower banks MX
-facing up, and the logic strip runs between them with the ``A_DOUT`` capture
-flops along both macro edges. Two rows of 336.46 um take 672.92 um of the
-height, which leaves 507 um for the logic strip and the edge margins.
+The partition is 1609.44 x 1005.48 um. Its two macro rows hold two 784.48 um
+wide banks each, side by side with a 20 um gap (1,589.28 um of core on the
+0.48 um site grid), and a 10 um core margin on each side. The upper banks are
+placed R0 with their pins facing down, the lower banks MX facing up, and the
+logic strip runs between them with the ``A_DOUT`` capture flops in the two rows
+beside each bank's pins. Two rows of 336.46 um take 672.92 um of the height.
 
 Utilisation is the placed standard-cell area (no fill) over the core area less
-the macros, and is held at 52% on the routed partition. The core less the four
-macros is 1,899,800 - 4 x 263,946 = 844,000 um2. At 52% that holds 439,000 um2
-of cells, an average of 25.8 um2 for the planned 17,000 cells, which lies
-between a resettable scan flop (69 um2) and a two-input NAND (7.3 um2). The
-height is fixed from the area of the first synthesis, with scan, the tree and
-repair added.
+the macros, and is held at 52% on the routed partition. The plan's first
+estimate was 1610 x 1180 um, from 17,000 cells of 25.8 um2 on average. The
+first synthesis and placement gave less: 204,900 um2 of cells from synthesis,
+19,200 um2 more for scan flops, 10,300 um2 of reset ties and 19,600 um2 of
+placement repair, 254,000 um2 in all. At 50% before the clock tree that needs
+508,000 um2 beside the four banks (1,055,785 um2), so the core is 984 um high,
+rounded to 260 rows (982.80 um). The tree and hold repair are expected to
+bring the routed partition to about 52%. The height is fixed from here on.
 
 Ports are on the west edge (Metal3) within the logic strip. Signals route on
 Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that cross the
@@ -541,14 +543,16 @@ and the supply pins are on TopMetal1.
 Top
 ~~~
 
-The top is about 4500 x 2450 um with the four partitions in a 2 x 2 array.
+The top is 4244.16 x 2101.36 um (aspect 2.02) with the four partitions in a
+2 x 2 array.
 
-- Height: two partitions (2,360 um), the central channel (40 um) and a 25 um
-  margin on the north and the south edge.
-- Width: two partitions (3,220 um), the vertical channel (20 to 40 um) and the
-  east strip (about 825 um, the 784.48 um segment macros and their margins)
-  come to about 4,085 um. The aspect ratio of at least 1.8 needs 4,410 um, so
-  the west strip takes what is left of 4,500 um, about 415 um (aspect 1.84).
+- Height: two partitions (2,010.96 um), the central channel (40 um) and a
+  25.2 um margin on the north and the south edge, inside a 10 um core margin.
+- Width: the west strip (150 um to the core edge), two partitions
+  (3,218.88 um), the vertical channel (30.24 um) and the east strip (824.64 um,
+  the 784.48 um segment macros with 20 um each side), with the core margins.
+  The west strip holds only the ingress, so it is kept narrow, and the aspect
+  ratio still lies inside 1.8 to 2.2.
 - ``u_part0`` is placed R0 and ``u_part2`` MX with their ports on the west edge,
   facing the west strip. ``u_part1`` is placed MY and ``u_part3`` R180, with
   their ports on the east edge facing the east strip.
@@ -590,7 +594,7 @@ The static and test nets cross in the 25 um edge margins instead, which give
 about 118 tracks each on the same layers: the near pair's ``cfg_arc`` (16),
 ``SLICE`` and ``TICK_CYCLES`` to the time base (19), the near pair's BIST
 enable, done and fail bits (11), and one crossing per near-pair chain (8)
-(review R19). The vertical channel carries little and is 20 to 40 um.
+(review R19). The vertical channel carries little and is 30.24 um.
 
 Power grid
 ~~~~~~~~~~

@@ -2,7 +2,7 @@ include = "signoff/adige_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_synth.v"
+synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"
 odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.odb"
 gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.gds"
 
@@ -35,3 +35,9 @@ name = "adige_part"
 lef = "build/flow/adige_part/views/adige_part.lef"
 gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.gds"
 lib = { slow = "build/flow/adige_part/views/adige_part_slow.lib", typical = "build/flow/adige_part/views/adige_part_typ.lib", fast = "build/flow/adige_part/views/adige_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched by the flow after placement; the RTL only declares the ports"

@@ -14,8 +14,8 @@ module adige_ingress
 
   // CONTROL
   input  logic               accept_enable,
-  input  logic [2:0]         slice,
-  input  logic [15:0]        tick_cycles,
+  input  logic [2:0]         slice_applied,
+  input  logic [15:0]        tick_applied,
   input  logic               force_break,
   input  logic               break_set,
   input  logic               break_release,
@@ -60,6 +60,11 @@ module adige_ingress
   logic        source_valid;
   logic [31:0] source_word;
   logic        load;
+
+  // LOCAL CONFIGURATION
+  logic [2:0]  slice;
+  logic [15:0] tick_cycles;
+  logic        slice_settled;
 
   // DECODE
   logic [12:0]     source_t;
@@ -149,6 +154,22 @@ module adige_ingress
   endfunction
 
   // SKID AND SOURCE SELECT
+  // The register file sits in the east strip, so its values are copied here
+  // before they reach the time decision. Events wait until the copy of SLICE
+  // has settled, which takes one cycle after a change that the sequencer
+  // applies with the ingress empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice <= 3'd2;
+      tick_cycles <= '0;
+    end else begin
+      slice <= slice_applied;
+      tick_cycles <= tick_applied;
+    end
+  end
+
+  assign slice_settled = (slice == slice_applied);
+
   assign accepted = ev_in_valid && ev_in_ready;
   assign source_valid = skid_valid || accepted;
   assign source_word = skid_valid ? skid_word : ev_in_data;
@@ -165,7 +186,7 @@ module adige_ingress
       if (accepted && !skid_valid && !load) begin
         skid_word <= ev_in_data;
       end
-      ev_in_ready <= accept_enable && !skid_next_valid;
+      ev_in_ready <= accept_enable && slice_settled && !skid_next_valid;
     end
   end
 

@@ -1,0 +1,61 @@
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = adige_part
+export DESIGN_NICKNAME = adige_part
+export VERILOG_FILES = $(sort $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(ADIGE_ROOT)/rtl/part/*.sv))
+export SDC_FILE = $(ADIGE_ROOT)/constraints/adige_part.sdc
+export ADIGE_MODE = flow
+export ADIGE_ROOT
+export PLATFORM_TCL = $(ADIGE_ROOT)/flow/common/strict_sdc.tcl
+
+# MACROS
+# The banks' Liberty comes from the copies that flow.mk makes, with the
+# A_DOUT capacitance limit mended.
+BANK = RM_IHPSG13_1P_1024x64_c2_bm_bist
+MACRO_LIBS = $(ADIGE_ROOT)/build/flow/lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_LIBS = $(MACRO_LIBS)/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(BANK)_typ_1p20V_25C.lib
+
+# CORNERS
+# Synthesis maps against the slow corner, where the design is signed off for setup.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.03
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# FLOORPLAN
+# Core width: two banks of 784.48 um with a 20 um gap, on the 0.48 um site
+# grid (1589.28 um). Core height: the first pass placed 254,000 um2 of cells
+# (synthesis without ABC buffers 204,900, scan flops 19,200, reset ties
+# 10,300, placement repair 19,600). At 50% that needs 508,000 um2 beside the
+# four banks (1,055,785 um2), 984 um of core height, so 260 rows (982.80 um).
+# The tree and hold repair should bring the routed partition to about 52%.
+export DIE_AREA = 0 0 1609.44 1005.48
+export CORE_AREA = 10.08 11.34 1599.36 994.14
+export BANK_HALO = 10
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/macros.tcl
+export POST_MACRO_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_part/capture_flops.tcl
+export PDN_TCL = $(ADIGE_ROOT)/flow/adige_part/pdn.tcl
+export POST_PDN_TCL = $(ADIGE_ROOT)/flow/common/after_pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/scan_chains.tcl
+export PRE_IO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/pins.tcl
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

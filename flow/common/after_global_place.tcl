@@ -1,0 +1,3 @@
+source $::env(ADIGE_ROOT)/flow/common/checks.tcl
+check_macros
+check_constrained

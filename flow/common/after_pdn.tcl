@@ -1,0 +1,2 @@
+source $::env(ADIGE_ROOT)/flow/common/checks.tcl
+check_supplies floorplan

@@ -1,0 +1,160 @@
+# ORFS RUNS
+ADIGE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD = $(ADIGE_ROOT)/build/flow
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD = openroad -no_init -exit
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ADIGE_ROOT)/flow/$(1)/config.mk \
+       WORK_HOME=$(FLOW_BUILD)/$(1) \
+       ADIGE_ROOT=$(ADIGE_ROOT) \
+       NUM_CORES=8
+results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+COMMON_HOOKS = $(addprefix $(ADIGE_ROOT)/flow/common/,strict_sdc.tcl scan_replace.tcl clock_port.tcl \
+                 checks.tcl after_pdn.tcl after_global_place.tcl after_detail_place.tcl)
+PART_RESULTS = $(call results,adige_part)
+TOP_RESULTS = $(call results,adige_top)
+PART_VIEWS = $(FLOW_BUILD)/adige_part/views
+
+# SRAM LIBERTY COPIES
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which
+# stops the resizer (RSZ-0169). The flow reads copies with 0.064 pF, the end
+# of the pin's own load table.
+SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+              $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(FLOW_BUILD)/lib/$(macro)_$(corner).lib))
+
+$(FLOW_BUILD)/lib/%.lib: $(KIT)/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# CONTENT STAMPS
+# A stage depends on a checksum of its committed inputs, not on their dates. The
+# stamp is rewritten only when the checksum changes, so a fresh checkout reuses
+# a kept build folder and a changed file still reruns its stage.
+STAMPS = $(FLOW_BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(sort $(STAMP_FILES_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+# PARTITION
+PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
+PART_SETTINGS = $(ADIGE_ROOT)/flow/adige_part/config.mk $(ADIGE_ROOT)/constraints/adige_part.sdc
+
+.PHONY: part-synth part-floorplan part-place part-views part-timing part-early
+part-synth: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-place: $(PART_RESULTS)/3_place.odb
+part-views: $(PART_VIEWS)/adige_part.lef
+
+STAMP_FILES_part-synth = $(PART_RTL) $(PART_SETTINGS)
+STAMP_FILES_part-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_part/,macros.tcl capture_flops.tcl pdn.tcl)
+STAMP_FILES_part-place = $(addprefix $(ADIGE_ROOT)/flow/adige_part/,scan_chains.tcl pins.tcl)
+STAMP_FILES_part-views = $(ADIGE_ROOT)/flow/adige_part/views.tcl
+
+$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.sum $(SRAM_LIBS)
+	$(call orfs,adige_part) clean_synth synth
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(STAMPS)/part-floorplan.sum
+	$(call orfs,adige_part) do-floorplan
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(STAMPS)/part-place.sum
+	$(call orfs,adige_part) do-place
+
+# Abstract and timing views of the placed partition for the top, each corner
+# in a session of its own.
+PART_VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+                    fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+$(PART_VIEWS)/adige_part.lef: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-views.sum
+	for entry in $(PART_VIEW_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  VIEW_CORNER=$$1 VIEW_ODB=$< VIEW_DIR=$(PART_VIEWS) \
+	  VIEW_LIBS="$(KIT)/lib/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
+	  ADIGE_ROOT=$(ADIGE_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/adige_part/views.tcl || exit 1; \
+	done
+
+part-timing: $(PART_RESULTS)/3_place.odb
+	for mode in func bist; do \
+	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_part.sdc \
+	  TIMING_LIBS="$(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
+	    > $(FLOW_BUILD)/adige_part/timing_$$mode.log || exit 1; \
+	  grep -A2 "^mode" $(FLOW_BUILD)/adige_part/timing_$$mode.log; \
+	done
+
+part-early: $(PART_RESULTS)/3_place.odb
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml --early $<
+
+# CI: synthesis to global placement, with the flow's own checks on the
+# constraints, macros and supplies, then the early sign-off run and the
+# floorplan targets on the globally placed database.
+PART_GLOBAL = $(PART_RESULTS)/3_3_place_gp.odb
+
+.PHONY: part-ci part-ci-early check-floorplan-ci
+part-ci: $(PART_RESULTS)/1_synth.odb
+	$(call orfs,adige_part) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+part-ci-early: part-ci
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml --early $(PART_GLOBAL)
+
+check-floorplan-ci: part-ci
+	cd $(ADIGE_ROOT) && FLOORPLAN_ODB=$(PART_GLOBAL) FLOORPLAN_SETTINGS=flow/adige_part/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	cd $(ADIGE_ROOT) && ! FLOORPLAN_ODB=$(PART_GLOBAL) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/adige_part/floorplan_bad.log
+	@echo "floorplan check: the bad case fails as it should"
+
+# TOP
+TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
+TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
+
+.PHONY: top-synth top-floorplan top-place top-timing top-early
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
+STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl taps.tcl)
+STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
+
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(SRAM_LIBS) $(PART_VIEWS)/adige_part.lef
+	$(call orfs,adige_top) clean_synth synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorplan.sum
+	$(call orfs,adige_top) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sum
+	$(call orfs,adige_top) do-place
+
+top-timing: $(TOP_RESULTS)/3_place.odb
+	for mode in func bist; do \
+	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_top.sdc \
+	  TIMING_LIBS="$(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib" \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
+	    > $(FLOW_BUILD)/adige_top/timing_$$mode.log || exit 1; \
+	  grep -A2 "^mode" $(FLOW_BUILD)/adige_top/timing_$$mode.log; \
+	done
+
+top-early: $(TOP_RESULTS)/3_place.odb
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml --early $<
+
+# FLOORPLAN TARGETS
+# Each level's placed database against its settings, and the bad case, which
+# must fail.
+.PHONY: check-floorplan
+check-floorplan: $(PART_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	cd $(ADIGE_ROOT) && FLOORPLAN_ODB=$(PART_RESULTS)/3_place.odb FLOORPLAN_SETTINGS=flow/adige_part/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	cd $(ADIGE_ROOT) && FLOORPLAN_ODB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_BLOCK_ODB=$(PART_RESULTS)/3_place.odb \
+	  FLOORPLAN_SETTINGS=flow/adige_top/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+	cd $(ADIGE_ROOT) && ! FLOORPLAN_ODB=$(PART_RESULTS)/3_place.odb FLOORPLAN_SETTINGS=tests/cases/floorplan_bad.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/adige_part/floorplan_bad.log
+	@echo "floorplan check: the bad case fails as it should"
