@@ -5,7 +5,7 @@ SIGNOFF = signoff run
 include flow/flow.mk
 
 .PHONY: all ci bench cases check-cases check-bank-map function function-part function-top \
-        mutants early signoff clean
+        mutants early top-early-synth signoff clean
 
 all: part-place top-place
 
@@ -38,10 +38,15 @@ mutants:
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
 # EARLY CONSTRAINT CHECKS
+# CI places only the partition, so the top's constraints are judged on its
+# synthesised netlist, built on the partition's placed views.
 early: part-early top-early
 
+top-early-synth: top-synth
+	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
+
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-cases function part-ci part-ci-early check-floorplan-ci
+ci: check-bank-map check-cases function part-ci part-ci-early check-floorplan-ci top-early-synth
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff
