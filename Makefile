@@ -5,7 +5,7 @@ SIGNOFF = signoff run
 include flow/flow.mk
 
 .PHONY: all ci bench cases check-cases check-bank-map function function-part function-top \
-        mutants early top-early-synth signoff clean
+        mutants early top-early-synth x-reset signoff clean
 
 all: part-place top-place
 
@@ -37,6 +37,26 @@ mutants:
 	$(SIGNOFF) signoff/adige_top.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
+# FOUR-STATE RESET SIMULATION
+# Icarus cannot read the kit's specify blocks, so the one kit cell of the RTL
+# is copied without them into the build folder.
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+X_RESET = $(BUILD)/x_reset
+RTL_FILES = rtl/top/adige_top_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)) \
+            $(filter-out rtl/top/adige_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+
+x-reset:
+	mkdir -p $(X_RESET)
+	awk '/^module sg13g2_slgcp_1 /{on=1} on && /specify/{skip=1} on && !skip{print} on && /endspecify/{skip=0} on && /^endmodule/{on=0}' \
+	  $(CELL_MODELS)/sg13g2_stdcell.v > $(X_RESET)/cells.v
+	grep -q "^module sg13g2_slgcp_1" $(X_RESET)/cells.v
+	iverilog -g2012 -DFUNCTIONAL -o $(X_RESET)/sim -s x_reset_tb $(RTL_FILES) tb/models/*.v \
+	  $(CELL_MODELS)/sg13g2_udp.v $(X_RESET)/cells.v tb/x_reset_tb.sv 2> $(X_RESET)/build.log
+	vvp -n $(X_RESET)/sim | tee $(X_RESET)/run.log | tail -2
+	grep -q "^X-RESET PASS" $(X_RESET)/run.log
+	! vvp -n $(X_RESET)/sim +skip_reset | grep -q "^X-RESET PASS"
+	@echo "x-reset without reset: FAILS as it should"
+
 # EARLY CONSTRAINT CHECKS
 # CI places only the partition, so the top's constraints are judged on its
 # synthesised netlist, built on the partition's placed views.
@@ -46,7 +66,7 @@ top-early-synth: top-synth
 	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-cases function part-ci part-ci-early check-floorplan-ci top-early-synth
+ci: check-bank-map check-cases function mutants part-ci part-ci-early check-floorplan-ci top-early-synth
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff

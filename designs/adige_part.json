@@ -59,6 +59,7 @@
       "+test=review +seed=5",
       "+test=timebase +seed=6",
       "+test=segments +seed=7",
+      "+test=segments +seed=21",
       "+test=bist +seed=8",
       "+test=bist_fault +seed=9 +sram_fault=u_part2,u_bank1|g_bank[1]",
       "+test=workload +seed=10",

@@ -208,7 +208,8 @@ Time base
 
 The top keeps the current time ``T``, 13 bits in sensor ticks. When
 ``TICK_CYCLES`` is not zero, ``T`` advances by one every ``TICK_CYCLES``
-cycles, except while an event waits at ``ev_in`` (valid high, not yet taken),
+cycles, except while an event waits at ``ev_in`` (valid high, not yet taken)
+or has been taken but not yet compared with ``T``,
 and the count restarts whenever an event moves ``T``. ``T`` never steps back
 outside a time break.
 

@@ -149,6 +149,7 @@ class Adige:
         self.time_unwrapped = 0
         self.break_pending = True
         self.time_known = True
+        self.drift = None
         self.surface = {}
         self.fill_stamp = 0
         self.records = {}
@@ -212,15 +213,26 @@ class Adige:
     def stored_time(self):
         return self.time_unwrapped >> self.registers[SLICE]
 
+    def free_run(self, ticks):
+        """T ran free for at most a number of ticks since the model last set it."""
+        self.time_known = False
+        self.drift = ticks
+
     def advance_time(self, t):
         window = CORRECTION << self.registers[SLICE]
         d = signed(t - self.time, TIME_BITS)
-        if self.break_pending or not -window <= d <= window:
+        ahead = 0 if self.time_known or self.drift is None else self.drift
+        offsets = [signed(t - self.time - step, TIME_BITS) for step in range(ahead + 1)]
+        breaks = {self.break_pending or not -window <= offset <= window for offset in offsets}
+        if len(breaks) > 1:
+            raise ModelError("the time decision depends on how far T ran free")
+        if breaks.pop():
             self.flush()
             self.unsettled = {}
             self.breaks += 1
             self.break_pending = False
             self.time_known = True
+            self.drift = None
             self.time_unwrapped += (t - self.time) % TIME_MOD
             self.time = t
             self.surface = {}
@@ -228,7 +240,10 @@ class Adige:
             self.stored_at_settle = self.stored_time()
             return True
         if not self.time_known:
-            raise ModelError("event checked while the free-running count is on")
+            if self.drift is None or min(offsets) < 0:
+                raise ModelError("event checked while the free-running count is on")
+            self.time_known = True
+            self.drift = None
         if d >= 0:
             self.time_unwrapped += d
             self.time = t

@@ -3,8 +3,8 @@
 module adige_tb;
 
     // LIMITS
-    localparam int OPS_MAX = 16384;
-    localparam int EV_MAX = 16384;
+    localparam int OPS_MAX = 32768;
+    localparam int EV_MAX = 32768;
     localparam int SEG_MAX = 2048;
     localparam int ERROR_LIMIT = 10;
     localparam int DEADLINE_CYCLES = 4096;        // aged record out after the event that aged it
