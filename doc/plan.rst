@@ -156,30 +156,36 @@ lengths 4 to 8 at every start position and masks the lengths with ``ARC``.
 Pipeline and latency
 --------------------
 
-Latency is counted in ``clk`` cycles from the edge that takes an event at
-``ev_in`` to the edge that loads its tagged word into the ``ev_out`` register.
-It is given for an uncontended event: empty queues, an idle partition,
-``ev_out_ready`` high and no time break.
+Latency is counted in ``clk`` edges from the edge that takes an event at
+``ev_in`` (valid and ready high) to the edge at which the host takes its tagged
+word with ``ev_out_ready`` held high. It is given for an uncontended event:
+empty queues, an idle partition and no time break. Every row below is one
+register stage.
 
 ============================================================ ===========
-step                                                         cycles
+step                                                         edges
 ============================================================ ===========
-top input register with owner decode                         1
+top input register with owner decode and time decision       1
 long haul through the central channel                        1
-partition input register and first read address              1
+partition input register                                     1
+first read address registered at the bank                    1
 five reads, the last one captured at the macro edge          6
 ring select                                                  1
 rank (``RANK_COLUMNS`` 20 or 10)                             1 or 2
 arc test and result register                                 1
-merge, tag and output register                               2
-total, against the limit of 17                               14 or 15
+merge and tag                                                1
+output register, taken by the host at the next edge          1
+total, against the limit of 17                               15 or 16
 ============================================================ ===========
 
 The far pair (``u_part1`` and ``u_part3``) spends its long-haul cycle before
 the partition, on the way east. The near pair (``u_part0`` and ``u_part2``) is
 dispatched from the west strip and spends it after the partition, when its
 result travels east to the merge. Both totals are the same, and the margin is
-three cycles at ``RANK_COLUMNS`` 20 and two at 10.
+two edges at ``RANK_COLUMNS`` 20 and one at 10. The partition registers its
+input before it forms the first read address, so that no logic lies between
+its pins and its flops. That costs one edge against the first budget of the
+architecture (14).
 
 The sweep only uses idle bank-cycles, so it never delays an event.
 
