@@ -38,8 +38,9 @@ mutants:
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
 # FOUR-STATE RESET SIMULATION
-# Icarus cannot read the kit's specify blocks, so the one kit cell of the RTL
-# is copied without them into the build folder.
+# The one kit cell of the RTL is copied whole into the build folder. Its
+# specify block must stay, because the $setuphold lines there drive the cell's
+# delayed clock and gate nets, which Icarus turns into copies of the ports.
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 X_RESET = $(BUILD)/x_reset
 RTL_FILES = rtl/top/adige_top_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)) \
@@ -47,9 +48,10 @@ RTL_FILES = rtl/top/adige_top_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/part/
 
 x-reset:
 	mkdir -p $(X_RESET)
-	awk '/^module sg13g2_slgcp_1 /{on=1} on && /specify/{skip=1} on && !skip{print} on && /endspecify/{skip=0} on && /^endmodule/{on=0}' \
+	awk '/^module sg13g2_slgcp_1 /{on=1} on{print} on && /^endmodule/{on=0}' \
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(X_RESET)/cells.v
 	grep -q "^module sg13g2_slgcp_1" $(X_RESET)/cells.v
+	grep -q "delayed_CLK, delayed_GATE" $(X_RESET)/cells.v
 	iverilog -g2012 -DFUNCTIONAL -o $(X_RESET)/sim -s x_reset_tb $(RTL_FILES) tb/models/*.v \
 	  $(CELL_MODELS)/sg13g2_udp.v $(X_RESET)/cells.v tb/x_reset_tb.sv 2> $(X_RESET)/build.log
 	vvp -n $(X_RESET)/sim | tee $(X_RESET)/run.log | tail -2
@@ -66,7 +68,7 @@ top-early-synth: top-synth
 	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-cases function mutants part-ci part-ci-early check-floorplan-ci top-early-synth
+ci: check-bank-map check-cases x-reset function mutants part-ci part-ci-early check-floorplan-ci top-early-synth
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff

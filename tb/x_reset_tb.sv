@@ -48,7 +48,7 @@ module x_reset_tb;
       checked_cycles++;
       if ((^{ev_in_ready, ev_out_valid, seg_out_valid, reg_ack, tdo}) === 1'bx) begin
         if (unknown_cycles < 5) begin
-          $display("unknown control output at %0t ns: ev_in_ready %b ev_out_valid %b seg_out_valid %b reg_ack %b tdo %b",
+          $display("unknown control output at %0t: ev_in_ready %b ev_out_valid %b seg_out_valid %b reg_ack %b tdo %b",
                    $time, ev_in_ready, ev_out_valid, seg_out_valid, reg_ack, tdo);
         end
         unknown_cycles++;
@@ -60,6 +60,7 @@ module x_reset_tb;
   // The resets are asserted from the first instant, released, and the outputs
   // are then watched through the fill, a few events and a register read.
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     if ($test$plusargs("skip_reset")) begin
       rst_n = 1;
       reg_rst_n = 1;
@@ -111,7 +112,7 @@ module x_reset_tb;
   end
 
   initial begin
-    #2000000;
+    #120000;
     $display("x-reset: watchdog");
     $display("X-RESET FAIL");
     $finish;

@@ -199,6 +199,7 @@ module adige_part #(
   logic       fill_write;
   logic [9:0] fill_addr;
   logic [6:0] fill_time;
+  logic       surface_filled;
 
   assign fill_start = fill_request && !slot_active && !func_hold;
   assign fill_write = fill_active && !func_hold;
@@ -209,6 +210,7 @@ module adige_part #(
       fill_active <= 1'b0;
       fill_addr <= '0;
       time_fill_busy <= 1'b0;
+      surface_filled <= 1'b0;
     end else begin
       if (fill_start) begin
         fill_request <= 1'b0;
@@ -219,6 +221,7 @@ module adige_part #(
       if (fill_start) begin
         fill_active <= 1'b1;
         fill_addr <= '0;
+        surface_filled <= 1'b1;
       end else if (fill_write) begin
         fill_active <= (fill_addr != 10'(WORDS - 1));
         fill_addr <= fill_addr + 10'd1;
@@ -273,7 +276,9 @@ module adige_part #(
   logic [63:0]            bist_din;
   logic [63:0]            bist_bm;
 
-  assign sweep_enable = !func_hold && !fill_request && !fill_active;
+  // The sweep waits for the first fill after reset. Before it the banks hold unwritten words, and
+  // their contents would drive the write-back enables and mask.
+  assign sweep_enable = surface_filled && !func_hold && !fill_request && !fill_active;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       bank_free;
