@@ -1,18 +1,20 @@
 Mutants
 =======
 
-``signoff run signoff/adige_top.toml --only mutants -j 4`` and the same for
-``adige_part``, on the bench of commit ``322f1bc``. The bar is 26 of 30
-mutants over all modules and 14 of 20 in control logic.
+``signoff run signoff/adige_top.toml --only mutants`` and the same for
+``adige_part``, on the bench of commit ``322f1bc`` ("after" below), and again
+in CI on commit ``f9b7167`` (last column, after the sweep waits for the first
+fill). A hang counts as caught. The bar is 26 of 30 mutants over all modules
+and 14 of 20 in control logic.
 
-============== ================= ================= =================
-level          draw              before            after
-============== ================= ================= =================
-``adige_top``  all               21 of 30          26 of 30
-``adige_top``  control           20 of 20          20 of 20
-``adige_part`` all               26 of 30          29 of 30
-``adige_part`` control           16 of 20          15 of 20
-============== ================= ================= =================
+============== ========== ============ ============ ==================
+level          draw       before       after        CI, ``f9b7167``
+============== ========== ============ ============ ==================
+``adige_top``  all        21 of 30     26 of 30     26 of 30
+``adige_top``  control    20 of 20     20 of 20     20 of 20
+``adige_part`` all        26 of 30     29 of 30     28 of 30
+``adige_part`` control    16 of 20     15 of 20     16 of 20
+============== ========== ============ ============ ==================
 
 The first top run (at ``0fa5962``) left nine survivors. One, a clock gate's
 test enable stuck at 0, is now set aside because ``[[inserted]]`` holds

@@ -29,6 +29,8 @@ GDS and sign-off are the next steps.
 | core-clock skew over the hierarchy | 0.8 ns | not run | |
 | hold buffers | 10% of cell area | not run | |
 | static IR drop at 1.25 x heaviest workload | 2% per rail | not run | |
+| mutants caught, top and partition | 26 of 30, 14 of 20 | top 26 and 20, partition 29 and 15 | mutants, `322f1bc` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles (RTL only) | x-reset, `3c76bd3` |
 | cells, partition | 34,000 | 16,802 at first synthesis | synth-1, `75ea08b` |
 | cells, top's own logic | 28,000 | 14,660 at first synthesis | synth-1, `75ea08b` |
 
@@ -60,10 +62,12 @@ signed off.
 ## Use
 
 - `make ci` is the test command, as `.ci/run` calls it: the bank-map check and
-  its bad case, the generated cases against their generator, `signoff run
-  --only lock,design,bench` on both levels, the partition's flow through
-  global placement with its checks, `signoff run --early` on that database,
-  and the floorplan and scan check with its bad case.
+  its bad case, the generated cases against their generator, the four-state
+  reset simulation (Icarus) and its bad case, `signoff run --only
+  lock,design,bench` and `--only mutants` on both levels, the partition's flow
+  through global placement with its checks, `signoff run --early` on that
+  database and on the top's synthesised netlist, and the floorplan and scan
+  check with its bad case.
 - `make bench` runs the twelve testbench runs (`tb/run.sh`).
 - `make part-place top-place` builds both levels through detailed placement,
   `make part-timing top-timing` reports placed timing and `make
