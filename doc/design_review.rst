@@ -130,7 +130,7 @@ instead.
      - high
      - The ring test uses the event's own effective stamp, and the sweep time
        is held behind the oldest event in flight.
-     - test=traffic
+     - test=timebase, test=traffic
    * - R12
      - A pixel rewritten at age 64 at sweep time s holds s - 64. A forward
        correction of up to the whole horizon was accepted, so ``T`` could reach
@@ -138,7 +138,8 @@ instead.
      - high
      - Forward corrections are limited to 16 stored ticks, larger steps are
        time breaks, and the slice is derived so that a pass plus 16 stays below
-       64 stored ticks.
+       64 stored ticks. This holds for timestamps that follow real time.
+       Chained corrections faster than real time are R15, still open.
      - test=timebase
    * - R13
      - After ``SLICE`` changed from 2 to 1, stored stamps ``t[8:2]`` were
