@@ -13,7 +13,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 COMMON_HOOKS = $(addprefix $(ADIGE_ROOT)/flow/common/,strict_sdc.tcl scan_replace.tcl clock_port.tcl \
-                 checks.tcl after_pdn.tcl after_global_place.tcl after_detail_place.tcl)
+                 checks.tcl after_pdn.tcl after_global_place.tcl after_detail_place.tcl tracks.tcl fastroute.tcl)
 PART_RESULTS = $(call results,adige_part)
 TOP_RESULTS = $(call results,adige_top)
 PART_VIEWS = $(FLOW_BUILD)/adige_part/views
@@ -47,15 +47,21 @@ $(STAMPS)/%.sum: FORCE
 PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
 PART_SETTINGS = $(ADIGE_ROOT)/flow/adige_part/config.mk $(ADIGE_ROOT)/constraints/adige_part.sdc
 
-.PHONY: part-synth part-floorplan part-place part-views part-timing part-early
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views part-timing part-early
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-grt: $(PART_RESULTS)/5_1_grt.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.gds
 part-views: $(PART_VIEWS)/adige_part.lef
 
 STAMP_FILES_part-synth = $(PART_RTL) $(PART_SETTINGS)
 STAMP_FILES_part-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_part/,macros.tcl capture_flops.tcl pdn.tcl)
 STAMP_FILES_part-place = $(addprefix $(ADIGE_ROOT)/flow/adige_part/,scan_chains.tcl pins.tcl)
+STAMP_FILES_part-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl
+STAMP_FILES_part-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl
 STAMP_FILES_part-views = $(ADIGE_ROOT)/flow/adige_part/views.tcl
 
 $(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.sum $(SRAM_LIBS)
@@ -67,15 +73,32 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(STAMPS)/part-floo
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(STAMPS)/part-place.sum
 	$(call orfs,adige_part) do-place
 
-# Abstract and timing views of the placed partition for the top, each corner
-# in a session of its own.
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-cts.sum
+	$(call orfs,adige_part) do-cts
+
+# Global routing is judged on its own (overflow and slack) before the long
+# detailed route starts.
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(STAMPS)/part-grt.sum
+	$(call orfs,adige_part) do-5_1_grt
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(call orfs,adige_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+	$(call orfs,adige_part) do-finish do-gds
+
+# Abstract and timing views for the top, each corner in a session of its own.
+# They come from the routed partition once it exists, else from the placed one.
 PART_VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
                     fast:fast_1p32V_m40C:fast_1p32V_m55C
+PART_ROUTED = $(wildcard $(PART_RESULTS)/6_final.gds)
+PART_VIEW_ODB = $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/3_place.odb)
 
-$(PART_VIEWS)/adige_part.lef: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-views.sum
+$(PART_VIEWS)/adige_part.lef: $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.gds,$(PART_RESULTS)/3_place.odb) \
+                              $(STAMPS)/part-views.sum
 	for entry in $(PART_VIEW_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
-	  VIEW_CORNER=$$1 VIEW_ODB=$< VIEW_DIR=$(PART_VIEWS) \
+	  VIEW_CORNER=$$1 VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS) \
 	  VIEW_LIBS="$(KIT)/lib/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
 	  ADIGE_ROOT=$(ADIGE_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/adige_part/views.tcl || exit 1; \
@@ -116,14 +139,21 @@ check-floorplan-ci: part-ci
 TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
 
-.PHONY: top-synth top-floorplan top-place top-timing top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-early
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
 STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl taps.tcl)
 STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
+STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl $(ADIGE_ROOT)/flow/adige_top/before_cts.tcl
+STAMP_FILES_top-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl \
+                      $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_global_route.tcl partition_antennas.tcl)
 
 $(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(SRAM_LIBS) $(PART_VIEWS)/adige_part.lef
 	$(call orfs,adige_top) clean_synth synth
@@ -133,6 +163,19 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorpl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sum
 	$(call orfs,adige_top) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sum
+	$(call orfs,adige_top) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sum
+	$(call orfs,adige_top) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,adige_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The partition's own GDS is merged in, so the top waits for the routed partition.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds
+	$(call orfs,adige_top) do-finish do-gds
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

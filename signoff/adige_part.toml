@@ -47,3 +47,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after placement; the RTL only declares the ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain segment ends on a lockup latch, open while clk is low, that the flow adds when it stitches the chains"
+
+[[timing.macro_pin]]
+name = ["u_bank*.u_macro/A_DOUT*"]
+reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a thousandth of the last index of the pin's own load table (0.064 pF), so no capture flop can meet it; the flow reads a copy with 0.064 pF"

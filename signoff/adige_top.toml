@@ -41,3 +41,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after placement; the RTL only declares the ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow adds wherever a chain passes between clk and reg_clk flops"
+
+[[timing.macro_pin]]
+name = ["u_seg_*/u_macro/A_DOUT*"]
+reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a thousandth of the last index of the pin's own load table (0.064 pF), so no capture flop can meet it; the flow reads a copy with 0.064 pF"

@@ -48,6 +48,8 @@ export MACRO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/macros.tcl
 export POST_MACRO_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_part/capture_flops.tcl
 export PDN_TCL = $(ADIGE_ROOT)/flow/adige_part/pdn.tcl
 export POST_PDN_TCL = $(ADIGE_ROOT)/flow/common/after_pdn.tcl
+export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/scan_chains.tcl
@@ -56,6 +58,26 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
 
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on the clock too, so the leaves take at
+# most eight sinks. Timing is repaired in POST_CTS_TCL, once the port delays
+# follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# Antenna repair during global routing ran for over ten minutes in an
+# incremental reroute of the congested partition without finishing, so
+# diodes are added only after detailed routing, in at most two rounds.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# FINISHING
+# Decap cells break M1.b in the kit's deck, so only plain fill is placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -19,7 +19,8 @@ SEGMENT = RM_IHPSG13_1P_256x64_c2_bm_bist
 MACRO_LIBS = $(ADIGE_ROOT)/build/flow/lib
 PART_VIEWS = $(ADIGE_ROOT)/build/flow/adige_part/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SEGMENT).lef $(PART_VIEWS)/adige_part.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SEGMENT).gds
+PART_GDS = $(ADIGE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SEGMENT).gds $(wildcard $(PART_GDS))
 export ADDITIONAL_LIBS = $(MACRO_LIBS)/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(SEGMENT)_fast_1p32V_m55C.lib $(PART_VIEWS)/adige_part_fast.lib
@@ -60,6 +61,8 @@ export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_top/macros.tcl
 export PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/pdn.tcl
 export POST_PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/taps.tcl
+export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_top/pins.tcl
@@ -76,6 +79,31 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 export PRE_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_top/ingress_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
 
+# CLOCK TREE
+# The partitions' clock pins are macro sinks with the insertion delay of
+# their views (max_clock_tree_path). Balanced against it, the tree builder
+# strung about 400 delay buffers and left 7.75 ns of setup skew, so the
+# insertion delay is left out (3.8 ns of skew, partly repaired). CTS_ARGS
+# replaces the stage's own flags, so the cluster size and buffer distance are
+# repeated. Buffers every 300 um keep the register tree, which spans the die,
+# to 11 or 12 levels (21 or 22 at 100 um).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 300 -no_insertion_delay
+export PRE_CTS_TCL = $(ADIGE_ROOT)/flow/adige_top/before_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/adige_top/before_global_route.tcl
+# The top's rounds take about a minute each, and 50 of them left its
+# overflow over the segment macros unchanged, so it gets ten.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
+# As on the partition, diodes are added only after detailed routing, in at
+# most two rounds.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -112,8 +112,12 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     // that sees the new value, or at the edge after that.
     wire access = (A_MEN && (A_WEN || A_REN)) || (A_BIST_MEN && (A_BIST_WEN || A_BIST_REN));
 
-    reg  functional_known = 0, functional_enable, functional_access, functional_after;
-    reg  bist_known = 0, bist_enable, bist_access, bist_after;
+    // The check is armed after eight edges of each clock, because the first edges after time zero
+    // come from an arbitrary start while reset is still asserted.
+    reg  functional_known = 0, functional_enable, functional_access, functional_after = 0;
+    reg  bist_known = 0, bist_enable, bist_access, bist_after = 0;
+    reg  [3:0] functional_edges = 0;
+    reg  [3:0] bist_edges = 0;
 
     always @(posedge A_CLK) begin
         if (functional_known && A_BIST_EN !== functional_enable) begin
@@ -121,11 +125,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
                 $error("%m: access next to a change of A_BIST_EN (A_CLK, enable %b to %b)", functional_enable, A_BIST_EN);
             functional_after <= 1;
         end else begin
-            if (functional_after && access)
+            if (functional_known && functional_after && access)
                 $error("%m: access in the cycle after a change of A_BIST_EN (A_CLK)");
             functional_after <= 0;
         end
-        functional_known <= (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1);
+        if (functional_edges != 4'd8)
+            functional_edges <= functional_edges + 4'd1;
+        functional_known <= (functional_edges == 4'd8) && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1);
         functional_enable <= A_BIST_EN;
         functional_access <= access;
     end
@@ -136,11 +142,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
                 $error("%m: access next to a change of A_BIST_EN (A_BIST_CLK, enable %b to %b)", bist_enable, A_BIST_EN);
             bist_after <= 1;
         end else begin
-            if (bist_after && access)
+            if (bist_known && bist_after && access)
                 $error("%m: access in the cycle after a change of A_BIST_EN (A_BIST_CLK)");
             bist_after <= 0;
         end
-        bist_known <= (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1);
+        if (bist_edges != 4'd8)
+            bist_edges <= bist_edges + 4'd1;
+        bist_known <= (bist_edges == 4'd8) && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1);
         bist_enable <= A_BIST_EN;
         bist_access <= access;
     end
