@@ -2,24 +2,32 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is the worst setup slack
-at slow_1p08V_125C in ``func`` and ``bist`` (equal in every row so far), from
-placement parasitics, with 5% OCV and 3% uncertainty. Hold, overflow and DRC
-need the clock tree and routing, which no run has reached yet.
+at slow_1p08V_125C in ``func`` and ``bist``, with 5% OCV and 3% uncertainty,
+from placement parasitics up to global route and extracted after routing.
+Hold is the worst hold slack at the fast corner.
 
-========================= ============ ===================== ======== ======== ====== ======== ===== ==================== ===========================
-run                       commit       level, stage reached  WNS (ns) TNS (ns) hold   overflow DRC   cell area (um2)      record
-========================= ============ ===================== ======== ======== ====== ======== ===== ==================== ===========================
-synth-1                   ``75ea08b``  part, synthesis       n/a      n/a      n/a    n/a      n/a   204,900 (16,802)     ``first_synthesis.rst``
-place-1                   before       top, placed           -0.84    -2.32    n/a    n/a      n/a   373,605 (19,921)     ``placement.rst``
-                          ``75ea08b``
-place-2                   ``75ea08b``  part, placed          +0.23    0.00     n/a    n/a      n/a   258,554 (21,180)     ``placement.rst``
-place-2                   ``75ea08b``  top, placed           -0.02    -0.03    n/a    n/a      n/a   374,147 (19,863)     ``placement.rst``
-bench-1                   ``0fa5962``  bench, 12 runs        n/a      n/a      n/a    n/a      n/a   n/a                  ``bench.rst``
-bench-2                   ``810b248``  bench, 12 runs        n/a      n/a      n/a    n/a      n/a   n/a                  ``bench.rst``
-========================= ============ ===================== ======== ======== ====== ======== ===== ==================== ===========================
+======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
+run     commit             level, stage reached                    WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area um2 (cells) record
+======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
+synth-1 ``75ea08b``        part, synthesis                         n/a      n/a      n/a       n/a      n/a    204,900 (16,802)      ``first_synthesis.rst``
+place-1 before ``75ea08b`` top, placed                             -0.84    -2.32    n/a       n/a      n/a    373,605 (19,921)      ``placement.rst``
+place-2 ``75ea08b``        part, placed                            +0.23    0.00     n/a       n/a      n/a    258,554 (21,180)      ``placement.rst``
+place-2 ``75ea08b``        top, placed                             -0.02    -0.03    n/a       n/a      n/a    374,147 (19,863)      ``placement.rst``
+bench-1 ``0fa5962``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
+bench-2 ``810b248``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
+route-1 ``3c76bd3``        part, clock tree                        +0.05    0.00     +0.03     n/a      n/a    n/a                   ``route_part.rst``
+route-1 ``3c76bd3``        part, global route                      +0.04    0.00     -0.007    2        n/a    n/a                   ``route_part.rst``
+route-1 ``3c76bd3``        part, GDS, route stopped after 3 passes -1.25    -14.73   0.00      n/a      17,656 286,314 (22,229)      ``route_part.rst``
+route-1 ``3c76bd3``        top, clock tree                         -4.12    n/a      -0.58     n/a      n/a    n/a                   ``route_top.rst``
+route-1 ``3c76bd3``        top, global route failed                n/a      n/a      n/a       170,285  n/a    n/a                   ``route_top.rst``
+======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
 count every placed cell but fill. Layout pictures of the placed levels are
 ``adige_part_place.png`` and ``adige_top_place.png``, drawn by
 ``scripts/layout_png.py`` (banks blue, partitions green, cell density yellow,
-signal pins red).
+signal pins red), and ``route_part.png`` shows the routed partition.
+
+The whole sign-off run of the partition on route-1 (``signoff run
+signoff/adige_part.toml``) ended SIGNOFF OPEN: 21 checks passed, and the
+misses stand in ``signoff/pending``.

@@ -12,8 +12,11 @@ block.
 
 ![top level after placement](runs/adige_top_place.png)
 
-The design is **not signed off**. Both levels are placed; clock tree, routing,
-GDS and sign-off are the next steps.
+The design is **not signed off**. Both levels are placed. The partition has
+been taken through clock tree, global route, a detailed route stopped after
+three passes, and GDS, and a whole `signoff run` on it ends SIGNOFF OPEN with
+its misses in `signoff/pending`. The top stops at global route, where the
+segment macros block vertical routing across the east strip.
 
 ## Targets
 
@@ -21,13 +24,13 @@ GDS and sign-off are the next steps.
 |---|---|---|---|
 | event in to tagged event out, uncontended | 17 cycles | 15 | bench workload, `810b248` |
 | cycles between events, one saturated partition | 6 | 5.962 | bench workload, `810b248` |
-| setup at slow_1p08V_125C with OCV, all modes | 0 ns | placed only: partition +0.23, top -0.02 (func, bist) | place-2, `75ea08b` |
-| hold at slow and fast, all modes | 0 ns | not run (no clock tree yet) | |
+| setup at slow_1p08V_125C with OCV, all modes | 0 ns | partition -1.89 (sign-off, unfinished route; +0.04 at global route), top -4.12 after the clock tree | route-1, `3c76bd3` |
+| hold at slow and fast, all modes | 0 ns | partition met in sign-off, top -0.58 after the clock tree | route-1, `3c76bd3` |
 | chain lengths | within 2% | 559 to 561 flops (placed, unverified by shift simulation) | place-2, `75ea08b` |
-| partition utilisation | 52% | 51.1% before the clock tree | place-2, `75ea08b` |
+| partition utilisation | 52% | 56.6% after routing (51.1% placed, before the tree) | route-1, `3c76bd3` |
 | channels between partitions | 40 um | 40 (central), 30.24 (vertical) | place-2, `75ea08b` |
 | core-clock skew over the hierarchy | 0.8 ns | not run | |
-| hold buffers | 10% of cell area | not run | |
+| hold buffers | 10% of cell area | partition: 137 buffers, area share not measured yet | route-1, `3c76bd3` |
 | static IR drop at 1.25 x heaviest workload | 2% per rail | not run | |
 | mutants caught, top and partition | 26 of 30, 14 of 20 | top 26 and 20, partition 29 and 15 | mutants, `322f1bc` |
 | no control output unknown after reset (Icarus) | none | none in 5,024 cycles (RTL only) | x-reset, `3c76bd3` |
@@ -35,7 +38,9 @@ GDS and sign-off are the next steps.
 | cells, top's own logic | 28,000 | 14,660 at first synthesis | synth-1, `75ea08b` |
 
 Placed slack uses placement parasitics and ideal clocks, so it is an estimate
-and not sign-off timing. Every run is recorded in `runs/`.
+and not sign-off timing. The partition's sign-off figures come from an
+unfinished detailed route (17,656 router markers), so they are not yet a fair
+reading of the design. Every run is recorded in `runs/`.
 
 ## Layout of the repository
 
