@@ -25,7 +25,7 @@ export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(BANK)_typ_1p20V_25C.lib
 # Synthesis maps against the slow corner, where the design is signed off for setup.
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -34,13 +34,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
 # Core width: two banks of 784.48 um with a 20 um gap, on the 0.48 um site
-# grid (1589.28 um). Core height: the first pass placed 254,000 um2 of cells
-# (synthesis without ABC buffers 204,900, scan flops 19,200, reset ties
-# 10,300, placement repair 19,600). At 50% that needs 508,000 um2 beside the
-# four banks (1,055,785 um2), 984 um of core height, so 260 rows (982.80 um).
-# The tree and hold repair should bring the routed partition to about 52%.
-export DIE_AREA = 0 0 1609.44 1005.48
-export CORE_AREA = 10.08 11.34 1599.36 994.14
+# grid (1589.28 um). Core height: 292 rows (1103.76 um), which leaves a logic
+# strip of 430.84 um between the bank rows. At 260 rows (52% utilisation)
+# and at 276 the strip overflowed in global routing with the adjustments
+# that let detailed routing finish; 292 rows routed with none.
+export DIE_AREA = 0 0 1609.44 1126.44
+export CORE_AREA = 10.08 11.34 1599.36 1115.10
 export BANK_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
@@ -72,10 +71,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
-# Antenna repair during global routing ran for over ten minutes in an
-# incremental reroute of the congested partition without finishing, so
-# diodes are added only after detailed routing, in at most two rounds.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
