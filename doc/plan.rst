@@ -524,22 +524,27 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 1609.44 x 1005.48 um. Its two macro rows hold two 784.48 um
+The partition is 1609.44 x 1126.44 um. Its two macro rows hold two 784.48 um
 wide banks each, side by side with a 20 um gap (1,589.28 um of core on the
 0.48 um site grid), and a 10 um core margin on each side. The upper banks are
 placed R0 with their pins facing down, the lower banks MX facing up, and the
 logic strip runs between them with the ``A_DOUT`` capture flops in the two rows
-beside each bank's pins. Two rows of 336.46 um take 672.92 um of the height.
+beside each bank's pins. Two rows of 336.46 um take 672.92 um of the core's
+1,103.76 um (292 rows), which leaves a strip of 430.84 um.
 
 Utilisation is the placed standard-cell area (no fill) over the core area less
-the macros, and is held at 52% on the routed partition. The plan's first
-estimate was 1610 x 1180 um, from 17,000 cells of 25.8 um2 on average. The
-first synthesis and placement gave less: 204,900 um2 of cells from synthesis,
-19,200 um2 more for scan flops, 10,300 um2 of reset ties and 19,600 um2 of
-placement repair, 254,000 um2 in all. At 50% before the clock tree that needs
-508,000 um2 beside the four banks (1,055,785 um2), so the core is 984 um high,
-rounded to 260 rows (982.80 um). The tree and hold repair are expected to
-bring the routed partition to about 52%. The height is fixed from here on.
+the macros. The first estimate was 1610 x 1180 um, from 17,000 cells of
+25.8 um2 on average. The first synthesis and placement gave 254,000 um2 of
+cells, so a core of 260 rows held them at 52% before the clock tree. That
+floorplan did not route. Every port is on the west edge, each bank's data pins
+are spread over its 784 um width, and the window and ranking logic gathers all
+256 bits, so the strip is crossed mostly east to west on Metal3 and Metal5.
+Global routing with the adjustments that a finished detailed route needs (0.65
+on Metal2, 0.5 on Metal3, 0.15 above) overflowed at 260 rows, still overflowed
+at 276 rows after 24 rounds, and ended with no overflow and 0.37 ns of slack at
+292 rows, at 39% utilisation.
+The partition therefore misses the 52% target by design. The spare strip
+height is routing capacity, and the height is fixed from here on.
 
 Ports are on the west edge (Metal3) within the logic strip. Signals route on
 Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that cross the
