@@ -70,6 +70,7 @@ export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/after_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

@@ -12,6 +12,7 @@ report_worst_slack -min
 
 # REPAIR
 repair_timing_helper
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 report_worst_slack -max
