@@ -17,7 +17,7 @@ bench:
 check-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -x floorplan_bad.mk tests/cases $(BUILD)/cases
+	diff -r -x floorplan_bad.mk -x physical -x scan_chains tests/cases $(BUILD)/cases
 	@echo "cases: PASS"
 
 check-bank-map:
@@ -67,8 +67,47 @@ early: part-early top-early
 top-early-synth: top-synth
 	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
+# OWN MEASUREMENTS
+# Each group keeps its own make file and runs as a sub-make, so that its
+# variables stay apart from the flow's. Every check also runs its bad case.
+.PHONY: netlist-checks measure-timing measure-physical own-checks own-checks-bad-cases
+
+netlist-checks:
+	$(MAKE) -f tb/netlist/netlist.mk netlist-checks
+
+measure-timing:
+	$(MAKE) -f scripts/measure/timing.mk measure measure-bad
+
+measure-physical:
+	$(MAKE) -f scripts/measure/physical.mk physical physical-bad
+
+# The bad cases that need no layout, for CI.
+own-checks-bad-cases:
+	$(MAKE) -f tb/netlist/netlist.mk check-chains-bad
+	$(MAKE) -f scripts/measure/physical.mk utilisation-bad channels-bad tm2-spacing-bad
+
+# SIGN-OFF
+# Every level from RTL to GDS, the command on each, then our own checks. A
+# failing step does not stop the rest, and the summary names every failure.
+OWN_CHECKS = netlist-checks measure-timing measure-physical
+
+signoff: part-final part-views top-final
+	@failed=""; \
+	for level in adige_part adige_top; do \
+	  $(SIGNOFF) signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff_$$level.log 2>&1 \
+	    || failed="$$failed $$level"; \
+	  tail -1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -E ": (PASS|FAIL)" $(BUILD)/$$check.log | tail -20; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
+
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-cases x-reset function mutants part-ci part-ci-early check-floorplan-ci top-early-synth
+ci: check-bank-map check-cases x-reset function mutants part-ci part-ci-early check-floorplan-ci top-early-synth \
+    own-checks-bad-cases
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff

@@ -1,0 +1,128 @@
+# PATHS
+PHYSICAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+PHYSICAL_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+PHYSICAL_BUILD ?= $(PHYSICAL_ROOT)/build/measure/physical
+PHYSICAL_CASES = $(PHYSICAL_ROOT)/tests/cases/physical
+PHYSICAL_OPENROAD = openroad -no_init -exit -threads 3
+PHYSICAL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_stdcell.lef
+
+# Every input defaults to the final results. Before routing, point them at an
+# earlier stage, for example UTILISATION_DB=.../4_cts.odb, and leave the
+# SPEF variables empty so that parasitics are estimated.
+PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base
+PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/base
+UTILISATION_DB ?= $(PHYSICAL_PART)/6_final.odb
+CHANNELS_DB ?= $(PHYSICAL_TOP)/6_final.odb
+TM2_GDS ?= $(PHYSICAL_TOP)/6_final.gds
+TM2_TOP ?= adige_top
+TM2_DB ?= $(PHYSICAL_TOP)/6_final.odb
+IR_PART_DB ?= $(PHYSICAL_PART)/6_final.odb
+IR_PART_SDC ?= $(PHYSICAL_PART)/6_final.sdc
+IR_PART_SPEF ?= $(PHYSICAL_PART)/6_final.spef
+IR_TOP_DB ?= $(PHYSICAL_TOP)/6_final.odb
+IR_TOP_SDC ?= $(PHYSICAL_TOP)/6_final.sdc
+IR_TOP_SPEF ?= $(PHYSICAL_TOP)/6_final.spef
+IR_PART_VIEW ?= $(PHYSICAL_ROOT)/build/flow/adige_part/views/adige_part_typ.lib
+
+.PHONY: physical utilisation utilisation-bad channels channels-bad tm2-spacing tm2-spacing-db tm2-spacing-bad \
+        ir-second ir-second-bad physical-bad
+
+physical: utilisation channels tm2-spacing ir-second
+physical-bad: utilisation-bad channels-bad tm2-spacing-bad ir-second-bad
+
+$(PHYSICAL_BUILD):
+	mkdir -p $@
+
+# UTILISATION
+utilisation: | $(PHYSICAL_BUILD)
+	cd $(PHYSICAL_ROOT) && MEASURE_DB=$(UTILISATION_DB) $(PHYSICAL_OPENROAD) scripts/measure/utilisation.tcl \
+	  > $(PHYSICAL_BUILD)/utilisation.log; status=$$?; grep "^utilisation:" $(PHYSICAL_BUILD)/utilisation.log; exit $$status
+
+utilisation-bad: | $(PHYSICAL_BUILD)
+	cd $(PHYSICAL_ROOT) && ! MEASURE_DB=$(PHYSICAL_CASES)/utilisation_bad.def MEASURE_LEFS="$(PHYSICAL_LEFS)" \
+	  $(PHYSICAL_OPENROAD) scripts/measure/utilisation.tcl > $(PHYSICAL_BUILD)/utilisation_bad.log
+	grep "^utilisation: FAIL" $(PHYSICAL_BUILD)/utilisation_bad.log
+	@echo "utilisation bad case: FAILS as it should"
+
+# CHANNELS
+channels: | $(PHYSICAL_BUILD)
+	cd $(PHYSICAL_ROOT) && MEASURE_DB=$(CHANNELS_DB) $(PHYSICAL_OPENROAD) scripts/measure/channels.tcl \
+	  > $(PHYSICAL_BUILD)/channels.log; status=$$?; grep "channel" $(PHYSICAL_BUILD)/channels.log; exit $$status
+
+# The stub partition is 100 x 50 um. Its four copies leave a 60 um channel
+# and an abutment, each of which must fail.
+channels-bad: | $(PHYSICAL_BUILD)
+	cd $(PHYSICAL_ROOT) && ! MEASURE_DB=$(PHYSICAL_CASES)/channels_bad.def \
+	  MEASURE_LEFS="$(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_CASES)/partition_stub.lef" \
+	  $(PHYSICAL_OPENROAD) scripts/measure/channels.tcl > $(PHYSICAL_BUILD)/channels_bad.log
+	grep "^channels: FAIL" $(PHYSICAL_BUILD)/channels_bad.log
+	@echo "channels bad case: FAILS as it should"
+
+# TOPMETAL2 SPACING
+tm2-spacing: | $(PHYSICAL_BUILD)
+	$(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/tm2_spacing.py $(TM2_GDS) --top $(TM2_TOP) \
+	  --markers $(PHYSICAL_BUILD)/tm2_spacing.lyrdb
+
+# Before the GDS exists, the supply wires and pins of a database stand in.
+tm2-spacing-db: | $(PHYSICAL_BUILD)
+	cd $(PHYSICAL_ROOT) && MEASURE_DB=$(TM2_DB) MEASURE_BOXES=$(PHYSICAL_BUILD)/tm2_boxes.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/tm2_shapes.tcl > $(PHYSICAL_BUILD)/tm2_shapes.log
+	$(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/tm2_spacing.py $(PHYSICAL_BUILD)/tm2_boxes.txt
+
+tm2-spacing-bad: | $(PHYSICAL_BUILD)
+	$(PHYSICAL_PYTHON) $(PHYSICAL_CASES)/tm2_lines.py $(PHYSICAL_BUILD)/tm2_cases
+	$(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/tm2_spacing.py $(PHYSICAL_BUILD)/tm2_cases/tm2_good.gds
+	! $(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/tm2_spacing.py $(PHYSICAL_BUILD)/tm2_cases/tm2_bad.gds \
+	  > $(PHYSICAL_BUILD)/tm2_bad.log
+	grep "^tm2-spacing: FAIL.*closest 4.00 um" $(PHYSICAL_BUILD)/tm2_bad.log
+	@echo "tm2-spacing bad case: FAILS as it should"
+
+# BIST ACTIVITY
+# The bench's BIST run (+test=bist +seed=8) under a wrapper that counts the
+# SRAM enables.
+PHYSICAL_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+PHYSICAL_RTL = $(PHYSICAL_ROOT)/rtl/top/adige_top_pkg.sv \
+              $(filter-out %/adige_top_pkg.sv,$(sort $(wildcard $(PHYSICAL_ROOT)/rtl/common/*.sv $(PHYSICAL_ROOT)/rtl/part/*.sv $(PHYSICAL_ROOT)/rtl/top/*.sv)))
+PHYSICAL_BENCH = $(PHYSICAL_CELLS)/sg13g2_udp.v $(PHYSICAL_CELLS)/sg13g2_stdcell.v $(sort $(wildcard $(PHYSICAL_ROOT)/tb/models/*.v)) \
+                $(PHYSICAL_ROOT)/tb/adige_tb.sv $(PHYSICAL_ROOT)/scripts/measure/bist_activity.sv
+PHYSICAL_ACTIVITY = $(PHYSICAL_BUILD)/bist_activity.txt
+
+$(PHYSICAL_ACTIVITY): $(PHYSICAL_RTL) $(PHYSICAL_BENCH) | $(PHYSICAL_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --build-jobs 3 \
+	  --top-module bist_activity -Mdir $(PHYSICAL_BUILD)/activity -o bist_activity \
+	  $(PHYSICAL_RTL) $(PHYSICAL_BENCH) > $(PHYSICAL_BUILD)/activity_build.log 2>&1
+	cd $(PHYSICAL_ROOT) && $(PHYSICAL_BUILD)/activity/bist_activity +test=bist +seed=8 +period_ns=10 > $@.new
+	grep -q "^ACTIVITY end" $@.new
+	mv $@.new $@
+
+# IR DROP IN BIST
+# The partition runs first and writes its power, which the top spreads over
+# each partition's supply pins.
+IR_PART = MEASURE_DB=$(IR_PART_DB) IR_SDC=$(IR_PART_SDC) IR_SPEF=$(IR_PART_SPEF) IR_WORK=$(PHYSICAL_BUILD)/ir \
+          IR_LIBS="$(PHYSICAL_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PHYSICAL_KIT)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib"
+IR_TOP = MEASURE_DB=$(IR_TOP_DB) IR_SDC=$(IR_TOP_SDC) IR_SPEF=$(IR_TOP_SPEF) IR_WORK=$(PHYSICAL_BUILD)/ir \
+         IR_LIBS="$(PHYSICAL_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PHYSICAL_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(IR_PART_VIEW)"
+
+ir-second: $(PHYSICAL_ACTIVITY)
+	cd $(PHYSICAL_ROOT) && status=0; \
+	rm -f $(PHYSICAL_BUILD)/ir/partition_power.txt; \
+	$(IR_PART) IR_ACTIVITY=$(PHYSICAL_ACTIVITY) IR_POWER_OUT=$(PHYSICAL_BUILD)/ir/partition_power.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/ir_part.log || status=1; \
+	grep "^ir-second:" $(PHYSICAL_BUILD)/ir_part.log; \
+	$(IR_TOP) IR_ACTIVITY=$(PHYSICAL_ACTIVITY) IR_PARTITION_POWER=$(PHYSICAL_BUILD)/ir/partition_power.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/ir_top.log || status=1; \
+	grep "^ir-second:" $(PHYSICAL_BUILD)/ir_top.log; \
+	exit $$status
+
+# A cut-off activity record must stop the partition's run, and partitions of
+# 2 W each must break the top's limit on any grid the top can have.
+ir-second-bad: $(PHYSICAL_ACTIVITY)
+	cd $(PHYSICAL_ROOT) && ! $(IR_PART) IR_ACTIVITY=$(PHYSICAL_CASES)/bist_activity_truncated.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/ir_truncated.log
+	grep "^ir-second: FAIL, .* holds no complete BIST window" $(PHYSICAL_BUILD)/ir_truncated.log
+	cd $(PHYSICAL_ROOT) && ! $(IR_TOP) IR_ACTIVITY=$(PHYSICAL_ACTIVITY) IR_PARTITION_POWER=$(PHYSICAL_CASES)/partition_power_heavy.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/ir_heavy.log
+	grep "^ir-second: FAIL, adige_top .* at 1.25x: VDD" $(PHYSICAL_BUILD)/ir_heavy.log
+	@echo "ir-second bad cases: FAIL as they should"
