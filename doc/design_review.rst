@@ -139,7 +139,7 @@ instead.
      - Forward corrections are limited to 16 stored ticks, larger steps are
        time breaks, and the slice is derived so that a pass plus 16 stays below
        64 stored ticks. This holds for timestamps that follow real time.
-       Chained corrections faster than real time are R15, still open.
+       Chained corrections faster than real time are R15.
      - test=timebase
    * - R13
      - After ``SLICE`` changed from 2 to 1, stored stamps ``t[8:2]`` were
@@ -169,12 +169,14 @@ instead.
        drains after a break, or when ``TICK_CYCLES`` is shorter than the
        sensor tick.
      - high
-     - Open. Proposed: the time base makes an event a break when its stamp is
-       more than 63 stored ticks ahead of the sweep time of one worst pass
-       (11,520 cycles) earlier. Until then the plan limits the stream to
-       stamps that follow real time and ``TICK_CYCLES`` to 0 or at least the
-       sensor tick.
-     - none
+     - The time base samples ``time_now`` every 3,400 cycles and keeps five
+       samples. The oldest is older than the worst pass, which is 13,441
+       cycles once idle cycles between slots are counted. An event whose
+       effective stamp is 64 or more stored ticks past it is a break, and so
+       is the next event once ``T`` itself gets that far. ``T``'s count stops
+       during a break, so the refill and the sweep run at the break event's
+       time.
+     - test=guard
    * - R16
      - SLICE 2 and ``T`` at 101. A late event (t = 96) takes 101 as its
        effective time and is a corner in tile A, whose record gets

@@ -209,9 +209,9 @@ Time base
 The top keeps the current time ``T``, 13 bits in sensor ticks. When
 ``TICK_CYCLES`` is not zero, ``T`` advances by one every ``TICK_CYCLES``
 cycles, except while an event waits at ``ev_in`` (valid high, not yet taken)
-or has been taken but not yet compared with ``T``,
-and the count restarts whenever an event moves ``T``. ``T`` never steps back
-outside a time break.
+or has been taken but not yet compared with ``T``, and while a time break is
+in progress. The count restarts whenever an event moves ``T``. ``T`` never
+steps back outside a time break.
 
 Each event is compared with ``T`` in sensor ticks, ``D = t - T`` taken as a
 signed 13-bit number, against the window ``W = 16 * 2^SLICE`` (16 stored
@@ -227,6 +227,7 @@ first after reset  a time break
 first after a      a time break
 ``SLICE`` change
 first after BIST   a time break
+sweep guard        a time break, see below
 ================== =================================================================
 
 A time break waits until every earlier event has finished in every partition
@@ -238,10 +239,10 @@ latency limit does not apply to it. Effective times therefore never decrease
 between two breaks.
 
 The stored timestamp of an event is its effective time ``e[SLICE+6:SLICE]``.
-Its ring test uses that stamp as the present. With ``TICK_CYCLES`` at 0 the
-tags depend only on the event stream and the registers. With the count
-running they depend also on the idle time between events at ``ev_in``, and
-never on back-pressure at the outputs.
+Its ring test uses that stamp as the present. Outside the sweep guard below,
+the tags depend only on the event stream and the registers when
+``TICK_CYCLES`` is 0. With the count running they depend also on the idle
+time between events at ``ev_in``, and never on back-pressure at the outputs.
 
 The time sent to the partitions (``time_now``) is ``T`` in stored ticks when
 no event is in flight, and otherwise the effective time of the oldest event in
@@ -250,6 +251,27 @@ stamp it has written, so the sweep never passes an event that is waiting in
 that stripe and never takes a byte written ahead of ``time_now`` as expired.
 The segment time used for aging is ``T``, held the same way behind every
 corner not yet applied.
+
+Sweep guard
+~~~~~~~~~~~
+
+Every 3,400 cycles the top samples ``time_now`` and keeps the last five
+samples. The oldest of them is the guard time ``G``, so between breaks ``G``
+is at least ``time_now`` of 17,000 cycles earlier and at most ``time_now`` of
+13,600 cycles earlier. The guard adds two time breaks:
+
+- An event whose effective stamp would be 64 or more stored ticks ahead of
+  ``G`` is a time break.
+- Once the stored stamp of ``T`` is 64 or more ahead of ``G``, the next event
+  is a time break whatever its stamp, even if ``G`` has caught up by then.
+
+A time break sets all five samples to the stored stamp of the break event and
+restarts the 3,400-cycle count, and ``rst_n`` clears both. ``G`` is therefore
+the stamp of the last break for at least 13,600 cycles after it. Whether an
+event is a guard break depends on the cycle timing of the stream and on how
+long events stayed in flight. A stream in which neither ``T`` nor any
+effective stamp gets 64 stored ticks ahead of ``time_now`` of 17,000 cycles
+earlier never meets the guard.
 
 Corner rule
 -----------

@@ -124,10 +124,23 @@ When an event writes a byte of the word between the sweep's read and its
 write-back, only that event's byte is taken out of the sweep's mask, and the
 other expired bytes are still rewritten (review R4).
 
-A word needs at most two accesses per visit, and every bank has at least one
-idle cycle per slot. A full pass at full load therefore takes at most 960 x 2 =
-1,920 slots, which is 11,520 cycles or 115.2 us. A quiet stripe sweeps in 1,920
-cycles.
+A visit is a read in an idle cycle of the bank, two cycles while the macro
+and the capture flop deliver the word, and a write-back in the next idle
+cycle, so a quiet stripe sweeps in 960 x 4 = 3,840 cycles. In the busiest
+slots a bank is idle only in step 4 or only in step 5, so the read and the
+write-back of one word fall in different slots, and with slots back to back a
+word takes two of them. A full pass then takes 1,920 slots, 11,520 cycles. The
+stream can also leave single idle cycles between slots. Those that fall while
+the sweep waits on the macro are of no use to it and delay the next slot, which
+adds at most two cycles per word. We enumerated the busy pattern of every bank
+for every event position, copies included, and played the sweep's state machine
+against the worst sequence of slots and idle cycles:
+
+- at most 13,441 cycles between two reads of one word (14 cycles per word), and
+  11,523 with the slots back to back
+- at most 9 cycles from a read to its write-back
+
+We take 13,441 cycles (134 us) as the worst pass.
 
 Corner test
 -----------
@@ -210,56 +223,112 @@ base"). The derivations below rest on these properties:
 - The sweep time is ``T`` when no event is in flight, and otherwise the
   effective time of the oldest event in flight. The surface is never swept ahead
   of an event that is still to be tested.
+- ``T``'s own count also stops during a break, so the refill and the sweep that
+  follows it run at the break event's own time. Otherwise, with the count
+  running, the sweep could pass the break event before its test (review R9).
 
 Timestamp slice
 ~~~~~~~~~~~~~~~
 
 A byte rewritten at sweep time ``s`` holds ``s - 64`` and is read correctly as
-long as every stamp that tests it is at most ``s + 63``. The next visit comes
-within one pass, 11,520 cycles at most. Over that pass ``T`` advances by the
-ticks that elapse, and a forward correction of up to 16 stored ticks can come
-on top. With a stored tick of ``τ`` cycles, the pass crosses at most
-``ceil(11,520 / τ)`` tick boundaries, so we need:
+long as every stamp that tests it is at most ``s + 63``. An event byte written
+at ``e0`` and left live by a visit at ``s`` has ``e0 >= s - 63`` and is read
+correctly up to ``s + 64``, so the rewritten byte sets the bound. The next
+visit comes within one pass, 13,441 cycles at most. For a stream that follows
+real time, ``T`` advances over that pass by the ticks that elapse, and a forward
+correction of up to 16 stored ticks can come on top. With a stored tick of
+``τ`` cycles the pass crosses at most ``ceil(13,441 / τ)`` tick boundaries, so
+the surface alone needs ``ceil(13,441 / τ) + 16 <= 63``, which holds for ``τ >=
+286`` cycles.
 
-- ``ceil(11,520 / τ) + 16 <= 63``, which holds for ``τ >= 11,520 / 47 = 245.1``
-  cycles (2.45 us)
+The sweep guard below compares stamps with a sample of the sweep time that is
+up to 17,000 cycles old, so a stream in real time meets it unless ``ceil(17,000
+/ τ) + 16 <= 63``. That holds for ``τ >= 17,000 / 47 = 362`` cycles, and sets
+the slice.
 
-The stored tick is ``2^SLICE`` sensor ticks. For the 1 us tick of our sensor,
-SLICE 1 gives 57.6 stored ticks per pass and leaves 6.4, too little for the
-16-tick correction window. SLICE 2 gives 28.8 and leaves 35, so 2 is the
-smallest slice for a 1 us tick and is the reset value. The horizon of 64
-stored ticks is then 256 us.
+The stored tick is ``2^SLICE`` sensor ticks. For the 1 us tick of our sensor
+(``TICK_CYCLES`` 100), SLICE 2 gives ``τ = 400``. A stamp then reaches at most
+``ceil(17,000 / 400) + 16 = 59`` stored ticks past the guard time, which leaves
+4 stored ticks (1,600 cycles) for the time that the oldest event stays in
+flight. SLICE 1 gives 85 + 16 and would break a stream in real time every few
+hundred microseconds. So 2 is the smallest slice for a 1 us tick and is the
+reset value. The horizon of 64 stored ticks is then 256 us.
 
 ===== ============ ================================
-SLICE stored tick  shortest sensor tick allowed
+SLICE stored tick  shortest sensor tick
 ===== ============ ================================
-0     1 tick       2.46 us (246 cycles)
-1     2 ticks      1.23 us (123 cycles)
-2     4 ticks      0.62 us (62 cycles)
-3     8 ticks      0.31 us (31 cycles)
-4     16 ticks     0.16 us (16 cycles)
-5     32 ticks     0.08 us (8 cycles)
-6     64 ticks     0.04 us (4 cycles)
+0     1 tick       3.62 us (362 cycles)
+1     2 ticks      1.81 us (181 cycles)
+2     4 ticks      0.91 us (91 cycles)
+3     8 ticks      0.46 us (46 cycles)
+4     16 ticks     0.23 us (23 cycles)
+5     32 ticks     0.12 us (12 cycles)
+6     64 ticks     0.06 us (6 cycles)
 ===== ============ ================================
 
-The same bound holds for ``T``'s own count, so ``TICK_CYCLES`` must be 0 or
+The same bound holds for ``T``'s own count, so ``TICK_CYCLES`` should be 0 or
 at least the sensor tick in cycles.
 
-The bound takes the advance of ``T`` from real time. It holds when the
-timestamps of the events follow real time, and fails when they advance faster.
-That happens when a recorded stream is replayed at full rate and when several
-events in a row each correct ``T`` forward by up to 16 ticks. A word can then
-stay unvisited while ``T`` moves 64 stored ticks past its stamp, and an expired
-byte reads as new. The interface note has no guard against this (review R15).
-Until it has one, the block is specified for streams in which any two events
-taken ``n`` cycles apart differ by at most ``n / τ + 16`` stored ticks.
+Sweep guard
+~~~~~~~~~~~
+
+The bound above assumes that stamps follow real time. They run ahead of it
+when a recorded stream is replayed at full rate, when several events in a row
+each correct ``T`` forward by up to 16 stored ticks, when a backlog drains after
+a break, and when ``TICK_CYCLES`` is shorter than the sensor tick. A word can
+then stay unvisited while the stamps move 64 stored ticks past the sweep time
+of its last visit, and an expired byte reads as new (review R15). The time base
+turns every such event into a time break.
+
+The top samples ``time_now`` every 3,400 cycles into a chain of five 7-bit
+registers, and the oldest register is the guard time ``G``. It was sampled
+between 4 x 3,400 = 13,600 and 5 x 3,400 = 17,000 cycles ago. An event is a
+break when its effective stamp is 64 or more stored ticks past ``G``. The proof
+takes an event compared with ``T`` at cycle ``c`` and one word that it reads:
+
+- The event reads the word at ``c + 3`` or later. The last visit whose
+  write-back the read sees began with a read at ``v``, and the next visit's
+  write-back lands at most 13,441 + 9 cycles after ``v``. With two cycles for
+  the access register and the macro, ``v >= c + 3 - 13,452``.
+- The sweep time at ``v`` is at least ``time_now`` of three cycles before. One
+  cycle is the partition's port register, and the sweep-time register takes
+  another two when a slot writes its byte in the cycle before. ``time_now``
+  never decreases between breaks, so that sweep time is at least ``time_now``
+  of cycle ``c - 13,452``.
+- ``G`` is ``time_now`` of cycle ``c - 13,600`` or earlier, so it is no newer
+  than the sweep time of the visit, and a stamp at most ``G + 63`` reads the
+  byte correctly. 148 cycles of margin remain.
+
+The sweep also checks each byte against its own sweep time, which must stay
+within 63 stored ticks of the previous visit's. That time is the newer of
+``time_now`` and the stamps written in the stripe. The stamps pass the guard
+by the same argument, and ``time_now`` is never ahead of ``T``. ``T`` can run
+ahead by its own count, and the 7-bit difference from ``G`` would wrap after
+128 stored ticks. The time base therefore watches ``T`` against ``G`` in every
+cycle. ``T`` gains at most one stored tick per cycle, and an event moves it only
+to a stamp that has passed the guard, so the difference is seen at 64 before it
+can wrap. From then on the next event is a break, because the sweep may already
+have misread the surface.
+
+At a break the refill writes every word at the break event's stamp, which acts
+as a visit at that time, and the five samples are loaded with the same stamp.
+The 3,400-cycle count restarts, so ``G`` keeps that stamp for 17,000 cycles.
+
+The guard costs 47 flops (the five samples and a 12-bit count) and two 7-bit
+subtractors. A Yosys synthesis of ``adige_ingress`` alone on the typical
+library grows from 1,737 cells (29,802 um2) to 1,970 cells (34,022 um2). The
+stamp's difference is formed from the input word beside the
+window decision and joins it in the last gate, so it does not lengthen the
+port path. A real-time stream at the slowest legal setting stays clear of the
+guard as derived above, and a stream that runs ahead pays about 1,000 cycles
+per break instead of wrong tags.
 
 Time breaks
 ~~~~~~~~~~~
 
 A break occurs on the first event after reset, the first after a change of
-``SLICE``, the first after BIST mode, and on any event outside the correction
-window. The time base then withholds ``ev_in`` credits and waits until every
+``SLICE``, the first after BIST mode, on any event outside the correction
+window, and on the sweep guard. The time base then withholds ``ev_in`` credits and waits until every
 earlier event has finished in every partition (``ev_in_idle`` high in all
 four). Only then does it set ``T`` to ``t``, pulse ``time_fill`` and wait for
 ``time_fill_busy`` to fall everywhere before it takes the event. The fill writes
@@ -273,12 +342,13 @@ cycles and a few cycles of hand-over, about 1,000 cycles in all.
 Limits of use
 ~~~~~~~~~~~~~
 
-The block relies on the sensor's timestamps following real time. A stream
-whose stamps run ahead of it (a replay at full rate, chained forward
-corrections, or ``TICK_CYCLES`` shorter than the sensor tick) can advance the
-time by more than 63 stored ticks between two sweep visits of one word, and an
-expired pixel then reads as live again (review R15). The host keeps
-``TICK_CYCLES`` at 0 or at least the sensor tick.
+Tags no longer depend on the stream following real time, but every event that
+runs 64 stored ticks ahead of the guard time costs a break and a refill. To
+avoid needless breaks, a replayed stream is sent at its recorded rate or
+slower, and the host keeps ``TICK_CYCLES`` at 0 or at least the sensor tick.
+An output hold while the
+input is idle and the count runs can also cost a break after 16 to 256 us,
+because the sweep stays at the time of the held events while ``T`` moves on.
 
 Segment unit
 ------------

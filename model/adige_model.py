@@ -1,3 +1,4 @@
+import collections
 import dataclasses
 
 # REGISTER NUMBERS
@@ -33,6 +34,9 @@ HORIZON = 64
 TIME_BITS = 13
 TIME_MOD = 1 << TIME_BITS
 CORRECTION = 16
+GUARD_INTERVAL = 3400        # cycles between two samples of the sweep time
+GUARD_SAMPLES = 5
+GUARD_AGE = GUARD_SAMPLES * GUARD_INTERVAL + 100     # cycles after a quiet moment when no guard sample is older
 
 INNER = [(0, -3), (1, -3), (2, -2), (3, -1), (3, 0), (3, 1), (2, 2), (1, 3),
          (0, 3), (-1, 3), (-2, 2), (-3, 1), (-3, 0), (-3, -1), (-2, -2), (-1, -3)]
@@ -131,10 +135,19 @@ class Adige:
 
     With naive_ages the sweep is left out, so ages wrap modulo 128. That variant only serves to show
     that a directed stimulus would expose a missing sweep.
+
+    The model keeps a floor under the guard time of the hardware: the stored time of the last break
+    or settle, or of a quiet moment followed by at least GUARD_AGE cycles of declared waits. Every
+    event up to 63 stored ticks past the floor passes the guard. An event further ahead is a guard
+    break only if it comes within 13,600 cycles of the last settle or break, which the model cannot
+    see. By default such an event is a stimulus error. With guard_breaks the stimulus vouches for the
+    timing and the model takes the break. The same holds for T running there on its own, which the
+    stimulus declares with the lower bound of free_run.
     """
 
-    def __init__(self, naive_ages=False):
+    def __init__(self, naive_ages=False, guard_breaks=False):
         self.naive_ages = naive_ages
+        self.guard_breaks = guard_breaks
         self.releases = []
         self.reset()
 
@@ -150,11 +163,14 @@ class Adige:
         self.break_pending = True
         self.time_known = True
         self.drift = None
+        self.least_drift = 0
         self.surface = {}
         self.fill_stamp = 0
         self.records = {}
         self.unsettled = {}
         self.stored_at_settle = None
+        self.cycles = 0
+        self.quiet_marks = collections.deque()
 
     def bist(self):
         self.break_pending = True
@@ -162,9 +178,21 @@ class Adige:
         self.unsettled = {}
 
     def settle(self):
-        """A quiet wait long enough for a full surface sweep and a full aging pass."""
+        """A quiet wait long enough for a full surface sweep, a full aging pass and a new set of guard samples."""
         self.unsettled = {}
         self.stored_at_settle = self.stored_time()
+
+    def quiet(self):
+        """Nothing is in flight from here to the next event."""
+        self.quiet_marks.append((self.cycles, self.stored_time()))
+
+    def elapse(self, cycles):
+        """At least this many cycles pass before the next event."""
+        self.cycles += cycles
+        while self.quiet_marks and self.cycles - self.quiet_marks[0][0] >= GUARD_AGE:
+            _, stored = self.quiet_marks.popleft()
+            if self.stored_at_settle is not None:
+                self.stored_at_settle = max(self.stored_at_settle, stored)
 
     # REGISTER PORT
     def write(self, address, data):
@@ -213,20 +241,31 @@ class Adige:
     def stored_time(self):
         return self.time_unwrapped >> self.registers[SLICE]
 
-    def free_run(self, ticks):
-        """T ran free for at most a number of ticks since the model last set it."""
+    def free_run(self, ticks, least=0):
+        """T ran free for at most a number of ticks since the model last set it, and at least least."""
         self.time_known = False
         self.drift = ticks
+        self.least_drift = least
+        if self.stored_at_settle is None:
+            return
+        slice = self.registers[SLICE]
+        if ((self.time_unwrapped + least) >> slice) - self.stored_at_settle >= HORIZON:
+            if not self.guard_breaks:
+                raise ModelError("T ran a horizon past the last settle")
+            self.break_pending = True
+        elif ((self.time_unwrapped + ticks) >> slice) - self.stored_at_settle >= HORIZON:
+            raise ModelError("the guard decision depends on how far T ran free")
 
     def advance_time(self, t):
         window = CORRECTION << self.registers[SLICE]
         d = signed(t - self.time, TIME_BITS)
         ahead = 0 if self.time_known or self.drift is None else self.drift
-        offsets = [signed(t - self.time - step, TIME_BITS) for step in range(ahead + 1)]
+        least = 0 if self.time_known or self.drift is None else self.least_drift
+        offsets = [signed(t - self.time - step, TIME_BITS) for step in range(least, ahead + 1)]
         breaks = {self.break_pending or not -window <= offset <= window for offset in offsets}
         if len(breaks) > 1:
             raise ModelError("the time decision depends on how far T ran free")
-        if breaks.pop():
+        if breaks.pop() or self.guard_break(d):
             self.flush()
             self.unsettled = {}
             self.breaks += 1
@@ -238,6 +277,7 @@ class Adige:
             self.surface = {}
             self.fill_stamp = self.stored_time() - HORIZON
             self.stored_at_settle = self.stored_time()
+            self.quiet_marks.clear()
             return True
         if not self.time_known:
             if self.drift is None or min(offsets) < 0:
@@ -247,9 +287,18 @@ class Adige:
         if d >= 0:
             self.time_unwrapped += d
             self.time = t
-        if self.stored_at_settle is not None and self.stored_time() - self.stored_at_settle >= HORIZON:
-            raise ModelError("time ran a horizon past the last sweep settle")
         return False
+
+    def guard_break(self, d):
+        """The effective stamp a horizon past the guard time. T running there alone is taken in free_run."""
+        if self.stored_at_settle is None:
+            return False
+        stamp = (self.time_unwrapped + max(d, 0)) >> self.registers[SLICE]
+        if stamp - self.stored_at_settle < HORIZON:
+            return False
+        if not self.guard_breaks:
+            raise ModelError("time ran a horizon past the last settle")
+        return True
 
     # CORNER TEST
     def age_of(self, x, y, polarity, stamp):

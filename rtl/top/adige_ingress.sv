@@ -51,6 +51,8 @@ module adige_ingress
   localparam logic [ORDER_BITS-1:0] ORDER_FULL = ORDER_BITS'(QUEUE_DEPTH);
   localparam logic [2:0] PART_CREDITS = 3'd4;
   localparam logic [2:0] QUIET_CYCLES = 3'd7;   // a partition's idle flag is trusted this long after a send
+  localparam int GUARD_INTERVAL = 3400;         // cycles between two samples of time_now
+  localparam int GUARD_SAMPLES = 5;
 
   // SKID REGISTER
   logic        skid_valid;
@@ -113,6 +115,15 @@ module adige_ingress
   logic        source_break;
   logic        use_base;
   logic        advance;
+
+  // SWEEP GUARD
+  logic [11:0]                   guard_count;
+  logic [GUARD_SAMPLES-1:0][6:0] guard_sample;
+  logic [6:0]                    guard_time;    // time_now 13,600 to 17,000 cycles ago
+  logic [6:0]                    guard_lead;    // T past the guard time, stored ticks
+  logic                          guard_stale;
+  logic [6:0]                    guard_reach;   // event stamp past the guard time
+  logic                          guard_forward;
 
   // INPUT REGISTER
   logic            in_valid;
@@ -264,7 +275,35 @@ module adige_ingress
   // decide at both ends and within the base's own stored tick.
   assign forward = (stored_forward && !edge_forward && !same_tick) || (edge_forward && fine_behind) || (same_tick && fine_ahead);
   assign late = (stored_late && !edge_late) || (edge_late && fine_ahead) || (same_tick && !fine_ahead);
-  assign source_break = !source_invalid && (break_pending || !(forward || late));
+
+  // SWEEP GUARD
+  // The oldest sample of time_now is older than any sweep visit, so an effective stamp 64 or more past
+  // it could read an expired byte as new and makes a break. Once T itself gets that far the sweep may
+  // have misread the surface already, so the next event is a break whatever its stamp. T gains at most
+  // one stored tick per cycle, so its difference is caught before it wraps. The stamp's difference
+  // runs beside the window masks and meets them only in the last gate.
+  assign guard_time = guard_sample[GUARD_SAMPLES-1];
+  assign guard_lead = base_stamp - guard_time;
+  assign guard_stale = guard_lead[6];
+  assign guard_reach = source_stored - guard_time;
+  assign guard_forward = forward && guard_reach[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_count <= '0;
+      guard_sample <= '0;
+    end else if (break_set) begin
+      guard_count <= '0;
+      guard_sample <= {GUARD_SAMPLES{stored_stamp(in_word[31:19], slice)}};
+    end else if (guard_count == 12'(GUARD_INTERVAL - 1)) begin
+      guard_count <= '0;
+      guard_sample <= {guard_sample[GUARD_SAMPLES-2:0], time_now};
+    end else begin
+      guard_count <= guard_count + 12'd1;
+    end
+  end
+
+  assign source_break = !source_invalid && (break_pending || guard_stale || guard_forward || !(forward || late));
   assign use_base = source_invalid || (late && !source_break);
   assign advance = !source_invalid && !source_break && forward;
 
@@ -273,8 +312,9 @@ module adige_ingress
   // base is read through the input register meanwhile, so the event port
   // reaches no flop of the base. The count stops while an event waits at the
   // port or in the skid register, so back-pressure at the outputs never makes
-  // a waiting event late.
-  assign count_hold = ev_in_valid || skid_valid;
+  // a waiting event late. It also stops during a break, so the refill and the
+  // sweep after it run at the break event's own time.
+  assign count_hold = ev_in_valid || skid_valid || break_waiting;
   assign tick = (tick_cycles != 16'd0) && !count_hold && (prescale >= tick_cycles - 16'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,6 +352,8 @@ module adige_ingress
       break_pending <= 1'b1;
     end else if (load && !source_invalid) begin
       break_pending <= 1'b0;
+    end else if (guard_stale && !break_waiting) begin
+      break_pending <= 1'b1;
     end
   end
 
