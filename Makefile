@@ -4,7 +4,7 @@ SIGNOFF = signoff run
 
 include flow/flow.mk
 
-.PHONY: all ci bench cases check-cases check-bank-map function function-part function-top \
+.PHONY: all ci bench cases check-cases check-bank-map function function-parallel function-part function-top \
         mutants early top-early-synth x-reset signoff clean
 
 all: part-place top-place
@@ -25,13 +25,17 @@ check-bank-map:
 	! python3 scripts/check_bank_map.py --mapping plain > /dev/null
 	@echo "bank map bad input: FAILS as it should"
 
+# Coverage runs from RTL freeze on.
 function-part:
-	$(SIGNOFF) signoff/adige_part.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/part_function
+	$(SIGNOFF) signoff/adige_part.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/part_function
 
 function-top:
-	$(SIGNOFF) signoff/adige_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/top_function
+	$(SIGNOFF) signoff/adige_top.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
 
 function: function-part function-top
+
+function-parallel:
+	$(MAKE) -j 2 function-part function-top
 
 mutants:
 	$(SIGNOFF) signoff/adige_top.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
@@ -106,7 +110,7 @@ signoff: part-final part-views top-final
 	echo "make signoff: PASS"
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-cases x-reset function mutants part-ci part-ci-early check-floorplan-ci top-early-synth \
+ci: check-bank-map check-cases x-reset function-parallel mutants part-ci part-ci-early check-floorplan-ci top-early-synth \
     own-checks-bad-cases
 
 clean:

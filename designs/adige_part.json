@@ -54,13 +54,13 @@
     "plusargs": [
       "+test=traffic +seed=1",
       "+test=traffic +seed=2",
-      "+test=ports +seed=3",
+      "+test=ports,tap,config +seed=3",
       "+test=resets +seed=4",
       "+test=review +seed=5",
       "+test=timebase +seed=6",
       "+test=segments +seed=7",
       "+test=segments +seed=21",
-      "+test=bist +seed=8",
+      "+test=bist,bist_abort +seed=8",
       "+test=bist_fault +seed=9 +sram_fault=u_part2,u_bank1|g_bank[1]",
       "+test=workload +seed=10",
       "+test=traffic +seed=11"

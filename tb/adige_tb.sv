@@ -1382,26 +1382,523 @@ module adige_tb;
         run_case("fresh");
     endtask
 
-    // MAIN
-    initial begin
+    // DIRECTED TRAFFIC
+    // Events on a grid nine pixels apart never have a live ring pixel, so each one comes back without
+    // the corner tag and no segment is released. Expected words are filled in as the events are sent.
+    int grid_next = 0;
+    int stripe_next = 0;
+    int stamp_now = 0;
+
+    task automatic directed_start();
+        for (int i = 0; i < SEG_MAX; i++)
+            seg_matched[i] = 0;
+        ev_total = 0;
+        seg_total = 0;
+        ev_ptr = 0;
+        ev_sent = 0;
+        seg_epoch = 0;
+        seg_marker = 0;
+        seg_taken = 0;
+        accepted_op.delete();
+        accepted_cycle.delete();
+        grid_next = 0;
+        stripe_next = 0;
+        stamp_now = 0;
+    endtask
+
+    function automatic logic [31:0] grid_word(input int stamp);
+        int column;
+        int row;
+        column = grid_next % 35;
+        row = (grid_next / 35) % 35;
+        grid_next++;
+        return {13'(stamp), 1'b0, 9'(4 + 9 * row), 9'(4 + 9 * column)};
+    endfunction
+
+    // Columns 4 to 67 only, so every event goes to u_part0 and to no neighbour.
+    function automatic logic [31:0] stripe_word(input int stamp);
+        int column;
+        int row;
+        column = stripe_next % 8;
+        row = (stripe_next / 8) % 35;
+        stripe_next++;
+        return {13'(stamp), 1'b1, 9'(4 + 9 * row), 9'(4 + 9 * column)};
+    endfunction
+
+    task automatic send_directed(input logic [31:0] word, input int gap = 0);
+        ops[ev_sent] = {OP_EVENT, 24'b0, word};
+        ev_expect[ev_sent] = {3'b0, word[8:0] > 9'd319 || word[17:9] > 9'd319, word};
+        ev_total = ev_sent + 1;
+        send_event(word, gap, ev_sent);
+        ev_sent++;
+    endtask
+
+    task automatic drain_directed();
+        idle_input();
+        drain(0);
+    endtask
+
+    // TAP STATE WALK
+    // One scan of IR or DR with a Pause state after PAUSE_AT bits. With PAUSE_AT equal to the length
+    // the scan leaves through Exit2 straight to Update.
+    task automatic shift_paused(input bit instruction, input int length, input int pause_at, input logic [63:0] data,
+                                output logic [63:0] captured);
+        bit out;
+        captured = 0;
+        tap_cycle(1, 0, out);
+        if (instruction)
+            tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(0, 0, out);
+        for (int i = 0; i < length; i++) begin
+            tap_cycle(i == length - 1 || i == pause_at - 1, data[i], out);
+            captured[i] = out;
+            if (i == pause_at - 1) begin
+                tap_cycle(0, 0, out);
+                tap_cycle(0, 0, out);
+                tap_cycle(1, 0, out);
+                if (i != length - 1)
+                    tap_cycle(0, 0, out);
+            end
+        end
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+    endtask
+
+    task automatic check_bypass(input string context_text);
+        logic [63:0] pattern;
+        logic [63:0] captured;
+        pattern = {next_random(), next_random()};
+        shift_paused(0, 12, 5, pattern, captured);
+        if (captured[0] !== 1'b0 || captured[11:1] !== pattern[10:0])
+            fail($sformatf("a one-bit bypass was expected %s: %h out for %h in", context_text, captured[11:0], pattern[10:0]));
+    endtask
+
+    task automatic test_tap();
+        bit out;
+        logic [63:0] captured;
+        logic [3:0] unknown [4] = '{4'b0000, 4'b0110, 4'b1000, 4'b1110};
+
+        power_on();
+        wait_fill();
+        tap_lock();
+
+        // PAUSE-IR AND PAUSE-DR
+        shift_paused(1, 4, 2, {60'b0, IR_IDCODE}, captured);
+        if (captured[3:0] !== IR_CAPTURE)
+            fail($sformatf("Capture-IR shifted out %b across Pause-IR, expected %b", captured[3:0], IR_CAPTURE));
+        shift_paused(0, 32, 16, 0, captured);
+        if (captured[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE shifted out %h across Pause-DR, expected %h", captured[31:0], IDCODE_VALUE));
+        shift_paused(0, 32, 1, 0, captured);
+        if (captured[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE shifted out %h with a pause after the first bit", captured[31:0]));
+
+        // EXIT2 TO UPDATE
+        shift_paused(1, 4, 4, {60'b0, IR_BYPASS}, captured);
+        if (captured[3:0] !== IR_CAPTURE)
+            fail($sformatf("Capture-IR shifted out %b with the pause at the end", captured[3:0]));
+        check_bypass("after an IR scan that left Pause-IR for Update-IR");
+        shift_paused(1, 4, 3, {60'b0, IR_SCAN_SEL}, captured);
+        shift_paused(0, 1, 1, 1, captured);
+        if (captured[0] !== 1'b0)
+            fail("SCAN_SEL captured 1 after power-on");
+        shift_dr(1, 1, captured);
+        if (captured[0] !== 1'b1)
+            fail("SCAN_SEL written through Exit2-DR to Update-DR does not read back 1");
+
+        // CAPTURE-DR STRAIGHT TO EXIT1-DR
+        // An empty scan updates SCAN_SEL with the captured bit, so it must stay 1.
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        shift_dr(1, 0, captured);
+        if (captured[0] !== 1'b1)
+            fail("an empty DR scan changed SCAN_SEL");
+        shift_dr(1, 0, captured);
+        if (captured[0] !== 1'b0)
+            fail("SCAN_SEL does not read back 0");
+
+        // UPDATE STRAIGHT TO SELECT-DR
+        // Update-IR and then Update-DR are left with TMS high, so two scans follow with no Run-Test/Idle.
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(0, 0, out);
+        for (int i = 0; i < 4; i++)
+            tap_cycle(i == 3, IR_IDCODE[i], out);
+        tap_cycle(1, 0, out);
+        for (int scan = 0; scan < 2; scan++) begin
+            tap_cycle(1, 0, out);
+            tap_cycle(0, 0, out);
+            tap_cycle(0, 0, out);
+            for (int i = 0; i < 32; i++) begin
+                tap_cycle(i == 31, 0, out);
+                captured[i] = out;
+            end
+            tap_cycle(1, 0, out);
+            if (captured[31:0] !== IDCODE_VALUE)
+                fail($sformatf("IDCODE scan %0d from Update shifted out %h", scan, captured[31:0]));
+        end
+        tap_cycle(0, 0, out);
+
+        // CAPTURE-IR STRAIGHT TO EXIT1-IR
+        // The instruction becomes the captured 0101, which is no defined code, so it acts as BYPASS.
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        check_bypass("after an empty IR scan");
+
+        // SELECT-IR TO TEST-LOGIC-RESET
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        check_idcode("after Select-IR to Test-Logic-Reset");
+
+        // UNKNOWN CODES AND BIST_STATUS WITH PAUSES
+        foreach (unknown[i]) begin
+            shift_paused(1, 4, 1 + i % 4, {60'b0, unknown[i]}, captured);
+            check_bypass($sformatf("for instruction %b", unknown[i]));
+        end
+        shift_paused(1, 4, 2, {60'b0, IR_BIST_STATUS}, captured);
+        shift_paused(0, 19, 9, 0, captured);
+        if (captured[18:0] !== 0)
+            fail($sformatf("BIST_STATUS is %h before any BIST", captured[18:0]));
+        tap_busy = 0;
+
+        // TRAFFIC AFTER THE WALK
+        directed_start();
+        repeat (20)
+            send_directed(grid_word(stamp_now), random_below(3));
+        send_directed({13'(stamp_now), 1'b1, 9'd100, 9'd400});
+        send_directed({13'(stamp_now), 1'b0, 9'd330, 9'd17});
+        drain_directed();
+        reg_check(R_EVENTS, ev_sent, "after the TAP walk");
+        reg_check(R_CORNERS, 0, "after events with no live ring pixel");
+    endtask
+
+    // BIST ENTRY AND EXIT AT EVERY CYCLE
+    // BIST_SEL is set to 1, and the task returns on the rising edge of tck that enters Update-DR.
+    // TMS is lowered 1 ns later so that the TAP goes on to Run-Test/Idle and stays there.
+    task automatic bist_select_to_update();
+        bit out;
+        shift_ir(IR_BIST_SEL);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(1, 1, out);
+        tap_cycle(1, 0, out);
         #1;
-        case (test_name)
+        tms = 0;
+    endtask
+
+    task automatic bist_done_bit(output bit done);
+        bit out;
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(1, 0, out);
+        done = out;
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+    endtask
+
+    // trst_n DELAY clk cycles after Update-DR of BIST_SEL. BIST_STATUS must then hold the result of a
+    // complete march or none at all, and the block must take and return an event.
+    task automatic bist_cut(input int delay, output logic [18:0] status);
+        tap_lock();
+        bist_select_to_update();
+        repeat (delay) @(negedge clk);
+        trst_n = 0;
+        @(posedge tck);
+        @(posedge tck);
+        #1;
+        trst_n = 1;
+        tap_logic_reset();
+        tap_busy = 0;
+        reg_poll(R_STATUS, 32'h3, 32'h0, 400);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        tap_lock();
+        read_bist_status(status);
+        tap_busy = 0;
+        if (status !== 19'h00001 && status !== 19'h00000)
+            fail($sformatf("BIST_STATUS is %h after trst_n %0d cycles into BIST", status, delay));
+    endtask
+
+    task automatic test_bist_abort();
+        logic [18:0] status;
+        logic [31:0] breaks;
+        bit done;
+        int finish;
+        int low;
+        int high;
+        int middle;
+
+        power_on();
+        wait_fill();
+        directed_start();
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+
+        // TIME OF DONE
+        // A full march with BIST_STATUS polled, to find when done rises.
+        tap_lock();
+        bist_select_to_update();
+        finish = 0;
+        fork
+            begin
+                @(negedge tck);
+                shift_ir(IR_BIST_STATUS);
+                do
+                    bist_done_bit(done);
+                while (!done && finish < BIST_TIMEOUT);
+            end
+            while (!done && finish < BIST_TIMEOUT) begin
+                @(negedge clk);
+                finish++;
+            end
+        join
+        tap_busy = 0;
+        if (!done)
+            fail("BIST did not finish");
+        $display("BIST done seen %0d cycles after Update-DR", finish);
+        bist_leave();
+        reg_poll(R_STATUS, 32'h3, 32'h0, 400);
+
+        // TRST_N IN EACH CYCLE OF THE ENTRY
+        for (int delay = 0; delay < 40; delay++)
+            bist_cut(delay, status);
+
+        // TRST_N IN EACH CYCLE BEFORE DONE
+        // The last cut that leaves done low is found by bisection, and the cycles before it are cut one by one.
+        low = finish - 200;
+        high = finish + 20;
+        bist_cut(low, status);
+        if (status[0])
+            fail($sformatf("BIST_STATUS shows done for trst_n %0d cycles into BIST", low));
+        bist_cut(high, status);
+        if (!status[0])
+            fail($sformatf("BIST_STATUS not done for trst_n %0d cycles into BIST", high));
+        while (high - low > 1) begin
+            middle = (low + high) / 2;
+            bist_cut(middle, status);
+            if (status[0])
+                high = middle;
+            else
+                low = middle;
+        end
+        $display("trst_n up to %0d cycles after Update-DR abandons BIST", low);
+        for (int delay = low - 8; delay < low; delay++) begin
+            bist_cut(delay, status);
+            if (status[0])
+                fail($sformatf("BIST_STATUS shows done for trst_n %0d cycles into BIST, before the edge at %0d", delay, low));
+        end
+
+        // BIST MODE LEFT BEFORE THE MACROS SWITCH
+        // Events held at ev_out keep the block draining. STATUS shows BIST mode, so the next event is a break.
+        hold_events = 1;
+        repeat (4)
+            send_directed(grid_word(stamp_now));
+        idle_input();
+        reg_read(R_BREAKS, breaks);
+        bist_enter();
+        reg_poll(R_STATUS, 32'h2, 32'h2, 100);
+        @(negedge clk);
+        if (ev_in_ready)
+            fail("ev_in_ready high in BIST mode");
+        bist_leave();
+        reg_poll(R_STATUS, 32'h3, 32'h0, 400);
+        hold_events = 0;
+        drain_directed();
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        reg_check(R_BREAKS, breaks + 1, "after BIST mode left while events were held (the first event after BIST mode is a break)");
+    endtask
+
+    // RACES WITH A TIME BREAK
+    // A break event is offered in each cycle around a register write, and around the entry of BIST.
+    // Every event must come back, and each break must count once.
+    task automatic test_config();
+        logic [31:0] breaks;
+        logic [31:0] value;
+        logic [31:0] first;
+        logic [31:0] second;
+        bit previous;
+
+        power_on();
+        wait_fill();
+        directed_start();
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        reg_check(R_BREAKS, 1, "after the first event");
+        breaks = 1;
+
+        // WRITE AND BREAK IN EACH CYCLE
+        // Every third write moves SLICE between 2 and 3, and the last of them leaves it at 2. A SLICE
+        // change that lands after its own event makes the next event a break, which it is anyway.
+        for (int delay = 0; delay < 24; delay++) begin
+            stamp_now = (stamp_now + 2000) % 8192;
+            fork
+                if (delay % 3 == 1)
+                    reg_write(R_SLICE, 2 + delay % 2);
+                else
+                    reg_write(R_ARC, 32'h8463);
+                begin
+                    repeat (delay) @(negedge clk);
+                    send_directed(grid_word(stamp_now));
+                    idle_input();
+                end
+            join
+            drain_directed();
+            breaks++;
+            reg_check(R_BREAKS, breaks, $sformatf("after a break %0d cycles after a write", delay));
+        end
+
+        // WRITE AND BREAK BEHIND A BURST
+        // Ten events for u_part0 back to back use up its credits, so the break event waits in the
+        // skid register while the write arrives.
+        for (int delay = 0; delay < 40; delay += 2) begin
+            first = stamp_now;
+            stamp_now = (stamp_now + 2000) % 8192;
+            fork
+                begin
+                    repeat (delay) @(negedge clk);
+                    reg_write(R_ARC, 32'h8463);
+                end
+                begin
+                    for (int i = 0; i < 10; i++)
+                        send_directed(stripe_word(int'(first)));
+                    send_directed(grid_word(stamp_now));
+                    idle_input();
+                end
+            join
+            drain_directed();
+            breaks++;
+            reg_check(R_BREAKS, breaks, $sformatf("after a burst and a break with a write %0d cycles in", delay));
+        end
+
+        // SLICE WRITES
+        reg_write(R_SLICE, 2);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        reg_check(R_BREAKS, breaks, "after a write of SLICE with its own value");
+        reg_write(R_SLICE, 4);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        breaks++;
+        reg_check(R_BREAKS, breaks, "after SLICE changed from 2 to 4");
+        reg_write(R_SLICE, 7);
+        reg_check(R_SLICE, 6);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        breaks++;
+        reg_check(R_BREAKS, breaks, "after SLICE changed from 4 to 6");
+        reg_write(R_SLICE, 2);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        breaks++;
+
+        // BIST ENTRY AND BREAK IN EACH CYCLE
+        for (int delay = 0; delay < 16; delay++) begin
+            stamp_now = (stamp_now + 2000) % 8192;
+            tap_lock();
+            bist_select_to_update();
+            fork
+                begin
+                    repeat (delay) @(negedge clk);
+                    send_directed(grid_word(stamp_now));
+                    idle_input();
+                end
+                begin
+                    repeat (40) @(negedge clk);
+                    tap_select(IR_BIST_SEL, 0, previous);
+                end
+            join
+            tap_busy = 0;
+            drain_directed();
+            reg_poll(R_STATUS, 32'h7, 32'h0, 400);
+        end
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        reg_read(R_BREAKS, breaks);
+
+        // TICK_CYCLES CHANGES
+        // T moves about 37 stored ticks in all, well short of the 64 that would make the next event
+        // a break under the sweep guard.
+        reg_read(R_TIME, first);
+        reg_write(R_TICK_CYCLES, 10);
+        repeat (1000) @(negedge clk);
+        reg_write(R_TICK_CYCLES, 25);
+        reg_read(R_TIME, second);
+        value = (second - first) & 32'h1FFF;
+        if (value < 95 || value > 112)
+            fail($sformatf("TIME moved by %0d in about 1000 cycles at 10 cycles a tick", value));
+        repeat (1000) @(negedge clk);
+        reg_write(R_TICK_CYCLES, 0);
+        reg_read(R_TIME, first);
+        value = (first - second) & 32'h1FFF;
+        if (value < 36 || value > 48)
+            fail($sformatf("TIME moved by %0d in about 1000 cycles at 25 cycles a tick", value));
+        repeat (300) @(negedge clk);
+        reg_check(R_TIME, first, "after TICK_CYCLES was set to 0");
+        stamp_now = int'(first);
+        send_directed(grid_word(stamp_now));
+        drain_directed();
+        reg_check(R_BREAKS, breaks, "after an event at the time the base had reached");
+
+        // REQUEST HELD LONG AFTER THE ACKNOWLEDGE
+        register_lock();
+        register_drive_point();
+        reg_addr = R_ID;
+        reg_req = 1;
+        for (int i = 0; i < REG_TIMEOUT && !reg_ack; i++)
+            @(negedge reg_clk);
+        repeat (50) @(negedge reg_clk);
+        if (!reg_ack || reg_rdata !== ID_VALUE)
+            fail($sformatf("reg_ack %b and reg_rdata %h after reg_req was held 50 cycles past the acknowledge", reg_ack, reg_rdata));
+        register_drive_point();
+        reg_req = 0;
+        for (int i = 0; i < REG_TIMEOUT && reg_ack; i++)
+            @(negedge reg_clk);
+        reg_addr = 0;
+        reg_busy = 0;
+
+        // COUNTERS
+        reg_check(R_EVENTS, ev_sent, "after the races");
+        reg_check(R_CORNERS, 0, "after events with no live ring pixel");
+        reg_check(R_SEGMENTS, 0, "with no corner");
+    endtask
+
+    // MAIN
+    // A comma-separated list runs its tests one after the other in one simulation.
+    task automatic run_test(input string name);
+        case (name)
             "ports": test_ports();
             "resets": test_resets();
+            "tap": test_tap();
+            "bist_abort": test_bist_abort();
+            "config": test_config();
             "traffic", "timebase", "segments", "workload", "bist": begin
                 power_on();
-                run_case(test_name);
+                run_case(name);
             end
             "review": begin
                 power_on();
-                run_case(test_name);
+                run_case(name);
                 $display("R5: every output, scan_out included, was checked to change only at its own clock edge or a reset");
                 $display("R8: the channel width is a layout item; the bench checks only the latency of every partition");
             end
             "bist_fault": begin
                 logic [18:0] status;
                 power_on();
-                run_case(test_name);
+                run_case(name);
                 pulse_core_reset(4);
                 tap_lock();
                 read_bist_status(status);
@@ -1409,8 +1906,25 @@ module adige_tb;
                 if (status !== 0)
                     fail($sformatf("BIST_STATUS is %h after rst_n, expected it cleared", status));
             end
-            default: fail($sformatf("unknown test %s", test_name));
+            default: fail($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    initial begin
+        int start;
+        #1;
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                // The next test starts with resets asserted, so keep them off the edge that the checks sample on.
+                if (start > 0) begin
+                    @(posedge clk);
+                    #1;
+                end
+                $display("test %s", test_name.substr(start, i - 1));
+                run_test(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
         finish_bench();
     end
 

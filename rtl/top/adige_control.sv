@@ -212,8 +212,10 @@ module adige_control (
           end
         end
 
+        // Leaving before the macros switch still ends BIST mode, so the next event is a break.
         CTRL_BIST_DRAIN: begin
           if (!bist_request) begin
+            force_break <= 1'b1;
             state <= CTRL_RUN;
           end else if (break_waiting) begin
             state <= CTRL_BREAK_WAIT;
