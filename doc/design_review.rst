@@ -5,9 +5,9 @@ The plan went to reviewers who had no part in it and who were given only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Rows R1 to R8 come from that review,
 and R9 to R13 from a second reading of the plan. Rows R14 to R22 were found
-while the plan was written out as the specification, and R23 by the testbench. Where a fix is marked
-open, the block does not carry it yet and the plan states the limit of use
-instead.
+while the plan was written out as the specification, R23 by the testbench,
+and R24 by the measurement of IR drop in BIST. Where a fix is marked open,
+the block does not carry it yet and the plan states the limit of use instead.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +261,12 @@ instead.
        one stripe arrive in order with effective times that never decrease,
        so no waiting event of that stripe is older than the sweep time.
      - test=segments (seed 21), test=traffic
+   * - R24
+     - BIST on all 18 macros, top on its clock-tree database, supply fed
+       only through five taps per rail on the north and south edges: the
+       drop over the top's grid is 175 mV on VDD at 1.25 times the power, 14.6% of the
+       supply against a share of 0.8%.
+     - high
+     - Every TopMetal2 strap of the top is a supply pin, and the chip's grid
+       lands on the straps over the whole block.
+     - ir-second, signoff ir

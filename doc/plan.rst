@@ -178,6 +178,7 @@ register stage.
 ============================================================ ===========
 step                                                         edges
 ============================================================ ===========
+top port register, no logic from the pins                    1
 top input register with owner decode and time decision       1
 long haul through the central channel                        1
 partition input register                                     1
@@ -188,17 +189,23 @@ rank (``RANK_COLUMNS`` 20 or 10)                             1 or 2
 arc test and result register                                 1
 merge and tag                                                1
 output register, taken by the host at the next edge          1
-total, against the limit of 17                               15 or 16
+total, against the limit of 17                               16 or 17
 ============================================================ ===========
 
 The far pair (``u_part1`` and ``u_part3``) spends its long-haul cycle before
 the partition, on the way east. The near pair (``u_part0`` and ``u_part2``) is
 dispatched from the west strip and spends it after the partition, when its
 result travels east to the merge. Both totals are the same, and the margin is
-two edges at ``RANK_COLUMNS`` 20 and one at 10. The partition registers its
+one edge at ``RANK_COLUMNS`` 20 and none at 10. The partition registers its
 input before it forms the first read address, so that no logic lies between
 its pins and its flops. That costs one edge against the first budget of the
-architecture (14).
+architecture (14). The top's port register costs another. Without it the
+time decision started at the pins, and after routing the paths from
+``ev_in_data`` to the decision missed setup by up to 3 ns within the 4.5 ns
+input budget. ``ev_in_ready`` falls for the cycle after each transfer, so
+that the skid register always has room for the word in the port register.
+The top then takes at most one word every two cycles, which is the sensor's
+own rate.
 
 The sweep only uses idle bank-cycles, so it never delays an event.
 
@@ -624,19 +631,36 @@ and the supply pins are on TopMetal1.
 Top
 ~~~
 
-The top is 4244.16 x 2101.36 um (aspect 2.02) with the four partitions in a
+The top is 4324.32 x 2343.18 um (aspect 1.85) with the four partitions in a
 2 x 2 array.
 
-- Height: two partitions (2,010.96 um), the central channel (40 um) and a
-  25.2 um margin on the north and the south edge, inside a 10 um core margin.
-- Width: the west strip (150 um to the core edge), two partitions
-  (3,218.88 um), the vertical channel (30.24 um) and the east strip (824.64 um,
-  the 784.48 um segment macros with 20 um each side), with the core margins.
-  The west strip holds only the ingress, so it is kept narrow, and the aspect
-  ratio still lies inside 1.8 to 2.2.
+- Height: two partitions (2,252.88 um), the central channel (39.90 um) and a
+  25.2 um margin on the north and the south edge. The core holds 614 rows of
+  3.78 um from 11.34 um up.
+- Width: the west strip (150.24 um to the core edge), two partitions
+  (3,218.88 um), the vertical channel (30.24 um), the east strip (904.80 um)
+  and a 10.08 um core margin on each side.
 - ``u_part0`` is placed R0 and ``u_part2`` MX with their ports on the west edge,
   facing the west strip. ``u_part1`` is placed MY and ``u_part3`` R180, with
   their ports on the east edge facing the east strip.
+
+The segment macros are placed against the north and south edges of the east
+strip, 20 um inside the core and 20 um from its east edge. ``u_seg_hi`` is
+placed R0 at the north with its pins facing down, and ``u_seg_lo`` MX at the
+south with its pins facing up, so the strip's logic lies between them and no
+route has to cross a macro. Their LEF obstructs Metal1 to Metal4 over the whole
+784.48 um. Placed at mid-height with 20 um each side, they left only the gaps
+beside them for north-south routes, and global routing overflowed by 170,285
+(``runs/route_top.rst``). Each macro's ``A_DOUT`` is registered in its wrapper
+beside the macro, so the distance to the segment logic (up to about 1 mm) is
+spent in a cycle of its own.
+
+The macros close the north and south edges over most of the strip. The strip
+is therefore 80.16 um wider than the macros need, and its west side stays open
+from edge to edge for 100.32 um (90.32 um outside the keep-outs). The register
+port and the test pins of the east strip sit at the two ends of that opening,
+and the far pair's ports face it. The extra width also moves the aspect ratio
+from 1.81 to 1.85, away from the lower limit of 1.8.
 
 The top's 14,000 cells fill only a small part of the strips. The strips are set
 by the macros, the pins and the aspect ratio.
@@ -645,18 +669,24 @@ by the macros, the pins and the aspect ratio.
 edge         pins
 ============ =========================================================================
 west         ``clk``, ``rst_n``, ``ev_in_*``
-east         ``ev_out_*``, ``seg_out_*``
-north        ``reg_clk``, ``reg_rst_n``, ``reg_*``, over the east strip
-south        ``scan_in`` of chains 0 to 3 and 8 to 11 under the west strip, the TAP, ``scan_en`` and the other scan pins under the east strip
+east         ``ev_out_*``, ``seg_out_*``, between the two segment macros
+north        ``reg_clk``, ``reg_rst_n``, ``reg_*``, over the open west side of the east strip
+south        ``scan_in`` of chains 0 to 3 and 8 to 11 under the west strip; the TAP, ``scan_en``, the other ``scan_in`` and every ``scan_out`` under the open west side of the east strip
 ============ =========================================================================
+
+The ``scan_out`` pins are packed in chain order at the west end of the south
+opening, and the last flop of each chain is placed beside its pin.
 
 Channels
 ~~~~~~~~
 
-The central channel is 40 um. Metal3 and Metal5 run horizontally at a 0.42 um
-pitch, which gives 95 tracks each and 190 in all (the platform's stock tracks
-at 0.48 um give 166). The nets that change every cycle must stay under half of
-them. The count below is estimated from the port widths.
+The central channel is 39.90 um, which is 95 tracks at the 0.42 um pitch of
+Metal3 and Metal5, 190 in all (the platform's stock tracks at 0.48 um give
+166). The upper partitions then stand at 1,191.54 um, a multiple of the pitch,
+so every partition pin lies on a Metal3 track in all four placements. A
+channel of 40 um put the upper partitions' pins between tracks. The nets that
+change every cycle must stay under half of the tracks. The count below is
+estimated from the port widths.
 
 =============================================================== ====
 nets in the central channel                                     nets
@@ -667,15 +697,23 @@ sweep time and fill request to the far pair                     8
 results and result credits of the near pair                     6
 idle and fill-busy flags of the far pair                        4
 ``T`` for the segment time and the ``TIME`` register            13
-clock trunk and core reset                                      2
-total, against 95                                               82
+clock trunk (two runs in the west half) and core reset          3
+total, against 95                                               83
 =============================================================== ====
 
 The static and test nets cross in the 25 um edge margins instead, which give
 about 118 tracks each on the same layers: the near pair's ``cfg_arc`` (16),
 ``SLICE`` and ``TICK_CYCLES`` to the time base (19), the near pair's BIST
 enable, done and fail bits (11), and one crossing per near-pair chain (8)
-(review R19). The vertical channel carries little and is 30.24 um.
+(review R19). They reach the east strip through its open west side. The
+vertical channel carries little and is 30.24 um.
+
+Nothing holds a net to the channel or to a margin, and the router chooses.
+After the routing adjustments (0.5 on Metal3, 0.15 on Metal5) the channel
+offers 127 horizontal tracks, 47 on Metal3 and 80 on Metal5. Global routing
+on floorplan-1 (``runs/floorplan_top.rst``) met 139 nets with pins both west
+of x = 250 um and east of x = 1,000 um, and cleared the overflow at the
+channel's west mouth only after 21 rounds.
 
 Power grid
 ~~~~~~~~~~
@@ -683,21 +721,64 @@ Power grid
 The top's TopMetal2 straps join the partitions' TopMetal1 pins through vias
 only. The kit's TM2.bR rule asks for 5 um between TopMetal2 lines where one is
 wider than 5 um and they run side by side for over 50 um, so every strap is
-either at most 5 um wide or 5 um from its neighbours, rings included. Supply
-enters through five taps per rail on TopMetal2, alternating between the north
-and the south edge. The kit's density minima (Metal5 35%, TopMetal1 and
+either at most 5 um wide or 5 um from its neighbours, rings included. The
+straps are 4 um wide at a 75.6 um pitch, and all of them are the block's
+supply pins, so that the chip's grid lands on them over the whole block.
+The first plan fed each rail through five taps on the north and south edges.
+On the clock-tree database the BIST workload then dropped 14.6% of the supply
+at 1.25 times its power (175 mV, against 9.6 mV for the top), because the
+current crossed half the die on 4 um straps (review R24). The kit's density minima (Metal5 35%, TopMetal1 and
 TopMetal2 25%) are left to the platform's metal fill and checked by DRC.
 
 Clock
 ~~~~~
 
 ``clk`` enters at mid-height on the west edge, on the line of the central
-channel. One trunk runs east along the channel, with taps at the four partition
-clock ports (the near pair at its west end, the far pair at its east end) and
-at the top's flops in both strips. The top's tree is balanced against the
-insertion delay that each partition's timing view gives. Skew is at most 0.8 ns
-over all flops of the hierarchy. ``reg_clk`` and ``tck`` serve only the east
-strip and are buffered locally.
+channel. Its trunk is placed by script (``flow/adige_top/clock_trunk.tcl``)
+and the tree builder only builds the register trees below it.
+
+- The trunk is a line of ``sg13g2_buf_16`` at most 300 um apart. It runs
+  from the pin along the central channel to the crossing with the vertical
+  channel (6 stages), and splits there into a west leg and an east leg of 6
+  stages each. The legs end on the taps, one in the west strip and one in
+  the open west side of the east strip.
+- From each tap, a branch of 3 stages reaches each partition clock pin of
+  that side, so all four partitions see the same number of stages from the
+  pin.
+- Each tap also drives the heads of the top's register trees. The top's
+  clk sinks on each side are grouped as plain flops, clock gates with the
+  segment macros, and gates of more than 64 flops (only
+  ``u_segment/u_release_gate``). Each group has a head of its own.
+- The tree builder builds the tree below every head and below every clock
+  gate, with clusters of 8 (Liberty's fanout limit) and buffers every
+  150 um. The gated trees are not balanced against the others by the tree
+  builder.
+
+The partition's flops are clocked between its pin's arrival plus the
+``min_clock_tree_path`` and plus the ``max_clock_tree_path`` of its timing
+view. After the tree, each group of the top is brought to the centre of its
+side's partition flops by buffers after its head
+(``flow/adige_top/after_cts.tcl``). Buffers give steps of about 0.13 ns, where
+a delay cell gives 0.67 ns. A group that came out later than the partitions
+would delay both partitions of its side instead.
+
+The top's cells are about 2.5 times faster at the fast corner (early) than at
+the slow corner (late), and the partition views' clock tree paths only 1.8
+times. A side balanced at the slow corner alone is early at the fast corner
+(by 0.23 ns after routing on floorplan-1), which costs hold at the partition
+inputs. The balance therefore takes the mean of the offsets at the two
+corners, which leaves each corner about half of the difference, with the top
+late at the slow corner and early at the fast one.
+
+The skew limit of 0.8 ns applies to the spread of clock arrivals over every
+flop of the hierarchy: the top's flops, and each partition's flops taken as
+its pin's arrival plus the view's clock tree path. It is measured with late
+arrivals and the slow view, and with early arrivals and the fast view.
+``report_clock_skew`` of the flow does not give this figure, because it
+takes a partition's clock pin as a flop.
+
+``reg_clk`` and ``tck`` serve only the east strip and get trees of their own
+from the tree builder.
 
 Budgets
 -------

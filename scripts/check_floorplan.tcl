@@ -378,25 +378,21 @@ if {$level eq "adige_top"} {
       pins "clk enters on the line of the central channel"
   }
 
-  # Five supply taps per rail on TopMetal2, alternating north and south
+  # Supply pins: every TopMetal2 strap of each rail, and nothing else
   foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
-    set taps {}
+    set layers {}
+    set count 0
     if {$bterm ne "NULL"} {
-      foreach place [pin_places $bterm] {
-        lassign $place side layer box
-        lappend taps [list [$box xMin] $side $layer]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+          incr count
+        }
       }
     }
-    set sides [lmap tap [lsort -integer -index 0 $taps] { lindex $tap 1 }]
-    set layers [lsort -unique [lmap tap $taps { lindex $tap 2 }]]
-    set alternating [expr {[llength $sides] == 5 && $layers eq "TopMetal2"}]
-    for {set index 1} {$index < [llength $sides]} {incr index} {
-      if {[lindex $sides $index] eq [lindex $sides $index-1] || [lindex $sides $index] ni {north south}} {
-        set alternating 0
-      }
-    }
-    judge $alternating taps "$net taps on $layers, west to east: $sides"
+    set layers [lsort -unique $layers]
+    judge [expr {$count >= 10 && $layers eq "TopMetal2"}] supply "$net pins: $count on $layers"
   }
 
   # Sixteen chains: scan_in[k], segment k mod 4 of partition k div 4, then the

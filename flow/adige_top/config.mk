@@ -41,26 +41,31 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
-# Height: two partitions of 1005.48 um, the central channel (40 um) and
-# 25.20 um between each partition row and the die edge, 2101.36 um. Width:
-# the west strip (150.24 um to the core edge), two partitions of 1609.44 um,
-# the vertical channel (30.24 um) and the east strip (824.64 um, the 784.48 um
-# segment macros and 20 um each side), 4244.16 um with the core margins.
-# Aspect ratio 2.02.
-export DIE_AREA = 0 0 4244.16 2101.36
-export CORE_AREA = 10.08 11.34 4234.08 2086.56
+# Height: two partitions of 1126.44 um, the central channel (39.90 um, 95
+# Metal3 tracks, so that the upper partitions' pins stay on the 0.42 um grid)
+# and 25.20 um between each partition row and the die edge, 2343.18 um. The
+# core keeps 614 rows of 3.78 um from 11.34 um up. Width: the west strip
+# (150.24 um to the core edge), two partitions of 1609.44 um, the vertical
+# channel (30.24 um) and the east strip (904.80 um), 4324.32 um with the core
+# margins. Aspect ratio 1.85.
+# The east strip holds the 784.48 um segment macros against its north and
+# south edges, 20 um inside the core, with 20 um on the east. The 100.32 um
+# left on its west side, beside the far pair, carries the register port and
+# the test pins down to the strip's logic.
+export DIE_AREA = 0 0 4324.32 2343.18
+export CORE_AREA = 10.08 11.34 4314.24 2332.26
 export WEST_STRIP = 150.24
 export CHANNEL_X = 30.24
-export CHANNEL_Y = 40.00
+export CHANNEL_Y = 39.90
 export EDGE_MARGIN = 25.20
-export SEGMENT_GAP = 120.0
+export SEGMENT_MARGIN = 20.0
 export MACRO_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
 export SCAN_EXCLUDED_CLOCKS = tck
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_top/macros.tcl
 export PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/pdn.tcl
-export POST_PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/taps.tcl
+export POST_PDN_TCL = $(ADIGE_ROOT)/flow/common/after_pdn.tcl
 export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
@@ -80,26 +85,30 @@ export PRE_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_top/ingress_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
 
 # CLOCK TREE
-# The partitions' clock pins are macro sinks with the insertion delay of
-# their views (max_clock_tree_path). Balanced against it, the tree builder
-# strung about 400 delay buffers and left 7.75 ns of setup skew, so the
-# insertion delay is left out (3.8 ns of skew, partly repaired). CTS_ARGS
-# replaces the stage's own flags, so the cluster size and buffer distance are
-# repeated. Buffers every 300 um keep the register tree, which spans the die,
-# to 11 or 12 levels (21 or 22 at 100 um).
+# clk runs on a trunk of our own (clock_trunk.tcl) with branches to the
+# partitions' clock pins, and the tree builder only builds the register trees
+# below it. CTS_ARGS replaces the stage's own flags, so the cluster size of 8
+# (Liberty's fanout limit) and the buffer distance are repeated here, and the
+# trunk adds -clk_nets. Each register tree is then delayed by buffers to
+# meet the partitions' insertion delay, at most CLOCK_DELAY_LIMIT of them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 300 -no_insertion_delay
+                  -distance_between_buffers 150
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 300
+export CLOCK_DELAY_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export CLOCK_DELAY_LIMIT = 24
 export PRE_CTS_TCL = $(ADIGE_ROOT)/flow/adige_top/before_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
+export POST_CTS_TCL = $(ADIGE_ROOT)/flow/adige_top/after_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/adige_top/before_global_route.tcl
-# The top's rounds take about a minute each, and 50 of them left its
-# overflow over the segment macros unchanged, so it gets ten.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/after_global_route.tcl
+# With the segment macros at the strip's edges the only overflow left is at
+# the west mouth of the central channel, which took 21 to 23 rounds to clear.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 # As on the partition, diodes are added only after detailed routing, in at
 # most two rounds.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -33,22 +33,25 @@ dict for {name place} $places {
 }
 
 # SEGMENT MACROS
-# Centred in the east strip on the line of the central channel, pins facing
-# each other across the segment unit's logic.
-set strip_lx [expr {$east_x + $width}]
+# Against the north and south edges of the east strip, pins facing its
+# logic, so that nothing north or south of them has to cross their
+# Metal1 to Metal4 obstructions. They keep to the east side of the strip,
+# and the west side stays open for the register port and the test pins.
+set margin $::env(SEGMENT_MARGIN)
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
 set strip_ux [expr {[$core xMax] / double($dbu)}]
-set centre [expr {$lower_y + $height + $::env(CHANNEL_Y) / 2.0}]
-set gap [expr {$::env(SEGMENT_GAP) / 2.0}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK" || [$master getName] eq "adige_part"} continue
   set macro_width [expr {[$master getWidth] / double($dbu)}]
   set macro_height [expr {[$master getHeight] / double($dbu)}]
-  set x [expr {round(($strip_lx + $strip_ux - $macro_width) / 2.0 * $dbu / $site) * $site / double($dbu)}]
+  set x [expr {$strip_ux - $margin - $macro_width}]
+  set x [expr {$core_lx + floor(($x - $core_lx) * $dbu / $site) * $site / double($dbu)}]
   if {[string match *u_seg_hi* [$inst getName]]} {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$centre + $gap}]] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_uy - $margin - $macro_height}]] -orientation R0 -exact
   } elseif {[string match *u_seg_lo* [$inst getName]]} {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$centre - $gap - $macro_height}]] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_ly + $margin}]] -orientation MX -exact
   } else {
     utl::error FLW 162 "macro [$inst getName] has no place in the floorplan"
   }
@@ -75,6 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band [expr {round($area / 0.40 / ($west_ux - [$core xMin]))}]
+set centre [expr {$lower_y + $height + $::env(CHANNEL_Y) / 2.0}]
 set middle [expr {round($centre * $dbu)}]
 set region [odb::dbRegion_create $block ingress]
 odb::dbBox_create $region [$core xMin] [expr {max([$core yMin], $middle - $band / 2)}] \

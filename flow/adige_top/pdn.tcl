@@ -9,11 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 straps stay at 4 um, under the 5 um of TM2.bR, so they need no
-# extra spacing. TopMetal1 straps run out to the die edge, where the supply
-# taps land on them.
-define_pdn_grid -name core -voltage_domains CORE
+# extra spacing. They are the block's supply pins, for the chip's grid to land
+# on over their whole length. Five taps per rail on the die edge dropped 14.6%
+# in BIST, since the current then crosses the die on 4 um straps.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

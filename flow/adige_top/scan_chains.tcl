@@ -79,8 +79,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # SCAN OUTPUTS
-# Each scan_out pin moves under the last flop of its column, on a free
-# Metal4 track of the south edge.
+# The scan_out pins are packed in chain order on free Metal4 tracks of the
+# south edge, west of the south segment macro.
 set dbu [$block getDbUnitsPerMicron]
 set taken {}
 foreach bterm [$block getBTerms] {
@@ -98,12 +98,13 @@ proc free_spot {x taken} {
       if {[lindex $span 0] < $x + 2000 && $x - 2000 < [lindex $span 1]} { set clash 1 }
     }
     if {!$clash} { return $x }
-    incr x 420
+    incr x 480
   }
 }
 
+set x [expr {$east_edge / 480 * 480 + 2400}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set x [free_spot [expr {[lindex [dict get $ordered $chain] end 1] / 420 * 420}] $taken]
+  set x [free_spot $x $taken]
   place_pin -pin_name "scan_out\[$chain\]" -layer Metal4 -location [list [expr {$x / double($dbu)}] 0] \
     -pin_size {0.5 0.5} -force_to_die_boundary
   lappend taken [list [expr {$x - 250}] [expr {$x + 250}]]

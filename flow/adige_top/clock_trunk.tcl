@@ -1,0 +1,167 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+# ORFS sources hooks inside a proc, so what the procs below share is global.
+set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::spacing [expr {round($::env(CLOCK_TRUNK_SPACING) * $dbu)}]
+
+proc box_of {name} {
+  return [[[ord::get_db_block] findInst $name] getBBox]
+}
+
+# A buffer centred on (x, y), on the row that holds y, driving a new net.
+proc trunk_buffer {name x y input} {
+  global trunk_master row_height
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set width [$trunk_master getWidth]
+  set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  $inst setLocation [expr {$x - $width / 2}] $row_y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Buffers every CLOCK_TRUNK_SPACING or less on a straight run, the last one
+# at the end point.
+proc trunk_run {prefix input x0 y0 x1 y1 {stages 0}} {
+  global spacing
+  if {$stages == 0} {
+    set stages [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / double($spacing))))}]
+  }
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / $stages}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+    set net [trunk_buffer ${prefix}_$stage $x $y $net]
+  }
+  return $net
+}
+
+# GEOMETRY
+# The trunk runs in the central channel. It goes east from the clk pin to
+# the crossing with the vertical channel and splits there into a west and an
+# east leg of equal stages, so that both partition pairs see the same trunk.
+set upper_west [box_of u_part0]
+set lower_west [box_of u_part2]
+set upper_east [box_of u_part1]
+set channel_y [expr {([$lower_west yMax] + [$upper_west yMin]) / 2}]
+set crossing_x [expr {([$upper_west xMax] + [$upper_east xMin]) / 2}]
+set west_x [expr {([$core xMin] + [$upper_west xMin] - $halo) / 2}]
+set clearance [expr {$halo + [$::trunk_master getWidth] / 2 + $dbu}]
+set east_x [expr {[$upper_east xMax] + $halo + 15 * $dbu}]
+set root_x [expr {[$core xMin] + [$::trunk_master getWidth] / 2 + $dbu}]
+
+# SINKS
+# The top's clk sinks are split at the crossing into a west and an east
+# side. On each side the flops form one group, and the clock gates and the
+# segment macros another. The tree builder would take the second kind for
+# macros and balance them against the flops by itself, so each group gets a
+# head of its own and is balanced after the tree (after_cts.tcl). A gate with
+# more than 64 flops needs a third level of tree below it and forms a third
+# group.
+set clock_net [[$block findBTerm clk] getNet]
+set groups [dict create]
+set partition_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "adige_part"} {
+    lappend partition_pins $iterm
+    continue
+  }
+  set side [expr {[lindex [$iterm getAvgXY] 1] < $crossing_x ? "west" : "east"}]
+  set group $side
+  set output [[$iterm getInst] findITerm GCLK]
+  if {$output ne "NULL" && [llength [[$output getNet] getITerms]] - 1 > 64} {
+    set group ${side}_wide
+  } elseif {$output ne "NULL" || [$master isBlock]} {
+    set group ${side}_gated
+  }
+  dict lappend groups $group $iterm
+}
+if {[llength $partition_pins] != 4} {
+  utl::error FLW 191 "[llength $partition_pins] partition clock pins on clk, 4 expected"
+}
+foreach iterm $partition_pins { $iterm disconnect }
+dict for {group members} $groups {
+  foreach iterm $members { $iterm disconnect }
+}
+
+# TRUNK
+set net [trunk_buffer clk_trunk_root $root_x $channel_y $clock_net]
+set net [trunk_run clk_trunk_out $net $root_x $channel_y $crossing_x $channel_y]
+set west_stages [expr {int(ceil(($crossing_x - $west_x) / double($::spacing)))}]
+set east_stages [expr {int(ceil(($east_x - $crossing_x) / double($::spacing)))}]
+set leg_stages [expr {max($west_stages, $east_stages)}]
+set west_y [expr {$channel_y - $::row_height}]
+set west_tap [trunk_run clk_trunk_west $net $crossing_x $west_y $west_x $west_y $leg_stages]
+set east_tap [trunk_run clk_trunk_east $net $crossing_x $channel_y $east_x $channel_y $leg_stages]
+
+# PARTITION BRANCHES
+# Each branch ends on a buffer beside the partition's clock pin. The four
+# branches have the same number of stages.
+set branch_stages 0
+foreach iterm $partition_pins {
+  set pin_y [lindex [$iterm getAvgXY] 2]
+  set branch_stages [expr {max($branch_stages, int(ceil(abs($pin_y - $channel_y) / double($::spacing))))}]
+}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set name [[$iterm getInst] getName]
+  if {$pin_x < $crossing_x} {
+    set tap $west_tap
+    set x0 $west_x
+    set x1 [expr {$pin_x - $clearance}]
+  } else {
+    set tap $east_tap
+    set x0 $east_x
+    set x1 [expr {$pin_x + $clearance}]
+  }
+  set net [trunk_run clk_branch_$name $tap $x0 $channel_y $x1 $pin_y $branch_stages]
+  $iterm connect $net
+}
+
+# REGISTER TREE HEADS
+# Each group starts on a buffer at its side's tap. The tree builder builds
+# below the heads, and the heads are then delayed to meet the partitions'
+# insertion delay (after_cts.tcl).
+set tree_nets {}
+set counts {}
+dict for {group members} $groups {
+  if {[string match west* $group]} {
+    set head [trunk_buffer clk_head_$group $west_x [expr {$channel_y + $::row_height}] $west_tap]
+  } else {
+    set head [trunk_buffer clk_head_$group $east_x [expr {$channel_y - $::row_height}] $east_tap]
+  }
+  foreach iterm $members { $iterm connect $head }
+  lappend tree_nets [$head getName]
+  lappend counts "[llength $members] $group"
+}
+utl::info FLW 192 "clk trunk: sinks [join $counts {, }]; $leg_stages stages a leg, $branch_stages a partition branch"
+
+# TREE BUILDER NETS
+# Only the listed nets get a tree, so the gated nets below the heads and the
+# other clocks are listed too.
+dict for {group members} $groups {
+  foreach iterm $members {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend tree_nets [[$output getNet] getName]
+    }
+  }
+}
+foreach port {reg_clk tck} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+
+# The tree builder splits the list at spaces and looks the names up as they
+# stand in the database, escapes included.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
