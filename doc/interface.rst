@@ -51,7 +51,9 @@ port                      dir   width clock   function
 The valid/ready ports follow the usual rule: a word is transferred at a rising
 edge of ``clk`` where valid and ready are both high, and a valid word stays
 unchanged until it is taken. ``ev_in_ready`` and the two output valids do not
-depend combinationally on any input.
+depend combinationally on any input. ``ev_in_ready`` is low in the cycle after
+each transfer at ``ev_in``, so the block takes at most one event word every
+two cycles.
 
 Event word
 ~~~~~~~~~~

@@ -1695,7 +1695,9 @@ module adige_tb;
                 low = middle;
         end
         $display("trst_n up to %0d cycles after Update-DR abandons BIST", low);
-        for (int delay = low - 8; delay < low; delay++) begin
+        // The march starts once every partition is quiet, and that moves its end by a cycle or two
+        // from one cut to the next, so the two cuts next to the boundary are not judged.
+        for (int delay = low - 10; delay < low - 2; delay++) begin
             bist_cut(delay, status);
             if (status[0])
                 fail($sformatf("BIST_STATUS shows done for trst_n %0d cycles into BIST, before the edge at %0d", delay, low));

@@ -55,6 +55,8 @@ module adige_ingress
   localparam int GUARD_SAMPLES = 5;
 
   // SKID REGISTER
+  logic        port_valid;
+  logic [31:0] port_word;
   logic        skid_valid;
   logic [31:0] skid_word;
   logic        skid_next_valid;
@@ -181,11 +183,26 @@ module adige_ingress
 
   assign slice_settled = (slice == slice_applied);
 
+  // The event word is registered at the pins, and the time decision starts
+  // from that register. ready falls for the cycle after each transfer, so a
+  // word that the input register cannot take yet always finds the skid
+  // register empty. The sensor sends at most one word every two cycles.
   assign accepted = ev_in_valid && ev_in_ready;
-  assign source_valid = skid_valid || accepted;
-  assign source_word = skid_valid ? skid_word : ev_in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_word <= '0;
+    end else begin
+      port_valid <= accepted;
+      port_word <= ev_in_data;
+    end
+  end
+
+  assign source_valid = skid_valid || port_valid;
+  assign source_word = skid_valid ? skid_word : port_word;
   assign load = source_valid && (!in_valid || go);
-  assign skid_next_valid = skid_valid ? !load : (accepted && !load);
+  assign skid_next_valid = skid_valid ? !load : (port_valid && !load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,10 +211,10 @@ module adige_ingress
       ev_in_ready <= 1'b0;
     end else begin
       skid_valid <= skid_next_valid;
-      if (accepted && !skid_valid && !load) begin
-        skid_word <= ev_in_data;
+      if (port_valid && !skid_valid && !load) begin
+        skid_word <= port_word;
       end
-      ev_in_ready <= accept_enable && slice_settled && !skid_next_valid;
+      ev_in_ready <= accept_enable && slice_settled && !skid_next_valid && !accepted;
     end
   end
 
@@ -311,10 +328,10 @@ module adige_ingress
   // An event that moves the base is written to it one cycle later, and the
   // base is read through the input register meanwhile, so the event port
   // reaches no flop of the base. The count stops while an event waits at the
-  // port or in the skid register, so back-pressure at the outputs never makes
-  // a waiting event late. It also stops during a break, so the refill and the
+  // port or in the port and skid registers, so back-pressure at the outputs
+  // never makes a waiting event late. It also stops during a break, so the refill and the
   // sweep after it run at the break event's own time.
-  assign count_hold = ev_in_valid || skid_valid || break_waiting;
+  assign count_hold = ev_in_valid || port_valid || skid_valid || break_waiting;
   assign tick = (tick_cycles != 16'd0) && !count_hold && (prescale >= tick_cycles - 16'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -441,7 +458,7 @@ module adige_ingress
     end
   end
 
-  assign ingress_empty = !skid_valid && !in_valid && !haul_valid;
+  assign ingress_empty = !port_valid && !skid_valid && !in_valid && !haul_valid;
   assign order_empty = (order_credit == ORDER_FULL);
 
   // LONG HAUL
