@@ -37,3 +37,29 @@ traffic seeds              31 of 35         35 of 35
 
 The extra seeds were run from a copy of ``tb/run.sh`` and are not part of the
 bench.
+
+RTL freeze
+----------
+
+Three RTL changes came after the first routing pass, each called for by a
+review row, a failing test or a run:
+
+- the sweep guard in the time base (review R15, ``59f20c2``);
+- a break when BIST is left before the macros switch, which the new
+  ``bist_abort`` test found against the interface (``3b55822``);
+- the event port's register, for the 3.03 ns setup miss at the pins found by
+  the routed top (``209af8a``).
+
+The RTL is frozen at ``209af8a``. Later changes need a reason from a report,
+the review table or a failing test. On that commit ``tb/run.sh`` passed 12 of
+12 runs in 15.2 s::
+
+    FIGURE interval_cycles 5.963
+    FIGURE latency_cycles 16
+
+The latency grew by the port register's edge (limit 17). The bench's
+``tap``, ``config`` and ``bist_abort`` tests ride on the ``ports`` and
+``bist`` runs as comma lists, because sign-off takes at most twelve runs.
+Sign-off's coverage check reads 98.3% of lines and 98.2% of branches on the
+partition's RTL (``3b55822``); the lines it
+misses lie in ``adige_march`` and one case arm of the sweep.

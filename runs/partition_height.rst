@@ -55,3 +55,58 @@ global routing::
 
 It has 275,194 um2 of cells at global route (39.4%), 24 diodes from antenna
 repair during global routing, and 4,491 um2 of hold buffers.
+
+Detailed route and sign-off
+---------------------------
+
+route-2 went on through detailed routing, fill and GDS in about 20 minutes
+on 8 threads. The router converged in three passes, against 17,656 markers
+left after three passes in route-1::
+
+    [INFO DRT-0199]   Number of violations = 5559.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/adige_part.toml`` then passed routing, antenna, DRC,
+LVS, slack and clocks. It failed electrical on 12 bank data pins at the slow
+corner (``u_bank1.u_macro/A_DIN[19]`` 0.836 ns against 0.595 ns), and bench,
+coverage and mutants on a testbench that was being extended at the time.
+Each slew miss sat on a net that a hold delay cell (``sg13g2_dlygate4sd3_1``)
+drove to three data pins 90 um apart. Hold repair runs after the last
+``repair_design`` of its stage, so nothing repaired the slew it caused.
+
+route-3 (``77682f2``) runs ``repair_design`` with a 20% margin after each
+hold repair, after the tree (``flow/common/after_cts.tcl``) and after global
+routing (``flow/common/after_global_route.tcl``, before the guides are
+saved). The slew misses were gone, but one bank mask pin missed hold::
+
+    fail hold/func/slow_1p08V_125C: -0.12245 ns (at least 0),
+      access_lanes[1]$_SDFF_PP1_/Q to u_bank0.u_macro/A_BM[15]
+
+route-4 (``156b678``) repairs hold once more between two slew repairs at
+global route, which inserted 5 hold buffers and left no slew or capacitance
+miss. The whole sign-off run on it ended::
+
+    SIGNOFF OPEN adige_part (not signed off): 28 passed; open: gatesim, record
+
+================= ========== ========== ========== ==========
+figure            route-1    route-2    route-3    route-4
+================= ========== ========== ========== ==========
+router markers    17,656     0          0          0
+setup (ns)        -1.893     +0.387     not read   +0.095
+hold (ns)         met        +0.018     -0.122     +0.013
+slew misses       82         12         0          0
+DRC markers       3,088      0          not run    0
+LVS               709 shorts clean      not run    clean
+antenna nets      83         0          not run    0
+================= ========== ========== ========== ==========
+
+Slack is sign-off's, over all modes and corners with extracted parasitics.
+route-4 has 275,740 um2 of cells (39.4% of the core less the banks), 23.18 mW
+in the workload run, and 1,295,960 um of signal wire. The gate-level
+simulation failed one run, ``test=bist,bist_abort``, whose check of the cuts
+next to the BIST done boundary assumed that the march always ends in the same
+cycle. It ends a cycle or two apart from cut to cut, as the partitions'
+state differs, and the same check failed in the RTL bench once the event port
+gained its register. The test now leaves out the two cuts next to the
+boundary (``209af8a``).

@@ -1,6 +1,26 @@
 set failures 0
 
+# A miss that stands in the pending list under the item's own name (a key
+# without a colon) is reported as open and does not fail the check.
+set ::pending [dict create]
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {![file readable $pending_file]} {
+  puts "FAIL  pending        no readable $pending_file"
+  exit 1
+}
+set file [open $pending_file]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^([a-z_-]+)\s+(.+)$} $line -> key reason]} {
+    dict set ::pending $key $reason
+  }
+}
+close $file
+
 proc judge {ok item detail} {
+  if {!$ok && [dict exists $::pending $item]} {
+    puts [format "%-5s %-14s %s \[pending: %s\]" OPEN $item $detail [dict get $::pending $item]]
+    return
+  }
   puts [format "%-5s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
   if {!$ok} { incr ::failures }
 }

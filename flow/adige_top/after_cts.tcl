@@ -9,7 +9,7 @@ proc insert_stage {driver master name} {
   $net setSigType CLOCK
   $output disconnect
   $output connect $net
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   [$stage findITerm A] connect $net
   [$stage findITerm X] connect $load_net
   $stage setLocation {*}[$driver getLocation]
@@ -87,7 +87,7 @@ foreach side {west east} {
 foreach group $groups {
   set offset [group_offset $group]
   for {set stage 0} {$stage < $::env(CLOCK_DELAY_LIMIT) && $offset < -$tolerance} {incr stage} {
-    set cell [insert_stage [$block findInst clk_head_$group] [lindex $::env(CLOCK_DELAY_CELLS) 0] clk_delay_${group}_$stage]
+    set cell [insert_stage [$block findInst clk_head_${group}_buf] [lindex $::env(CLOCK_DELAY_CELLS) 0] clk_delay_${group}_$stage]
     set trial [group_offset $group]
     if {$trial < -$tolerance} {
       set offset $trial

@@ -13,11 +13,13 @@ proc box_of {name} {
 }
 
 # A buffer centred on (x, y), on the row that holds y, driving a new net.
+# The net takes the name and the buffer the name with _buf, because a
+# Verilog netlist may not give an instance and a net the same name.
 proc trunk_buffer {name x y input} {
   global trunk_master row_height
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set inst [odb::dbInst_create $block $trunk_master $name]
+  set inst [odb::dbInst_create $block $trunk_master ${name}_buf]
   set width [$trunk_master getWidth]
   set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   $inst setLocation [expr {$x - $width / 2}] $row_y
