@@ -20,6 +20,16 @@ route-1 ``3c76bd3``        part, global route                      +0.04    0.00
 route-1 ``3c76bd3``        part, GDS, route stopped after 3 passes -1.25    -14.73   0.00      n/a      17,656 286,314 (22,229)      ``route_part.rst``
 route-1 ``3c76bd3``        top, clock tree                         -4.12    n/a      -0.58     n/a      n/a    n/a                   ``route_top.rst``
 route-1 ``3c76bd3``        top, global route failed                n/a      n/a      n/a       170,285  n/a    n/a                   ``route_top.rst``
+height  ``3c76bd3`` RTL    part, 276 rows, global route            n/a      n/a      n/a       stopped  n/a    n/a                   ``partition_height.rst``
+height  ``3c76bd3`` RTL    part, 292 rows, global route            +0.37    0.00     n/a       0        n/a    274,000               ``partition_height.rst``
+height  ``3c76bd3`` RTL    part, 308 rows, global route            +0.24    0.00     n/a       0        n/a    272,851               ``partition_height.rst``
+route-2 ``c371575``        part, global route                      +0.36    0.00     n/a       0        n/a    275,194               ``partition_height.rst``
+route-2 ``c371575``        part, GDS, sign-off                     +0.387   0.00     +0.018    n/a      0      n/a                   ``partition_height.rst``
+route-4 ``156b678``        part, GDS, sign-off, 28 checks pass    +0.095   0.00     +0.013    0        0      275,742               ``partition_height.rst``
+fp-1    ``671833a``        top, routed, flow report                -1.00    -2.03    -0.02     0        0      444,452               ``floorplan_top.rst``
+fp-2    ``671833a``        top, routed, flow report                -6.01    -208.12  -0.00     0        0      n/a                   ``floorplan_top.rst``
+top-1   ``3b55822``        top, GDS, flow report                   -3.03    -7.54    n/a       0        0      n/a                   ``route_top2.rst``
+top-2   ``209af8a``        top, GDS, flow report                   +0.44    0.00     6 misses  0        0      n/a                   ``route_top2.rst``
 ======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

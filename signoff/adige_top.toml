@@ -50,3 +50,8 @@ reason = "lockup latches that the flow adds wherever a chain passes between clk 
 [[timing.macro_pin]]
 name = ["u_seg_*/u_macro/A_DOUT*"]
 reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a thousandth of the last index of the pin's own load table (0.064 pF), so no capture flop can meet it; the flow reads a copy with 0.064 pF"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register is wider than 16 bits (TICK_CYCLES), so a write ignores the upper half of the word, as the register table of the interface gives"

@@ -10,37 +10,38 @@ tag. The top (`adige_top`) also grows line segments from the corners in two
 an IEEE 1149.1 TAP, full scan and March C- BIST on all 18 SRAMs complete the
 block.
 
-![top level after placement](runs/adige_top_place.png)
+![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-The design is **not signed off**. Both levels are placed. The partition has
-been taken through clock tree, global route, a detailed route stopped after
-three passes, and GDS, and a whole `signoff run` on it ends SIGNOFF OPEN with
-its misses in `signoff/pending`. The top stops at global route, where the
-segment macros block vertical routing across the east strip.
+The design is **not signed off**. The partition `adige_part` is routed to GDS,
+and its whole `signoff run` passes 28 checks (route-4); its one open target is
+utilisation, listed in `signoff/pending`. The top `adige_top` is routed to GDS
+on the partition's views (top-3); its sign-off figures and misses are in the
+table below and in `signoff/pending`. The RTL is frozen at `209af8a`: later
+changes need a reason from a report, the review table or a failing test.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| event in to tagged event out, uncontended | 17 cycles | 15 | bench workload, `810b248` |
-| cycles between events, one saturated partition | 6 | 5.962 | bench workload, `810b248` |
-| setup at slow_1p08V_125C with OCV, all modes | 0 ns | partition -1.89 (sign-off, unfinished route; +0.04 at global route), top -4.12 after the clock tree | route-1, `3c76bd3` |
-| hold at slow and fast, all modes | 0 ns | partition met in sign-off, top -0.58 after the clock tree | route-1, `3c76bd3` |
-| chain lengths | within 2% | 559 to 561 flops (placed, unverified by shift simulation) | place-2, `75ea08b` |
-| partition utilisation | 52% | 56.6% after routing (51.1% placed, before the tree) | route-1, `3c76bd3` |
-| channels between partitions | 40 um | 40 (central), 30.24 (vertical) | place-2, `75ea08b` |
-| core-clock skew over the hierarchy | 0.8 ns | not run | |
-| hold buffers | 10% of cell area | partition: 137 buffers, area share not measured yet | route-1, `3c76bd3` |
-| static IR drop at 1.25 x heaviest workload | 2% per rail | not run | |
-| mutants caught, top and partition | 26 of 30, 14 of 20 | top 26 and 20, partition 29 and 15 | mutants, `322f1bc` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles (RTL only) | x-reset, `3c76bd3` |
-| cells, partition | 34,000 | 16,802 at first synthesis | synth-1, `75ea08b` |
-| cells, top's own logic | 28,000 | 14,660 at first synthesis | synth-1, `75ea08b` |
+| event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `209af8a` |
+| cycles between events, one saturated partition | 6 | 5.963 | bench workload, `209af8a` |
+| partition setup, all modes and corners, with OCV | 0 ns | +0.095 ns (sign-off) | route-4, `156b678` |
+| partition hold, all modes and corners | 0 ns | +0.013 ns (sign-off) | route-4, `156b678` |
+| partition DRC, LVS, antennas, router markers | none | none (sign-off) | route-4, `156b678` |
+| top setup and hold, all modes and corners | 0 ns | TOP_SLACK | top-3, `8a84aa6` |
+| chain lengths | within 2% | 564 to 566 flops (floorplan check on the placed top) | top-3, `8a84aa6` |
+| partition utilisation | 52% | 39.4% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
+| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | top-3, `8a84aa6` |
+| core-clock skew over the hierarchy | 0.8 ns | TOP_SKEW | top-3, `8a84aa6` |
+| hold buffers | 10% of cell area | TOP_HOLD | top-3, `8a84aa6` |
+| static IR drop, partition share | 0.8% | sign-off's workload passes (route-4); BIST: PART_IR | route-4, `156b678` |
+| static IR drop, top share | 0.8% | TOP_IR | top-3, `8a84aa6` |
+| RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL | x-reset, `209af8a` |
+| cells, partition | 34,000 | 18,709 at synthesis | route-4, `156b678` |
 
-Placed slack uses placement parasitics and ideal clocks, so it is an estimate
-and not sign-off timing. The partition's sign-off figures come from an
-unfinished detailed route (17,656 router markers), so they are not yet a fair
-reading of the design. Every run is recorded in `runs/`.
+Figures of the whole sign-off run of the partition are in
+`runs/signoff.csv`. Every run is recorded in `runs/`.
 
 ## Layout of the repository
 
@@ -52,7 +53,9 @@ reading of the design. Every run is recorded in `runs/`.
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
 | `constraints/` | one SDC per level for the modes func, shift, capture and bist |
 | `flow/` | ORFS configurations and hooks for both levels |
-| `scripts/` | our own checks (bank map, floorplan and scan targets) and the layout picture |
+| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR and BIST IR drop; the layout picture |
+| `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
+| `handoff/` | TAP register map and scan chain definitions for integration |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table, run records and pictures |
 
@@ -69,15 +72,20 @@ signed off.
 - `make ci` is the test command, as `.ci/run` calls it: the bank-map check and
   its bad case, the generated cases against their generator, the four-state
   reset simulation (Icarus) and its bad case, `signoff run --only
-  lock,design,bench` and `--only mutants` on both levels, the partition's flow
+  lock,design,bench,coverage` and `--only mutants` on both levels, the partition's flow
   through global placement with its checks, `signoff run --early` on that
   database and on the top's synthesised netlist, and the floorplan and scan
-  check with its bad case.
+  check with its bad case, and the bad cases of our own checks that need no
+  layout.
 - `make bench` runs the twelve testbench runs (`tb/run.sh`).
 - `make part-place top-place` builds both levels through detailed placement,
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
 - `make mutants` runs the mutation check of both levels.
+- `make signoff` builds both levels from RTL to GDS, runs `signoff run` on
+  each, then our own checks (`make netlist-checks measure-timing
+  measure-physical`), and names every failure at the end. It takes about
+  three hours.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
