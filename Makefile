@@ -77,13 +77,13 @@ top-early-synth: top-synth
 .PHONY: netlist-checks measure-timing measure-physical own-checks own-checks-bad-cases
 
 netlist-checks:
-	$(MAKE) -f tb/netlist/netlist.mk netlist-checks
+	$(MAKE) -k -f tb/netlist/netlist.mk netlist-checks
 
 measure-timing:
-	$(MAKE) -f scripts/measure/timing.mk measure measure-bad
+	$(MAKE) -k -f scripts/measure/timing.mk measure measure-bad
 
 measure-physical:
-	$(MAKE) -f scripts/measure/physical.mk physical physical-bad
+	$(MAKE) -k -f scripts/measure/physical.mk physical physical-bad
 
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:

@@ -50,8 +50,64 @@ The trunk script named each buffer after the net that it drives, which a
 Verilog netlist does not allow. ``8a84aa6`` names the buffers with ``_buf``
 and top-3 rebuilt the top from the clock tree.
 
-top-3
------
+top-3: names apart, sign-off
+----------------------------
 
-See the run table in ``README.rst`` of this folder for the figures of top-3
-and its sign-off run.
+top-3 (``8a84aa6``) rebuilt the top from the clock tree. The final report::
+
+    worst slack max 0.32
+    max slew violation count 7
+    setup violation count 0
+    hold violation count 5
+
+and the router left 2 nets over the antenna ratio. ``signoff run
+signoff/adige_top.toml`` was started on it; at the time of writing these
+checks had ended:
+
+=========== ====== ===========================================================
+check       result figure
+=========== ====== ===========================================================
+lock        PASS
+design      PASS
+size        PASS
+structure   FAIL   16 unread inputs, ``reg_wdata[31:16]``; listed under
+                   ``[[allow]]`` after this run, not run again
+crossings   FAIL   183 crossings with no ``[[crossing]]`` entry
+equiv       PASS
+antenna     FAIL   2 nets (worst ``queue_head[26]``, 587.36 against 200)
+placement   PASS
+grid        PASS
+=========== ====== ===========================================================
+
+The rest of the run (slack, electrical, DRC, LVS, gate-level simulation and
+the others) had not ended when this record was written.
+
+Our own checks on top-3 and route-4 (``make netlist-checks``, ``make -k -f
+scripts/measure/timing.mk measure``, ``make measure-physical``):
+
+================================ ===========================================
+check                            result
+================================ ===========================================
+chains                           PASS, 16 chains of 564 to 566 flops
+scan shift, netlists             PASS, 3 patterns, 27,978 bits
+BIST through the TAP, netlists   PASS, clean, ``u_part2`` bank 1 and
+                                 ``u_seg_hi`` faults read out
+four-state reset, netlists       PASS, 5,024 cycles
+flat timing                      FAIL, setup -0.334 ns (func, slow), hold
+                                 -0.101 ns (func), -2.72 ns (shift)
+core-clock skew                  FAIL, 1.150 ns at slow, 0.784 typical,
+                                 0.548 fast
+hold buffers                     PASS, 1.19% of the cell area
+utilisation                      39.48%, a miss against 52% (pending)
+channels                         PASS, 30.24 to 39.90 um
+TM2.bR                           PASS, 65 TopMetal2 shapes, none wider than
+                                 5 um
+IR drop in BIST                  PASS, partition 0.430%, top 0.402% at 1.25 x
+================================ ===========================================
+
+Each check's bad case failed as it should. The flat hold misses in shift
+and capture lie on the register port's handshake from ``reg_clk`` to
+``clk``, where the ``reg_clk`` tree arrives about 3 ns before ``clk``'s; the
+skew miss at the slow corner comes from balancing the trunk on the mean of
+the two corners. Both, the crossings entries and the two antennas are the
+next work.

@@ -28,14 +28,14 @@ changes need a reason from a report, the review table or a failing test.
 | partition setup, all modes and corners, with OCV | 0 ns | +0.095 ns (sign-off) | route-4, `156b678` |
 | partition hold, all modes and corners | 0 ns | +0.013 ns (sign-off) | route-4, `156b678` |
 | partition DRC, LVS, antennas, router markers | none | none (sign-off) | route-4, `156b678` |
-| top setup and hold, all modes and corners | 0 ns | TOP_SLACK | top-3, `8a84aa6` |
-| chain lengths | within 2% | 564 to 566 flops (floorplan check on the placed top) | top-3, `8a84aa6` |
+| top setup and hold, all modes and corners | 0 ns | flow report: setup +0.32 ns, 5 hold misses; flat over both levels: setup -0.334 ns (func, slow), hold -0.101 ns (func) and -2.72 ns (shift, register port handshake), **missed** | top-3, `8a84aa6` |
+| chain lengths | within 2% | 564 to 566 flops; scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-3, `8a84aa6` |
 | partition utilisation | 52% | 39.4% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
 | channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | top-3, `8a84aa6` |
-| core-clock skew over the hierarchy | 0.8 ns | TOP_SKEW | top-3, `8a84aa6` |
-| hold buffers | 10% of cell area | TOP_HOLD | top-3, `8a84aa6` |
-| static IR drop, partition share | 0.8% | sign-off's workload passes (route-4); BIST: PART_IR | route-4, `156b678` |
-| static IR drop, top share | 0.8% | TOP_IR | top-3, `8a84aa6` |
+| core-clock skew over the hierarchy | 0.8 ns | 1.150 ns slow (**missed**), 0.784 typical, 0.548 fast, over 9,011 clock pins | top-3, `8a84aa6` |
+| hold buffers | 10% of cell area | 1.19% over both levels (partition 1.65%, top 0.07%) | top-3, `8a84aa6` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.430% at 1.25 x its power | route-4, `156b678` |
+| static IR drop, top share | 0.8% | BIST 0.402% at 1.25 x its power (14.6% with the five edge taps of the first plan) | top-3, `8a84aa6` |
 | RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
 | no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL | x-reset, `209af8a` |
 | cells, partition | 34,000 | 18,709 at synthesis | route-4, `156b678` |
