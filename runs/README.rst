@@ -25,7 +25,7 @@ height  ``3c76bd3`` RTL    part, 292 rows, global route            +0.37    0.00
 height  ``3c76bd3`` RTL    part, 308 rows, global route            +0.24    0.00     n/a       0        n/a    272,851               ``partition_height.rst``
 route-2 ``c371575``        part, global route                      +0.36    0.00     n/a       0        n/a    275,194               ``partition_height.rst``
 route-2 ``c371575``        part, GDS, sign-off                     +0.387   0.00     +0.018    n/a      0      n/a                   ``partition_height.rst``
-route-4 ``156b678``        part, GDS, sign-off, 28 checks pass    +0.095   0.00     +0.013    0        0      275,742               ``partition_height.rst``
+route-4 ``156b678``        part, GDS, SIGNOFF PASS (30 checks)     +0.095   0.00     +0.013    0        0      275,742               ``partition_height.rst``
 fp-1    ``671833a``        top, routed, flow report                -1.00    -2.03    -0.02     0        0      444,452               ``floorplan_top.rst``
 fp-2    ``671833a``        top, routed, flow report                -6.01    -208.12  -0.00     0        0      n/a                   ``floorplan_top.rst``
 top-1   ``3b55822``        top, GDS, flow report                   -3.03    -7.54    n/a       0        0      n/a                   ``route_top2.rst``
@@ -40,4 +40,10 @@ signal pins red), and ``route_part.png`` shows the routed partition.
 
 The whole sign-off run of the partition on route-1 (``signoff run
 signoff/adige_part.toml``) ended SIGNOFF OPEN: 21 checks passed, and the
-misses stand in ``signoff/pending``.
+misses stand in ``signoff/pending``. On route-4, with the RTL of ``209af8a``
+and the testbench of ``8a84aa6``, it ended::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``route_top.png`` shows the routed top of top-3 (partitions green, segment
+macros blue, cell density yellow).

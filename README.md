@@ -12,8 +12,9 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-The design is **not signed off**. The partition `adige_part` is routed to GDS,
-and its whole `signoff run` passes 28 checks (route-4); its one open target is
+The design is **not signed off** as a whole. The partition `adige_part` is
+routed to GDS and its whole `signoff run` ends **SIGNOFF PASS** (30 checks,
+route-4 layout with the RTL of `209af8a`); its one open target of our own is
 utilisation, listed in `signoff/pending`. The top `adige_top` is routed to GDS
 on the partition's views (top-3); its sign-off figures and misses are in the
 table below and in `signoff/pending`. The RTL is frozen at `209af8a`: later
