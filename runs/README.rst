@@ -40,8 +40,8 @@ signal pins red), and ``route_part.png`` shows the routed partition.
 
 The whole sign-off run of the partition on route-1 (``signoff run
 signoff/adige_part.toml``) ended SIGNOFF OPEN: 21 checks passed, and the
-misses stand in ``signoff/pending``. On route-4, with the RTL of ``209af8a``
-and the testbench of ``8a84aa6``, it ended::
+misses stand in ``signoff/pending``. On route-4, with the RTL and testbench of
+``209af8a``, it ended::
 
     SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
