@@ -61,26 +61,27 @@ top-3 (``8a84aa6``) rebuilt the top from the clock tree. The final report::
     hold violation count 5
 
 and the router left 2 nets over the antenna ratio. ``signoff run
-signoff/adige_top.toml`` was started on it; at the time of writing these
-checks had ended:
+signoff/adige_top.toml`` on it (``build/signoff/adige_top``) gave, at the time
+of writing:
 
 =========== ====== ===========================================================
 check       result figure
 =========== ====== ===========================================================
-lock        PASS
-design      PASS
-size        PASS
 structure   FAIL   16 unread inputs, ``reg_wdata[31:16]``; listed under
                    ``[[allow]]`` after this run, not run again
 crossings   FAIL   183 crossings with no ``[[crossing]]`` entry
-equiv       PASS
 antenna     FAIL   2 nets (worst ``queue_head[26]``, 587.36 against 200)
-placement   PASS
-grid        PASS
+slack       FAIL   setup -0.119 ns at 7 endpoints (func, slow); hold -0.058 ns
+                   (func), -2.67 ns (shift, register port handshake)
+electrical  FAIL   3 slew, 3 capacitance and 1 fanout pins at the slow corner
+lvs         ERROR  no record that ``adige_part`` is clean while it ran
 =========== ====== ===========================================================
 
-The rest of the run (slack, electrical, DRC, LVS, gate-level simulation and
-the others) had not ended when this record was written.
+lock, design, size, equiv, placement, grid, routing, power, bench, macros,
+coverage, gatesim, parasitics, corners, IR drop, constrained, clocks,
+exceptions, sdc, rtl and mutants passed. DRC and the remaining checks had not
+ended when this record was written. Every miss has its row in
+``signoff/pending``.
 
 Our own checks on top-3 and route-4 (``make netlist-checks``, ``make -k -f
 scripts/measure/timing.mk measure``, ``make measure-physical``):

@@ -16,8 +16,11 @@ The design is **not signed off** as a whole. The partition `adige_part` is
 routed to GDS and its whole `signoff run` ends **SIGNOFF PASS** (30 checks,
 route-4 layout with the RTL of `209af8a`); its one open target of our own is
 utilisation, listed in `signoff/pending`. The top `adige_top` is routed to GDS
-on the partition's views (top-3); its sign-off figures and misses are in the
-table below and in `signoff/pending`. The RTL is frozen at `209af8a`: later
+on the partition's views (top-3). Its sign-off run passes routing, gate-level
+simulation, IR drop, equivalence, coverage and mutants, and misses setup by
+0.119 ns at 7 endpoints, hold (up to 2.67 ns in shift on the register port's
+handshake), crossings entries, two antennas and a few electrical pins; each
+miss stands in `signoff/pending` (`runs/route_top2.rst`). The RTL is frozen at `209af8a`: later
 changes need a reason from a report, the review table or a failing test.
 
 ## Targets
