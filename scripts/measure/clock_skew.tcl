@@ -65,7 +65,13 @@ set levels [dict create top {}]
 foreach name $partition_names {
   dict set levels $name {}
 }
+# The target covers flops and latches. all_registers also gives the SRAMs'
+# clock pins, which are listed apart below and not judged.
+proc is_sram {cell} {
+  return [string match RM_IHPSG13_* [get_property $cell ref_name]]
+}
 foreach pin [all_registers -clock clk -clock_pins] {
+  if {[is_sram [get_cells -of_objects $pin]]} continue
   set edge [active_edge $pin]
   set times [expr {$edge eq "" ? {} : [latency $pin $edge]}]
   if {![dict exists $times min] || ![dict exists $times max]} {
@@ -81,8 +87,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
 # Every register cell of the flat netlist is on clk except those of the
 # register port and the TAP. A cell that no clock reaches, or that two
 # clocks reach, leaves the two counts apart.
-set all_cells [llength [all_registers -cells]]
-set other_cells [llength [all_registers -cells -clock {reg_clk tck}]]
+set all_cells [llength [lsearch -all -inline -not [lmap cell [all_registers -cells] {is_sram $cell}] 1]]
+set other_cells [llength [lsearch -all -inline -not [lmap cell [all_registers -cells -clock {reg_clk tck}] {is_sram $cell}] 1]]
 set expected [expr {$all_cells - $other_cells}]
 
 # MACROS
