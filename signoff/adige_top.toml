@@ -1,10 +1,15 @@
 include = "signoff/adige_top.limits.toml"
 design = "design.json"
 
+# The final layout is the ECO variant; -D variant=base reads the routed
+# database that the ECO starts from.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"
-odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.odb"
-gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/6_final.gds"
+odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.odb"
+gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +60,41 @@ reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a thousandth of the las
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register is wider than 16 bits (TICK_CYCLES), so a write ignores the upper half of the word, as the register table of the interface gives"
+
+# CLOCK-DOMAIN CROSSINGS
+# Schemes as the plan's clock and reset sections and the interface's register
+# port and TAP sections give them.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack", "u_tap.bist_sel", "u_control.bist_status"]
+reason = "two-flop synchronisers: the register port's request into clk and its acknowledge back into reg_clk (four-phase handshake, each a level held until the other side answers); the TAP's BIST select into clk, a level held for the whole test; the BIST status into tck, sticky done and fail flags that the TAP reads only once done has passed a further flop (done_settled)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata"]
+to = ["u_reg_file.command_we", "u_reg_file.command_addr", "u_reg_file.command_wdata"]
+reason = "the register port holds write enable, address and data from raising xfer_req until the acknowledge has come back; the register file takes them only on the synchronised request (u_req_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.xfer_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the register file holds the read data with xfer_ack until the request falls; the register port takes it only on the synchronised acknowledge (u_ack_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a reset synchroniser in each domain it reaches: rst_n into clk (u_core_reset) and into reg_clk (u_port_core_reset), reg_rst_n into reg_clk (u_port_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the scan modes the test mode bypasses each reset synchroniser (adige_reset_sync), so that the tester controls the reset pins directly; the tester drives clk and reg_clk in phase, and the SDC times rst_n and reg_rst_n as pins of their clocks in these modes"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST: it resets the TAP asynchronously both ways, so that the first tck edge after release already samples TMS; the tester releases it clear of tck edges, and the SDC bounds its arrival"
