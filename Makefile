@@ -91,11 +91,12 @@ own-checks-bad-cases:
 	$(MAKE) -f scripts/measure/physical.mk utilisation-bad channels-bad tm2-spacing-bad
 
 # SIGN-OFF
-# Every level from RTL to GDS, the command on each, then our own checks. A
+# Every level from RTL to GDS (the top through its ECO on sign-off's
+# parasitics), the command on each, then our own checks. A
 # failing step does not stop the rest, and the summary names every failure.
 OWN_CHECKS = netlist-checks measure-timing measure-physical
 
-signoff: part-final part-views top-final
+signoff: part-final part-views top-eco
 	@failed=""; \
 	for level in adige_part adige_top; do \
 	  $(SIGNOFF) signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff_$$level.log 2>&1 \

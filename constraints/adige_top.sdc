@@ -71,6 +71,8 @@ set_timing_derate -late -net_delay 1.05
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Liberty's fanout limit of 8, set here so that the flow's repair keeps to it
+set_max_fanout 8 [current_design]
 set_load 0.010 [get_ports {ev_in_ready reg_ack reg_rdata*}]
 set_load 0.020 [get_ports {ev_out_* seg_out_* tdo scan_out*}]
 
@@ -145,11 +147,18 @@ if {!$tester} {
 if {!$tester} {
   # Register handshake into the core
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
   # Register acknowledge and read data back to the port
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+}
+if {!$tester && $sdc_mode ne "flow"} {
+  # Register handshake into the core: the synchroniser and the held data need no hold check
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  # Register acknowledge and read data: as the handshake into the core
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }
+# In shift and capture the tester drives clk and reg_clk in phase and both
+# directions keep their hold checks, so the flow keeps them too and repairs
+# hold across the handshake on the balanced trees (after_cts.tcl of the top).
 # BIST_SEL into the core
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -178,6 +178,27 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds
 	$(call orfs,adige_top) do-finish do-gds
 
+# ECO
+# Sign-off extracts the routed base variant, and eco.tcl repairs it on those
+# parasitics into the variant eco, which the flow finishes to 6_final.*.
+TOP_ECO = $(FLOW_BUILD)/adige_top/results/ihp-sg13g2/adige_top/eco
+TOP_ECO_RC = $(ADIGE_ROOT)/build/signoff/top_eco_rc
+STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.gds
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=base --only parasitics --out $(TOP_ECO_RC)
+	test -s $@ && test -s $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef $(STAMPS)/top-eco.sum
+	$(call orfs,adige_top) FLOW_VARIANT=eco RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_MIDWAY_BUFFER=sg13g2_buf_8 run
+	test -s $@
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(PART_RESULTS)/6_final.gds
+	$(call orfs,adige_top) FLOW_VARIANT=eco do-6_report do-gds
+
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_top.sdc \

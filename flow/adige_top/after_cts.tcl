@@ -114,6 +114,146 @@ foreach group $groups {
   }
 }
 utl::info FLW 196 "$stages delay stages balance the top against the partition views"
+
+# CLOCK FANOUT
+# The tree builder can drive more than eight sinks from the root of a small
+# tree (16 on reg_clk's). Each such clock buffer keeps the eight loads nearest
+# the west and copies of it, on the same input, take the rest in eights,
+# sorted by x.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match *buf* [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list $iterm [lindex [$iterm getAvgXY] 1]] }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 1 $loads]
+    set input [[$inst findITerm A] getNet]
+    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set name "[$inst getName]_split_[expr {$first / $limit}]"
+      set copy [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      set x 0
+      set y 0
+      foreach entry $group {
+        lassign [[lindex $entry 0] getAvgXY] -> load_x load_y
+        set x [expr {$x + $load_x / [llength $group]}]
+        set y [expr {$y + $load_y / [llength $group]}]
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $output
+      }
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  utl::info FLW 197 "$copies clock buffer copies keep every clock net within a fanout of $limit"
+}
+split_clock_fanout 8
+
+# REGISTER CLOCK
+# In shift and capture the tester drives clk and reg_clk in phase, and the
+# two are timed as one family (plan, clocks and modes): the register port's
+# handshake then has a hold check from reg_clk to clk and back. reg_clk's
+# tree is short, so trunk buffers before its root bring the centre of its
+# flops' arrivals to the centre of the top's clk flops, with the slow corner
+# (late) and the fast corner (early) weighed equally. The same buffer as the
+# trunk's tracks the trunk over the corners. Hold repair then sees the
+# handshake in the flow's mode.
+proc flop_centre {clock min_max} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [clock_arrival $pin $min_max]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return [centre $arrivals]
+}
+
+proc reg_clk_offset {} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set slow [expr {[flop_centre reg_clk max] - [flop_centre clk max]}]
+  set fast [expr {[flop_centre reg_clk min] - [flop_centre clk min]}]
+  utl::info FLW 198 [format "reg_clk flops %+.3f ns slow and %+.3f ns fast from the top's clk flops" $slow $fast]
+  return [expr {($slow + $fast) / 2.0}]
+}
+
+# A trunk buffer between the port and every load of its net.
+proc insert_root_stage {port master name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set location ""
+  foreach iterm [$port_net getITerms] {
+    if {$location eq ""} { set location [[$iterm getInst] getLocation] }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
+  [$stage findITerm A] connect $port_net
+  [$stage findITerm X] connect $net
+  $stage setLocation {*}$location
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# The chain nearest the port goes first.
+proc remove_root_stage {port} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    set stage [$iterm getInst]
+    if {![string match reg_clk_trunk_*_buf [$stage getName]]} continue
+    set net [[$stage findITerm X] getNet]
+    odb::dbInst_destroy $stage
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbNet_destroy $net
+    return
+  }
+  utl::error FLW 200 "no reg_clk trunk buffer on $port to remove"
+}
+
+# The stage count is found by secant steps: the delay of a stage grows with
+# the chain's slew, so one stage's delay overshoots when extrapolated.
+set offset [reg_clk_offset]
+set stages 0
+set step 0.05
+for {set round 0} {$round < 10} {incr round} {
+  set target [expr {max(0, min($::env(REG_CLK_TRUNK_LIMIT), $stages + int(round(-$offset / $step))))}]
+  if {$target == $stages} break
+  set from $stages
+  set was $offset
+  while {$stages < $target} {
+    insert_root_stage reg_clk $::env(CLOCK_TRUNK_BUFFER) reg_clk_trunk_${round}_$stages
+    incr stages
+  }
+  while {$stages > $target} {
+    remove_root_stage reg_clk
+    incr stages -1
+  }
+  set offset [reg_clk_offset]
+  set measured [expr {($offset - $was) / double($stages - $from)}]
+  if {$measured > 0.01} { set step $measured }
+}
+utl::info FLW 199 [format "%d trunk buffers ahead of the reg_clk tree, %+.3f ns left" $stages $offset]
 estimate_parasitics -placement
 report_clock_spread
 

@@ -29,7 +29,11 @@ export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(SEGMENT)_typ_1p20V_25C.lib $(PART_V
 # CORNERS
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off extracts the slow corner with maximum RC, about 11% above the
+# flow's nominal extraction, and read 0.44 ns less setup slack on a
+# wire-heavy path of top-3. The repairs aim above both with these margins.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN = 0.08
 
 # SYNTHESIS
 # The hierarchy of the larger modules is kept, so that their cells carry the
@@ -97,6 +101,9 @@ export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 300
 export CLOCK_DELAY_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export CLOCK_DELAY_LIMIT = 24
+# reg_clk is delayed to the top's clk flops by at most this many trunk
+# buffers before its root (after_cts.tcl).
+export REG_CLK_TRUNK_LIMIT = 64
 export PRE_CTS_TCL = $(ADIGE_ROOT)/flow/adige_top/before_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ADIGE_ROOT)/flow/adige_top/after_cts.tcl
@@ -116,3 +123,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO ON THE ROUTED TOP (eco.tcl, variant eco)
+# The routed base variant and sign-off's parasitics of it are the inputs; the
+# margins are small because the parasitics are sign-off's own.
+export ECO_START_ODB ?= ../base/6_final.odb
+export ECO_START_SDC ?= ../base/6_final.sdc
+export ECO_SPEF_DIR ?= $(ADIGE_ROOT)/build/signoff/top_eco_rc/parasitics
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ANTENNA_ROUNDS = 3

@@ -53,6 +53,29 @@ foreach entry [lsort -integer -decreasing -index 1 $pins] {
   incr part
 }
 
+# A synchroniser's first stage may feed its second stage and the next scan
+# flop's scan input, and nothing else: none may end a chain or a clock's run,
+# where a lockup latch or the scan_out pin would follow. Such a stage changes
+# places with the nearest flop before it in its run that is not one.
+proc meta_inside {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    set entry [lindex $order $index]
+    if {![string match *meta* [[lindex $entry 0] getName]]} continue
+    set clock [lindex $entry 3]
+    if {$index < [llength $order] - 1 && [lindex $order $index+1 3] eq $clock} continue
+    set other $index
+    while {$other > 0 && [lindex $order $other-1 3] eq $clock} {
+      incr other -1
+      if {![string match *meta* [[lindex $order $other 0] getName]]} break
+    }
+    if {$other == $index || [string match *meta* [[lindex $order $other 0] getName]]} {
+      utl::error FLW 154 "[[lindex $entry 0] getName] ends a run of its clock with no other flop to change places with"
+    }
+    set order [lreplace [lreplace $order $index $index [lindex $order $other]] $other $other $entry]
+  }
+  return $order
+}
+
 # Each chain's column is sized so that every chain holds the same number of
 # top flops, within one.
 set east [lsort -integer -index 1 $east]
@@ -66,16 +89,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $count
 
   # reg_clk flops first (they sit by the north edge), then clk flops north
-  # to south, so that each domain is one run. The last flop must not be a
-  # synchroniser's first stage.
+  # to south, so that each domain is one run.
   set column [lsort -integer -decreasing -index 2 $column]
   set column [concat [lsearch -all -inline -index 3 $column reg_clk] [lsearch -all -inline -index 3 $column clk]]
-  set last [llength $column]
-  while {$last > 0 && [string match *meta* [[lindex $column $last-1 0] getName]]} { incr last -1 }
-  if {$last > 0 && $last < [llength $column]} {
-    set column [concat [lreplace $column $last-1 $last-1] [list [lindex $column $last-1]]]
-  }
-  dict set ordered $chain [concat $head $column]
+  dict set ordered $chain [meta_inside [concat $head $column]]
 }
 
 # SCAN OUTPUTS

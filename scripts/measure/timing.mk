@@ -20,7 +20,9 @@ measure-bad: flat-timing-bad clock-skew-bad hold-buffers-bad
 STAGE ?= 6_final
 MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure/$(STAGE)
 PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base/$(STAGE).odb
-TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/base/$(STAGE).odb
+# The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
+TOP_VARIANT ?= eco
+TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/$(STAGE).odb
 TOP_SDC ?= $(MEASURE_ROOT)/constraints/adige_top.sdc
 CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAM_LIB_DIR ?= $(MEASURE_ROOT)/build/flow/lib
