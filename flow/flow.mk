@@ -152,7 +152,8 @@ STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
 STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl)
 STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
 STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
-                      $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_cts.tcl clock_trunk.tcl after_cts.tcl clock_spread.tcl)
+                      $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_cts.tcl clock_trunk.tcl after_cts.tcl clock_spread.tcl \
+                        clock_fanout.tcl)
 STAMP_FILES_top-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl $(ADIGE_ROOT)/flow/common/after_global_route.tcl \
                       $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_global_route.tcl partition_antennas.tcl)
 
@@ -180,24 +181,37 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.g
 
 # ECO
 # Sign-off extracts the routed base variant, and eco.tcl repairs it on those
-# parasitics into the variant eco, which the flow finishes to 6_final.*.
-TOP_ECO = $(FLOW_BUILD)/adige_top/results/ihp-sg13g2/adige_top/eco
-TOP_ECO_RC = $(ADIGE_ROOT)/build/signoff/top_eco_rc
-STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl
+# parasitics into the variant eco1 (round 1, every move). Sign-off extracts
+# that, and round 2 resizes on those parasitics into eco2, the final layout.
+TOP_VARIANTS = $(FLOW_BUILD)/adige_top/results/ihp-sg13g2/adige_top
+STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl $(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl
 .PHONY: top-eco
-top-eco: $(TOP_ECO)/6_final.gds
+top-eco: $(TOP_VARIANTS)/eco2/6_final.gds
 
-$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.gds
-	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=base --only parasitics --out $(TOP_ECO_RC)
-	test -s $@ && test -s $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef
+# One round of each: sign-off's parasitics of the variant before it, the
+# round, and the flow's report and GDS. ECO_PORT_BUFFER stays empty: with a
+# buffer at each scan_out port, the incremental global route left two to
+# three of the new nets without guides (eco-12 to eco-14). Make uses a pattern rule only once in
+# a chain, so each variant's rules are written out.
+define eco_round
+$(ADIGE_ROOT)/build/signoff/top_rc_$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(2)/6_final.gds
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=$(2) --only parasitics --out build/signoff/top_rc_$(2)
+	test -s $$@ && test -s $$(@D)/fast_1p32V_m40C.spef
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef $(STAMPS)/top-eco.sum
-	$(call orfs,adige_top) FLOW_VARIANT=eco RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_MIDWAY_BUFFER=sg13g2_buf_8 run
-	test -s $@
+$(TOP_VARIANTS)/eco$(1)/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_$(2)/parasitics/slow_1p08V_125C.spef \
+                                      $(STAMPS)/top-eco.sum
+	$$(call orfs,adige_top) FLOW_VARIANT=eco$(1) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=$(1) ECO_START_ODB=../$(2)/6_final.odb ECO_START_SDC=../$(2)/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_$(2)/parasitics ECO_DRIVE_BUFFER=sg13g2_buf_8 \
+	  ECO_MIN_BUFFER=sg13g2_buf_4 ECO_PORT_BUFFER= run
+	test -s $$@
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(PART_RESULTS)/6_final.gds
-	$(call orfs,adige_top) FLOW_VARIANT=eco do-6_report do-gds
+$(TOP_VARIANTS)/eco$(1)/6_final.gds: $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb $(PART_RESULTS)/6_final.gds
+	$$(call orfs,adige_top) FLOW_VARIANT=eco$(1) do-6_report do-gds
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+endef
+$(eval $(call eco_round,1,base))
+$(eval $(call eco_round,2,eco1))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

@@ -4,7 +4,7 @@ design = "design.json"
 # The final layout is the ECO variant; -D variant=base reads the routed
 # database that the ECO starts from.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"

@@ -1,14 +1,20 @@
 # ECO ON THE ROUTED TOP
-# Run by ORFS's 'run' target in the variant ECO_VARIANT, from the routed
-# database of the base variant and the parasitics that sign-off extracted
+# Run by ORFS's 'run' target in the variants eco1 and eco2, from the routed
+# database of the variant before it and the parasitics that sign-off extracted
 # from it (ECO_SPEF_DIR). The flow's own extraction is nominal, and sign-off
 # reads the slow corner with maximum RC and the fast one with minimum RC, so
-# the last repairs are made on sign-off's parasitics. One round:
-#   1. read the routed database, the SDC in the flow's mode and both SPEFs;
-#   2. remove the fill and start incremental global routing;
-#   3. repair slew, capacitance and fanout, then setup, then hold, then slew
-#      again on the new buffers;
-#   4. legalise only new and resized cells, with every other cell locked;
+# the last repairs are made on sign-off's parasitics. ECO_ROUND 1 starts
+# from the base variant into eco1, ECO_ROUND 2 from eco1 into eco2 (ROUNDS
+# below). A round:
+#   1. read the routed database, the SDC in the functional mode and both
+#      SPEFs;
+#   2. remove the fill, give each load of a tie cell its own, buffer the
+#      output ports that have none, remove rebuffer chains, and start
+#      incremental global routing;
+#   3. repair slew, capacitance and fanout, then setup in the functional
+#      mode, then hold in a view of every mode's hold checks, then slew again
+#      on the new buffers, and upsize or buffer what is left;
+#   4. legalise, moving neighbours as little as the new and resized cells need;
 #   5. destroy the wires of every net whose pins were changed or moved, end
 #      global routing and route them;
 #   6. repair antennas with diodes and route again, at most ECO_ANTENNA_ROUNDS
@@ -19,23 +25,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 
 # CONSTRAINTS
-# The design's SDC as the tree stage reads it, with the propagated clocks.
+# Setup is repaired in sign-off's functional mode, which binds it (10 ns);
+# the flow's own mode, with scan enable and the test mode free, times
+# scan and reset-bypass paths against the functional periods and bounds,
+# which no sign-off mode does. Hold is repaired after it in a view of all
+# hold checks (HOLD VIEW below).
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(ADIGE_ROOT)/constraints/$::env(DESIGN_NAME).sdc
 set_propagated_clock [all_clocks]
-# In the flow's mode the test mode is free, so rst_n's 10 ns bound of the
-# functional mode also covers the reset synchronisers' test bypass to every
-# flop, which only the scan modes use (20 and 40 ns periods, timed by
-# sign-off). The repairs here hold the test mode at 0, as func does; scan
-# enable stays free, so that shift paths keep their hold repair.
-set test_mode [get_pins u_part0/test_mode]
-while {1} {
-  set test_mode [get_pins -of_objects [get_nets -of_objects $test_mode] -filter "direction == output"]
-  set driver [get_cells -of_objects $test_mode]
-  if {![get_property [get_lib_cells -of_objects $driver] is_buffer]} break
-  set test_mode [get_pins -of_objects $driver -filter "direction == input"]
-}
-set_case_analysis 0 $test_mode
 
 # PARASITICS
 foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef] {
@@ -73,6 +71,41 @@ proc snapshot {} {
   }
   return [list $insts $nets]
 }
+# TOUCHED NETS
+# A net is rerouted when one of its pins was added, removed, resized or
+# moved since the snapshot. Its old wire is destroyed, so that the router
+# takes it afresh. Returns the counts of such cells and nets.
+proc destroy_touched_wires {before_insts before_nets} {
+  set block [ord::get_db_block]
+  lassign [snapshot] after_insts after_nets
+  set moved [dict create]
+  dict for {name state} $after_insts {
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
+      dict set moved $name 1
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [dict get $after_nets $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return [list [dict size $moved] $touched]
+}
 lassign [snapshot] before_insts before_nets
 
 # REBUFFER CHAINS
@@ -107,11 +140,6 @@ proc rebuffer_chains {} {
 
 # EDITS
 remove_fillers
-source $::env(ADIGE_ROOT)/flow/common/route_layers.tcl
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
-global_route -start_incremental
 
 # TIE CELLS
 # A tie cell that drives pins far apart gives a slow edge at the far ones
@@ -129,6 +157,14 @@ proc split_ties {} {
       set net [$output getNet]
       if {$net eq "NULL"} continue
       set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      if {![llength $loads]} continue
+      # The tie itself moves beside its first load when that is over 20 um away.
+      lassign [[lindex $loads 0] getAvgXY] -> x y
+      lassign [$output getAvgXY] -> tie_x tie_y
+      if {abs($x - $tie_x) + abs($y - $tie_y) > 20 * [$block getDbUnitsPerMicron]} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr added
+      }
       foreach load [lrange $loads 1 end] {
         set name "[$inst getName]_split_$added"
         set tie [odb::dbInst_create $block $master $name]
@@ -143,18 +179,129 @@ proc split_ties {} {
       }
     }
   }
-  utl::info FLW 304 "ECO: $added tie cells added, one for each load"
+  utl::info FLW 304 "ECO: $added tie cells added or moved, one beside each load"
 }
 split_ties
+
+# PORT BUFFERS
+# Sign-off wants a buffer or pad at each port that switches. The scan chains
+# drive scan_out straight from their last flops, which also feed their
+# functional loads, so each output port whose driver is not a buffer gets one
+# beside its pin, unless ECO_PORT_BUFFER is empty. The port keeps its net,
+# and the flop and its loads move to a new one: new nets on a port were left
+# without guides by the incremental global route.
+proc buffer_output_ports {} {
+  if {$::env(ECO_PORT_BUFFER) eq ""} {
+    utl::info FLW 310 "ECO: output ports left as they are (ECO_PORT_BUFFER empty)"
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {[string match *buf* [$driver_master getName]] || [$driver_master isBlock]} continue
+    set name "eco_port_[$bterm getName]"
+    regsub -all {[][]} $name _ name
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    # Two rows in from the core edge: the chain's last flop stands on the
+    # edge row beside its pin.
+    set inset [expr {2 * [$master getHeight]}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - [$master getHeight] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 310 "ECO: $added output ports get a buffer beside their pin"
+}
+buffer_output_ports
 set chains [rebuffer_chains]
 utl::info FLW 307 "ECO: [llength $chains] buffers in rebuffer chains removed"
 if {[llength $chains]} {
   remove_buffers {*}$chains
 }
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+
+# INCREMENTAL GLOBAL ROUTING
+# It starts from the routed wires, so the nets that the two edits above
+# changed lose theirs first; it then follows the repairs below.
+destroy_touched_wires $before_insts $before_nets
+source $::env(ADIGE_ROOT)/flow/common/route_layers.tcl
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+# ROUNDS
+# Round 1 repairs with every move. Its new cells are estimated where the
+# repair puts them, before legalising, and the legaliser carried some far
+# (eco-7: buf_1 fanout buffers drove 220 fF at 1.1 ns of slew, and setup
+# missed by 1.82 ns after routing). So its new fanout and wire buffers
+# start at ECO_MIN_BUFFER, and round 2, on sign-off's parasitics of round 1's
+# layout, only resizes and swaps pins, which moves little.
+proc upsize_new_buffers {before_insts} {
+  set floor [[ord::get_db] findMaster $::env(ECO_MIN_BUFFER)]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before_insts [$inst getName]]} continue
+    # Only repair_design's fanout and wire buffers; hold buffers keep their
+    # delay. Raising its load_slew buffers too (trial fb1) changed the hold
+    # repair, and a hold buffer on ev_in_data[23] stood so far from the pin
+    # that the port drove 1.18 pF (-5.17 ns).
+    if {![regexp {(^|/)(fanout|wire)\d+$} [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_buf_(\d+)$} [$master getName] -> size]} continue
+    if {$size >= [lindex [regexp -inline {\d+$} [$floor getName]] 0]} continue
+    $inst swapMaster $floor
+    incr count
+  }
+  utl::info FLW 309 "ECO: $count new buffers raised to [$floor getName]"
+}
+if {$::env(ECO_ROUND) == 1} {
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_new_buffers $before_insts
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffering \
+    -skip_gate_cloning
+}
+eco_report "after setup repair, functional mode"
+
+# HOLD VIEW
+# The functional mode with scan enable and the BIST enables free, so that
+# shift and BIST paths are in, and with the register handshake's hold checks
+# kept, as shift and capture keep them with clk and reg_clk in phase, and
+# with the reset pins' removal checks of those modes. The
+# test mode stays at 0: with it free, the reset bypass would take the
+# functional reset bounds.
+unset_case_analysis [concat [get_ports scan_en] [get_pins {u_part*/bist_en}] [get_pins -hierarchical {*u_macro/A_BIST_EN}]]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The scan modes also time the reset pins as pins of their clocks, with
+# their removal checks.
+unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_design -slew_margin 20 -cap_margin 20
+if {$::env(ECO_ROUND) == 1} {
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_new_buffers $before_insts
+}
+# repair_design leaves clock nets alone, and the repairs after the tree left
+# some above a fanout of 8.
+source $::env(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl
+split_clock_fanout 8
 
 # DRIVERS LEFT OVER THEIR LIMITS
 # repair_design leaves a few nets over their capacitance or slew limit (a
@@ -165,16 +312,16 @@ proc violators {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_slew -violators
   set text [sta::redirect_string_end]
-  set drivers {}
+  set drivers [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     if {$driver eq ""} continue
-    lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] $driver
   }
-  return [lsort -unique $drivers]
+  return $drivers
 }
 
 proc larger {master} {
@@ -187,50 +334,43 @@ proc larger {master} {
   return ""
 }
 
-# A driver of the largest drive of its kind gets a buffer halfway to its
-# loads, which takes them all.
-proc buffer_midway {inst} {
+# A driver of the largest drive of its kind gets a buffer beside it, which
+# takes all its loads and has the larger limits. (Halfway to the loads, the
+# buffer of part_y[12] landed inside a partition and was moved 557 um.)
+proc buffer_beside {inst driver} {
   set block [ord::get_db_block]
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-  }
-  set net [$output getNet]
-  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-  lassign [$output getAvgXY] -> x y
-  set load_x 0
-  set load_y 0
-  foreach load $loads {
-    lassign [$load getAvgXY] -> lx ly
-    set load_x [expr {$load_x + $lx / double([llength $loads])}]
-    set load_y [expr {$load_y + $ly / double([llength $loads])}]
-  }
-  set name "eco_midway_[$net getId]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_MIDWAY_BUFFER)] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $new_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
-  $buffer setLocation [expr {int(($x + $load_x) / 2)}] [expr {int(($y + $load_y) / 2)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 305 "ECO: [$inst getName] ([[$inst getMaster] getName]) has no larger drive; $name halfway to its [llength $loads] loads"
+  set x [[$inst getBBox] xMax]
+  set y [[$inst getBBox] yMin]
+  set name "eco_drive_[[sta::sta_to_db_net [get_nets -of_objects $driver]] getId]"
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects $driver] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  utl::info FLW 305 "ECO: [$inst getName] ([[$inst getMaster] getName]) has no larger drive; $name beside it takes its loads"
 }
 
+# A net that these edits change keeps its sign-off parasitics in this
+# session, so each driver is taken once; sign-off extracts the result.
+set handled [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
-  foreach inst [violators] {
-    if {[[$inst getMaster] isBlock]} continue
+  dict for {inst driver} [violators] {
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[dict exists $handled [$inst getName]]} continue
+    dict set handled [$inst getName] 1
     set master [larger [$inst getMaster]]
     if {$master eq ""} {
-      buffer_midway $inst
+      buffer_beside $inst $driver
       incr resized
       continue
     }
-    utl::info FLW 306 "ECO: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
+    set from [[$inst getMaster] getName]
+    if {[catch {$inst swapMaster $master} message]} {
+      utl::warn FLW 308 "ECO: [$inst getName] does not take [$master getName] ($message)"
+      buffer_beside $inst $driver
+    } else {
+      utl::info FLW 306 "ECO: [$inst getName] from $from to [$master getName]"
+    }
     incr resized
   }
   if {$resized == 0} break
@@ -238,54 +378,16 @@ for {set round 0} {$round < 3} {incr round} {
 eco_report "after repair, before legalising"
 
 # LEGALISING
-# Unchanged cells are locked, so that only new and resized cells move.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} continue
-  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
+# With every unchanged cell locked, the legaliser carried new cells up to
+# 557 um from their place in the crowded logic strip (eco-6), and their long
+# wires missed setup by 1.97 ns. Neighbours may move instead; each net that
+# they touch is routed again.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # TOUCHED NETS
-# A net is rerouted when one of its pins was added, removed, resized or
-# moved. Its old wire is destroyed, so that the router takes it afresh.
-lassign [snapshot] after_insts after_nets
-set moved [dict create]
-dict for {name state} $after_insts {
-  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
-    dict set moved $name 1
-  }
-}
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [dict get $after_nets $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 302 "ECO: [dict size $moved] cells new, resized or moved; $touched nets to route again"
+lassign [destroy_touched_wires $before_insts $before_nets] moved touched
+utl::info FLW 302 "ECO: $moved cells new, resized or moved; $touched nets to route again"
 global_route -end_incremental
 
 # DETAILED ROUTING
@@ -298,7 +400,15 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {inc
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 303 "the ECO left nets unrouted"
+  # A net that the incremental global route left without guides gets them
+  # in one more incremental round.
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+if {![design_is_routed -verbose]} {
+  write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+  utl::error FLW 303 "the ECO left nets unrouted (listed above; database in 6_0_eco_unrouted.odb)"
 }
 
 # FILL AND SUPPLIES

@@ -13,7 +13,7 @@ PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_s
 # SPEF variables empty so that parasitics are estimated.
 PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 UTILISATION_DB ?= $(PHYSICAL_PART)/6_final.odb
 CHANNELS_DB ?= $(PHYSICAL_TOP)/6_final.odb
