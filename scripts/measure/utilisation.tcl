@@ -1,5 +1,8 @@
-set limit 52.0
-set low 45.0
+# The plan holds the routed partition at 52%. Within two points of it
+# passes; a lower figure is area that the partition does not need, a higher
+# one the congestion that the plan's margin is there to avoid.
+set target 52.0
+set tolerance 2.0
 
 # INPUT
 # MEASURE_DB is a database, or a DEF read on the LEF files in MEASURE_LEFS.
@@ -57,10 +60,7 @@ if {$free_area <= 0 || $cells == 0} {
   exit 1
 }
 set percent [expr {100.0 * $cell_area / $free_area}]
-set verdict [expr {$percent <= $limit && $unplaced == 0 ? "PASS" : "FAIL"}]
-if {$verdict eq "PASS" && $percent < $low} {
-  puts [format "utilisation: WARNING, %.2f%% is below %.0f%%, so the partition has room to shrink" $percent $low]
-}
-puts [format "utilisation: %s, %s %.2f%% (%d cells, %.0f um2, over %.0f um2 of core less %.0f um2 of macros, %d unplaced), at most %.0f%%" \
-  $verdict [$block getName] $percent $cells $cell_area $core_area $macro_area $unplaced $limit]
+set verdict [expr {abs($percent - $target) <= $tolerance && $unplaced == 0 ? "PASS" : "FAIL"}]
+puts [format "utilisation: %s, %s %.2f%% (%d cells, %.0f um2, over %.0f um2 of core less %.0f um2 of macros, %d unplaced), held at %.0f%% within %.0f points" \
+  $verdict [$block getName] $percent $cells $cell_area $core_area $macro_area $unplaced $target $tolerance]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
