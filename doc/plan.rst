@@ -778,7 +778,30 @@ arrivals and the slow view, and with early arrivals and the fast view.
 takes a partition's clock pin as a flop.
 
 ``reg_clk`` and ``tck`` serve only the east strip and get trees of their own
-from the tree builder.
+from the tree builder. In ``shift`` and ``capture`` the tester drives ``clk``
+and ``reg_clk`` in phase, so the register port's handshake and the chains'
+hand-overs between the two domains are timed with hold. ``reg_clk``'s own
+tree is short (0.3 ns at the slow corner against 3.5 to 4.0 ns for the top's
+``clk`` flops), so trunk buffers (``sg13g2_buf_16``) ahead of its root bring
+the centre of its flops' arrivals to the centre of the top's ``clk`` flops,
+with the two corners weighed equally, as for the groups above. A buffer chain
+slows about 2.5 times from the fast to the slow corner and the ``clk`` tree
+2.1 times, so about 0.2 ns is left each way (38 buffers, +0.22 ns slow and
+-0.18 ns fast on top-5); hold repair takes the rest. Any clock buffer that
+drives more than 8 sinks gets copies on the same input
+(``flow/adige_top/clock_fanout.tcl``).
+
+Closing the top
+~~~~~~~~~~~~~~~
+
+The flow extracts with the kit's nominal rules and sign-off with maximum RC
+at the slow corner and minimum RC at the fast one, which cost 0.44 ns of setup
+on a wire-heavy top path. After routing, a scripted ECO stage
+(``flow/adige_top/eco.tcl``, ``make top-eco``) repairs the routed top on
+sign-off's own parasitics in two rounds: round 1 repairs slew, setup in
+``func`` and hold in a view of every mode's hold checks, splits tie cells per
+load and routes the touched nets; round 2, on sign-off's parasitics of round
+1's layout, only resizes and swaps pins.
 
 Budgets
 -------

@@ -30,6 +30,12 @@ fp-1    ``671833a``        top, routed, flow report                -1.00    -2.0
 fp-2    ``671833a``        top, routed, flow report                -6.01    -208.12  -0.00     0        0      n/a                   ``floorplan_top.rst``
 top-1   ``3b55822``        top, GDS, flow report                   -3.03    -7.54    n/a       0        0      n/a                   ``route_top2.rst``
 top-2   ``209af8a``        top, GDS, flow report                   +0.44    0.00     6 misses  0        0      n/a                   ``route_top2.rst``
+top-3   ``8a84aa6``        top, GDS, sign-off                      -0.119   -0.38    -0.058    0        n/a    n/a                   ``route_top2.rst``
+top-4   ``cf860d9`` draft  top, stopped in detailed route          n/a      n/a      n/a       0        n/a    n/a                   ``route_top3.rst``
+top-5   ``cf860d9``        top, GDS, sign-off slack                +0.311   0.00     -0.196    0        0      n/a                   ``route_top3.rst``
+eco-7   ``cf860d9`` draft  top, ECO one round, sign-off slack      -1.817   -68.02   +0.026    n/a      0      n/a                   ``route_top3.rst``
+eco-9   ``4773872``        top, ECO round 1 (eco1), sign-off       +0.431   0.00     +0.031    n/a      0      n/a                   ``route_top3.rst``
+eco-10  ``4773872``        top, ECO round 2 (eco2), sign-off       +0.429   0.00     +0.048    n/a      0      470,387 (23,831)      ``route_top3.rst``
 ======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -45,5 +51,7 @@ misses stand in ``signoff/pending``. On route-4, with the RTL and testbench of
 
     SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``route_top.png`` shows the routed top of top-3 (partitions green, segment
-macros blue, cell density yellow).
+``route_top.png`` shows the final top, eco2 (partitions green, segment
+macros blue, cell density yellow). From top-3 on, hold is the worst hold slack
+of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
+scan modes missed by up to 2.67 ns.
