@@ -159,3 +159,30 @@ measure-timing measure-physical``:
   (4164.1, 1157.3 um), both under the 220 that may stand. Sign-off's own
   antenna check passes, with a note that the partition's inputs have no
   ANTENNAGATEAREA in its LEF.
+
+Sign-off run on eco2
+--------------------
+
+``signoff run signoff/adige_top.toml -j 8 --record`` on eco2 (``4773872``,
+pending list of ``461d552``), in the order the checks ended::
+
+    PASS lock design size structure equiv antenna placement crossings bench
+         grid routing coverage parasitics slack corners macros power gatesim
+         lvs constrained clocks exceptions sdc ir rtl mutants
+    OPEN electrical   28 of 37 items passed: load_slew6904/X 334.3 fF at slow
+                      (300.0 at typical) against 300, in each mode; 16 scan_out
+                      ports with no buffer
+    N/A  rebuilt frozen
+    figures: setup +0.429 ns, hold +0.048 ns (slack over 84 items)
+
+The DRC decks had run for over 60 minutes when the session landed, and the
+levels, goals, faults and record checks wait on the run's end, so the run has
+no verdict and ``runs/signoff.csv`` has no row of the top yet. A first run on
+the same layout, stopped after 31 minutes for stale pending rows, had passed
+the same checks up to LVS.
+
+What to try next: a buffer at each ``scan_out`` in the chain stitching
+(``flow/adige_top/scan_chains.tcl``), so that the ports are buffered from
+placement on, and ``load_slew6904`` raised by the second round when a
+driver's net lies within 10% of its capacitance limit; both need the top
+rebuilt through the ECO. Then the whole run with ``--record``.

@@ -14,14 +14,23 @@ block.
 
 The design is **not signed off** as a whole. The partition `adige_part` is
 routed to GDS and its whole `signoff run` ends **SIGNOFF PASS** (30 checks,
-route-4 layout with the RTL of `209af8a`); its one open target of our own is
-utilisation, listed in `signoff/pending`. The top `adige_top` is routed to GDS
-on the partition's views (top-3). Its sign-off run passes routing, gate-level
-simulation, IR drop, equivalence, coverage and mutants, and misses setup by
-0.119 ns at 7 endpoints, hold (up to 2.67 ns in shift on the register port's
-handshake), crossings entries, two antennas and a few electrical pins; each
-miss stands in `signoff/pending` (`runs/route_top2.rst`). The RTL is frozen at `209af8a`: later
-changes need a reason from a report, the review table or a failing test.
+route-4 layout with the RTL of `209af8a`). The top `adige_top` is routed to
+GDS on the partition's views (top-5) and closed by a scripted ECO stage in two
+rounds on sign-off's own parasitics (eco2, `4773872`). On that layout the
+top's whole sign-off run (`signoff run signoff/adige_top.toml -j 8 --record`)
+passed 26 checks, among them setup and hold in all four modes at every corner,
+crossings, equivalence, LVS, antennas, routing, IR drop, gate-level
+simulation, coverage, mutants and the bench, and left electrical open on two items:
+one capacitance pin 11% over its limit and the 16 `scan_out` ports, which the
+scan chains drive without a buffer (`runs/route_top3.rst`). Its DRC, levels,
+goals, faults and record checks had not ended at landing (DRC decks
+over 60 minutes), so the run has no verdict yet and the top's figures are not
+in `runs/signoff.csv`. Our own
+checks miss partition utilisation (39.5% against 52%) and flat timing across
+both levels by 0.188 ns on paths inside the partition, which the partition's
+sign-off run meets. Every miss stands in `signoff/pending`. The RTL is frozen
+at `209af8a`: later changes need a reason from a report, the review table or
+a failing test.
 
 ## Targets
 
@@ -32,16 +41,20 @@ changes need a reason from a report, the review table or a failing test.
 | partition setup, all modes and corners, with OCV | 0 ns | +0.095 ns (sign-off) | route-4, `156b678` |
 | partition hold, all modes and corners | 0 ns | +0.013 ns (sign-off) | route-4, `156b678` |
 | partition DRC, LVS, antennas, router markers | none | none (sign-off) | route-4, `156b678` |
-| top setup and hold, all modes and corners | 0 ns | flow report: setup +0.32 ns, 5 hold misses; flat over both levels: setup -0.334 ns (func, slow), hold -0.101 ns (func) and -2.72 ns (shift, register port handshake), **missed** | top-3, `8a84aa6` |
-| chain lengths | within 2% | 564 to 566 flops; scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-3, `8a84aa6` |
-| partition utilisation | 52% | 39.4% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
-| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | top-3, `8a84aa6` |
-| core-clock skew over the hierarchy | 0.8 ns | 1.150 ns slow (**missed**), 0.784 typical, 0.548 fast, over 9,011 clock pins | top-3, `8a84aa6` |
-| hold buffers | 10% of cell area | 1.19% over both levels (partition 1.65%, top 0.07%) | top-3, `8a84aa6` |
+| top setup, all modes and corners, with OCV | 0 ns | +0.429 ns (sign-off, partitions by their Liberty views); flat over both levels -0.188 ns inside the partitions, **missed** by our own check | eco2, `4773872` |
+| top hold, all modes and corners | 0 ns | +0.048 ns (sign-off); flat -0.004 ns (func, fast) and -0.001 ns (shift and capture), **missed** by our own check | eco2, `4773872` |
+| top LVS, antennas, routing, DRC | none | LVS, antennas and routing pass (sign-off); DRC had not ended at landing | eco2, `4773872` |
+| top slew, capacitance, fanout, port buffers | none over | one capacitance pin (334 fF against 300) and 16 `scan_out` ports without a buffer, **missed** | eco2, `4773872` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco2, `4773872` |
+| partition utilisation | 52% | 39.5% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
+| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | eco2, `4773872` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.581 ns slow, 0.419 typical, 0.297 fast, over 8,993 flop and latch clock pins | eco2, `4773872` |
+| hold buffers | 10% of cell area | 1.31% over both levels (partition 1.65%, top 0.51%) | eco2, `4773872` |
 | static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.430% at 1.25 x its power | route-4, `156b678` |
-| static IR drop, top share | 0.8% | BIST 0.402% at 1.25 x its power (14.6% with the five edge taps of the first plan) | top-3, `8a84aa6` |
+| static IR drop, top share | 0.8% | BIST 0.517% at 1.25 x its power | eco2, `4773872` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco2, `4773872` |
 | RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL | x-reset, `209af8a` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, `209af8a`; eco2 |
 | cells, partition | 34,000 | 18,709 at synthesis | route-4, `156b678` |
 
 Figures of the whole sign-off run of the partition are in
@@ -86,10 +99,11 @@ signed off.
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
 - `make mutants` runs the mutation check of both levels.
-- `make signoff` builds both levels from RTL to GDS, runs `signoff run` on
-  each, then our own checks (`make netlist-checks measure-timing
-  measure-physical`), and names every failure at the end. It takes about
-  three hours.
+- `make signoff` builds both levels from RTL to GDS, the top through its
+  ECO stage (`make top-eco`: two rounds of `flow/adige_top/eco.tcl` on
+  sign-off's parasitics), runs `signoff run` on each, then our own checks
+  (`make netlist-checks measure-timing measure-physical`), and names every
+  failure at the end. It takes about four hours.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
