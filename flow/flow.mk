@@ -189,10 +189,12 @@ STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl $(ADIGE_ROOT)/flow/ad
 top-eco: $(TOP_VARIANTS)/eco2/6_final.gds
 
 # One round of each: sign-off's parasitics of the variant before it, the
-# round, and the flow's report and GDS. ECO_PORT_BUFFER stays empty: with a
-# buffer at each scan_out port, the incremental global route left two to
-# three of the new nets without guides (eco-12 to eco-14). Make uses a pattern rule only once in
-# a chain, so each variant's rules are written out.
+# round, and the flow's report and GDS. ECO_PORT_BUFFER stays empty: the
+# chain stitching buffers each scan_out port, and with the buffers put in
+# here the incremental global route left two to three of the new nets
+# without guides (eco-12 to eco-14). ECO_LIMIT_MARGIN is the share of a
+# capacitance or slew limit that round 2 keeps free. Make uses a pattern rule
+# only once in a chain, so each variant's rules are written out.
 define eco_round
 $(ADIGE_ROOT)/build/signoff/top_rc_$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(2)/6_final.gds
 	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=$(2) --only parasitics --out build/signoff/top_rc_$(2)
@@ -203,7 +205,7 @@ $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_$(2)/pa
 	$$(call orfs,adige_top) FLOW_VARIANT=eco$(1) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=$(1) ECO_START_ODB=../$(2)/6_final.odb ECO_START_SDC=../$(2)/6_1_fill.sdc \
 	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_$(2)/parasitics ECO_DRIVE_BUFFER=sg13g2_buf_8 \
-	  ECO_MIN_BUFFER=sg13g2_buf_4 ECO_PORT_BUFFER= run
+	  ECO_MIN_BUFFER=sg13g2_buf_4 ECO_PORT_BUFFER= ECO_LIMIT_MARGIN=0.1 run
 	test -s $$@
 
 $(TOP_VARIANTS)/eco$(1)/6_final.gds: $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb $(PART_RESULTS)/6_final.gds

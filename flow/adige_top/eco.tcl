@@ -303,18 +303,105 @@ if {$::env(ECO_ROUND) == 1} {
 source $::env(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl
 split_clock_fanout 8
 
+# SIGNAL FANOUT
+# Sign-off holds every driver to the SDC's fanout limit of 8, and each
+# antenna diode is a load. Diodes that round 1's antenna repair put on a
+# buffer's net left it at 12 (fanout3941 in the rebuilt top). The loads
+# farthest from such a driver move, in groups of at most the limit sorted by
+# x, to new buffers beside them on the same net, as many as leave the driver
+# within the limit. The count is the timer's, as sign-off's is.
+proc fanout_over {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set over {}
+  foreach line [split $text "\n"] {
+    # A slack of -1 is printed blank.
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-\d+)?\s*\(VIOLATED\)} $line -> name - count]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set driver [sta::sta_to_db_pin $pin]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    # A partition's inputs carry no fanout load in its view, and stay.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend loads $iterm }
+    }
+    lappend over [list $net $driver $loads $count]
+  }
+  return $over
+}
+
+set ::fanout_serial 0
+proc split_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_MIN_BUFFER)]
+  set added 0
+  foreach entry [fanout_over $limit] {
+    lassign $entry net driver loads count
+    set groups [expr {($count - $limit + $limit - 2) / ($limit - 1)}]
+    set moving [expr {$count - $limit + $groups}]
+    if {$moving > [llength $loads]} {
+      utl::warn FLW 312 "ECO: [$net getName] has $count loads, too many of them ports to split"
+      continue
+    }
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    set far {}
+    foreach load $loads {
+      lassign [$load getAvgXY] -> x y
+      lappend far [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set far [lrange [lsort -integer -decreasing -index 1 $far] 0 [expr {$moving - 1}]]
+    set far [lsort -integer -index 2 $far]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * $moving / $groups}]
+      set last [expr {($group + 1) * $moving / $groups - 1}]
+      set name "eco$::env(ECO_ROUND)_fanout_[incr ::fanout_serial]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach member [lrange $far $first $last] {
+        lassign $member load -> x y
+        $load disconnect
+        $load connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set size [expr {$last - $first + 1}]
+      $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 311 "ECO: $added buffers keep every signal net within a fanout of $limit"
+  return $added
+}
+
 # DRIVERS LEFT OVER THEIR LIMITS
 # repair_design leaves a few nets over their capacitance or slew limit (a
 # flop of the ingress that drives a partition pin 0.6 mm away). The driver of
 # each such net takes the next larger drive of its kind, as often as that
-# clears it and the kind has one.
-proc violators {} {
+# clears it and the kind has one. Round 2 also takes every net within
+# ECO_LIMIT_MARGIN (a fraction of the limit) of it: its parasitics are round
+# 1's, and the nets that it routes again come out longer or shorter
+# (load_slew6904 was 0.29 pF of 0.30 on eco1's extraction and 0.334 on eco2's).
+proc violators {margin} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -max_slew -violators
+  if {$margin > 0} {
+    report_check_types -max_capacitance -max_slew -max_count 5000 -digits 4
+  } else {
+    report_check_types -max_capacitance -max_slew -violators -digits 4
+  }
   set text [sta::redirect_string_end]
   set drivers [dict create]
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+([-0-9.e]+) \((VIOLATED|MET)\)} $line -> name limit slack]} continue
+    if {$slack >= $margin * $limit} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -354,7 +441,7 @@ proc buffer_beside {inst driver} {
 set handled [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
-  dict for {inst driver} [violators] {
+  dict for {inst driver} [violators [expr {$::env(ECO_ROUND) == 2 ? $::env(ECO_LIMIT_MARGIN) : 0}]] {
     if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
     if {[dict exists $handled [$inst getName]]} continue
     dict set handled [$inst getName] 1
@@ -375,6 +462,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {$resized == 0} break
 }
+split_fanout 8
 eco_report "after repair, before legalising"
 
 # LEGALISING
@@ -397,6 +485,26 @@ detailed_route {*}$route_args
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+# Diodes that the antenna repair added can take a net over the fanout
+# limit; those nets are split and routed once more.
+if {[llength [fanout_over 8]]} {
+  lassign [snapshot] before_insts before_nets
+  global_route -start_incremental
+  split_fanout 8
+  detailed_placement
+  check_placement -verbose
+  lassign [destroy_touched_wires $before_insts $before_nets] moved touched
+  utl::info FLW 302 "ECO: $moved cells new or moved for the fanout limit; $touched nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {[llength [fanout_over 8]]} {
+    utl::warn FLW 313 "ECO: [llength [fanout_over 8]] nets over the fanout limit after the last antenna repair"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -160,6 +160,24 @@ proc lockup {block data clock name near} {
   return [output_net $latch Q]
 }
 
+# A buffer for a port that has none. Only the tie cell may drive the
+# port's net, and nothing else may load it.
+proc port_buffer {block port near chain} {
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      utl::error FLW 155 "[$port getName]: [$inst getName] is on the port's net, where only a tie cell may be"
+    }
+    odb::dbInst_destroy $inst
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buffer_$chain]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$near getLocation]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set part [$block findInst u_part[expr {$chain / 4}]]
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -181,7 +199,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $flop setLocation [expr {[$pin_box xMin] - [[$flop getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
 
   # scan_out was tied low in the RTL. The chain takes over the input of the
-  # port's output buffer, and the tie cell goes.
+  # port's output buffer, and the tie cell goes. The flow buffers ports before
+  # global placement, when scan_out was still a constant, so it has none:
+  # the port keeps its net, which a new buffer beside the pin drives in place
+  # of the tie cell (sign-off wants a buffer at each port that switches).
   set target ""
   foreach iterm [[$port getNet] getITerms] {
     set driver [$iterm getInst]
@@ -190,7 +211,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   if {$target eq ""} {
-    set target $port
+    set target [port_buffer $block $port $flop $chain]
   }
   set old [$target getNet]
   $target disconnect
