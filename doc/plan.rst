@@ -675,7 +675,10 @@ south        ``scan_in`` of chains 0 to 3 and 8 to 11 under the west strip; the 
 ============ =========================================================================
 
 The ``scan_out`` pins are packed in chain order at the west end of the south
-opening, and the last flop of each chain is placed beside its pin.
+opening, and the last flop of each chain is placed beside its pin. The
+stitching puts a buffer beside each ``scan_out`` pin in place of the RTL's tie
+cell, since the flow buffers ports before placement, while the port is still
+a constant.
 
 Channels
 ~~~~~~~~
@@ -801,7 +804,11 @@ on a wire-heavy top path. After routing, a scripted ECO stage
 sign-off's own parasitics in two rounds: round 1 repairs slew, setup in
 ``func`` and hold in a view of every mode's hold checks, splits tie cells per
 load and routes the touched nets; round 2, on sign-off's parasitics of round
-1's layout, only resizes and swaps pins.
+1's layout, only resizes and swaps pins, and upsizes every driver within 10%
+of a capacitance or slew limit, since the nets that it routes again change.
+Both rounds keep every signal net within the fanout limit of 8, counting the
+antenna diodes, which are loads to the timer: a net over it after repair or
+after the antenna repair has its farthest loads moved to new buffers.
 
 Budgets
 -------
