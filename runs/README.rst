@@ -36,6 +36,10 @@ top-5   ``cf860d9``        top, GDS, sign-off slack                +0.311   0.00
 eco-7   ``cf860d9`` draft  top, ECO one round, sign-off slack      -1.817   -68.02   +0.026    n/a      0      n/a                   ``route_top3.rst``
 eco-9   ``4773872``        top, ECO round 1 (eco1), sign-off       +0.431   0.00     +0.031    n/a      0      n/a                   ``route_top3.rst``
 eco-10  ``4773872``        top, ECO round 2 (eco2), sign-off       +0.429   0.00     +0.048    n/a      0      470,387 (23,831)      ``route_top3.rst``
+top-6   ``f5d3d51``        top, GDS, sign-off slack in the ECO     +0.356   0.00     -0.027    0        0      n/a                   ``route_top4.rst``
+eco-15  ``f5d3d51``        top, ECO round 1 (eco1), sign-off       +0.439   0.00     +0.059    n/a      0      n/a                   ``route_top4.rst``
+eco-16  ``f5d3d51``        top, eco2, SIGNOFF PASS (30 checks)     +0.444   0.00     +0.051    n/a      0      473,767 (23,993)      ``route_top4.rst``
+eco-17  ``31e22e1`` draft  top, ECO with diodes, stopped           n/a      n/a      n/a       n/a      n/a    n/a                   ``route_top4.rst``
 ======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -51,7 +55,12 @@ misses stand in ``signoff/pending``. On route-4, with the RTL and testbench of
 
     SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``route_top.png`` shows the final top, eco2 (partitions green, segment
+The whole sign-off run of the top on eco2 of eco-16 (``signoff run
+signoff/adige_top.toml -j 8 --record`` on ``31e22e1``) ended::
+
+    SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``route_top.png`` shows the final top, eco2 of eco-16 (partitions green, segment
 macros blue, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

@@ -17,3 +17,22 @@ adige_part,setup_slack_ns,0.094752
 adige_part,synth_cells,18709
 adige_part,timed_endpoints,13202
 adige_part,wire_length_um,1.29602e+06
+adige_top,bench_bist_end_ns,325030
+adige_top,bench_bist_start_ns,210600
+adige_top,bench_interval_cycles,5.963
+adige_top,bench_latency_cycles,16
+adige_top,bench_load_end_ns,72350
+adige_top,bench_load_start_ns,27146
+adige_top,cell_area_um2,473767
+adige_top,core_area_um2,9.98961e+06
+adige_top,die_area_um2,1.01327e+07
+adige_top,excepted_endpoints,864
+adige_top,exceptions,20
+adige_top,hold_slack_ns,0.05128
+adige_top,max_delays_ns,120
+adige_top,period_ns,10
+adige_top,power_mw,114.787
+adige_top,setup_slack_ns,0.444165
+adige_top,synth_cells,16143
+adige_top,timed_endpoints,40324
+adige_top,wire_length_um,2.88148e+06

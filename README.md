@@ -12,25 +12,19 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-The design is **not signed off** as a whole. The partition `adige_part` is
-routed to GDS and its whole `signoff run` ends **SIGNOFF PASS** (30 checks,
-route-4 layout with the RTL of `209af8a`). The top `adige_top` is routed to
-GDS on the partition's views (top-5) and closed by a scripted ECO stage in two
-rounds on sign-off's own parasitics (eco2, `4773872`). On that layout the
-top's whole sign-off run (`signoff run signoff/adige_top.toml -j 8 --record`)
-passed 26 checks, among them setup and hold in all four modes at every corner,
-crossings, equivalence, LVS, antennas, routing, IR drop, gate-level
-simulation, coverage, mutants and the bench, and left electrical open on two items:
-one capacitance pin 11% over its limit and the 16 `scan_out` ports, which the
-scan chains drive without a buffer (`runs/route_top3.rst`). Its DRC, levels,
-goals, faults and record checks had not ended at landing (DRC decks
-over 60 minutes), so the run has no verdict yet and the top's figures are not
-in `runs/signoff.csv`. Our own
-checks miss partition utilisation (39.5% against 52%) and flat timing across
-both levels by 0.188 ns on paths inside the partition, which the partition's
-sign-off run meets. Every miss stands in `signoff/pending`. The RTL is frozen
-at `209af8a`: later changes need a reason from a report, the review table or
-a failing test.
+Both levels are routed to GDS and each whole `signoff run` ends **SIGNOFF
+PASS**: the partition `adige_part` (30 checks, route-4 layout, RTL of
+`209af8a`) and the top `adige_top` (30 checks, eco2 layout of `f5d3d51`,
+run with `--record` on `31e22e1`). The top is routed on the partition's
+views and closed by a scripted ECO stage in two rounds on sign-off's own
+parasitics; its chains end in a buffer at each `scan_out`
+(`runs/route_top4.rst`). Three of our own checks miss and are listed in
+`signoff/pending`: partition utilisation (39.5% against 52%), flat timing on
+the kit's newer cell Liberty (revision 0.1.4: -0.188 ns setup inside the
+partitions; with the revision that the flow and sign-off read, every mode and
+corner passes), and one gate at an antenna ratio of 236 in the strict antenna
+deck (220 may stand). The RTL is frozen at `209af8a`: later changes need a
+reason from a report, the review table or a failing test.
 
 ## Targets
 
@@ -41,23 +35,23 @@ a failing test.
 | partition setup, all modes and corners, with OCV | 0 ns | +0.095 ns (sign-off) | route-4, `156b678` |
 | partition hold, all modes and corners | 0 ns | +0.013 ns (sign-off) | route-4, `156b678` |
 | partition DRC, LVS, antennas, router markers | none | none (sign-off) | route-4, `156b678` |
-| top setup, all modes and corners, with OCV | 0 ns | +0.429 ns (sign-off, partitions by their Liberty views); flat over both levels -0.188 ns inside the partitions, **missed** by our own check | eco2, `4773872` |
-| top hold, all modes and corners | 0 ns | +0.048 ns (sign-off); flat -0.004 ns (func, fast) and -0.001 ns (shift and capture), **missed** by our own check | eco2, `4773872` |
-| top LVS, antennas, routing, DRC | none | LVS, antennas and routing pass (sign-off); DRC had not ended at landing | eco2, `4773872` |
-| top slew, capacitance, fanout, port buffers | none over | one capacitance pin (334 fF against 300) and 16 `scan_out` ports without a buffer, **missed** | eco2, `4773872` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco2, `4773872` |
+| top setup, all modes and corners, with OCV | 0 ns | +0.444 ns (sign-off, partitions by their Liberty views); flat over both levels +0.095 ns; on the kit's Liberty 0.1.4 -0.188 ns inside the partitions, **missed** by our own check | eco2, `f5d3d51` |
+| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off); flat +0.018 ns; on the kit's Liberty 0.1.4 -0.004 ns (func and bist, fast), **missed** by our own check | eco2, `f5d3d51` |
+| top LVS, antennas, routing, DRC | none | none (sign-off); strict antenna deck: one gate at 236, **missed** (220 may stand) | eco2, `f5d3d51` |
+| top slew, capacitance, fanout, port buffers | none over | none over, a buffer at every port (sign-off) | eco2, `f5d3d51` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco2, `f5d3d51` |
 | partition utilisation | 52% | 39.5% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
-| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | eco2, `4773872` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.581 ns slow, 0.419 typical, 0.297 fast, over 8,993 flop and latch clock pins | eco2, `4773872` |
-| hold buffers | 10% of cell area | 1.31% over both levels (partition 1.65%, top 0.51%) | eco2, `4773872` |
+| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | eco2, `f5d3d51` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.533 ns slow, 0.390 typical, 0.283 fast, over 8,993 flop and latch clock pins | eco2, `f5d3d51` |
+| hold buffers | 10% of cell area | 1.28% over both levels (partition 1.65%, top 0.41%) | eco2, `f5d3d51` |
 | static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.430% at 1.25 x its power | route-4, `156b678` |
-| static IR drop, top share | 0.8% | BIST 0.517% at 1.25 x its power | eco2, `4773872` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco2, `4773872` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.483% (VSS) at 1.25 x its power | eco2, `f5d3d51` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco2, `f5d3d51` |
 | RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, `209af8a`; eco2 |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, `209af8a`; eco2 of `f5d3d51` |
 | cells, partition | 34,000 | 18,709 at synthesis | route-4, `156b678` |
 
-Figures of the whole sign-off run of the partition are in
+Figures of the whole sign-off runs of both levels are in
 `runs/signoff.csv`. Every run is recorded in `runs/`.
 
 ## Layout of the repository
@@ -103,7 +97,9 @@ signed off.
   ECO stage (`make top-eco`: two rounds of `flow/adige_top/eco.tcl` on
   sign-off's parasitics), runs `signoff run` on each, then our own checks
   (`make netlist-checks measure-timing measure-physical`), and names every
-  failure at the end. It takes about four hours.
+  failure at the end. It takes about four hours. The listed misses make it
+  end in FAIL: `utilisation` (measure-physical) and `flat-timing-kit`
+  (measure-timing, flat timing on the kit's cell Liberty 0.1.4).
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
