@@ -32,3 +32,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_interval_cycles"
 max = 6.0
+
+# Outline at 52% utilisation: 275,700 um2 of cells beside the four 784.48 x 336.46 um banks,
+# within two points (about 1,609 x 1,031 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1660000

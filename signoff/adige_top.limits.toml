@@ -109,3 +109,9 @@ max = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17.0
+
+# Outline: four partitions at their 52% outline in a 2 x 2 array, the 39.90 and 30.24 um channels,
+# the west and east strips, aspect about 2.0 (about 4,324 x 2,153 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9320000
