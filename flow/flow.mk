@@ -3,6 +3,7 @@ ADIGE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD = $(ADIGE_ROOT)/build/flow
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 OPENROAD = openroad -no_init -exit
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -99,7 +100,7 @@ $(PART_VIEWS)/adige_part.lef: $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.gds,$(
 	for entry in $(PART_VIEW_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  VIEW_CORNER=$$1 VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS) \
-	  VIEW_LIBS="$(KIT)/lib/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
+	  VIEW_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
 	  ADIGE_ROOT=$(ADIGE_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/adige_part/views.tcl || exit 1; \
 	done
@@ -107,7 +108,7 @@ $(PART_VIEWS)/adige_part.lef: $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.gds,$(
 part-timing: $(PART_RESULTS)/3_place.odb
 	for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_part.sdc \
-	  TIMING_LIBS="$(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
 	    > $(FLOW_BUILD)/adige_part/timing_$$mode.log || exit 1; \
 	  grep -A2 "^mode" $(FLOW_BUILD)/adige_part/timing_$$mode.log; \
@@ -218,7 +219,7 @@ $(eval $(call eco_round,2,eco1))
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_top.sdc \
-	  TIMING_LIBS="$(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib" \
+	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib" \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
 	    > $(FLOW_BUILD)/adige_top/timing_$$mode.log || exit 1; \
 	  grep -A2 "^mode" $(FLOW_BUILD)/adige_top/timing_$$mode.log; \

@@ -1,6 +1,20 @@
 include = "signoff/adige_part.limits.toml"
 design = "designs/adige_part.json"
 
+
+# Corners: the kit's own cell Liberty (revision 0.1.4), not the flow platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/1_2_yosys.v"
 odb = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.odb"

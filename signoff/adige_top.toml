@@ -6,6 +6,19 @@ design = "design.json"
 [vars]
 variant = "eco2"
 
+# Corners: the kit's own cell Liberty (revision 0.1.4), not the flow platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"
 odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.odb"

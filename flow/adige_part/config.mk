@@ -23,7 +23,13 @@ export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(BANK)_typ_1p20V_25C.lib
 
 # CORNERS
 # Synthesis maps against the slow corner, where the design is signed off for setup.
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+# The cells' Liberty is the kit's own release (revision 0.1.4), at every
+# corner, in place of the platform's older copy.
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.08
 

@@ -27,7 +27,13 @@ export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(SEGMENT)_fast_1p32V_m55C.lib $(PAR
 export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(SEGMENT)_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
 
 # CORNERS
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+# The cells' Liberty is the kit's own release (revision 0.1.4), at every
+# corner, in place of the platform's older copy.
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
 # Sign-off extracts the slow corner with maximum RC, about 11% above the
 # flow's nominal extraction, and read 0.44 ns less setup slack on a

@@ -5,12 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 STA = sta -no_init -exit -threads 3
 OPENROAD = openroad -no_init -exit -threads 3
 
-.PHONY: flat-timing flat-timing-kit clock-skew hold-buffers flat-timing-bad clock-skew-bad hold-buffers-bad measure measure-bad FORCE
+.PHONY: flat-timing clock-skew hold-buffers flat-timing-bad clock-skew-bad hold-buffers-bad measure measure-bad FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-measure: flat-timing flat-timing-kit clock-skew hold-buffers
+measure: flat-timing clock-skew hold-buffers
 measure-bad: flat-timing-bad clock-skew-bad hold-buffers-bad
 
 # INPUTS
@@ -24,11 +24,9 @@ PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/
 TOP_VARIANT ?= eco2
 TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/$(STAGE).odb
 TOP_SDC ?= $(MEASURE_ROOT)/constraints/adige_top.sdc
-# The cells' Liberty is the flow platform's copy (revision 0.1.3), which the
-# flow and the sign-off command read. The kit's own library folder holds
-# revision 0.1.4, which CELL_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-# reads (runs/route_top3.rst gives what that changes).
-CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The cells' Liberty is the kit's own release (revision 0.1.4), as in the
+# flow and the sign-off runs.
+CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAM_LIB_DIR ?= $(MEASURE_ROOT)/build/flow/lib
 
 ODB_adige_part = $(PART_ODB)
@@ -109,22 +107,6 @@ flat-timing: $(FLAT_LOGS)
 	  || { echo "slack below $(FLAT_MARGIN_NS) ns"; status=1; }; \
 	if [ $$status = 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; fi; \
 	exit $$status
-
-# FLAT TIMING ON THE KIT'S OWN LIBERTY
-# The same sessions with the cell Liberty of the kit's library folder
-# (revision 0.1.4), which neither the flow nor sign-off reads. Its cells are
-# slower, and the partitions' worst inner path misses setup; it stays in as
-# a listed miss.
-KIT_CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-FLAT_KIT_DIR ?= $(MEASURE_BUILD)/flat_kit
-
-flat-timing-kit: $(PARASITICS)
-	@mkdir -p $(FLAT_KIT_DIR)
-	@$(MAKE) --no-print-directory -f $(MEASURE_MAKEFILE) flat-timing CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) \
-	  FLAT_DIR=$(FLAT_KIT_DIR) > $(FLAT_KIT_DIR)/summary.log 2>&1; status=$$?; \
-	  grep -h '^FLAT \|^no summary' $(FLAT_KIT_DIR)/summary.log; \
-	  if [ $$status = 0 ]; then echo "flat timing, kit Liberty: PASS"; else echo "flat timing, kit Liberty: FAIL"; fi; \
-	  exit $$status
 
 # A margin no design can meet, and a mode that the SDC does not know, which
 # leaves its run without a summary.
