@@ -5,12 +5,14 @@ FLOW_BUILD = $(ADIGE_ROOT)/build/flow
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 OPENROAD = openroad -no_init -exit
+# Runs repeat exactly at a fixed thread count, so the count is pinned.
+FLOW_THREADS ?= 8
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(ADIGE_ROOT)/flow/$(1)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$(1) \
        ADIGE_ROOT=$(ADIGE_ROOT) \
-       NUM_CORES=8
+       NUM_CORES=$(FLOW_THREADS)
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 COMMON_HOOKS = $(addprefix $(ADIGE_ROOT)/flow/common/,strict_sdc.tcl scan_replace.tcl clock_port.tcl \
