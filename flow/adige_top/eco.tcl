@@ -382,6 +382,72 @@ proc split_fanout {limit} {
   return $added
 }
 
+# PARTITION NET DIODES
+# The partition's abstract has no antenna areas, so the flow puts a diode
+# beside each partition input and each gate that a partition output drives
+# (partition_antennas.tcl). A buffer that the ECO puts on such a net takes
+# those gates behind it and leaves the net with none: fanout6741 on u_part1's
+# res_out_valid read 236 in the kit's deck without diode credit. Each
+# partition net without a diode gets one beside each of its gates, or beside
+# the partition pin for an input, placed before legalising so that it moves
+# no further than its neighbours.
+set ::partition_diode_serial 0
+proc partition_net_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "adige_part"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set direction [[$iterm getMTerm] getIoType]
+      if {$direction ni {INPUT OUTPUT}} continue
+      set diodes 0
+      set gates {}
+      foreach sink [$net getITerms] {
+        set other [$sink getInst]
+        if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        } elseif {[$sink isInputSignal] && ![[$other getMaster] isBlock]} {
+          lappend gates $other
+        }
+      }
+      if {$diodes} continue
+      set places {}
+      if {$direction eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend places [list $x $y] }
+      } else {
+        foreach gate $gates {
+          lappend places [list [[$gate getBBox] xMax] [[$gate getBBox] yMin] $gate]
+        }
+      }
+      foreach place $places {
+        lassign $place x y gate
+        set diode [odb::dbInst_create $block $master "eco$::env(ECO_ROUND)_diode_[incr ::partition_diode_serial]"]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend added [list $diode $x $y]
+      }
+    }
+  }
+  utl::info FLW 314 "ECO: [llength $added] diodes on partition nets that had none"
+  return $added
+}
+
+# Where legalising left each new diode, as its distance from its place.
+proc report_diodes {added} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach entry $added {
+    lassign $entry diode x y
+    lassign [$diode getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    utl::info FLW 315 "ECO: [$diode getName] on [[[$diode findITerm A] getNet] getName] placed [format %.1f $distance] um from its gate or pin"
+  }
+}
+
 # DRIVERS LEFT OVER THEIR LIMITS
 # repair_design leaves a few nets over their capacitance or slew limit (a
 # flop of the ingress that drives a partition pin 0.6 mm away). The driver of
@@ -462,6 +528,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {$resized == 0} break
 }
+set new_diodes [partition_net_diodes]
 split_fanout 8
 eco_report "after repair, before legalising"
 
@@ -472,6 +539,7 @@ eco_report "after repair, before legalising"
 # they touch is routed again.
 detailed_placement
 check_placement -verbose
+report_diodes $new_diodes
 
 # TOUCHED NETS
 lassign [destroy_touched_wires $before_insts $before_nets] moved touched
@@ -492,8 +560,10 @@ if {[llength [fanout_over 8]]} {
   lassign [snapshot] before_insts before_nets
   global_route -start_incremental
   split_fanout 8
+  set new_diodes [partition_net_diodes]
   detailed_placement
   check_placement -verbose
+  report_diodes $new_diodes
   lassign [destroy_touched_wires $before_insts $before_nets] moved touched
   utl::info FLW 302 "ECO: $moved cells new or moved for the fanout limit; $touched nets to route again"
   global_route -end_incremental
