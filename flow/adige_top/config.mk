@@ -51,19 +51,19 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
-# Height: two partitions of 1126.44 um, the central channel (39.90 um, 95
+# Height: two partitions of 1028.16 um, the central channel (39.90 um, 95
 # Metal3 tracks, so that the upper partitions' pins stay on the 0.42 um grid)
-# and 25.20 um between each partition row and the die edge, 2343.18 um. The
-# core keeps 614 rows of 3.78 um from 11.34 um up. Width: the west strip
+# and 25.20 um between each partition row and the die edge, 2146.62 um. The
+# core keeps 562 rows of 3.78 um from 11.34 um up. Width: the west strip
 # (150.24 um to the core edge), two partitions of 1609.44 um, the vertical
 # channel (30.24 um) and the east strip (904.80 um), 4324.32 um with the core
-# margins. Aspect ratio 1.85.
+# margins. Aspect ratio 2.01, 9,282,700 um2.
 # The east strip holds the 784.48 um segment macros against its north and
 # south edges, 20 um inside the core, with 20 um on the east. The 100.32 um
 # left on its west side, beside the far pair, carries the register port and
 # the test pins down to the strip's logic.
-export DIE_AREA = 0 0 4324.32 2343.18
-export CORE_AREA = 10.08 11.34 4314.24 2332.26
+export DIE_AREA = 0 0 4324.32 2146.62
+export CORE_AREA = 10.08 11.34 4314.24 2135.70
 export WEST_STRIP = 150.24
 export CHANNEL_X = 30.24
 export CHANNEL_Y = 39.90
