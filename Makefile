@@ -74,7 +74,7 @@ top-early-synth: top-synth
 # OWN MEASUREMENTS
 # Each group keeps its own make file and runs as a sub-make, so that its
 # variables stay apart from the flow's. Every check also runs its bad case.
-.PHONY: netlist-checks measure-timing measure-physical own-checks own-checks-bad-cases
+.PHONY: netlist-checks measure-timing measure-physical handoff own-checks own-checks-bad-cases
 
 netlist-checks:
 	$(MAKE) -k -f tb/netlist/netlist.mk netlist-checks
@@ -85,16 +85,23 @@ measure-timing:
 measure-physical:
 	$(MAKE) -k -f scripts/measure/physical.mk physical physical-bad
 
+# Views, netlists, parasitics and mode SDCs of both levels for integration,
+# from the layouts and the runs of sign-off, and the checker's bad cases.
+handoff:
+	$(MAKE) -f scripts/handoff/handoff.mk handoff handoff-bad
+
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
 	$(MAKE) -f tb/netlist/netlist.mk check-chains-bad
 	$(MAKE) -f scripts/measure/physical.mk utilisation-bad channels-bad tm2-spacing-bad
+	$(MAKE) -f scripts/handoff/handoff.mk handoff-bad
 
 # SIGN-OFF
 # Every level from RTL to GDS (the top through its ECO on sign-off's
-# parasitics), the command on each, then our own checks. A
-# failing step does not stop the rest, and the summary names every failure.
-OWN_CHECKS = netlist-checks measure-timing measure-physical
+# parasitics), the command on each, then our own checks and the hand-off
+# files. A failing step does not stop the rest, and the summary names every
+# failure.
+OWN_CHECKS = netlist-checks measure-timing measure-physical handoff
 
 signoff: part-final part-views top-eco
 	@failed=""; \
