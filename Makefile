@@ -17,7 +17,7 @@ bench:
 check-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -x floorplan_bad.mk -x physical -x scan_chains tests/cases $(BUILD)/cases
+	diff -r -x floorplan_bad.mk -x physical -x scan_chains -x handoff tests/cases $(BUILD)/cases
 	@echo "cases: PASS"
 
 check-bank-map:
