@@ -15,6 +15,8 @@ PLAIN_FLOP = re.compile(r"sg13g2_dfr|sg13g2_dfs|sg13g2_dfx|sg13g2_edf")
 LATCH = re.compile(r"sg13g2_dl[lh]r?q?_\d")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
+CLOCK_PINS = {"CLK", "GATE_N", "GATE"}
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 
 
@@ -35,6 +37,8 @@ class Module:
         self.instances = {}     # instance name -> (master, {pin: [bits]})
         self.loads = {}         # bit -> [(instance, pin, index)]
         self.aliases = {}       # bit -> [bits], from assign statements
+        self.sources = {}       # bit -> bit, the other way
+        self.drivers = {}       # bit -> (instance, pin)
 
     def bits(self, name):
         if name in self.ranges:
@@ -152,6 +156,7 @@ def read_netlist(path):
                     raise ChainError(f"{path}: assign of unequal widths in {module.name}")
                 for to_bit, from_bit in zip(target, source):
                     module.aliases.setdefault(from_bit, []).append(to_bit)
+                    module.sources[to_bit] = from_bit
             else:
                 master = name_token()
                 if tokens[position] == "#":
@@ -194,6 +199,8 @@ def connect(modules):
                 else:
                     output = pin in OUTPUT_PINS
                 if output:
+                    for bit in bits:
+                        module.drivers[bit] = (instance, pin)
                     continue
                 for index, bit in enumerate(bits):
                     module.loads.setdefault(bit, []).append((instance, pin, index))
@@ -271,6 +278,63 @@ def trace_segment(modules, module, start, prefix, limit):
             raise ChainError(f"{module.name}: chain from {start} runs in a loop")
 
 
+# CLOCK DOMAINS
+def clock_root(modules, module, bit, cache):
+    # Follow a clock pin's net back through buffers, inverters and clock
+    # gates to an input port of the module.
+    path = []
+    while True:
+        if (module.name, bit) in cache:
+            root = cache[(module.name, bit)]
+            break
+        path.append((module.name, bit))
+        if bit in module.port_bits("input"):
+            root = ("port", bit)
+            break
+        if bit in module.sources:
+            bit = module.sources[bit]
+            continue
+        if bit not in module.drivers:
+            raise ChainError(f"{module.name}: clock net {bit} has no driver")
+        instance, pin = module.drivers[bit]
+        master, pins = module.instances[instance]
+        if BUFFER.match(master) or INVERTER.match(master):
+            bit = pins["A"][0]
+        elif CLOCK_GATE.match(master):
+            bit = pins["CLK"][0]
+        else:
+            raise ChainError(f"{module.name}: clock net {bit} comes from {master} {instance}/{pin}")
+    for key in path:
+        cache[key] = root
+    return root
+
+
+def element_clock(modules, top, name, cache):
+    # A partition element's clock port is followed on into the top.
+    parts = name.split("/", 1)
+    if len(parts) == 2 and parts[0] in PART_INSTANCES:
+        inner = modules["adige_part"]
+        master, pins = inner.instances[parts[1]]
+        pin = next(p for p in pins if p in CLOCK_PINS)
+        kind, port = clock_root(modules, inner, pins[pin][0], cache)
+        port_name = port.split("[")[0]
+        net = top.instances[parts[0]][1][port_name][inner.bits(port_name).index(port)]
+        return clock_root(modules, top, net, cache)[1]
+    master, pins = top.instances[name]
+    pin = next(p for p in pins if p in CLOCK_PINS)
+    return clock_root(modules, top, pins[pin][0], cache)[1]
+
+
+def domain_runs(clocks):
+    runs = []
+    for clock in clocks:
+        if runs and runs[-1]["clock"] == clock:
+            runs[-1]["flops"] += 1
+        else:
+            runs.append({"clock": clock, "flops": 1})
+    return runs
+
+
 def flatten(elements, flops=None, latches=None):
     # Each latch is given with the number of flops ahead of it in the chain.
     flops = [] if flops is None else flops
@@ -307,6 +371,7 @@ def trace_all(part_path, top_path):
             raise ChainError(f"adige_top has no instance {instance} of adige_part")
 
     limit = sum(len(m.instances) for m in modules.values()) * 4
+    clock_cache = {}
     chains = []
     problems = []
     for chain in range(count):
@@ -331,6 +396,16 @@ def trace_all(part_path, top_path):
             problems.append(f"chain {chain}: ends on {elements[-1][1]}, a synchroniser's first stage")
         flops, latches = flatten(elements)
         part_flops = sum(len(flatten(s[4])[0]) for s in segments)
+        try:
+            clocks = [element_clock(modules, top_module, flop, clock_cache) for flop in flops]
+            for latch in latches:
+                latch["clock"] = element_clock(modules, top_module, latch["instance"], clock_cache)
+        except (ChainError, KeyError, StopIteration) as error:
+            problems.append(f"chain {chain}: clock of a chain element not traced: {error}")
+            clocks = []
+        domains = {}
+        for clock in clocks:
+            domains[clock] = domains.get(clock, 0) + 1
         chains.append({
             "chain": chain,
             "scan_in": f"scan_in[{chain}]",
@@ -339,6 +414,8 @@ def trace_all(part_path, top_path):
             "partition_flops": part_flops,
             "top_flops": len(flops) - part_flops,
             "inverted": inverted,
+            "clock_domains": domains,
+            "domain_order": domain_runs(clocks),
             "lockup_latches": latches,
             "flops": flops,
         })
@@ -367,7 +444,6 @@ def main():
     parser.add_argument("--top", required=True, help="netlist of adige_top")
     parser.add_argument("--write", nargs="?", const="handoff/scan_chains.json", metavar="JSON",
                         help="write the chain definitions (default handoff/scan_chains.json)")
-    parser.add_argument("--plusargs", metavar="FILE", help="write the lengths as simulator plusargs")
     arguments = parser.parse_args()
 
     try:
@@ -377,8 +453,9 @@ def main():
         return 1
 
     for entry in chains:
+        domains = ", ".join(f"{count} on {clock}" for clock, count in entry["clock_domains"].items())
         print(f"chain {entry['chain']:2d}: {entry['length']} flops ({entry['partition_flops']} in the partition, "
-              f"{entry['top_flops']} in the top), {len(entry['lockup_latches'])} lockup latches"
+              f"{entry['top_flops']} in the top; {domains}), {len(entry['lockup_latches'])} lockup latches"
               + (", inverted" if entry["inverted"] else ""))
     for problem in problems:
         print(f"error: {problem}")
@@ -398,11 +475,6 @@ def main():
         print(f"scan chains: FAIL, {summary}")
         return 1
 
-    if arguments.plusargs:
-        with open(arguments.plusargs, "w") as handle:
-            for entry in chains:
-                handle.write(f"+chain_length_{entry['chain']}={entry['length']}\n")
-                handle.write(f"+chain_inverted_{entry['chain']}={int(entry['inverted'])}\n")
     if arguments.write:
         document = {
             "generated": "by 'make -f tb/netlist/netlist.mk handoff-chains', which runs scripts/scan_chains.py --write on PART_NETLIST and TOP_NETLIST; do not edit",
@@ -410,6 +482,7 @@ def main():
             "shift": "SCAN_SEL 1 through the TAP, scan_en 1, clk and reg_clk in phase, one bit per clk cycle",
             "hierarchy_separator": "/",
             "order": "flops and lockup_latches run from scan_in[k] to scan_out[k]; a bit reaches scan_out[k] after length clk cycles",
+            "domains": "clock_domains counts the flops on each clock port of adige_top, domain_order gives their runs from scan_in[k] on, and each lockup latch names the clock of its gate",
             "chains": chains,
         }
         with open(arguments.write, "w") as handle:

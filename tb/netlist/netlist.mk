@@ -7,16 +7,22 @@ TOP_VARIANT ?= eco2
 TOP_NETLIST ?= $(NETLIST_FLOW)/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/6_final.v
 
 SCAN_CHAINS = python3 $(NETLIST_ROOT)/scripts/scan_chains.py
+TAP_REGISTERS = python3 $(NETLIST_ROOT)/scripts/tap_registers.py
+PLUSARGS = python3 $(NETLIST_ROOT)/scripts/handoff_plusargs.py
+# The benches read the chains and the TAP from the hand-off files, so a
+# wrong or stale definition fails them.
+SCAN_DEFINITION ?= $(NETLIST_ROOT)/handoff/scan_chains.json
+TAP_DEFINITION ?= $(NETLIST_ROOT)/handoff/tap_registers.json
 CHAIN_CASES = $(NETLIST_ROOT)/tests/cases/scan_chains
 NETSIM_SIM = $(NETSIM_BUILD)/obj/netlist_tb
 NETSIM_MODELS = $(NETLIST_ROOT)/tb/netlist/sg13g2_slgcp_1.v \
                 $(NETLIST_ROOT)/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
                 $(NETLIST_ROOT)/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-.PHONY: netlists cts-netlists check-chains check-chains-bad handoff-chains scan-shift scan-shift-bad \
-        bist-netlist bist-netlist-bad x-reset-netlist x-reset-netlist-bad netlist-checks
+.PHONY: netlists cts-netlists check-chains check-chains-bad handoff-chains handoff-tap handoff-current \
+        scan-shift scan-shift-bad bist-netlist bist-netlist-bad x-reset-netlist x-reset-netlist-bad netlist-checks
 
-netlist-checks: check-chains check-chains-bad scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
+netlist-checks: check-chains check-chains-bad handoff-current scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
                 x-reset-netlist x-reset-netlist-bad
 
 # NETLISTS
@@ -52,14 +58,38 @@ $(NETSIM_BUILD)/cells.v: $(CELL_LIBERTY)
 # CHAINS
 check-chains: netlists
 	@mkdir -p $(NETSIM_BUILD)
-	@$(SCAN_CHAINS) --part $(PART_NETLIST) --top $(TOP_NETLIST) --plusargs $(NETSIM_BUILD)/chain_lengths.txt \
-	  > $(NETSIM_BUILD)/check_chains.log; status=$$?; \
+	@$(SCAN_CHAINS) --part $(PART_NETLIST) --top $(TOP_NETLIST) > $(NETSIM_BUILD)/check_chains.log; status=$$?; \
 	grep -v "^scan chains:" $(NETSIM_BUILD)/check_chains.log | grep "^error" | head -20; \
 	echo "check-chains: $$(sed -n 's/^scan chains: //p' $(NETSIM_BUILD)/check_chains.log)"; \
 	exit $$status
 
+# HAND-OFF DEFINITIONS
+# Both files are written from the final netlists: the chains by tracing
+# them, the TAP by probing it in the bench. handoff-current fails unless the
+# committed files are what the generators write now.
 handoff-chains: netlists
 	cd $(NETLIST_ROOT) && $(SCAN_CHAINS) --part $(PART_NETLIST) --top $(TOP_NETLIST) --write | tail -2
+
+handoff-tap: netlists $(NETSIM_SIM)
+	cd $(NETLIST_ROOT) && $(TAP_REGISTERS) --sim $(NETSIM_SIM) --rtl rtl/top/adige_tap.sv --part $(PART_NETLIST) \
+	  --top $(TOP_NETLIST) --log-dir $(NETSIM_BUILD)/tap --write | tail -2
+
+handoff-current: netlists $(NETSIM_SIM)
+	@mkdir -p $(NETSIM_BUILD)/handoff
+	@$(SCAN_CHAINS) --part $(PART_NETLIST) --top $(TOP_NETLIST) --write $(NETSIM_BUILD)/handoff/scan_chains.json \
+	  > $(NETSIM_BUILD)/handoff/scan_chains.log || { tail -3 $(NETSIM_BUILD)/handoff/scan_chains.log; exit 1; }
+	@$(TAP_REGISTERS) --sim $(NETSIM_SIM) --rtl $(NETLIST_ROOT)/rtl/top/adige_tap.sv --part $(PART_NETLIST) \
+	  --top $(TOP_NETLIST) --log-dir $(NETSIM_BUILD)/tap --write $(NETSIM_BUILD)/handoff/tap_registers.json \
+	  > $(NETSIM_BUILD)/handoff/tap_registers.log || { tail -3 $(NETSIM_BUILD)/handoff/tap_registers.log; exit 1; }
+	@status=PASS; \
+	for file in scan_chains tap_registers; do \
+	  committed=$$([ $$file = scan_chains ] && echo $(SCAN_DEFINITION) || echo $(TAP_DEFINITION)); \
+	  diff -q $$committed $(NETSIM_BUILD)/handoff/$$file.json > /dev/null \
+	    || { echo "error: $$committed is not what the generator writes now:"; \
+	         diff $$committed $(NETSIM_BUILD)/handoff/$$file.json | head -6; status=FAIL; }; \
+	done; \
+	echo "handoff-current: $$status, $$(tail -1 $(NETSIM_BUILD)/handoff/tap_registers.log | sed 's/^tap registers: PASS, //')"; \
+	[ $$status = PASS ]
 
 # The small case passes as written. One copy has a chain cut inside the
 # partition, another a partition segment two flops longer than the rest.
@@ -89,44 +119,57 @@ netlist_run = start=$$(date +%s); $(NETSIM_SIM) $(2) > $(NETSIM_BUILD)/$(1).log 
               result=$$(grep -h "^NETLIST \(PASS\|FAIL\)" $(NETSIM_BUILD)/$(1).log | tail -1)
 
 # SCAN SHIFT
-scan-shift: netlists check-chains $(NETSIM_SIM)
-	@$(call netlist_run,scan_shift,+test=scan_shift $$(cat $(NETSIM_BUILD)/chain_lengths.txt)); \
+# The bench enters scan with the TAP sequence of the hand-off file and
+# checks every chain at the length and inversion that the chain file gives.
+scan-shift: netlists $(NETSIM_SIM)
+	@$(PLUSARGS) --chains $(SCAN_DEFINITION) --tap $(TAP_DEFINITION) --out $(NETSIM_BUILD)/scan_shift.plusargs
+	@$(call netlist_run,scan_shift,+test=scan_shift $$(cat $(NETSIM_BUILD)/scan_shift.plusargs)); \
 	grep "^error" $(NETSIM_BUILD)/scan_shift.log | head -20; \
 	case "$$result" in "NETLIST PASS"*) status=PASS;; *) status=FAIL;; esac; \
 	echo "scan-shift: $$status, $${result#NETLIST * scan_shift: }, $$seconds s"; \
 	[ $$status = PASS ]
 
-# The bench is told a length one flop too long for chain 5.
-scan-shift-bad: netlists check-chains $(NETSIM_SIM)
-	@$(call netlist_run,scan_shift_bad,+test=scan_shift \
-	  $$(awk -F= '/^\+chain_length_5=/ { print $$1 "=" $$2 + 1; next } { print }' $(NETSIM_BUILD)/chain_lengths.txt)); \
+# A wrong chain file: chain 5 is given one flop more than it has.
+scan-shift-bad: netlists $(NETSIM_SIM)
+	@python3 -c 'import json, sys; document = json.load(open(sys.argv[1])); chain = document["chains"][5]; \
+	  chain["flops"].append(chain["flops"][-1]); chain["length"] += 1; json.dump(document, open(sys.argv[2], "w"), indent=1)' \
+	  $(SCAN_DEFINITION) $(NETSIM_BUILD)/scan_chains_wrong.json
+	@$(PLUSARGS) --chains $(NETSIM_BUILD)/scan_chains_wrong.json --tap $(TAP_DEFINITION) --out $(NETSIM_BUILD)/scan_shift_bad.plusargs
+	@$(call netlist_run,scan_shift_bad,+test=scan_shift $$(cat $(NETSIM_BUILD)/scan_shift_bad.plusargs)); \
 	case "$$result" in "NETLIST FAIL scan_shift: "*) status=PASS;; *) status=FAIL;; esac; \
-	echo "scan-shift-bad: $$status, chain 5 told one flop too long gives '$$(grep -m1 '^error' $(NETSIM_BUILD)/scan_shift_bad.log | cut -c1-90)'"; \
+	echo "scan-shift-bad: $$status, a chain file with chain 5 one flop too long gives '$$(grep -m1 '^error' $(NETSIM_BUILD)/scan_shift_bad.log | cut -c1-90)'"; \
 	[ $$status = PASS ]
 
 # BIST THROUGH THE TAP
-# BIST_STATUS bit 10 is u_part2 bank 1, and bit 18 is u_seg_hi.
+# The TAP sequences, the status bit of each faulted macro and the read-out
+# position come from the hand-off file.
+BIST_RUNS = bist_clean: bist_part2_bank1:u_part2,u_bank1 bist_seg_hi:u_seg_hi
+
 bist-netlist: netlists $(NETSIM_SIM)
 	@failed=0; \
-	for run in "bist_clean +test=bist" \
-	           "bist_part2_bank1 +test=bist +sram_fault=u_part2,u_bank1 +expect_fail=10" \
-	           "bist_seg_hi +test=bist +sram_fault=u_seg_hi +expect_fail=18"; do \
-	  set -- $$run; name=$$1; shift; \
-	  $(call netlist_run,$$name,$$*); \
+	for run in $(BIST_RUNS); do \
+	  name=$${run%%:*}; fault=$${run#*:}; \
+	  $(PLUSARGS) --tap $(TAP_DEFINITION) $${fault:+--fault $$fault} --out $(NETSIM_BUILD)/$$name.plusargs || exit 1; \
+	  $(call netlist_run,$$name,+test=bist $$(cat $(NETSIM_BUILD)/$$name.plusargs)); \
 	  case "$$result" in "NETLIST PASS"*) ;; *) failed=$$((failed + 1));; esac; \
 	  echo "  $$name: $${result#NETLIST }, $$seconds s"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "bist-netlist: PASS, 3 runs"; else echo "bist-netlist: FAIL, $$failed of 3 runs"; exit 1; fi
 
-# A faulted bank with a clean result expected must fail, and on that bank's
-# bit alone (bit 8, BIST_STATUS 00101). The plusargs sit in a shell variable
-# because make would split them at the comma.
+# A wrong TAP file: the status bits of u_part1 bank 3 (8) and u_part2 bank 0
+# (9) are swapped. A fault in u_part1 bank 3 then reads bit 8, 00101, where
+# the file leads the bench to expect 00201.
 bist-netlist-bad: netlists $(NETSIM_SIM)
-	@plusargs="+test=bist +sram_fault=u_part1,u_bank3"; \
-	$(call netlist_run,bist_bad,$$plusargs); \
-	if grep -q "^error.*BIST_STATUS is 00101, expected 00001" $(NETSIM_BUILD)/bist_bad.log \
+	@python3 -c 'import json, sys; document = json.load(open(sys.argv[1])); \
+	  macros = {entry["fault"]: entry for entry in document["bist"]["macros"]}; \
+	  first, second = macros["u_part1,u_bank3"], macros["u_part2,u_bank0"]; \
+	  first["status_bit"], second["status_bit"] = second["status_bit"], first["status_bit"]; \
+	  json.dump(document, open(sys.argv[2], "w"), indent=1)' $(TAP_DEFINITION) $(NETSIM_BUILD)/tap_registers_wrong.json
+	@$(PLUSARGS) --tap $(NETSIM_BUILD)/tap_registers_wrong.json --fault u_part1,u_bank3 --out $(NETSIM_BUILD)/bist_bad.plusargs
+	@$(call netlist_run,bist_bad,+test=bist $$(cat $(NETSIM_BUILD)/bist_bad.plusargs)); \
+	if grep -q "^error.*BIST_STATUS is 00101, expected 00201" $(NETSIM_BUILD)/bist_bad.log \
 	  && [ "$${result#NETLIST FAIL bist: }" != "$$result" ]; then status=PASS; else status=FAIL; fi; \
-	echo "bist-netlist-bad: $$status, u_part1 bank 3 faulted with a clean result expected gives '$$(grep -m1 '^error' $(NETSIM_BUILD)/bist_bad.log | cut -c1-90)', $$seconds s"; \
+	echo "bist-netlist-bad: $$status, a TAP file with the bits of u_part1 bank 3 and u_part2 bank 0 swapped gives '$$(grep -m1 '^error' $(NETSIM_BUILD)/bist_bad.log | cut -c1-90)', $$seconds s"; \
 	[ $$status = PASS ]
 
 # FOUR-STATE RESET

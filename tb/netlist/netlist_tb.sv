@@ -4,13 +4,7 @@
 module netlist_tb;
 
   localparam int CHAINS = 16;
-  localparam int MACROS = 18;
-  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
-  localparam logic [3:0]  IR_SCAN_SEL    = 4'b0010;
-  localparam logic [3:0]  IR_BIST_SEL    = 4'b0011;
-  localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
-  localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1AD1_C001;
+  localparam int PROBE_FLUSH = 64;         // tck cycles, longer than any register
   localparam int BIST_TIMEOUT = 30000;     // clk cycles
   localparam int BIST_POLL = 250;          // clk cycles between status reads
 
@@ -60,11 +54,11 @@ module netlist_tb;
 
   int errors = 0;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     errors++;
     if (errors <= 20)
       $display("error at %0t: %s", $realtime, text);
-  endtask
+  endfunction
 
   // TAP
   task automatic tap_cycle(input bit mode, input bit data, output bit out);
@@ -85,21 +79,16 @@ module netlist_tb;
     tap_cycle(0, 0, out);
   endtask
 
-  task automatic shift_ir(input logic [3:0] code);
+  task automatic shift_ir(input int length, input logic [31:0] code);
     bit out;
-    logic [3:0] captured;
     tap_cycle(1, 0, out);
     tap_cycle(1, 0, out);
     tap_cycle(0, 0, out);
     tap_cycle(0, 0, out);
-    for (int i = 0; i < 4; i++) begin
-      tap_cycle(i == 3, code[i], out);
-      captured[i] = out;
-    end
+    for (int i = 0; i < length; i++)
+      tap_cycle(i == length - 1, code[i], out);
     tap_cycle(1, 0, out);
     tap_cycle(0, 0, out);
-    if (captured !== IR_CAPTURE)
-      fail($sformatf("Capture-IR shifted out %b, expected %b", captured, IR_CAPTURE));
   endtask
 
   task automatic shift_dr(input int length, input logic [31:0] data, output logic [31:0] captured);
@@ -116,28 +105,55 @@ module netlist_tb;
     tap_cycle(0, 0, out);
   endtask
 
-  task automatic tap_select(input logic [3:0] code, input bit value, input string name);
-    logic [31:0] captured;
-    shift_ir(code);
-    shift_dr(1, {31'd0, value}, captured);
-    shift_dr(1, {31'd0, value}, captured);
-    if (captured[0] !== value)
-      fail($sformatf("%s reads back %b after writing %b", name, captured[0], value));
+  // HAND-OFF SEQUENCES
+  // Each sequence of tap_registers.json comes as strings of TMS and TDI,
+  // one character a tck cycle, and TDO as seen, with x where it is free.
+  function automatic string sequence_arg(input string name);
+    string value;
+    if (!$value$plusargs({name, "=%s"}, value)) begin
+      fail($sformatf("no +%s given", name));
+      return "";
+    end
+    return value;
+  endfunction
+
+  task automatic play(input string name, output string seen);
+    string tms;
+    string tdi;
+    bit out;
+    tms = sequence_arg({name, "_tms"});
+    tdi = sequence_arg({name, "_tdi"});
+    seen = "";
+    if (tms.len() != tdi.len())
+      fail($sformatf("%s: %0d TMS and %0d TDI bits", name, tms.len(), tdi.len()));
+    for (int i = 0; i < tms.len() && i < tdi.len(); i++) begin
+      tap_cycle(tms[i] == "1", tdi[i] == "1", out);
+      seen = {seen, out ? "1" : "0"};
+    end
   endtask
 
-  task automatic check_idcode();
-    logic [31:0] captured;
-    shift_ir(IR_IDCODE);
-    shift_dr(32, '0, captured);
-    if (captured !== IDCODE_VALUE)
-      fail($sformatf("IDCODE shifted out %h, expected %h", captured, IDCODE_VALUE));
+  task automatic play_checked(input string name);
+    string seen;
+    string expected;
+    play(name, seen);
+    expected = sequence_arg({name, "_tdo"});
+    if (expected.len() != seen.len()) begin
+      fail($sformatf("%s: %0d TDO bits expected for %0d cycles", name, expected.len(), seen.len()));
+      return;
+    end
+    for (int i = 0; i < seen.len(); i++)
+      if (expected[i] != "x" && expected[i] != seen[i]) begin
+        fail($sformatf("%s: TDO is %s, expected %s", name, seen, expected));
+        return;
+      end
   endtask
 
-  task automatic read_bist_status(output logic [18:0] status);
-    logic [31:0] captured;
-    shift_ir(IR_BIST_STATUS);
-    shift_dr(19, '0, captured);
-    status = captured[18:0];
+  task automatic tap_start();
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    play_checked("tap_reset");
   endtask
 
   task automatic core_reset();
@@ -223,10 +239,10 @@ module netlist_tb;
     end
     // Resets are released before the test mode is set, because SCAN_SEL
     // bypasses the reset synchronisers and scan needs the flops out of reset.
-    tap_reset();
+    tap_start();
     core_reset();
     repeat (4) @(posedge clk);
-    tap_select(IR_SCAN_SEL, 1, "SCAN_SEL");
+    play_checked("tap_enter_scan");
     @(negedge clk);
     scan_en = 1;
 
@@ -239,45 +255,150 @@ module netlist_tb;
   endtask
 
   // BIST
+  int status_at;
+  int status_length;
+
+  task automatic read_status(output logic [31:0] status);
+    string seen;
+    play("tap_read_status", seen);
+    status = '0;
+    for (int i = 0; i < status_length && status_at + i < seen.len(); i++)
+      status[i] = seen[status_at + i] == "1";
+  endtask
+
   task automatic bist_test();
     int expected_bit = 0;
-    logic [18:0] expected;
-    logic [18:0] status;
-    logic [18:0] again;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] again;
     realtime start;
     int cycles = 0;
+    if (!$value$plusargs("tap_status_at=%d", status_at) || !$value$plusargs("tap_status_length=%d", status_length)) begin
+      fail("no +tap_status_at or +tap_status_length given");
+      return;
+    end
     if ($value$plusargs("expect_fail=%d", expected_bit)) ;
-    expected = 19'd1;
+    expected = 32'd1;
     if (expected_bit != 0)
       expected[expected_bit] = 1'b1;
 
-    tap_reset();
+    tap_start();
     core_reset();
-    check_idcode();
-    read_bist_status(status);
+    play_checked("tap_read_idcode");
+    read_status(status);
     if (status[0] !== 1'b0)
       fail($sformatf("BIST_STATUS is %h before any BIST", status));
 
-    tap_select(IR_BIST_SEL, 1, "BIST_SEL");
+    play_checked("tap_start_bist");
     start = $realtime;
     do begin
       repeat (BIST_POLL) @(posedge clk);
-      read_bist_status(status);
+      read_status(status);
       cycles = int'(($realtime - start) / 10.0);
     end while (status[0] !== 1'b1 && cycles < BIST_TIMEOUT);
 
     if (status[0] !== 1'b1)
       fail($sformatf("BIST not done after %0d cycles", cycles));
     else if (status !== expected)
-      fail($sformatf("BIST_STATUS is %h, expected %h (fail bits %b)", status, expected, status[18:1]));
-    $display("BIST_STATUS %h after about %0d clk cycles", status, cycles);
-    summary = $sformatf("BIST_STATUS %h after about %0d clk cycles, expected %h", status, cycles, expected);
+      fail($sformatf("BIST_STATUS is %h, expected %h (fail bits %b)", status[18:0], expected[18:0], status[18:1]));
+    $display("BIST_STATUS %h after about %0d clk cycles", status[18:0], cycles);
+    summary = $sformatf("BIST_STATUS %h after about %0d clk cycles, expected %h", status[18:0], cycles, expected[18:0]);
 
     // The result must stay through leaving BIST mode.
-    tap_select(IR_BIST_SEL, 0, "BIST_SEL");
-    read_bist_status(again);
+    play_checked("tap_leave_bist");
+    read_status(again);
     if (again !== status)
-      fail($sformatf("BIST_STATUS changed to %h after BIST_SEL 0", again));
+      fail($sformatf("BIST_STATUS changed to %h after BIST_SEL 0", again[18:0]));
+  endtask
+
+  // TAP PROBE
+  // The hand-off generator learns the TAP from the netlist with these two
+  // tests, which use the standard state sequences alone. A register's length
+  // is the number of shifts that a single one takes from TDI to TDO.
+  task automatic measure(input bit ir, output int length, output logic [31:0] captured);
+    bit out;
+    int seen_at = -1;
+    captured = '0;
+    tap_cycle(1, 0, out);
+    if (ir)
+      tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(0, 0, out);
+    for (int i = 0; i < 3 * PROBE_FLUSH; i++) begin
+      tap_cycle(0, i == PROBE_FLUSH, out);
+      if (i < 32)
+        captured[i] = out;
+      if (i > PROBE_FLUSH && out && seen_at < 0)
+        seen_at = i;
+    end
+    tap_cycle(1, 0, out);
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    length = seen_at < 0 ? 0 : seen_at - PROBE_FLUSH;
+  endtask
+
+  task automatic tap_probe_test();
+    int ir_length;
+    int length;
+    logic [31:0] ir_capture;
+    logic [31:0] captured;
+    logic [31:0] again;
+    tap_reset();
+    core_reset();
+    measure(0, length, captured);
+    $display("PROBE reset length=%0d capture=%h", length, captured & ((64'd1 << length) - 1));
+    measure(1, ir_length, ir_capture);
+    $display("PROBE ir length=%0d capture=%h", ir_length, ir_capture & ((64'd1 << ir_length) - 1));
+    if (ir_length < 1 || ir_length > 8) begin
+      fail($sformatf("instruction register of length %0d", ir_length));
+      return;
+    end
+    for (int code = 0; code < (1 << ir_length); code++) begin
+      shift_ir(ir_length, code);
+      measure(0, length, captured);
+      captured &= (64'd1 << length) - 1;
+      // Ones are shifted in, and the register is captured again: a register
+      // that keeps what was shifted in reads back ones.
+      shift_ir(ir_length, code);
+      shift_dr(length, '1, again);
+      shift_dr(length, '0, again);
+      again &= (64'd1 << length) - 1;
+      $display("PROBE dr code=%0d length=%0d capture=%h after_ones=%h", code, length, captured, again);
+      repeat (4) @(posedge clk);
+    end
+    summary = $sformatf("instruction register of %0d bits", ir_length);
+  endtask
+
+  task automatic bist_probe_test();
+    int ir_length;
+    int ir_select;
+    int ir_status;
+    logic [31:0] status;
+    logic [31:0] captured;
+    realtime start;
+    int cycles = 0;
+    int previous = 0;
+    if (!$value$plusargs("ir_length=%d", ir_length) || !$value$plusargs("ir_bist_sel=%d", ir_select)
+        || !$value$plusargs("ir_bist_status=%d", ir_status) || !$value$plusargs("status_length=%d", status_length)) begin
+      fail("no +ir_length, +ir_bist_sel, +ir_bist_status or +status_length given");
+      return;
+    end
+    tap_reset();
+    core_reset();
+    shift_ir(ir_length, ir_select);
+    shift_dr(1, 1, captured);
+    start = $realtime;
+    // The status is read back to back, so that done is seen within one read
+    // of its rise.
+    shift_ir(ir_length, ir_status);
+    do begin
+      previous = cycles;
+      shift_dr(status_length, '0, status);
+      cycles = int'(($realtime - start) / 10.0);
+    end while (status[0] !== 1'b1 && cycles < BIST_TIMEOUT);
+    status &= (64'd1 << status_length) - 1;
+    $display("PROBE bist status=%h cycles=%0d previous=%0d", status, cycles, previous);
+    summary = $sformatf("BIST_STATUS %h after about %0d clk cycles", status, cycles);
   endtask
 
   // SEQUENCE
@@ -291,6 +412,10 @@ module netlist_tb;
       scan_shift_test();
     end else if (test_name == "bist") begin
       bist_test();
+    end else if (test_name == "tap_probe") begin
+      tap_probe_test();
+    end else if (test_name == "bist_probe") begin
+      bist_probe_test();
     end else begin
       fail($sformatf("unknown test '%s'", test_name));
     end
