@@ -6,10 +6,7 @@ PYTHON_EXE ?= python3
 .PHONY: handoff handoff-bad adige_part adige_top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
-
-handoff: adige_part adige_top
-	@$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_handoff.py $(foreach level,adige_part adige_top,\
-	  --level $(level) $(HANDOFF_BUILD)/$(level) $(SIGNOFF_$(level))/report.json)
+.DEFAULT_GOAL := handoff
 
 # INPUTS
 # The final layouts are the ones that sign-off passed. Netlists and
@@ -65,6 +62,11 @@ level_files = $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.gds .lef .v .pg.v $(foreac
 adige_part: $(call level_files,adige_part)
 adige_top: $(call level_files,adige_top)
 
+# Each level's files, then the checker on both against their netlists
+handoff: adige_part adige_top $(foreach level,adige_part adige_top,$(HANDOFF_BUILD)/$(level)/$(level)_pins.rst)
+	@$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_handoff.py $(foreach level,adige_part adige_top,\
+	  --level $(level) $(HANDOFF_BUILD)/$(level) $(SIGNOFF_$(level))/report.json)
+
 # LAYOUT, NETLISTS AND PARASITICS
 # The GDS is the one that sign-off's [files] named, fill cells included.
 # The checker compares its checksum with sign-off's report.
@@ -103,6 +105,11 @@ $(foreach level,adige_part adige_top,$(foreach corner,$(CORNERS),$(eval $(call c
 
 $(HANDOFF_BUILD)/%.lef: $(HANDOFF_BUILD)/%_slow.lib
 	test -s $@
+
+# Outline, pins by edge and layer, supply pins and obstructions, as the
+# integration note's tables
+$(HANDOFF_BUILD)/%_pins.rst: $(HANDOFF_BUILD)/%.lef $(HANDOFF_SCRIPTS)/pin_table.py
+	python3 $(HANDOFF_SCRIPTS)/pin_table.py $< --macro $(notdir $*) > $@
 
 # CONSTRAINTS
 # One SDC for each mode, written from the final database, so that every
