@@ -1,0 +1,286 @@
+Adige-CLD integration
+=====================
+
+``adige_top`` is delivered as a hard block for a chip in IHP SG13G2. It has a
+single 1.2 V supply (``VDD``, ``VSS``), three asynchronous clocks (``clk``
+100 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz) and signal pins on all four
+edges. Every output comes from a flop of the block. The function, the
+register map and the TAP are described in the interface note, and this note
+covers what the chip must provide around the block.
+
+Figures below name the run they come from. The final layouts are not built
+yet. Outline, pin positions and supply taps will be taken from them by
+``make handoff``, and the figures quoted here from the present layouts
+(partition route-4, top eco2) give their scale only.
+
+Hand-off files
+--------------
+
+``make handoff`` writes one folder per level, ``build/handoff/adige_top``
+and ``build/handoff/adige_part``, from the layouts that sign-off passed. The
+partition's files are needed only to time or simulate the block flat.
+
+=============================== ==============================================================
+file                            content
+=============================== ==============================================================
+``LEVEL.gds``                   the layout with its fill cells, the same file that sign-off read
+``LEVEL.lef``                   abstract: outline, signal pins, supply pins as drawn, obstructions
+``LEVEL_pins.rst``              outline, pins by edge and layer, supply pins and obstructions, from the LEF
+``LEVEL_slow.lib`` and so on    timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+``LEVEL.v``, ``LEVEL.pg.v``     final netlist, without and with supply pins
+``LEVEL_CORNER.spef``           sign-off's parasitics at each of its three corners
+``LEVEL_MODE.sdc``              constraints of ``func``, ``shift``, ``capture`` and ``bist``
+``handoff/scan_chains.json``    the sixteen chains (committed in the repository)
+``handoff/tap_registers.json``  instructions, registers, status bits and TAP sequences (committed)
+=============================== ==============================================================
+
+The timing models are written one corner per session, from the flow-mode SDC
+(every arc, test controls free) with no driving cell on the inputs, so each
+corner's model has its own clock-to-output. They are built on the kit's cell
+Liberty, release 0.1.4. The mode SDCs are written from the final database and
+name its own objects. Their port delays use ``-reference_pin`` at the
+register nearest the mean clock arrival at all three corners.
+
+A checker (``scripts/handoff/check_handoff.py``) fails unless every file
+exists, is not empty and names the level and every port of the netlist, and
+unless the GDS is the one in sign-off's report. On the present layouts both
+levels pass (74 ports of ``adige_part``, 325 of ``adige_top``), and five
+broken copies of a small case fail (``make own-checks-bad-cases``).
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner. On eco2
+(``f5d3d51``) it is 4324.32 x 2343.18 um. The final layout, with partitions
+1028.16 um high, is expected at about 4324.32 x 2146.62 um. The exact
+figures are the ``SIZE`` of ``adige_top.lef``.
+
+The pins are grouped by edge as below. Positions and shapes are listed in
+``adige_top_pins.rst`` for the layout that was handed off.
+
+===== ====== =========================================================================
+edge  layer  ports
+===== ====== =========================================================================
+west  Metal3 ``clk`` (mid-height, on the line of the central channel), ``rst_n``, ``ev_in_*``
+north Metal4 ``reg_clk``, ``reg_rst_n``, ``reg_*``
+east  Metal3 ``ev_out_*``, ``seg_out_*``, between the two segment macros
+south Metal4 ``scan_in``, ``scan_out``, ``scan_en``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+===== ====== =========================================================================
+
+Keep-outs
+~~~~~~~~~
+
+- The abstract obstructs Metal1 to TopMetal2 over the whole outline. Chip
+  signals must not be routed over the block, and the chip's grid reaches the
+  block only on its supply pins.
+- The block's GDS holds filler cells but no metal fill (no filler shapes on
+  any layer in the GDS that sign-off checked on eco2), and sign-off's DRC of
+  the top ran without a density check. Density over the block must therefore
+  be settled by the chip's fill and density check.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with the SRAM array
+supplies joined to ``VDD`` inside. On eco2 every TopMetal2 strap of the top
+is a supply pin (33 of ``VDD`` and 32 of ``VSS``, 4 um wide at a 75.6 um
+pitch). The final layout will instead be fed through five taps per rail on
+TopMetal2 along the north and south edges.
+
+**To be filled from the final run.** The table below is written from
+``adige_top_pins.rst`` of the final layout.
+
+===== ====== ===== ============== ============== ==================
+taps  rail   edge  x range (um)   width (um)     current (mA)
+===== ====== ===== ============== ============== ==================
+1 - 5 VDD    north to be filled   to be filled   to be filled
+1 - 5 VSS    south to be filled   to be filled   to be filled
+===== ====== ===== ============== ============== ==================
+
+The specification allows 2% static drop per rail at 1.25 times the heaviest
+workload's power. The block keeps 0.8% for the partitions and 0.8% for the
+top, so the chip's grid, from its pads to the taps, must keep to 0.4%
+(4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
+Our own IR run gives the block 442.5 mW in BIST (``measure-physical`` on
+eco2 and route-4, ``runs/route_top4.rst``), which is 461 mA per rail at
+1.25 times, or about 92 mA per tap if the five share it evenly. The drops inside the block on that run were
+0.413% (``VDD``) and 0.483% (``VSS``) in the top and 0.430% and 0.474% in the
+partitions, on the strap grid. The top's figure will be measured again on
+the tap grid.
+
+Clocks, resets and modes
+------------------------
+
+=========== ======= ============================= ==================================
+clock       period  modes                         insertion at slow, typ, fast
+=========== ======= ============================= ==================================
+``clk``     10 ns   ``func``, ``bist``            3.60, 2.30, 1.59 ns
+``clk``     20 ns   ``capture``                   as above
+``clk``     40 ns   ``shift``                     as above
+``reg_clk`` 40 ns   ``func``, ``bist``, ``shift`` 4.20, 2.68, 1.87 ns
+``reg_clk`` 20 ns   ``capture``                   as above
+``tck``     50 ns   every mode                    0.71, 0.45, 0.30 ns
+=========== ======= ============================= ==================================
+
+The insertion is the mean clock arrival at the top's registers in sign-off's
+run on eco2 (``31e22e1``). Port budgets count from that arrival, so the
+chip's tree must allow for it (the timing models carry it in their arcs). The setup
+uncertainty is 3% of each period and the hold uncertainty 50 ps. In
+``shift`` and ``capture`` the tester drives ``clk`` and ``reg_clk`` in
+phase. ``tck`` is asynchronous in every mode.
+
+Every reset is active low and asserted asynchronously. ``rst_n`` and
+``reg_rst_n`` are released through a synchroniser in each domain that they
+reach, and ``trst_n`` acts on the TAP directly both ways. The other clocks
+must run through each reset.
+
+============= ================ ==================================================
+reset         minimum length   what it clears
+============= ================ ==================================================
+``rst_n``     4 ``clk``        the core, the register file, queues, partitions
+``reg_rst_n`` 4 ``reg_clk``    the register-port interface
+``trst_n``    1 ``tck``        the TAP: Test-Logic-Reset, ``SCAN_SEL`` and ``BIST_SEL`` to 0
+============= ================ ==================================================
+
+The mode is set by the TAP and two pins. The sequences named here are in
+``tap_registers.json`` as TMS, TDI and expected TDO, one character per
+``tck`` cycle.
+
+========= ========================================= ==========================================
+mode      TAP                                       pins
+========= ========================================= ==========================================
+func      ``trst_n`` pulse, then ``reset``          ``scan_en`` 0
+bist      ``start_bist``, later ``leave_bist``      ``scan_en`` 0, ``rst_n`` released before
+shift     ``enter_scan``                            ``scan_en`` 1, ``rst_n`` and ``reg_rst_n`` released before
+capture   ``enter_scan``                            ``scan_en`` 0, ``clk`` and ``reg_clk`` at 20 ns
+========= ========================================= ==========================================
+
+``SCAN_SEL`` bypasses the reset synchronisers, so the resets must be released
+before it is set. Test-Logic-Reset clears ``SCAN_SEL`` and ``BIST_SEL``, so a
+scan or BIST session must not pass through it.
+
+Timing at the pins
+------------------
+
+The chip must meet these external delays at the block's pins, as the locked
+limits of sign-off and ``constraints/adige_top.sdc`` give them. The minimum
+external delay is zero everywhere, so the block closes its own hold at every
+pin. Inputs are driven by ``sg13g2_buf_4`` in the block's own runs. The
+outputs are loaded with 10 fF (``ev_in_ready``, ``reg_ack``, ``reg_rdata``)
+or 20 fF (all others).
+
+================================================== =========== ============== ===================
+ports                                              clock       modes          external delay, max
+================================================== =========== ============== ===================
+``ev_in_valid``, ``ev_in_data``, ``ev_in_ready``   ``clk``     func, bist     4.5 ns
+``ev_out_*``, ``seg_out_*``                        ``clk``     func, bist     5.0 ns
+``reg_*``                                          ``reg_clk`` func, bist     18 ns
+``scan_en``, ``scan_in``, ``scan_out``             ``clk``     func, bist     4 ns (40%)
+``tms``, ``tdi``, ``tdo``                          ``tck``     every mode     20 ns (40%)
+every signal port                                  its clock   shift, capture 40% of the period
+================================================== =========== ============== ===================
+
+``tdo`` is launched on the falling edge of ``tck``, so it has half a period
+less inside. The resets are asynchronous in ``func`` and ``bist``. Their
+arrival is bounded by one period of their clock (``rst_n`` 10 ns,
+``reg_rst_n`` 40 ns, ``trst_n`` 50 ns) and has no hold check. In ``shift`` and
+``capture`` they are tester pins like the others.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each passes one
+segment of a partition, leaves it through a lockup latch and ends on a top
+flop beside its pin. No chain inverts. On the eco2 and route-4 netlists
+(``handoff/scan_chains.json``, traced at ``37b6f2f``):
+
+======== ============ ================================= ===============
+chains   length       clock domains                     lockup latches
+======== ============ ================================= ===============
+0        564          529 ``clk``, 35 ``reg_clk``       3
+1        565          536 ``clk``, 29 ``reg_clk``       3
+2        566          562 ``clk``, 4 ``reg_clk``        3
+3 to 15  564 to 566   ``clk`` only                      1
+======== ============ ================================= ===============
+
+The procedure is as follows.
+
+1. Assert ``trst_n``, ``rst_n`` and ``reg_rst_n`` with the clocks running,
+   and release them.
+2. Play ``reset`` and then ``enter_scan``. Each TDO character marked in
+   ``tap_registers.json`` must match.
+3. Set ``scan_en`` to 1 at a falling edge of ``clk``, with ``clk`` and
+   ``reg_clk`` in phase at 40 ns.
+4. A bit applied at ``scan_in[k]`` appears at ``scan_out[k]`` after exactly
+   the chain's length in ``clk`` cycles. A full load takes 566 cycles
+   (22.64 us at 40 ns).
+5. For capture, set ``scan_en`` to 0 and run ``clk`` and ``reg_clk`` in
+   phase at 20 ns.
+
+The netlist bench runs steps 1 to 4 from the two hand-off files with an
+alternating, a walking-one and a random pattern (27,978 output bits, all
+correct on eco2 at ``37b6f2f``).
+
+BIST
+----
+
+March C- runs on all 18 SRAMs at once. The procedure is as follows.
+
+1. Release ``rst_n``, run ``clk`` at 100 MHz, and play ``reset``.
+2. Play ``read_idcode``. TDO must give ``0x1AD1C001``.
+3. Play ``start_bist``.
+4. Play ``read_status`` until bit 0 (done) reads 1. Bit ``k`` of
+   ``BIST_STATUS`` is TDO at position ``status_at + k`` of the sequence.
+5. A clean result is ``0x00001``. Each failing macro sets its own bit.
+6. Play ``leave_bist``. The result stays readable until the next BIST or
+   ``rst_n``.
+
+On the eco2 netlist, with the status read back to back, done was first read
+11,330 ``clk`` cycles after ``start_bist`` and was still 0 at 11,210 (about
+113 us at 100 MHz, ``tap_registers.json``, ``37b6f2f``). Each macro's bit
+was found by injecting a stuck bit into that macro alone.
+
+=== ===================================== === =====================================
+bit macro                                 bit macro
+=== ===================================== === =====================================
+0   done                                  10  ``u_part2/u_bank1.u_macro``
+1   ``u_part0/u_bank0.u_macro``           11  ``u_part2/u_bank2.u_macro``
+2   ``u_part0/u_bank1.u_macro``           12  ``u_part2/u_bank3.u_macro``
+3   ``u_part0/u_bank2.u_macro``           13  ``u_part3/u_bank0.u_macro``
+4   ``u_part0/u_bank3.u_macro``           14  ``u_part3/u_bank1.u_macro``
+5   ``u_part1/u_bank0.u_macro``           15  ``u_part3/u_bank2.u_macro``
+6   ``u_part1/u_bank1.u_macro``           16  ``u_part3/u_bank3.u_macro``
+7   ``u_part1/u_bank2.u_macro``           17  ``u_seg_lo/u_macro``
+8   ``u_part1/u_bank3.u_macro``           18  ``u_seg_hi/u_macro``
+9   ``u_part2/u_bank0.u_macro``
+=== ===================================== === =====================================
+
+Both definitions are generated from the final netlists, and ``make
+netlist-checks`` fails unless the committed files are what the generators
+write now. The scan and BIST benches take their lengths, sequences and
+status bits from the files, and a wrong file fails them (a chain one flop
+too long, two status bits swapped).
+
+Open items
+----------
+
+Three of our own checks miss on the present layouts and stand in
+``signoff/pending``. Sign-off passes both levels.
+
+- **Partition utilisation** is 39.5% against 52% (route-4, ``156b678``). For
+  the chip this is area only. The final run's lower partitions
+  (1028.16 um) are meant to close it.
+- **Flat timing on the kit's Liberty 0.1.4** misses setup by 0.188 ns at the
+  slow corner inside the partitions (``func`` and ``bist``, 12 endpoints)
+  and hold by 0.004 ns at the fast corner (16 endpoints), on eco2 and
+  route-4. These layouts were closed and signed off on the older release
+  0.1.3, on which every mode and corner passes. The flow and sign-off now read
+  0.1.4 (``b1a4556``), so the final run is closed on it. These paths are
+  inside the block and are not in the timing models. On 0.1.4 the block needs a ``clk`` period of about
+  10.19 ns at the slow corner in ``func`` and ``bist`` until the final run
+  closes these paths.
+- **Strict antenna deck**: one gate of the top (``fanout6741``, a buffer on
+  ``u_part1``'s ``res_out_valid``) reaches a ratio of 236.1 in the kit's deck
+  without diode credit, over the 220 that may stand (eco2). A chip-level
+  antenna check on the flat GDS with that deck will report it inside the
+  block. It is not on a chip net.

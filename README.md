@@ -58,7 +58,7 @@ Figures of the whole sign-off runs of both levels are in
 
 | folder | content |
 |---|---|
-| `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `design_review.rst` |
+| `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
@@ -66,7 +66,7 @@ Figures of the whole sign-off runs of both levels are in
 | `flow/` | ORFS configurations and hooks for both levels |
 | `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR and BIST IR drop; the layout picture |
 | `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
-| `handoff/` | TAP register map and scan chain definitions for integration |
+| `handoff/` | TAP definition and scan chains for integration, generated from the final netlists (`scripts/tap_registers.py`, `scripts/scan_chains.py`) |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table, run records and pictures |
 
@@ -93,6 +93,10 @@ signed off.
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
 - `make mutants` runs the mutation check of both levels.
+- `make handoff` writes the hand-off views of both levels into
+  `build/handoff/` (GDS, abstract, Liberty at three corners, netlists, SPEF,
+  one SDC per mode) and checks them against the netlists. `make signoff`
+  runs it last.
 - `make signoff` builds both levels from RTL to GDS, the top through its
   ECO stage (`make top-eco`: two rounds of `flow/adige_top/eco.tcl` on
   sign-off's parasitics), runs `signoff run` on each, then our own checks
