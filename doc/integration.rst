@@ -42,9 +42,10 @@ name its own objects. Their port delays use ``-reference_pin`` at the
 register nearest the mean clock arrival at all three corners.
 
 A checker (``scripts/handoff/check_handoff.py``) fails unless every file
-exists, is not empty and names the level and every port of the netlist, and
-unless the GDS is the one in sign-off's report. On the present layouts both
-levels pass (74 ports of ``adige_part``, 325 of ``adige_top``), and five
+exists, is not empty and names the level and every port of the netlist,
+unless every pin that an SDC names belongs to an instance of the netlist,
+and unless the GDS is the one in sign-off's report. On the present layouts both
+levels pass (74 ports of ``adige_part``, 325 of ``adige_top``), and six
 broken copies of a small case fail (``make own-checks-bad-cases``).
 
 Outline and pins

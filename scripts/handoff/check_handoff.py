@@ -56,10 +56,13 @@ def verilog_ports(path, level):
             for bit in expand(name, bounds):
                 ports[bit] = direction
     declared = {bit.split("[")[0] for bit in ports}
+    instances = {name.lstrip("\\"): master for master, name in re.findall(
+        r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M)
+        if master not in ("input", "output", "inout", "wire", "assign")}
     if set(listed) != declared:
         raise HandoffError(f"{path}: port list and declarations of {level} differ in "
                            f"{sorted(set(listed) ^ declared)[:5]}")
-    return ports
+    return ports, instances
 
 
 # LEF
@@ -150,7 +153,11 @@ def sdc_ports(path, level):
     for group in re.findall(r"\[get_ports\s+(\{[^}]*\}|\S+)\]", text):
         for name in group.strip("{}").split():
             named.add(name.replace("\\", ""))
-    return named
+    pins = set()
+    for group in re.findall(r"\[get_pins\s+(\{[^}]*\}|\S+)\]", text):
+        for name in group.strip("{}").split():
+            pins.add(name.replace("\\", ""))
+    return named, pins
 
 
 # GDS
@@ -195,9 +202,9 @@ def check_level(level, folder, report):
     def path(name):
         return os.path.join(folder, name)
 
-    ports = verilog_ports(path(f"{level}.v"), level)
+    ports, instances = verilog_ports(path(f"{level}.v"), level)
     signals = set(ports)
-    powered = verilog_ports(path(f"{level}.pg.v"), level)
+    powered, _ = verilog_ports(path(f"{level}.pg.v"), level)
     problems += compare(f"{level}.pg.v without its supplies", set(powered) - set(SUPPLIES), signals)
     for supply in SUPPLIES:
         if supply not in powered:
@@ -215,9 +222,14 @@ def check_level(level, folder, report):
         problems += compare(f"{level}_{corner}.lib", found, signals)
     for corner in RC_CORNERS:
         problems += compare(f"{level}_{corner}.spef", spef_ports(path(f"{level}_{corner}.spef"), level), signals)
+    # Every pin that an SDC names must be a pin of an instance of the netlist.
     for mode in MODES:
-        named = sdc_ports(path(f"{level}_{mode}.sdc"), level)
+        named, pins = sdc_ports(path(f"{level}_{mode}.sdc"), level)
         problems += compare(f"{level}_{mode}.sdc", named, signals)
+        strangers = sorted(pin for pin in pins if pin.rsplit("/", 1)[0] not in instances)
+        if strangers:
+            problems.append(f"{level}_{mode}.sdc names {len(strangers)} pins of no instance of the netlist, "
+                            f"first {strangers[0]}")
 
     tops = gds_top(path(f"{level}.gds"))
     if tops != [level]:

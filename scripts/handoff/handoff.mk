@@ -145,6 +145,7 @@ CASE_BREAKS = \
   "spef_design|sed -i 's/^\*DESIGN .*/*DESIGN \"adige_part\"/' case_block_typ_1p20V_25C.spef|DESIGN is adige_part" \
   "sdc_missing|rm case_block_capture.sdc|case_block_capture.sdc does not exist" \
   "sdc_port|sed -i 's/{d}/{d_in}/' case_block_func.sdc|has 1 ports that the netlist has not" \
+  "sdc_pin|sed -i 's/q_reg_0\/CLK/q_reg_2\/CLK/' case_block_bist.sdc|pins of no instance of the netlist" \
   "gds_other|sed -i 's/\"0e0f/\"1e0f/' report.json|is not a GDS that sign-off read"
 
 handoff-bad:
