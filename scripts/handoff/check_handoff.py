@@ -259,7 +259,7 @@ def main():
     for level, folder, report in arguments.level:
         try:
             problems, figures = check_level(level, folder, report)
-        except (HandoffError, OSError, ValueError, KeyError, IndexError) as error:
+        except (HandoffError, OSError, ValueError, KeyError, IndexError, ImportError) as error:
             problems, figures = [f"{type(error).__name__}: {error}"], {}
         for problem in problems:
             print(f"error: {level}: {problem}")

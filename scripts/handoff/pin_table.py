@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+TAPS_LISTED = 10
+
 
 def ranges(indices):
     # 0 1 2 5 6 -> "0:2, 5:6"
@@ -86,12 +88,20 @@ def main():
                      ", ".join(sizes), port_groups([pin[0] for pin in pins])))
     print(table(rows, ["edge", "layer", "pins", "from, to (um)", "shape (um)", "ports"]))
     print()
+    # A grid of straps is summed up, while a few taps are listed one by one.
     rows = []
     for name, use, shapes in supplies:
-        layers = sorted({shape[0] for shape in shapes})
-        widths = sorted({f"{min(s[3] - s[1], s[4] - s[2]):.2f}" for s in shapes})
-        rows.append((name, use.lower(), ", ".join(layers), str(len(shapes)), ", ".join(widths)))
-    print(table(rows, ["supply", "use", "layer", "shapes", "width (um)"]))
+        if len(shapes) > TAPS_LISTED:
+            layers = sorted({shape[0] for shape in shapes})
+            widths = sorted({f"{min(s[3] - s[1], s[4] - s[2]):.2f}" for s in shapes})
+            rows.append((name, ", ".join(layers), f"{len(shapes)} straps", "", "", ", ".join(widths)))
+            continue
+        for layer, x1, y1, x2, y2 in sorted(shapes, key=lambda shape: (shape[2], shape[1])):
+            edge = "south" if y1 <= 0.01 else "north" if y2 >= height - 0.01 else "west" if x1 <= 0.01 \
+                else "east" if x2 >= width - 0.01 else "inside"
+            rows.append((name, layer, edge, f"{x1:.2f} to {x2:.2f}", f"{y1:.2f} to {y2:.2f}",
+                         f"{min(x2 - x1, y2 - y1):.2f}"))
+    print(table(rows, ["supply", "layer", "position", "x (um)", "y (um)", "width (um)"]))
     print()
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
     layers = re.findall(r"LAYER\s+(\S+)", obstruction.group(1)) if obstruction else []
