@@ -57,10 +57,13 @@ export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
+# Global placement keeps the window and rank matrices in a region at the
+# centre of the banks' data pins (regions.tcl), released before legalisation.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/pins.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_part/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
 
 # CLOCK TREE
