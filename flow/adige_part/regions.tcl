@@ -74,12 +74,12 @@ while {[llength $front] > 0} {
 
 # REGIONS
 # The window and both rank matrices share one region, centred on the banks'
-# data pins so that no bank's data crosses the whole strip. Its width holds
-# the unit's cells at the fill below, which leaves the rest of the strip at
-# a similar fill for the other logic. The region is released again after
+# data pins so that no bank's data crosses the whole strip. The region takes
+# the unit's share of the movable cell area as its share of the strip width,
+# so both sides keep the same fill. Global placement fails on a region filled
+# above its target density (GPL-0305). The region is released again after
 # global placement (after_global_place.tcl), so legalisation and repair move
 # freely.
-set fill 0.55
 set unit_area 0
 set members {}
 foreach {inst unit} [array get ::unit_of_cell] {
@@ -87,11 +87,16 @@ foreach {inst unit} [array get ::unit_of_cell] {
   set unit_area [expr {$unit_area + [$master getWidth] * double([$master getHeight])}]
   lappend members $inst
 }
-set strip_height [expr {$strip_uy - $strip_ly}]
-set half_width [expr {round($unit_area / $fill / $strip_height / 2)}]
+set movable_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isFixed]} continue
+  set movable_area [expr {$movable_area + [$master getWidth] * double([$master getHeight])}]
+}
+set half_width [expr {round([$core dx] * $unit_area / $movable_area / 2)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set left [expr {($dout_centre - $half_width) / $site_width * $site_width}]
-set right [expr {($dout_centre + $half_width) / $site_width * $site_width}]
+set left [expr {max([$core xMin], ($dout_centre - $half_width) / $site_width * $site_width)}]
+set right [expr {min([$core xMax], ($dout_centre + $half_width) / $site_width * $site_width)}]
 
 set region [odb::dbRegion_create $block ranking]
 odb::dbBox_create $region $left $strip_ly $right $strip_uy
