@@ -62,7 +62,7 @@ part-views: $(PART_VIEWS)/adige_part.lef
 
 STAMP_FILES_part-synth = $(PART_RTL) $(PART_SETTINGS)
 STAMP_FILES_part-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_part/,macros.tcl capture_flops.tcl pdn.tcl)
-STAMP_FILES_part-place = $(addprefix $(ADIGE_ROOT)/flow/adige_part/,scan_chains.tcl pins.tcl regions.tcl after_global_place.tcl)
+STAMP_FILES_part-place = $(addprefix $(ADIGE_ROOT)/flow/adige_part/,scan_chains.tcl pins.tcl anchors.tcl after_global_place.tcl)
 STAMP_FILES_part-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl
 STAMP_FILES_part-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl $(ADIGE_ROOT)/flow/common/after_global_route.tcl
 STAMP_FILES_part-views = $(ADIGE_ROOT)/flow/adige_part/views.tcl

@@ -1,16 +1,18 @@
 source $::env(ADIGE_ROOT)/flow/common/after_global_place.tcl
 
-# RELEASE REGIONS
-# The regions only steer global placement. Legalisation would keep every
-# cell outside a region out of it, including the buffers that repair adds
-# later inside a rank matrix, so the groups and regions are removed here.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    odb::dbGroup_destroy $group
+# RELEASE ANCHORS
+# The key and rank registers fixed by anchors.tcl only steer global
+# placement. They become movable again, so that legalisation, repair and the
+# clock tree treat them like every other register.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isFixed] || ![[$inst getMaster] isSequential]} continue
+  foreach pattern {u_window.g_inner* u_window.g_outer* u_inner_rank.rank* u_outer_rank.rank*} {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr released
+      break
+    }
   }
-  foreach inst [$region getRegionInsts] { $region removeInst $inst }
-  utl::info FLW 153 "region [$region getName] released after global placement"
-  odb::dbRegion_destroy $region
 }
+utl::info FLW 154 "$released anchored registers released after global placement"

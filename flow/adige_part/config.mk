@@ -57,9 +57,10 @@ export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
-# Global placement keeps the window and rank matrices in a region at the
-# centre of the banks' data pins (regions.tcl), released before legalisation.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/regions.tcl
+# Global placement draws the window and the rank matrices to registers fixed
+# around the centre of the banks' data pins (anchors.tcl). They are released
+# again before legalisation.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/anchors.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/pins.tcl
 export PLACE_DENSITY = 0.60
