@@ -94,12 +94,11 @@ set window_west [expr {$dout_centre - $zone_width(window) / 2}]
 set window_east [expr {$dout_centre + $zone_width(window) / 2}]
 
 # ANCHORS
-# Each ring's key registers are fixed in the middle of the ring's matrix zone
-# and its rank registers at the zone's outer edge. A key fans out to a row
-# and a column of its matrix, about 40 comparators, so the matrix is drawn
-# around its keys, and the window's single loads reach out to them. The rank
-# registers hold the adders on the far side. after_global_place.tcl releases
-# the anchors before legalisation.
+# Each ring's key registers and its rank registers are fixed side by side in
+# the middle of the ring's matrix zone. A key fans out to a row and a column
+# of its matrix, about 40 comparators, so the matrix is drawn around its keys
+# and the window's single loads reach out to them. after_global_place.tcl
+# releases the anchors before legalisation.
 set rows {}
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
@@ -135,11 +134,14 @@ proc anchor_column {flops centre rows site_width} {
   return $columns
 }
 
+set inner_centre [expr {$window_west - $zone_width(inner) / 2}]
+set outer_centre [expr {$window_east + $zone_width(outer) / 2}]
+set register_pitch [expr {round(40 * $dbu)}]
 set groups [list \
-  u_window.g_inner* [expr {$window_west - $zone_width(inner) / 2}] \
-  u_inner_rank.rank* [expr {$window_west - $zone_width(inner)}] \
-  u_window.g_outer* [expr {$window_east + $zone_width(outer) / 2}] \
-  u_outer_rank.rank* [expr {$window_east + $zone_width(outer)}]]
+  u_window.g_inner* [expr {$inner_centre - $register_pitch}] \
+  u_inner_rank.rank* [expr {$inner_centre + $register_pitch}] \
+  u_window.g_outer* [expr {$outer_centre - $register_pitch}] \
+  u_outer_rank.rank* [expr {$outer_centre + $register_pitch}]]
 foreach {pattern centre} $groups {
   set named {}
   foreach inst [$block getInsts] {
