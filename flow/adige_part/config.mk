@@ -32,6 +32,10 @@ export TYP_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONA
 export LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.08
+# Sign-off's slow corner reads maximum RC, and the kit's cell Liberty 0.1.4
+# is slower than the platform's copy. Setup is repaired to 0.15 ns, since the
+# data-flow floorplan left +0.03 ns at global route (fp-5).
+export SETUP_SLACK_MARGIN = 0.15
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
