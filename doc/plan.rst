@@ -601,27 +601,55 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 1609.44 x 1126.44 um. Its two macro rows hold two 784.48 um
+The partition is 1609.44 x 1028.16 um. Its two macro rows hold two 784.48 um
 wide banks each, side by side with a 20 um gap (1,589.28 um of core on the
 0.48 um site grid), and a 10 um core margin on each side. The upper banks are
 placed R0 with their pins facing down, the lower banks MX facing up, and the
 logic strip runs between them with the ``A_DOUT`` capture flops in the two rows
 beside each bank's pins. Two rows of 336.46 um take 672.92 um of the core's
-1,103.76 um (292 rows), which leaves a strip of 430.84 um.
+1,005.48 um (266 rows), which leaves a strip of 332.56 um (312.56 um inside
+the banks' 10 um halos).
 
 Utilisation is the placed standard-cell area (no fill) over the core area less
-the macros. The first estimate was 1610 x 1180 um, from 17,000 cells of
-25.8 um2 on average. The first synthesis and placement gave 254,000 um2 of
-cells, so a core of 260 rows held them at 52% before the clock tree. That
-floorplan did not route. Every port is on the west edge, each bank's data pins
-are spread over its 784 um width, and the window and ranking logic gathers all
-256 bits, so the strip is crossed mostly east to west on Metal3 and Metal5.
-Global routing with the adjustments that a finished detailed route needs (0.65
-on Metal2, 0.5 on Metal3, 0.15 above) overflowed at 260 rows, still overflowed
-at 276 rows after 24 rounds, and ended with no overflow and 0.37 ns of slack at
-292 rows, at 39% utilisation.
-The partition therefore misses the 52% target by design. The spare strip
-height is routing capacity, and the height is fixed from here on.
+the macros, and the target is 52% within two points. The outline follows from
+it. The earlier layout at 292 rows had 275,700 um2 of cells beside the banks.
+At 52% they need 530,200 um2 of core beside the 1,055,800 um2 of the four
+banks, 1,586,000 um2 of core, or 998 um of core height at the banks' width.
+The next row count that keeps the die on the top's 0.42 um pin grid is 266
+rows, which gives a die of 1,654,770 um2 (the specification's goal is at most
+1,660,000 um2) and 50.9% for those cells.
+
+The strip is crossed mostly east to west. Every port is on the west edge, and
+each bank's data pins are spread over its 784 um width. The window gathers all
+256 bits, and each of its 36 keys fans out to a row and a column of its
+comparator matrix, about 40 comparator inputs. Left to itself, global
+placement put the window west of the middle and drew the two matrices out
+into thin bands over the east half, and the keys crossed them there. At 266
+rows global routing then overflowed (6,558 after 20 rounds, fp-base in
+``runs/partition_floorplan.rst``), as it had at 260 and 276 rows
+(``runs/partition_height.rst``).
+
+The window and the matrices are therefore placed by their data flow. Before
+global placement, the key registers and the rank registers of each ring are
+fixed side by side in columns (``flow/adige_part/anchors.tcl``). The window's
+zone is centred on the 256 data pins (x = 804.7 um), the inner matrix's zone
+lies west of it and the outer matrix's east, and each zone's width is its
+unit's share of the movable cell area. Global placement draws each unit's
+logic to its registers, which are released again before legalisation
+(``flow/adige_part/after_global_place.tcl``), so that the tree, the repairs
+and the chains treat them like any other register. Placement regions were
+tried first and made global placement diverge (GPL-0305). With the anchors
+the key wire fell from 255,000 um to 180,000 um of half-perimeter and the
+whole partition from 1.48 to 1.16 million um, and global routing ended with
+no overflow after four rounds (fp-5).
+
+A second structure was tried and not kept: a key register beside each
+matrix, one cycle after the window (``runs/partition_rtlkeys.rst``). It
+routed at 266 rows without the anchors, but its 253 flops and their tie cells
+took utilisation to 55.5% at global route, over the target's two points, and
+it used the one spare cycle of latency, with 18 cycles at ``RANK_COLUMNS``
+below 20. Placement and routing settings alone (``runs/partition_settings.rst``)
+did not clear the overflow at this outline.
 
 Ports are on the west edge (Metal3) within the logic strip. Signals route on
 Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that cross the
@@ -631,11 +659,12 @@ and the supply pins are on TopMetal1.
 Top
 ~~~
 
-The top is 4324.32 x 2343.18 um (aspect 1.85) with the four partitions in a
-2 x 2 array.
+The top is 4324.32 x 2146.62 um (9,282,700 um2, aspect 2.01) with the four
+partitions in a 2 x 2 array. Its outline follows from the partitions', and the
+specification's goal is at most 9,320,000 um2.
 
-- Height: two partitions (2,252.88 um), the central channel (39.90 um) and a
-  25.2 um margin on the north and the south edge. The core holds 614 rows of
+- Height: two partitions (2,056.32 um), the central channel (39.90 um) and a
+  25.2 um margin on the north and the south edge. The core holds 562 rows of
   3.78 um from 11.34 um up.
 - Width: the west strip (150.24 um to the core edge), two partitions
   (3,218.88 um), the vertical channel (30.24 um), the east strip (904.80 um)
@@ -660,7 +689,8 @@ is therefore 80.16 um wider than the macros need, and its west side stays open
 from edge to edge for 100.32 um (90.32 um outside the keep-outs). The register
 port and the test pins of the east strip sit at the two ends of that opening,
 and the far pair's ports face it. The extra width also moves the aspect ratio
-from 1.81 to 1.85, away from the lower limit of 1.8.
+from 1.81 to 1.85 at the earlier partition height, away from the lower
+limit of 1.8, and it is 2.01 now.
 
 The top's 14,000 cells fill only a small part of the strips. The strips are set
 by the macros, the pins and the aspect ratio.
@@ -685,7 +715,7 @@ Channels
 
 The central channel is 39.90 um, which is 95 tracks at the 0.42 um pitch of
 Metal3 and Metal5, 190 in all (the platform's stock tracks at 0.48 um give
-166). The upper partitions then stand at 1,191.54 um, a multiple of the pitch,
+166). The upper partitions then stand at 1,093.26 um, a multiple of the pitch,
 so every partition pin lies on a Metal3 track in all four placements. A
 channel of 40 um put the upper partitions' pins between tracks. The nets that
 change every cycle must stay under half of the tracks. The count below is
@@ -812,6 +842,12 @@ after the antenna repair has its farthest loads moved to new buffers.
 
 Budgets
 -------
+
+Every level is timed on the kit's own cell Liberty, release 0.1.4, at every
+corner: in the flow, in the partition's timing views, in our own checks and in
+sign-off. The flow platform carries an older copy (0.1.3) whose cells are
+faster. The partition's earlier layout (route-4) passed sign-off on it with
++0.095 ns of setup and missed by 0.188 ns on 0.1.4.
 
 IR drop
 ~~~~~~~
