@@ -40,12 +40,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
 # Core width: two banks of 784.48 um with a 20 um gap, on the 0.48 um site
-# grid (1589.28 um). Core height: 292 rows (1103.76 um), which leaves a logic
-# strip of 430.84 um between the bank rows. At 260 rows (52% utilisation)
-# and at 276 the strip overflowed in global routing with the adjustments
-# that let detailed routing finish; 292 rows routed with none.
-export DIE_AREA = 0 0 1609.44 1126.44
-export CORE_AREA = 10.08 11.34 1599.36 1115.10
+# grid (1589.28 um). Core height: 266 rows (1005.48 um), which leaves a logic
+# strip of 332.56 um between the bank rows and keeps the die area within the
+# locked limit. The die height of 1028.16 um puts the pins on the top's
+# 0.42 um grid.
+export DIE_AREA = 0 0 1609.44 1028.16
+export CORE_AREA = 10.08 11.34 1599.36 1016.82
 export BANK_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
