@@ -518,6 +518,9 @@ module adige_part #(
   );
 
   // RANK
+  // The ranking units take the keys at the edge after the last window step, one edge before the next
+  // event's first step can overwrite the window, and rank them in the cycle after.
+  logic             key_load;
   logic             rank_first;
   logic             rank_second;
   logic             arc_valid;
@@ -527,11 +530,13 @@ module adige_part #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      key_load <= 1'b0;
       rank_first <= 1'b0;
       rank_second <= 1'b0;
       arc_valid <= 1'b0;
     end else begin
-      rank_first <= window_valid[2] && (window_step_number[2] == 3'd4);
+      key_load <= window_valid[2] && (window_step_number[2] == 3'd4);
+      rank_first <= key_load;
       rank_second <= rank_first && (PASSES > 1);
       arc_valid <= (PASSES > 1) ? rank_second : rank_first;
     end
@@ -550,6 +555,7 @@ module adige_part #(
   ) u_inner_rank (
     .clk     (clk),
     .scan_en (scan_en),
+    .capture (key_load),
     .load    (rank_first || rank_second),
     .pass    (rank_second),
     .key     (inner_key),
@@ -563,6 +569,7 @@ module adige_part #(
   ) u_outer_rank (
     .clk     (clk),
     .scan_en (scan_en),
+    .capture (key_load),
     .load    (rank_first || rank_second),
     .pass    (rank_second),
     .key     (outer_key),

@@ -6,6 +6,7 @@ module adige_part_rank #(
 ) (
   input  logic                   clk,
   input  logic                   scan_en,
+  input  logic                   capture,
   input  logic                   load,
   input  logic                   pass,
   input  logic [PIXELS-1:0][6:0] key,
@@ -14,6 +15,23 @@ module adige_part_rank #(
 
   // Column c compares pixel c in the first pass, and pixel WIDTH + c in the second, with every pixel of the ring.
   localparam int WIDTH = (COLUMNS < PIXELS) ? COLUMNS : PIXELS;
+
+  // KEY REGISTERS
+  // The keys are held here, beside the comparators, so the window's registers drive one flop per bit and
+  // the wire from the window has a cycle of its own. They load one cycle ahead of the first pass.
+  logic                   key_clock;
+  logic [PIXELS-1:0][6:0] held_key;
+
+  adige_clock_gate u_key_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .test_en (scan_en),
+    .gclk    (key_clock)
+  );
+
+  always_ff @(posedge key_clock) begin
+    held_key <= key;
+  end
 
   // COLUMN OPERANDS
   logic [WIDTH-1:0][6:0] column_key;
@@ -25,14 +43,14 @@ module adige_part_rank #(
 
     if (PASSES > 1) begin : g_two
       if (SECOND < PIXELS) begin : g_paired
-        assign column_key[column] = pass ? key[SECOND] : key[column];
+        assign column_key[column] = pass ? held_key[SECOND] : held_key[column];
       end else begin : g_single
-        assign column_key[column] = key[column];
+        assign column_key[column] = held_key[column];
       end
       assign column_index[column] = pass ? 5'(SECOND) : 5'(column);
       assign column_used[column] = !pass || (SECOND < PIXELS);
     end else begin : g_one
-      assign column_key[column] = key[column];
+      assign column_key[column] = held_key[column];
       assign column_index[column] = 5'(column);
       assign column_used[column] = 1'b1;
     end
@@ -45,7 +63,7 @@ module adige_part_rank #(
     logic [WIDTH-1:0] hit;
 
     for (genvar column = 0; column < WIDTH; column++) begin : g_hit
-      assign hit[column] = column_used[column] && (column_index[column] != 5'(row)) && (column_key[column] <= key[row]);
+      assign hit[column] = column_used[column] && (column_index[column] != 5'(row)) && (column_key[column] <= held_key[row]);
     end
 
     logic [4:0] total;
