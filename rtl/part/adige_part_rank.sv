@@ -19,8 +19,9 @@ module adige_part_rank #(
   // KEY REGISTERS
   // The keys are held here, beside the comparators, so the window's registers drive one flop per bit and
   // the wire from the window has a cycle of its own. They load one cycle ahead of the first pass.
-  logic                   key_clock;
-  logic [PIXELS-1:0][6:0] held_key;
+  // keep gives the flops this name, where synthesis would take column_key, its alias in one pass.
+  logic                              key_clock;
+  (* keep *) logic [PIXELS-1:0][6:0] held_key;
 
   adige_clock_gate u_key_gate (
     .clk     (clk),
