@@ -132,7 +132,7 @@ each key bit costs a tie cell as well.
 Bench
 -----
 
-``make bench`` on ``cc88a2c`` passed all twelve runs. The workload run gives
+``make bench`` passed all twelve runs on ``cc88a2c`` and on ``f51ab45``. The workload run gives
 ``latency_cycles 17`` (16 before) and ``interval_cycles 5.963`` (unchanged).
 ``signoff run signoff/adige_part.toml --only bench,coverage`` passed both
 groups (lines 98.07%, 356 of 363, and branches 98.17%, 161 of 164). The
