@@ -398,21 +398,27 @@ if {$level eq "adige_top"} {
       pins "clk enters on the line of the central channel"
   }
 
-  # Supply pins: every TopMetal2 strap of each rail, and nothing else
+  # Supply pins: five taps per rail on TopMetal2, VDD starting on the north
+  # edge and VSS on the south, the rails alternating along each edge
+  set taps {}
   foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
-    set layers {}
-    set count 0
-    if {$bterm ne "NULL"} {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend layers [[$box getTechLayer] getName]
-          incr count
-        }
-      }
+    set places [expr {$bterm eq "NULL" ? {} : [pin_places $bterm]}]
+    set layers [lsort -unique [lmap place $places { lindex $place 1 }]]
+    set sides [lmap place [lsort -integer -index 1 [lmap place $places { list [lindex $place 0] [[lindex $place 2] xMin] }]] { lindex $place 0 }]
+    set first [expr {$net eq "VDD" ? "north" : "south"}]
+    set other [expr {$net eq "VDD" ? "south" : "north"}]
+    judge [expr {[llength $places] == 5 && $layers eq "TopMetal2" && $sides eq [list $first $other $first $other $first]}] supply \
+      "$net pins: [llength $places] on $layers, edges from west to east: $sides"
+    foreach place $places { lappend taps [list [[lindex $place 2] xMin] [lindex $place 0] $net] }
+  }
+  foreach edge {north south} {
+    set order [lmap tap [lsort -integer -index 0 [lsearch -all -inline -index 1 $taps $edge]] { lindex $tap 2 }]
+    set alternate [expr {[llength $order] > 0}]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {[lindex $order $index] eq [lindex $order [expr {$index - 1}]]} { set alternate 0 }
     }
-    set layers [lsort -unique $layers]
-    judge [expr {$count >= 10 && $layers eq "TopMetal2"}] supply "$net pins: $count on $layers"
+    judge $alternate supply "taps on the $edge edge from west to east: $order"
   }
 
   # Sixteen chains: scan_in[k], segment k mod 4 of partition k div 4, then the
