@@ -152,7 +152,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
-STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl taps.tcl)
+STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl supply.tcl)
 STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
 STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
                       $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_cts.tcl clock_trunk.tcl after_cts.tcl clock_spread.tcl \

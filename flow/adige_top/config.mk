@@ -75,7 +75,7 @@ export SCAN_EXCLUDED_CLOCKS = tck
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_top/macros.tcl
 export PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/pdn.tcl
-export POST_PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/taps.tcl
+export POST_PDN_TCL = $(ADIGE_ROOT)/flow/adige_top/supply.tcl
 export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
