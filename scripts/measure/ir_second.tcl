@@ -158,7 +158,14 @@ foreach {net level_volts} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $level_volts
   set voltages $work/$level.$net.voltage.csv
   file delete $voltages
-  analyze_power_grid -net $net -voltage_file $voltages -allow_reuse
+  # With IR_EM set, the current of every resistor goes to a file of its own
+  # for supply_em.tcl.
+  set currents {}
+  if {[info exists ::env(IR_EM)] && $::env(IR_EM) ne ""} {
+    set currents [list -enable_em -em_outfile $work/$level.$net.em.csv]
+    file delete $work/$level.$net.em.csv
+  }
+  analyze_power_grid -net $net -voltage_file $voltages -allow_reuse {*}$currents
   if {![file readable $voltages]} { give_up "the grid analysis of $net wrote no voltages" }
   set file [open $voltages]
   set drop -1.0

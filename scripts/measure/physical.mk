@@ -29,10 +29,10 @@ IR_TOP_SPEF ?= $(PHYSICAL_TOP)/6_final.spef
 IR_PART_VIEW ?= $(PHYSICAL_ROOT)/build/flow/adige_part/views/adige_part_typ.lib
 
 .PHONY: physical utilisation utilisation-bad channels channels-bad tm2-spacing tm2-spacing-db tm2-spacing-bad \
-        ir-second ir-second-bad physical-bad
+        ir-second ir-second-bad supply-em supply-em-bad physical-bad
 
-physical: utilisation channels tm2-spacing ir-second
-physical-bad: utilisation-bad channels-bad tm2-spacing-bad ir-second-bad
+physical: utilisation channels tm2-spacing ir-second supply-em
+physical-bad: utilisation-bad channels-bad tm2-spacing-bad ir-second-bad supply-em-bad
 
 $(PHYSICAL_BUILD):
 	mkdir -p $@
@@ -128,3 +128,30 @@ ir-second-bad: $(PHYSICAL_ACTIVITY)
 	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/ir_heavy.log
 	grep "^ir-second: FAIL, adige_top .* at 1.25x: VDD" $(PHYSICAL_BUILD)/ir_heavy.log
 	@echo "ir-second bad cases: FAIL as they should"
+
+# SUPPLY ELECTROMIGRATION
+# The top's grid analysis again, with the current of every resistor, after
+# ir-second has written the partition's power. Taps, TopMetal2 and the
+# TopVia2 arrays are held to the kit's DCCURRENTDENSITY at 1.25 times the
+# power.
+SUPPLY_EM = MEASURE_DB=$(IR_TOP_DB) EM_WORK=$(PHYSICAL_BUILD)/em FLOW_HOME=$(FLOW_HOME)
+
+supply-em: $(PHYSICAL_ACTIVITY)
+	cd $(PHYSICAL_ROOT) && $(IR_TOP) IR_WORK=$(PHYSICAL_BUILD)/em IR_EM=1 \
+	  IR_ACTIVITY=$(PHYSICAL_ACTIVITY) IR_PARTITION_POWER=$(PHYSICAL_BUILD)/ir/partition_power.txt \
+	  $(PHYSICAL_OPENROAD) scripts/measure/ir_second.tcl > $(PHYSICAL_BUILD)/em_ir.log; \
+	test -s $(PHYSICAL_BUILD)/em/adige_top.VDD.em.csv && test -s $(PHYSICAL_BUILD)/em/adige_top.VSS.em.csv
+	cd $(PHYSICAL_ROOT) && $(SUPPLY_EM) $(PHYSICAL_OPENROAD) scripts/measure/supply_em.tcl > $(PHYSICAL_BUILD)/supply_em.log; \
+	status=$$?; grep "^supply-em:" $(PHYSICAL_BUILD)/supply_em.log; exit $$status
+
+# The same currents 40 times over must break the limits.
+supply-em-bad: supply-em
+	mkdir -p $(PHYSICAL_BUILD)/em_bad
+	for net in VDD VSS; do \
+	  awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } { $$7 = 40 * $$7; print }' \
+	    $(PHYSICAL_BUILD)/em/adige_top.$$net.em.csv > $(PHYSICAL_BUILD)/em_bad/adige_top.$$net.em.csv; \
+	done
+	cd $(PHYSICAL_ROOT) && ! MEASURE_DB=$(IR_TOP_DB) EM_WORK=$(PHYSICAL_BUILD)/em_bad FLOW_HOME=$(FLOW_HOME) \
+	  $(PHYSICAL_OPENROAD) scripts/measure/supply_em.tcl > $(PHYSICAL_BUILD)/supply_em_bad.log
+	grep "^supply-em: FAIL, .* [1-9][0-9]* over" $(PHYSICAL_BUILD)/supply_em_bad.log
+	@echo "supply-em bad case: FAILS as it should"
