@@ -6,8 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Rows R1 to R8 come from that review,
 and R9 to R13 from a second reading of the plan. Rows R14 to R22 were found
 while the plan was written out as the specification, R23 by the testbench,
-and R24 by the measurement of IR drop in BIST. Where a fix is marked open,
-the block does not carry it yet and the plan states the limit of use instead.
+R24 by the measurement of IR drop in BIST, and R25 by a reading of R24's fix
+against the specification. Where a fix is marked open, the block does not
+carry it yet and the plan states the limit of use instead.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,19 @@ the block does not carry it yet and the plan states the limit of use instead.
      - Every TopMetal2 strap of the top is a supply pin, and the chip's grid
        lands on the straps over the whole block.
      - ir-second, signoff ir
+   * - R25
+     - R24's fix makes every TopMetal2 strap of the top a supply pin, so the
+       chip's grid lands over the whole block. The specification feeds each
+       rail through five taps on TopMetal2 along the north and south edges, so
+       the fix changes the supply entry instead of meeting it, and the drops of
+       0.41% to 0.48% in BIST hold only for that entry.
+     - high
+     - Open. The supply pins are five taps per rail again, alternating along
+       both edges (``supply.tcl``). The top's TopMetal2 straps run north to
+       south over the partitions' pins and each joins one of five bus pieces
+       per edge, which alternate between the rails. On the placed top
+       (supply-2) BIST drops 9.66 mV on VDD and 13.11 mV on VSS at 1.25 times
+       its power, against 9.6 mV. The straps are fed from one end and take
+       7.2 mV even with ideal buses. Meeting the share needs a second layer
+       for the top over the partitions or a new split between the levels.
+     - floorplan check (supply), ir-second, supply-em, tm2-spacing-db

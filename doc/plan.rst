@@ -721,17 +721,67 @@ channel's west mouth only after 21 rounds.
 Power grid
 ~~~~~~~~~~
 
-The top's TopMetal2 straps join the partitions' TopMetal1 pins through vias
-only. The kit's TM2.bR rule asks for 5 um between TopMetal2 lines where one is
-wider than 5 um and they run side by side for over 50 um, so every strap is
-either at most 5 um wide or 5 um from its neighbours, rings included. The
-straps are 4 um wide at a 75.6 um pitch, and all of them are the block's
-supply pins, so that the chip's grid lands on them over the whole block.
-The first plan fed each rail through five taps on the north and south edges.
-On the clock-tree database the BIST workload then dropped 14.6% of the supply
-at 1.25 times its power (175 mV, against 9.6 mV for the top), because the
-current crossed half the die on 4 um straps (review R24). The kit's density minima (Metal5 35%, TopMetal1 and
-TopMetal2 25%) are left to the platform's metal fill and checked by DRC.
+The supply enters the top through five taps per rail on TopMetal2, on the
+north and south edges. VDD has three taps on the north edge and two on the
+south, VSS the reverse, and the two rails alternate along each edge. The
+partitions hold TopMetal1 over their whole area, so the top owns a single
+layer over them, and the current can reach the middle of the die only on
+TopMetal2 straps that run north to south. The straps lie over the
+partitions' TopMetal1 pins and join them through TopVia2 arrays along the
+overlap, and the segment macros keep their Metal5 grid. The kit's TM2.bR
+rule asks for 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for over 50 um, and every line wider than 5 um keeps
+5 um to its neighbours.
+
+- Straps: one over each partition pin, and each column's pattern repeated
+  out to the die edge over the strips, with a strap of each rail over the
+  vertical channel.
+- Bus pieces: a strap on one layer can join a bus of its own rail at one end
+  only, so each edge is cut into five 100 um pieces that alternate between
+  the rails, and each piece carries one tap at its middle. A strap joins the
+  piece of its rail and stops 80 um short of the other rail's piece. The
+  first cut halves the west strip, whose dense logic then draws each rail
+  from both edges, and the other cuts share the rest of the width.
+- Margin rows: the row between a partition and the die edge runs the whole
+  width. A 4.5 um line of the other rail over each piece serves it and joins
+  that rail's next piece.
+- TopMetal1: the top's own straps run at half the pin pitch, placed so that
+  every TopMetal2 strap covers one of its rail in both column patterns, with
+  pairs of their own in the vertical channel and beside the segment macros.
+
+pdngen builds the grid up to TopMetal1 and ``flow/adige_top/supply.tcl``
+draws the rest, since pdngen lays TopMetal2 only across the pins. Every
+place follows from the die, the core and the partitions' boxes.
+
+The sizes follow from the current and the kit's technology LEF (TopMetal2
+0.0145 ohm per square and 16 mA/um, TopVia2 2.2 ohm and 10 mA/um2, so
+8.1 mA per cut). BIST on all 18 SRAMs drew 442.5 mW on eco2, 461 mA per rail
+at 1.25 times that power.
+
+- Straps: the pins of the two rails are 37.8 um apart, and the kit's density
+  maximum of 70% allows 26.4 um on each. At 26 um a column of two partitions
+  has 546 um of strap per rail. Fed from one end over the 2.1 mm between
+  the buses with the load spread evenly, its 194 mA drop 5.4 mV at 1.25 times
+  the power. A strap carries up to 416 mA.
+- Bus pieces: 100 um of bus beside the straps of one rail stays under 70% in
+  a window of 200 um. A piece of 1,060 um carries about 113 mA, half each way
+  from its tap, and drops 1.3 mV over the 330 um from a 400 um tap to its
+  end.
+- Taps: the most that one tap carries is 187 mA, which needs 12 um. The
+  drop sets the width. In trial grids on the placed top of fbf7489 the
+  middles of the partitions dropped 9 to 11 mV at the measured power with
+  30 um taps and 4 to 5 mV with 200 um taps. The taps are 400 um, or less
+  where a piece is narrower. Taps of 700 um cut the other rail's margin line
+  over most of a piece and lost more than they gained.
+- Vias: an array of one column every 20 um along each pin, ten cuts or
+  81 mA.
+
+On the placed top the drop is 9.66 mV on VDD and 13.11 mV on VSS at 1.25
+times the power, so the grid misses the share on both rails (review R25,
+``runs/supply.rst``). With every bus piece made a supply pin the drop is
+still 7.2 mV, since each strap is fed from one end over the height of the
+die, and that leaves 2.4 mV for buses and taps. Feeding the straps from both
+edges needs a second layer for the top over the partitions.
 
 Clock
 ~~~~~

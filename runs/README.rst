@@ -6,41 +6,43 @@ at slow_1p08V_125C in ``func`` and ``bist``, with 5% OCV and 3% uncertainty,
 from placement parasitics up to global route and extracted after routing.
 Hold is the worst hold slack at the fast corner.
 
-======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
-run     commit             level, stage reached                    WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area um2 (cells) record
-======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
-synth-1 ``75ea08b``        part, synthesis                         n/a      n/a      n/a       n/a      n/a    204,900 (16,802)      ``first_synthesis.rst``
-place-1 before ``75ea08b`` top, placed                             -0.84    -2.32    n/a       n/a      n/a    373,605 (19,921)      ``placement.rst``
-place-2 ``75ea08b``        part, placed                            +0.23    0.00     n/a       n/a      n/a    258,554 (21,180)      ``placement.rst``
-place-2 ``75ea08b``        top, placed                             -0.02    -0.03    n/a       n/a      n/a    374,147 (19,863)      ``placement.rst``
-bench-1 ``0fa5962``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
-bench-2 ``810b248``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
-route-1 ``3c76bd3``        part, clock tree                        +0.05    0.00     +0.03     n/a      n/a    n/a                   ``route_part.rst``
-route-1 ``3c76bd3``        part, global route                      +0.04    0.00     -0.007    2        n/a    n/a                   ``route_part.rst``
-route-1 ``3c76bd3``        part, GDS, route stopped after 3 passes -1.25    -14.73   0.00      n/a      17,656 286,314 (22,229)      ``route_part.rst``
-route-1 ``3c76bd3``        top, clock tree                         -4.12    n/a      -0.58     n/a      n/a    n/a                   ``route_top.rst``
-route-1 ``3c76bd3``        top, global route failed                n/a      n/a      n/a       170,285  n/a    n/a                   ``route_top.rst``
-height  ``3c76bd3`` RTL    part, 276 rows, global route            n/a      n/a      n/a       stopped  n/a    n/a                   ``partition_height.rst``
-height  ``3c76bd3`` RTL    part, 292 rows, global route            +0.37    0.00     n/a       0        n/a    274,000               ``partition_height.rst``
-height  ``3c76bd3`` RTL    part, 308 rows, global route            +0.24    0.00     n/a       0        n/a    272,851               ``partition_height.rst``
-route-2 ``c371575``        part, global route                      +0.36    0.00     n/a       0        n/a    275,194               ``partition_height.rst``
-route-2 ``c371575``        part, GDS, sign-off                     +0.387   0.00     +0.018    n/a      0      n/a                   ``partition_height.rst``
-route-4 ``156b678``        part, GDS, SIGNOFF PASS (30 checks)     +0.095   0.00     +0.013    0        0      275,742               ``partition_height.rst``
-fp-1    ``671833a``        top, routed, flow report                -1.00    -2.03    -0.02     0        0      444,452               ``floorplan_top.rst``
-fp-2    ``671833a``        top, routed, flow report                -6.01    -208.12  -0.00     0        0      n/a                   ``floorplan_top.rst``
-top-1   ``3b55822``        top, GDS, flow report                   -3.03    -7.54    n/a       0        0      n/a                   ``route_top2.rst``
-top-2   ``209af8a``        top, GDS, flow report                   +0.44    0.00     6 misses  0        0      n/a                   ``route_top2.rst``
-top-3   ``8a84aa6``        top, GDS, sign-off                      -0.119   -0.38    -0.058    0        n/a    n/a                   ``route_top2.rst``
-top-4   ``cf860d9`` draft  top, stopped in detailed route          n/a      n/a      n/a       0        n/a    n/a                   ``route_top3.rst``
-top-5   ``cf860d9``        top, GDS, sign-off slack                +0.311   0.00     -0.196    0        0      n/a                   ``route_top3.rst``
-eco-7   ``cf860d9`` draft  top, ECO one round, sign-off slack      -1.817   -68.02   +0.026    n/a      0      n/a                   ``route_top3.rst``
-eco-9   ``4773872``        top, ECO round 1 (eco1), sign-off       +0.431   0.00     +0.031    n/a      0      n/a                   ``route_top3.rst``
-eco-10  ``4773872``        top, ECO round 2 (eco2), sign-off       +0.429   0.00     +0.048    n/a      0      470,387 (23,831)      ``route_top3.rst``
-top-6   ``f5d3d51``        top, GDS, sign-off slack in the ECO     +0.356   0.00     -0.027    0        0      n/a                   ``route_top4.rst``
-eco-15  ``f5d3d51``        top, ECO round 1 (eco1), sign-off       +0.439   0.00     +0.059    n/a      0      n/a                   ``route_top4.rst``
-eco-16  ``f5d3d51``        top, eco2, SIGNOFF PASS (30 checks)     +0.444   0.00     +0.051    n/a      0      473,767 (23,993)      ``route_top4.rst``
-eco-17  ``31e22e1`` draft  top, ECO with diodes, stopped           n/a      n/a      n/a       n/a      n/a    n/a                   ``route_top4.rst``
-======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
+======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
+run      commit             level, stage reached                    WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area um2 (cells) record
+======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
+synth-1  ``75ea08b``        part, synthesis                         n/a      n/a      n/a       n/a      n/a    204,900 (16,802)      ``first_synthesis.rst``
+place-1  before ``75ea08b`` top, placed                             -0.84    -2.32    n/a       n/a      n/a    373,605 (19,921)      ``placement.rst``
+place-2  ``75ea08b``        part, placed                            +0.23    0.00     n/a       n/a      n/a    258,554 (21,180)      ``placement.rst``
+place-2  ``75ea08b``        top, placed                             -0.02    -0.03    n/a       n/a      n/a    374,147 (19,863)      ``placement.rst``
+bench-1  ``0fa5962``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
+bench-2  ``810b248``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
+route-1  ``3c76bd3``        part, clock tree                        +0.05    0.00     +0.03     n/a      n/a    n/a                   ``route_part.rst``
+route-1  ``3c76bd3``        part, global route                      +0.04    0.00     -0.007    2        n/a    n/a                   ``route_part.rst``
+route-1  ``3c76bd3``        part, GDS, route stopped after 3 passes -1.25    -14.73   0.00      n/a      17,656 286,314 (22,229)      ``route_part.rst``
+route-1  ``3c76bd3``        top, clock tree                         -4.12    n/a      -0.58     n/a      n/a    n/a                   ``route_top.rst``
+route-1  ``3c76bd3``        top, global route failed                n/a      n/a      n/a       170,285  n/a    n/a                   ``route_top.rst``
+height   ``3c76bd3`` RTL    part, 276 rows, global route            n/a      n/a      n/a       stopped  n/a    n/a                   ``partition_height.rst``
+height   ``3c76bd3`` RTL    part, 292 rows, global route            +0.37    0.00     n/a       0        n/a    274,000               ``partition_height.rst``
+height   ``3c76bd3`` RTL    part, 308 rows, global route            +0.24    0.00     n/a       0        n/a    272,851               ``partition_height.rst``
+route-2  ``c371575``        part, global route                      +0.36    0.00     n/a       0        n/a    275,194               ``partition_height.rst``
+route-2  ``c371575``        part, GDS, sign-off                     +0.387   0.00     +0.018    n/a      0      n/a                   ``partition_height.rst``
+route-4  ``156b678``        part, GDS, SIGNOFF PASS (30 checks)     +0.095   0.00     +0.013    0        0      275,742               ``partition_height.rst``
+fp-1     ``671833a``        top, routed, flow report                -1.00    -2.03    -0.02     0        0      444,452               ``floorplan_top.rst``
+fp-2     ``671833a``        top, routed, flow report                -6.01    -208.12  -0.00     0        0      n/a                   ``floorplan_top.rst``
+top-1    ``3b55822``        top, GDS, flow report                   -3.03    -7.54    n/a       0        0      n/a                   ``route_top2.rst``
+top-2    ``209af8a``        top, GDS, flow report                   +0.44    0.00     6 misses  0        0      n/a                   ``route_top2.rst``
+top-3    ``8a84aa6``        top, GDS, sign-off                      -0.119   -0.38    -0.058    0        n/a    n/a                   ``route_top2.rst``
+top-4    ``cf860d9`` draft  top, stopped in detailed route          n/a      n/a      n/a       0        n/a    n/a                   ``route_top3.rst``
+top-5    ``cf860d9``        top, GDS, sign-off slack                +0.311   0.00     -0.196    0        0      n/a                   ``route_top3.rst``
+eco-7    ``cf860d9`` draft  top, ECO one round, sign-off slack      -1.817   -68.02   +0.026    n/a      0      n/a                   ``route_top3.rst``
+eco-9    ``4773872``        top, ECO round 1 (eco1), sign-off       +0.431   0.00     +0.031    n/a      0      n/a                   ``route_top3.rst``
+eco-10   ``4773872``        top, ECO round 2 (eco2), sign-off       +0.429   0.00     +0.048    n/a      0      470,387 (23,831)      ``route_top3.rst``
+top-6    ``f5d3d51``        top, GDS, sign-off slack in the ECO     +0.356   0.00     -0.027    0        0      n/a                   ``route_top4.rst``
+eco-15   ``f5d3d51``        top, ECO round 1 (eco1), sign-off       +0.439   0.00     +0.059    n/a      0      n/a                   ``route_top4.rst``
+eco-16   ``f5d3d51``        top, eco2, SIGNOFF PASS (30 checks)     +0.444   0.00     +0.051    n/a      0      473,767 (23,993)      ``route_top4.rst``
+eco-17   ``31e22e1`` draft  top, ECO with diodes, stopped           n/a      n/a      n/a       n/a      n/a    n/a                   ``route_top4.rst``
+supply-1 ``fbf7489``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
+supply-2 ``4a708e4``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
+======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
 count every placed cell but fill. Layout pictures of the placed levels are

@@ -1,0 +1,126 @@
+The top's supply entry: five taps per rail again
+=================================================
+
+Review R24 made every TopMetal2 strap of the top a supply pin. The plan
+feeds each rail through five taps on TopMetal2 along the north and south
+edges, so that fix changed the supply entry instead of meeting it (R25).
+This record follows the grid that restores the taps. The RTL is ``209af8a``
+and the partition is route-4 (``156b678``), read from copies of its views,
+database and GDS. Every figure is for BIST on all 18 SRAMs at 1.25 times its
+power, from ``scripts/measure/ir_second.tcl`` with parasitics estimated from
+placement, against the top's share of 0.8% (9.6 mV). The partition's own run
+of the script on the same copies gave 93.1 mW and 0.454% (VDD), 0.501% (VSS).
+
+supply-1: straps across the die
+-------------------------------
+
+``fbf7489`` kept the 22 um TopMetal2 straps across the die, put two 40 um
+buses on each edge and cut the outer bus where the inner rail's taps pass.
+The floorplan check's new supply rule (five pins per rail on TopMetal2,
+alternating) passed on it and failed on the grid of R24 with four misses.
+TM2.bR held. The drop did not::
+
+    ir-second: FAIL, adige_top in BIST on all SRAMs, 426.8 mW ..., at 1.25x:
+    VDD 67.40 mV (5.617%, 53.92 mV at 1.0x ...), VSS 112.06 mV (9.338%, ...)
+
+Over the partitions the TopMetal2 straps only cross the pins, and the
+current has to reach the middle of the die on the 2.2 um TopMetal1 straps of
+the strips and the vertical channel.
+
+Trial grids
+-----------
+
+The partitions hold TopMetal1 over their area, so the top has TopMetal2
+alone over them, and only straps that run north to south can carry the
+current along the height. We laid them over the partitions' pins and drew
+the grid again on the placed database of supply-1 in an OpenROAD session of
+our own, one change at a time. These trial grids came from drafts of
+``supply.tcl`` that were not committed, so they are given as steps, not as
+runs.
+
+================================================================ ============ ============
+grid on the placed database of supply-1                          VDD (mV)     VSS (mV)
+================================================================ ============ ============
+straps over the pins, 90 um buses at fifths, 30 um taps          379.0        599.7
+the same with every bus piece a supply pin                       372.2        589.0
+200 um taps, TopMetal1 under every strap, margin lines           13.6         22.1
+first cut in the west strip                                      12.9         17.1
+400 um taps, 100 um buses                                        11.6         13.1
+26 um straps, straps over the vertical channel (``4a708e4``)     11.2         12.4
+the same with every bus piece a supply pin                       7.2          6.8
+the same with 700 um taps                                        13.8         7.8
+================================================================ ============ ============
+
+The first two rows were set by rows that reached TopMetal2 only over long
+Metal1 rails: the central channel, where the top's TopMetal1 missed the
+straps of its rail, and the row between each partition and the die edge,
+whose TopMetal1 pdngen trims. At the middle of the partitions the drop fell
+from 9 to 11 mV at the measured power with 30 um taps to 4 to 5 mV with
+200 um taps. With every bus piece a pin, the straps alone still take 7.2 mV,
+fed from one end over the height of the die. Taps of 700 um cut the margin
+line of the other rail over most of each piece, and its rows lose more than
+the partitions gain.
+
+supply-2: the grid of ``4a708e4``
+---------------------------------
+
+``make top-final`` rebuilt the top from synthesis on ``4a708e4`` (4 threads).
+The grid step reported::
+
+    [INFO FLW-0172] TopMetal2: 114 straps, bus pieces from 0.00 89.50 1147.90
+    2195.06 3253.46 4324.32 um, 12183 via arrays, five taps per rail
+    [INFO FLW-0123] every supply pin is connected and every supply net passes
+    check_power_grid
+
+On its placed database (``make -f scripts/measure/physical.mk ir-second
+supply-em supply-em-bad`` with ``IR_TOP_DB`` and ``IR_TOP_SDC`` on
+``3_place`` and ``IR_TOP_SPEF`` empty)::
+
+    ir-second: FAIL, adige_top in BIST on all SRAMs, 426.7 mW ..., at 1.25x:
+    VDD 9.66 mV (0.805%, 7.73 mV at 1.0x over 20447 nodes),
+    VSS 13.11 mV (1.093%, 10.49 mV at 1.0x over 20445 nodes)
+
+The worst VSS node is a row of the central channel at x = 2,129 um, 66 um
+west of the third cut, where the nearest tap is 258 um away and the strap
+runs up 1,050 um from the south edge. The worst VDD node is the west strip
+at the mouth of the central channel. The partitions' middles drop 3.6 to
+4.8 mV (VDD) and 3.9 to 8.5 mV (VSS) at the measured power.
+
+==================================== ====================================== =========================
+check                                result                                 limit
+==================================== ====================================== =========================
+IR drop, VDD                         9.66 mV (0.805%)                       9.6 mV (0.8%), **missed**
+IR drop, VSS                         13.11 mV (1.093%)                      9.6 mV (0.8%), **missed**
+current per tap                      11 to 187 mA (445 mA per rail)         16 mA/um of tap width
+TopMetal2 current density            1.09 mA/um (a 26 um strap at a bus)    16 mA/um
+TopVia2 arrays                       19.5 mA through 10 cuts, 24%           8.1 mA per cut
+TM2.bR (``tm2-spacing-db``)          PASS, no pair under 5 um over 50 um    5 um
+floorplan check, supply              five taps per rail, alternating        as the plan
+==================================== ====================================== =========================
+
+The currents are psm's own (``analyze_power_grid -enable_em``) at the
+measured power, scaled by 1.25 in ``scripts/measure/supply_em.tcl``. The
+taps' currents add up to 445 mA per rail, the power over the supply. Their
+bad case (every current 40 times over) fails with 2,443 TopMetal2 segments,
+156 via arrays and one tap over their limits. There are no vias under the
+taps and none where a strap joins a bus: both are TopMetal2, and the arrays
+under the taps are those of the partitions' pins.
+
+
+What failed and what is open
+----------------------------
+
+- The top's share is missed on both rails. The straps are fed from one end,
+  since a strap on the one layer that the top owns over the partitions can
+  join a bus of its own rail at one end only. The partitions would have to
+  give up TopMetal1 (pins on Metal5, for example) for the top to feed its
+  straps from both edges, or the split between the levels would have to
+  change. The partition measures 0.50%, and the limit of 2% at 1.25 times
+  the power leaves 0.4% that neither share takes. Either is a decision of the
+  plan, not of this grid.
+- The margin line west of each tap joins its rail only through the rows'
+  Metal1 and the short TopMetal1 over the row.
+- The density maxima of the kit (70%) were worked out for the straps and
+  buses, not checked. DRC was not run on the new grid.
+- The grid was built and measured on the present outline and partition
+  views. The partitions of 1028.16 um were not available.

@@ -45,7 +45,7 @@ reason from a report, the review table or a failing test.
 | core-clock skew over the hierarchy | 0.8 ns | 0.533 ns slow, 0.390 typical, 0.283 fast, over 8,993 flop and latch clock pins | eco2, `f5d3d51` |
 | hold buffers | 10% of cell area | 1.28% over both levels (partition 1.65%, top 0.41%) | eco2, `f5d3d51` |
 | static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.430% at 1.25 x its power | route-4, `156b678` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.483% (VSS) at 1.25 x its power | eco2, `f5d3d51` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.483% (VSS) at 1.25 x its power with every TopMetal2 strap a supply pin; with five taps per rail as the plan gives, 0.805% (VDD) and 1.093% (VSS) on the placed top, **missed** (review R25) | eco2, `f5d3d51`; supply-2, `4a708e4` |
 | clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco2, `f5d3d51` |
 | RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
 | no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, `209af8a`; eco2 of `f5d3d51` |
@@ -64,7 +64,7 @@ Figures of the whole sign-off runs of both levels are in
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
 | `constraints/` | one SDC per level for the modes func, shift, capture and bist |
 | `flow/` | ORFS configurations and hooks for both levels |
-| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR and BIST IR drop; the layout picture |
+| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop and supply currents; the layout picture |
 | `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
 | `handoff/` | TAP register map and scan chain definitions for integration |
 | `signoff/` | sign-off configurations, locked limits, pending list |
