@@ -7,7 +7,10 @@ reported the faults that they could show. Rows R1 to R8 come from that review,
 and R9 to R13 from a second reading of the plan. Rows R14 to R22 were found
 while the plan was written out as the specification, R23 by the testbench,
 R24 by the measurement of IR drop in BIST, and R25 by a reading of R24's fix
-against the specification. Where a fix is marked open, the block does not
+against the specification. Rows R26 to R31 come from a review of the changes
+for the locked outline (the 266-row partition with its data-flow floorplan,
+the ranking units' key registers, the top's outline and its supply through
+five taps per rail), by a reviewer who had no part in them. Where a fix is marked open, the block does not
 carry it yet and the plan states the limit of use instead.
 
 .. list-table::
@@ -287,3 +290,61 @@ carry it yet and the plan states the limit of use instead.
        7.2 mV even with ideal buses. Meeting the share needs a second layer
        for the top over the partitions or a new split between the levels.
      - floorplan check (supply), ir-second, supply-em, tm2-spacing-db
+   * - R26
+     - The top's TopMetal2 straps turned north to south no longer cross the
+       top's own TopMetal1 straps (offsets 13.6 and 20.0 um on the same
+       75.6 um pitch), and the partitions' TopMetal1 pins sit at other
+       offsets in the mirrored east pair (VDD at 70.6 um in the west pair and
+       21.56 um in the east pair, modulo the pitch), so one strap pattern
+       lands on only one pair and the strips get no TopVia2 at all.
+     - high
+     - The TopMetal2 straps are laid over each partition column's own pins,
+       and the top's TopMetal1 runs at half the pitch on each rail, placed so
+       that every TopMetal2 strap covers one of its rail in either pattern
+       (``pdn.tcl``, ``supply.tcl``).
+     - the grid step's check_power_grid on both nets, floorplan check
+       (supply), LVS in sign-off
+   * - R27
+     - Five taps per rail with edge buses and 4 um straps: a resistor model
+       of TopMetal2 (0.0145 ohm per square) at 461 mA per rail gives 11.4 mV
+       with 100 um buses and 20.6 mV with 20 um buses, against 9.6 mV, and
+       the taps carry 64 to 117 mA, over the 80 mA of a 5 um tap.
+     - high
+     - Open. Straps of 26 um at 5 um or more from their neighbours, 100 um
+       buses and 400 um taps (``supply.tcl``). The taps' current is within
+       its limit, but the drop still misses the share (R25).
+     - ir-second, supply-em, tm2-spacing-db
+   * - R28
+     - At 266 rows the strip holds 58.7% of its area with the key registers,
+       and 260 and 276 rows had overflowed global routing, while the die
+       area goal allows no taller partition.
+     - medium
+     - The window and the rank matrices are placed by their data flow
+       (anchored registers), which routed the unchanged RTL at 266 rows with
+       no overflow (fp-5), and the key registers were not adopted.
+     - fp-5 (``partition_floorplan.rst``), the partition's final run
+   * - R29
+     - The 50.9% of the outline's derivation leaves out the 252 key flops of
+       the same change, which take utilisation to 53.8% before repair
+       growth, 0.2 points under the target's upper edge.
+     - medium
+     - The key registers were not adopted (55.5% at global route in rtl-2).
+       The plan derives the outline from the cells of the design as built.
+     - utilisation (``scripts/measure/utilisation.tcl``) on the final run
+   * - R30
+     - With the key register at ``RANK_COLUMNS`` 11 to 19 the ranking takes
+       two passes plus the key cycle, 18 cycles against 17. Leaving the
+       register out there does not give the wire a cycle, since both passes
+       read the ring registers through the column multiplexer.
+     - medium
+     - The key registers were not adopted, so the latency stays 16 cycles at
+       20 columns and 17 below.
+     - bench latency figure (``test=workload``)
+   * - R31
+     - The top's outline for partitions of 1028.16 um was committed while the
+       partition was still 1126.44 um tall, which places the upper row off
+       the die.
+     - low
+     - Both outlines land together, and the upper partitions stand at
+       1,093.26 um, a multiple of the 0.42 um pitch.
+     - floorplan check on the top
