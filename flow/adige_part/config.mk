@@ -40,12 +40,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
 # Core width: two banks of 784.48 um with a 20 um gap, on the 0.48 um site
-# grid (1589.28 um). Core height: 292 rows (1103.76 um), which leaves a logic
-# strip of 430.84 um between the bank rows. At 260 rows (52% utilisation)
-# and at 276 the strip overflowed in global routing with the adjustments
-# that let detailed routing finish; 292 rows routed with none.
-export DIE_AREA = 0 0 1609.44 1126.44
-export CORE_AREA = 10.08 11.34 1599.36 1115.10
+# grid (1589.28 um). Core height: 266 rows (1005.48 um), which leaves a logic
+# strip of 332.56 um between the bank rows (312.56 um inside the keep-outs).
+# The die is 1,654,770 um2, under the locked 1,660,000 um2, and its height
+# keeps the pins on the top's 0.42 um grid. At 292 rows the strip routed with
+# 39.4% of the core beside the banks in cells; here the same cells fill
+# about 51%.
+export DIE_AREA = 0 0 1609.44 1028.16
+export CORE_AREA = 10.08 11.34 1599.36 1016.82
 export BANK_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
@@ -75,6 +77,11 @@ export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The strip at 266 rows has 23% fewer tracks across than at 292. On route-4's
+# global route, Metal3 ran at 87% of its share in the busiest columns while
+# Metal5 stayed under 72% and Metal4 under 42%, so Metal3 alone gives up less
+# to the detailed router (0.3 instead of 0.5, 40% more tracks).
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4-Metal5 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/after_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
