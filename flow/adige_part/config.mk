@@ -56,6 +56,12 @@ export POST_MACRO_PLACE_TCL = $(ADIGE_ROOT)/flow/adige_part/capture_flops.tcl
 export PDN_TCL = $(ADIGE_ROOT)/flow/adige_part/pdn.tcl
 export POST_PDN_TCL = $(ADIGE_ROOT)/flow/common/after_pdn.tcl
 export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
+# The strip at 266 rows has 23% fewer tracks across than at 292. On route-4's
+# global route, Metal3 ran at 87% of its share in the busiest columns while
+# Metal5 stayed under 72% and Metal4 under 42%, so Metal3 alone gives up less
+# (0.3 instead of 0.5, 40% more tracks). Placement's congestion estimate
+# reads the same figures as global routing.
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4-Metal5 0.15
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
@@ -77,11 +83,6 @@ export POST_CTS_TCL = $(ADIGE_ROOT)/flow/common/after_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# The strip at 266 rows has 23% fewer tracks across than at 292. On route-4's
-# global route, Metal3 ran at 87% of its share in the busiest columns while
-# Metal5 stayed under 72% and Metal4 under 42%, so Metal3 alone gives up less
-# to the detailed router (0.3 instead of 0.5, 40% more tracks).
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4-Metal5 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ADIGE_ROOT)/flow/common/after_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
