@@ -68,6 +68,11 @@ export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ADIGE_ROOT)/flow/adige_part/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(ADIGE_ROOT)/flow/adige_part/pins.tcl
 export PLACE_DENSITY = 0.60
+# Routability-driven placement never met its target at 266 rows, even on the
+# router's own adjustments, and left 31% of inflation that lengthened the
+# wires. The overflow is in wires crossing the strip on Metal3 and Metal5,
+# not in pin access, so placement is driven by wire length and timing only.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ADIGE_ROOT)/flow/common/after_detail_place.tcl
 
