@@ -58,10 +58,12 @@ export POST_PDN_TCL = $(ADIGE_ROOT)/flow/common/after_pdn.tcl
 export MAKE_TRACKS = $(ADIGE_ROOT)/flow/common/tracks.tcl
 # The strip at 266 rows has 23% fewer tracks across than at 292. On route-4's
 # global route, Metal3 ran at 87% of its share in the busiest columns while
-# Metal5 stayed under 72% and Metal4 under 42%, so Metal3 alone gives up less
-# (0.3 instead of 0.5, 40% more tracks). Placement's congestion estimate
-# reads the same figures as global routing.
-export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4-Metal5 0.15
+# Metal5 stayed under 72% and Metal4 under 42%, so Metal3 gives up less (0.3
+# instead of 0.5, 40% more tracks). The last overflow at 266 rows sat only
+# under the TopMetal1 straps, whose via stacks take about three tracks across
+# in each gcell, so Metal5 keeps 0.1 back instead of 0.15. Placement's
+# congestion estimate reads the same figures as global routing.
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1
 export FASTROUTE_TCL = $(ADIGE_ROOT)/flow/common/fastroute.tcl
 
 # PLACEMENT
