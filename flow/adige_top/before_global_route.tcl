@@ -1,4 +1,13 @@
 source $::env(ADIGE_ROOT)/flow/common/route_layers.tcl
+
+# TOP METAL3
+# The event and time nets fan into the central channel at its west mouth,
+# where the ingress logic and the supply's via stacks are densest. The
+# global route of the 2146.62 um top cleared its overflow there only in
+# round 27 of 30, and the incremental route after timing repair then failed
+# (GRT-0232). The top keeps 0.4 of Metal3 back instead of 0.5; its detailed
+# route has always converged within a few passes.
+set_global_routing_layer_adjustment Metal3 0.4
 source $::env(ADIGE_ROOT)/flow/adige_top/partition_antennas.tcl
 
 # LEGALISING THE REPAIRS
