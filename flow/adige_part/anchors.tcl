@@ -97,12 +97,8 @@ set window_east [expr {$dout_centre + $zone_width(window) / 2}]
 # Each ring's key registers and its rank registers are fixed side by side in
 # the middle of the ring's matrix zone. A key fans out to a row and a column
 # of its matrix, about 40 comparators, so the matrix is drawn around its keys
-# and the window's single loads reach out to them. The window's pipeline
-# registers (step, rotation, event) sit at its centre, where its five clock
-# gates end up. Left to themselves they followed the inner keys, and a
-# four-input gate drove one gate's enable over 400 um, 4% over its slew
-# limit after routing (fp-5). after_global_place.tcl releases the anchors
-# before legalisation.
+# and the window's single loads reach out to them. after_global_place.tcl
+# releases the anchors before legalisation.
 set rows {}
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
@@ -142,7 +138,6 @@ set inner_centre [expr {$window_west - $zone_width(inner) / 2}]
 set outer_centre [expr {$window_east + $zone_width(outer) / 2}]
 set register_pitch [expr {round(40 * $dbu)}]
 set groups [list \
-  window_* $dout_centre \
   u_window.g_inner* [expr {$inner_centre - $register_pitch}] \
   u_inner_rank.rank* [expr {$inner_centre + $register_pitch}] \
   u_window.g_outer* [expr {$outer_centre - $register_pitch}] \
