@@ -12,8 +12,9 @@ kit's cell Liberty 0.1.4) and goes through placement, the clock tree and
 global routing with the unchanged settings (density 0.60, the layer
 adjustments of ``flow/common/route_layers.tcl``). The trials ran in ORFS
 directly, each in its own work folder, on a copy of that synthesis (four
-threads). fp-base and fp-5 ran through ``make part-grt FLOW_THREADS=4``.
-Detailed routing, extraction and sign-off were not run.
+threads). fp-base and fp-5 ran through ``make part-grt FLOW_THREADS=4``,
+and fp-5 then on to GDS and five groups of sign-off. fp-6 ran through
+``make`` in the flow's build folder.
 
 Data flow
 ---------
@@ -21,9 +22,9 @@ Data flow
 The four banks' ``A_DOUT`` pins are spread over the full width of each bank
 row, 256 bits whose centre is at x = 804.7 um. The window
 (``u_window``) selects two rows of two banks each by the rotation, so every
-key bit depends on bits of all four banks, and the same bit position of
-two banks side by side lies 805 um apart. It writes 36 keys of 7 bits into ``u_window.g_inner`` and
-``u_window.g_outer``. Each key feeds one row and one column of its rank
+key bit depends on bits of all four banks, and the same bit of two banks
+side by side lies 805 um apart. It writes 36 keys of 7 bits into
+``u_window.g_inner`` and ``u_window.g_outer``. Each key feeds one row and one column of its rank
 matrix (``u_inner_rank``, 16 x 16, and ``u_outer_rank``, 20 x 20), 32 or 40
 comparator inputs. The ranks go through the arc test to ``res_out`` on the
 west edge, like every other port.
@@ -119,6 +120,67 @@ Global routing of fp-3::
     Total           424016        180078           42.47%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1711843 um
 
+fp-5 routed
+-----------
+
+With time left, fp-5 went on through ``make part-final FLOW_THREADS=4``
+(detailed route, fill, GDS; 19 min 41 s of detailed routing). The router
+converged in five passes, and again after antenna repair::
+
+    [INFO DRT-0199]   Number of violations = 5973.
+    [INFO DRT-0199]   Number of violations = 1711.
+    [INFO DRT-0199]   Number of violations = 1499.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 0.
+
+It left 1,319,667 um of wire and 159,144 vias (route-4 had 1,295,960 um at
+292 rows). We then ran ``signoff run signoff/adige_part.toml --only
+parasitics,slack,electrical,routing,antenna``, which reads the kit's
+Liberty 0.1.4::
+
+    PASS  antenna      1 of 1 items passed, 24 s
+    PASS  routing      6 of 6 items passed, 132 s
+    FAIL  electrical   33 of 37 items passed, 155 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_window.g_gate[2].u_gate.u_cell/GATE 2.602 ns (at most 2.507), _32656_/Y 2.601 ns (at most 2.507)
+    PASS  parasitics   3 of 3 items passed, 155 s
+    PASS  slack        84 of 84 items passed, 155 s
+    figures: wire_length_um=1.3197e+06 period_ns=10 setup_slack_ns=0.067827 hold_slack_ns=0.031023
+
+Setup is met on 0.1.4 in every mode and corner (route-4 missed by 0.188 ns
+on a key to rank path), but by less than the 0.1 ns we aimed at. The worst
+path is ``fill_active`` to ``g_bank[1].u_sweep.read_time[3]``, from the
+fill control near the ports to the east bank's sweep. Hold is worst on
+``access_lanes[31]`` to ``u_bank3.u_macro/A_BM[56]`` (fast corner). The
+flow's own final report read +0.21 ns, and global routing +0.03 ns, so the
+global route figure was 0.04 ns low here, not 0.6 ns.
+
+The slew miss is the enable of the window's third clock gate. A
+``sg13g2_nor4_1`` at x = 528 um, beside the window's step registers, drives
+the gate at x = 805 um. The step registers had followed the inner keys
+west, while the clock gates sit between the two rings' keys.
+
+Utilisation of the routed partition (``scripts/measure/utilisation.tcl`` on
+``6_final.odb``) is 51.12%, within two points of 52%.
+
+fp-6: the window's pipeline registers at its centre
+---------------------------------------------------
+
+fp-6 (``e269f09``) also fixed the window's 48 pipeline registers (step,
+rotation, event) at x = 804.7 um, next to its clock gates. The logic they
+had held west of the window moved east, and the inner matrix spread over
+the whole west end of the strip, on top of the port logic
+(``partition_floorplan_fp6_units.png``). Global routing overflowed beside
+the west pins, mostly on the vertical layers, and diverged. We stopped it
+after 35 rounds::
+
+    congestion-10.rpt   1,136 gcells over capacity, overflow 3,754 (510 horizontal, 3,244 vertical)
+    congestion-20.rpt   1,472 gcells over capacity, overflow 3,843 (1,066 horizontal, 2,777 vertical)
+    congestion-30.rpt   6,933 gcells over capacity, overflow 10,025
+
+Setup after the tree was +0.01 ns and hold -0.05 ns, and the wire grew to
+1,482,566 um, more than fp-base. The branch is back on fp-5's anchors
+(``3d4464e``), and the slew miss stays open.
+
 Results
 -------
 
@@ -140,12 +202,13 @@ fp-2      e5fe51d   +0.60  +0.27  +0.07  +0.08  0        4            1,198,001 
 fp-3      4f2f7af   +0.71  +0.23  +0.03  +0.08  0        4            1,158,959   277,139 (51.11%)
 fp-4      3bc3297   +1.24  0.00   +0.02  +0.08  0        3            1,315,327   276,979 (51.08%)
 fp-5      10a7037   +0.71  +0.23  +0.03  +0.08  0        4            1,158,959   277,139 (51.11%)
+fp-6      e269f09   -0.03  +0.01  n/a    n/a    3,843    stopped, 35  1,482,566   276,716 (51.04%)
 ========= ========= ====== ====== ====== ====== ======== ============ =========== ==================
 
-fp-base's overflow is the router's report after 20 rounds, and its hold
-after the tree was +0.01 ns. The global
-router's own wirelength was 1,755,280 um in fp-2, 1,711,843 um in fp-3 and
-1,896,494 um in fp-4.
+The overflow of fp-base and fp-6 is the router's report after 20 rounds.
+fp-base's hold after the tree was +0.01 ns, and fp-6's placed slack is the
+flow's own (``3_5_place_dp.log``). The global router's own wirelength was
+1,755,280 um in fp-2, 1,711,843 um in fp-3 and 1,896,494 um in fp-4.
 
 Half-perimeter at the clock tree by the source of each net (through
 buffers) and, for logic, by unit:
@@ -183,12 +246,14 @@ fp-4.
 Pictures
 --------
 
-``partition_floorplan_fp*_units.png`` show the cells by unit (window
-yellow, inner matrix red, outer matrix magenta, sweep cyan, queue, slot and
-BIST green, the rest grey, banks blue). ``partition_floorplan_fp*_congestion.png``
-show global routing. For fp-base it is the overflow of the router's report
-after 20 rounds (horizontal red, vertical green). For the others it is the
-share of each gcell's adjusted capacity in use, per direction (red
+``partition_floorplan_fp5_place.png`` is ``scripts/layout_png.py`` on
+fp-5's placed database. ``partition_floorplan_fp*_units.png``
+(``scripts/units_png.py``) show the cells by unit (window yellow, inner
+matrix red, outer matrix magenta, sweep cyan, queue, slot and BIST green,
+the rest grey, banks blue). ``partition_floorplan_fp*_congestion.png`` show
+global routing. For fp-base and fp-6 it is the overflow of the router's
+report after 20 rounds (horizontal red, vertical green). For the others it
+is the share of each gcell's adjusted capacity in use, per direction (red
 horizontal, green vertical, dark below 50%, full colour at 100%), drawn by
 ``scripts/congestion_png.py`` from the usage that the router stores in the
 database. In fp-2 to fp-4 the fullest gcells lie inside the two matrices
@@ -199,10 +264,16 @@ data and masks run out to the banks.
 Open points
 -----------
 
-- Neither arrangement was routed in detail, extracted or signed off, so the
-  setup margin after routing (aim +0.1 ns) is read only from the global
-  route slack, which is expected to read about 0.6 ns low.
+- fp-5 meets setup on the kit's Liberty 0.1.4 by 0.068 ns, short of the
+  0.1 ns aimed at. Its worst paths run from the fill control near the ports
+  to the east banks' sweeps, which no anchor places.
+- fp-5 misses slew on one clock gate enable (2.602 ns against 2.507 ns).
+  Moving the driving registers (fp-6) broke routing, so a repair of the
+  net itself (a stronger driver or a buffer) is the likelier fix.
+- DRC, LVS and the other sign-off groups were not run on fp-5.
 - In every anchored run the matrices settle on the outer side of their
   anchors, towards the strip's ends. We did not try to hold them tighter.
 - Placed utilisation is 46.9%, and 51% after the clock tree with its hold
-  buffers and repairs. Our utilisation check judges the routed partition.
+  buffers and repairs. ``scripts/check_floorplan.tcl`` on fp-3's placed
+  database passes every target but utilisation, which it holds at 52 +- 3
+  points before the tree, and which stays OPEN through its pending row.
