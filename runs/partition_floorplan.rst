@@ -162,6 +162,11 @@ west, while the clock gates sit between the two rings' keys.
 Utilisation of the routed partition (``scripts/measure/utilisation.tcl`` on
 ``6_final.odb``) is 51.12%, within two points of 52%.
 
+After fp-6 the branch's head (``efe478d``, fp-5's anchors with a comment
+changed) was rebuilt by ``make part-final FLOW_THREADS=4`` in the flow's
+build folder, and the same five sign-off groups gave the same figures and
+the same slew miss.
+
 fp-6: the window's pipeline registers at its centre
 ---------------------------------------------------
 
