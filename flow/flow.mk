@@ -18,6 +18,8 @@ results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 COMMON_HOOKS = $(addprefix $(ADIGE_ROOT)/flow/common/,strict_sdc.tcl scan_replace.tcl clock_port.tcl \
                  checks.tcl after_pdn.tcl after_global_place.tcl after_detail_place.tcl tracks.tcl fastroute.tcl)
 PART_RESULTS = $(call results,adige_part)
+# The partition's final layout is its ECO variant (ECO below).
+PART_FINAL = $(FLOW_BUILD)/adige_part/results/ihp-sg13g2/adige_part/eco1
 TOP_RESULTS = $(call results,adige_top)
 PART_VIEWS = $(FLOW_BUILD)/adige_part/views
 
@@ -57,8 +59,8 @@ part-place: $(PART_RESULTS)/3_place.odb
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 part-route: $(PART_RESULTS)/5_route.odb
-part-final: $(PART_RESULTS)/6_final.gds
-part-views: $(PART_VIEWS)/adige_part.lef
+part-final: $(PART_FINAL)/6_final.gds
+part-views: $(PART_VIEWS)/views.done
 
 STAMP_FILES_part-synth = $(PART_RTL) $(PART_SETTINGS)
 STAMP_FILES_part-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_part/,macros.tcl capture_flops.tcl pdn.tcl)
@@ -90,22 +92,57 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
 	$(call orfs,adige_part) do-finish do-gds
 
+# ECO
+# Sign-off extracts the routed base variant, and flow/adige_part/eco.tcl
+# upsizes the drivers near a slew or capacitance limit on those parasitics
+# into the variant eco1, the partition's final layout.
+PART_RC = $(ADIGE_ROOT)/build/signoff/part_rc_base/parasitics
+STAMP_FILES_part-eco = $(ADIGE_ROOT)/flow/adige_part/eco.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
+.PHONY: part-eco
+part-eco: $(PART_FINAL)/6_final.gds
+
+$(PART_RC)/slow_1p08V_125C.spef: $(PART_RESULTS)/6_final.gds
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml -D variant=base --only parasitics --out build/signoff/part_rc_base
+	test -s $@ && test -s $(@D)/fast_1p32V_m40C.spef
+
+$(PART_FINAL)/6_1_fill.odb: $(PART_RC)/slow_1p08V_125C.spef $(STAMPS)/part-eco.sum
+	$(call orfs,adige_part) FLOW_VARIANT=eco1 RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_part/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(PART_RC) ECO_DRIVE_BUFFER=sg13g2_buf_8 ECO_LIMIT_MARGIN=0.1 run
+	test -s $@
+
+$(PART_FINAL)/6_final.gds: $(PART_FINAL)/6_1_fill.odb
+	$(call orfs,adige_part) FLOW_VARIANT=eco1 do-6_report do-gds
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+
 # Abstract and timing views for the top, each corner in a session of its own.
-# They come from the routed partition once it exists, else from the placed one.
+# They come from the partition's final layout once it exists, else from the
+# placed one. A view is replaced only when its content changes, so that the
+# top, which depends on the views' dates, is not rebuilt for an ECO that
+# leaves the boundary as it was.
 PART_VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
                     fast:fast_1p32V_m40C:fast_1p32V_m55C
-PART_ROUTED = $(wildcard $(PART_RESULTS)/6_final.gds)
-PART_VIEW_ODB = $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/3_place.odb)
+PART_ROUTED = $(wildcard $(PART_FINAL)/6_final.gds)
+PART_VIEW_ODB = $(if $(PART_ROUTED),$(PART_FINAL)/6_final.odb,$(PART_RESULTS)/3_place.odb)
+PART_VIEW_FILES = adige_part.lef adige_part_slow.lib adige_part_typ.lib adige_part_fast.lib
 
-$(PART_VIEWS)/adige_part.lef: $(if $(PART_ROUTED),$(PART_RESULTS)/6_final.gds,$(PART_RESULTS)/3_place.odb) \
-                              $(STAMPS)/part-views.sum
+$(PART_VIEWS)/views.done: $(if $(PART_ROUTED),$(PART_FINAL)/6_final.gds,$(PART_RESULTS)/3_place.odb) \
+                          $(STAMPS)/part-views.sum
+	rm -rf $(PART_VIEWS)/new && mkdir -p $(PART_VIEWS)/new
 	for entry in $(PART_VIEW_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
-	  VIEW_CORNER=$$1 VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS) \
+	  VIEW_CORNER=$$1 VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS)/new \
 	  VIEW_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
 	  ADIGE_ROOT=$(ADIGE_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/adige_part/views.tcl || exit 1; \
 	done
+	for file in $(PART_VIEW_FILES); do \
+	  test -s $(PART_VIEWS)/new/$$file || { echo "missing view $$file"; exit 1; }; \
+	  cmp -s $(PART_VIEWS)/new/$$file $(PART_VIEWS)/$$file || cp $(PART_VIEWS)/new/$$file $(PART_VIEWS)/$$file; \
+	done
+	touch $@
+
+$(addprefix $(PART_VIEWS)/,$(PART_VIEW_FILES)): $(PART_VIEWS)/views.done ;
 
 part-timing: $(PART_RESULTS)/3_place.odb
 	for mode in func bist; do \
@@ -179,7 +216,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,adige_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The partition's own GDS is merged in, so the top waits for the routed partition.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_FINAL)/6_final.gds
 	$(call orfs,adige_top) do-finish do-gds
 
 # ECO
@@ -211,7 +248,7 @@ $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_$(2)/pa
 	  ECO_MIN_BUFFER=sg13g2_buf_4 ECO_PORT_BUFFER= ECO_LIMIT_MARGIN=0.1 run
 	test -s $$@
 
-$(TOP_VARIANTS)/eco$(1)/6_final.gds: $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb $(PART_RESULTS)/6_final.gds
+$(TOP_VARIANTS)/eco$(1)/6_final.gds: $(TOP_VARIANTS)/eco$(1)/6_1_fill.odb $(PART_FINAL)/6_final.gds
 	$$(call orfs,adige_top) FLOW_VARIANT=eco$(1) do-6_report do-gds
 	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
 endef

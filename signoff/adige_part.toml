@@ -1,6 +1,11 @@
 include = "signoff/adige_part.limits.toml"
 design = "designs/adige_part.json"
 
+# The final layout is the ECO variant; -D variant=base reads the routed
+# database that the ECO starts from.
+[vars]
+variant = "eco1"
+
 
 # Corners: the kit's own cell Liberty (revision 0.1.4), not the flow platform's older copy
 [[corner]]
@@ -17,8 +22,8 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 
 [files]
 synth = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/1_2_yosys.v"
-odb = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.odb"
-gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.gds"
+odb = "build/flow/adige_part/results/ihp-sg13g2/adige_part/$variant/6_final.odb"
+gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/$variant/6_final.gds"
 
 # Partition port budgets, derived in the plan from the top's long haul
 [[timing.port]]

@@ -51,7 +51,7 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 [[macro]]
 name = "adige_part"
 lef = "build/flow/adige_part/views/adige_part.lef"
-gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/base/6_final.gds"
+gds = "build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.gds"
 lib = { slow = "build/flow/adige_part/views/adige_part_slow.lib", typical = "build/flow/adige_part/views/adige_part_typ.lib", fast = "build/flow/adige_part/views/adige_part_fast.lib" }
 
 [[inserted]]

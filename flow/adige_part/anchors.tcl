@@ -96,7 +96,7 @@ set window_east [expr {$dout_centre + $zone_width(window) / 2}]
 # ANCHORS
 # Each ring's key registers and its rank registers are fixed side by side in
 # the middle of the ring's matrix zone. A key fans out to a row and a column
-# of its matrix, 32 or 40 comparators, so the matrix gathers beside its keys
+# of its matrix, about 40 comparators, so the matrix is drawn around its keys
 # and the window's single loads reach out to them. after_global_place.tcl
 # releases the anchors before legalisation.
 set rows {}

@@ -13,7 +13,7 @@ PYTHON_EXE ?= python3
 # parasitics are sign-off's own, written from that layout, and so are the
 # database that the views and SDCs come from and the names they use.
 HANDOFF_BUILD ?= $(HANDOFF_ROOT)/build/handoff
-PART_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base
+PART_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
 TOP_VARIANT ?= eco2
 TOP_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 PART_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/adige_part

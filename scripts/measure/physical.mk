@@ -11,7 +11,7 @@ PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_s
 # Every input defaults to the final results. Before routing, point them at an
 # earlier stage, for example UTILISATION_DB=.../4_cts.odb, and leave the
 # SPEF variables empty so that parasitics are estimated.
-PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base
+PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
 TOP_VARIANT ?= eco2
 PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)

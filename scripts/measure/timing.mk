@@ -19,7 +19,9 @@ measure-bad: flat-timing-bad clock-skew-bad hold-buffers-bad
 # estimates from the placed and clocked databases.
 STAGE ?= 6_final
 MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure/$(STAGE)
-PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/base/$(STAGE).odb
+# The partition's final layout is its ECO variant; PART_VARIANT=base reads the flow's.
+PART_VARIANT ?= eco1
+PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/$(PART_VARIANT)/$(STAGE).odb
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
 TOP_VARIANT ?= eco2
 TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/$(STAGE).odb
