@@ -107,6 +107,38 @@ taps and none where a strap joins a bus: both are TopMetal2, and the arrays
 under the taps are those of the partitions' pins.
 
 
+The routed top
+--------------
+
+The same run went on to GDS after one change to the global route stage
+(``a50700a``). On ``4a708e4`` that stage had stopped with DPL-0036 on a
+buffer of its timing repair, after global routing cleared its overflow in 27
+rounds (the grid of R24 took 26). Its legalisation now reaches 1000 um, as in
+the clock tree stage. The grid's via stacks leave 4.7% fewer Metal2 and
+Metal4 tracks than the grid of R24. Detailed routing ended with no violation,
+and the flow's report reads setup -0.84 ns (TNS -10.94 ns) before the ECO
+stage, which was not run.
+
+On the routed database with the flow's extraction::
+
+    ir-second: FAIL, adige_top in BIST on all SRAMs, 445.3 mW (..., parasitics
+    extracted, ...), at 1.25x: VDD 12.95 mV (1.079%, 10.36 mV at 1.0x over
+    519976 nodes), VSS 15.54 mV (1.295%, 12.43 mV at 1.0x over 519974 nodes)
+    supply-em: PASS, ... TopMetal2 at most 1.05 mA/um (limit 16), ...
+    TopVia2 arrays at most 11% of their limit, ... taps: 15 to 185 mA, 0 over
+
+The worst nodes are now in the rows between the lower partitions and the
+south edge: VDD at x = 1,455 um, just west of a VSS tap, where the VDD
+margin line is cut off from its rail, and VSS at x = 651 um, under a VDD tap,
+where the VSS line has its gap. The partitions' middles drop 4.3 to 5.5 mV
+(VDD) and 4.6 to 9.4 mV (VSS) at the measured power.
+
+``signoff run signoff/adige_top.toml -D variant=base --only ir,power,grid``
+on that database passed its grid group (7 of 7 items: every supply pin on a
+supply net, each net in one piece and fed from outside). Its power and ir
+groups build and simulate the workload on the final netlist and had not
+finished when this record was written.
+
 What failed and what is open
 ----------------------------
 
@@ -119,7 +151,10 @@ What failed and what is open
   the power leaves 0.4% that neither share takes. Either is a decision of the
   plan, not of this grid.
 - The margin line west of each tap joins its rail only through the rows'
-  Metal1 and the short TopMetal1 over the row.
+  Metal1 and the short TopMetal1 over the row, and the rows under a tap have
+  no line at all. On the routed top these rows hold the worst nodes.
+- Setup on the routed base is -0.84 ns before the ECO stage. The ECO and the
+  top's other sign-off groups were not run on this grid.
 - The density maxima of the kit (70%) were worked out for the straps and
   buses, not checked. DRC was not run on the new grid.
 - The grid was built and measured on the present outline and partition
