@@ -777,7 +777,8 @@ at 1.25 times that power.
   81 mA.
 
 On the placed top the drop is 9.66 mV on VDD and 13.11 mV on VSS at 1.25
-times the power, so the grid misses the share on both rails (review R25,
+times the power (12.95 mV and 15.54 mV routed), so the grid misses the share
+on both rails (review R25,
 ``runs/supply.rst``). With every bus piece made a supply pin the drop is
 still 7.2 mV, since each strap is fed from one end over the height of the
 die, and that leaves 2.4 mV for buses and taps. Feeding the straps from both
