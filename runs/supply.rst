@@ -8,13 +8,14 @@ This record follows the grid that restores the taps. The RTL is ``209af8a``
 and the partition is route-4 (``156b678``), read from copies of its views,
 database and GDS. Every figure is for BIST on all 18 SRAMs at 1.25 times its
 power, from ``scripts/measure/ir_second.tcl`` with parasitics estimated from
-placement, against the top's share of 0.8% (9.6 mV). The partition's own run
+placement unless a section says otherwise, against the top's share of 0.8%
+(9.6 mV). The partition's own run
 of the script on the same copies gave 93.1 mW and 0.454% (VDD), 0.501% (VSS).
 
 supply-1: straps across the die
 -------------------------------
 
-``fbf7489`` kept the 22 um TopMetal2 straps across the die, put two 40 um
+``fbf7489`` ran 22 um TopMetal2 straps across the die, put two 40 um
 buses on each edge and cut the outer bus where the inner rail's taps pass.
 The floorplan check's new supply rule (five pins per rail on TopMetal2,
 alternating) passed on it and failed on the grid of R24 with four misses.
