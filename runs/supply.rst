@@ -135,10 +135,18 @@ where the VSS line has its gap. The partitions' middles drop 4.3 to 5.5 mV
 (VDD) and 4.6 to 9.4 mV (VSS) at the measured power.
 
 ``signoff run signoff/adige_top.toml -D variant=base --only ir,power,grid``
-on that database passed its grid group (7 of 7 items: every supply pin on a
-supply net, each net in one piece and fed from outside). Its power and ir
-groups build and simulate the workload on the final netlist and had not
-finished when this record was written.
+on that database (``--out build/signoff_ir``) ended::
+
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  power        5 of 5 items passed, 809 s
+    PASS  ir           2 of 2 items passed, 890 s
+        note: static, with ideal supplies: VSS over its 5 pin shapes on
+        TopMetal2; VDD over its 5 pin shapes on TopMetal2
+    SIGNOFF PARTIAL adige_top (not signed off): 3 passed; not run: ...
+
+Its workload drew 22.2 mW and dropped 2.45 mV (0.204%). That run counts no
+power inside the partitions (its note: only what Liberty states), so it
+does not stand for BIST, which our own check measures.
 
 What failed and what is open
 ----------------------------
