@@ -40,6 +40,21 @@ top-6    ``f5d3d51``        top, GDS, sign-off slack in the ECO     +0.356   0.0
 eco-15   ``f5d3d51``        top, ECO round 1 (eco1), sign-off       +0.439   0.00     +0.059    n/a      0      n/a                   ``route_top4.rst``
 eco-16   ``f5d3d51``        top, eco2, SIGNOFF PASS (30 checks)     +0.444   0.00     +0.051    n/a      0      473,767 (23,993)      ``route_top4.rst``
 eco-17   ``31e22e1`` draft  top, ECO with diodes, stopped           n/a      n/a      n/a       n/a      n/a    n/a                   ``route_top4.rst``
+fp-base  ``bab8f04``        part, 266 rows, global route stopped    n/a      n/a      n/a       6,558    n/a    281,208 (21,802)      ``partition_floorplan.rst``
+fp-1a    ``d004ffd``        part, region, global placement failed   n/a      n/a      n/a       n/a      n/a    n/a                   ``partition_floorplan.rst``
+fp-1b    ``5d0adad``        part, region, global placement failed   n/a      n/a      n/a       n/a      n/a    n/a                   ``partition_floorplan.rst``
+fp-2     ``e5fe51d``        part, anchors, global route             +0.07    0.00     +0.08     0        n/a    276,676 (21,401)      ``partition_floorplan.rst``
+fp-3     ``4f2f7af``        part, anchors, global route             +0.03    0.00     +0.08     0        n/a    277,139 (21,378)      ``partition_floorplan.rst``
+fp-4     ``3bc3297``        part, anchors, global route             +0.02    0.00     +0.08     0        n/a    276,979 (21,432)      ``partition_floorplan.rst``
+fp-5     ``10a7037``        part, GDS, sign-off five groups         +0.068   0.00     +0.031    0        n/a    277,150 (21,380)      ``partition_floorplan.rst``
+fp-6     ``e269f09``        part, global route stopped              n/a      n/a      n/a       3,843    n/a    276,716 (21,362)      ``partition_floorplan.rst``
+set-1    ``9378a06``        part, 266 rows, global route stopped    +0.01    0.00     n/a       549      n/a    281,208 (21,802)      ``partition_settings.rst``
+set-2    ``3ab4cdb``        part, 266 rows, global route stopped    +0.49    0.00     n/a       324      n/a    281,575 (21,811)      ``partition_settings.rst``
+set-3    ``1e255e0``        part, 266 rows, global route stopped    -0.02    -0.02    n/a       17       n/a    276,916 (21,394)      ``partition_settings.rst``
+set-4    ``910c81d``        part, 266 rows, GDS, sign-off slack     -2.069   -70.41   +0.048    0        0      277,743 (21,453)      ``partition_settings.rst``
+rtl-0    ``3cc7158``        part, 266 rows, global route stopped    n/a      n/a      n/a       8,432    n/a    281,208 (21,802)      ``partition_rtlkeys.rst``
+rtl-1    ``cc88a2c``        part, 266 rows, global route            +0.03    0.00     +0.08     0        n/a    300,639 (22,331)      ``partition_rtlkeys.rst``
+rtl-2    ``f51ab45``        part, 266 rows, global route            +0.28    0.00     +0.08     0        n/a    300,947 (22,341)      ``partition_rtlkeys.rst``
 supply-1 ``fbf7489``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 supply-2 ``4a708e4``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
