@@ -24,6 +24,21 @@ proc ::global_route {args} {
   }
   uplevel 1 [list ::global_route_strict {*}$args]
 }
+
+# CLOCK RULES
+# The router drops the tree's non-default rule from the west clock head when
+# the channel's mouth is crowded, and the incremental route after repair then
+# stopped on that net (GRT-0183, heap underflow in 3D maze routing). The
+# rule comes off every net before routing, as the router would take it off.
+set cleared {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    lappend cleared [$net getName]
+  }
+}
+utl::info FLW 190 "non-default rules taken off [llength $cleared] nets: [join [lrange $cleared 0 9] { }]"
+
 source $::env(ADIGE_ROOT)/flow/adige_top/partition_antennas.tcl
 
 # LEGALISING THE REPAIRS
