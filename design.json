@@ -77,7 +77,7 @@
       "+test=traffic +seed=2",
       "+test=ports,tap,config +seed=3",
       "+test=resets +seed=4",
-      "+test=review +seed=5",
+      "+test=review,sweep_race +seed=5",
       "+test=timebase +seed=6",
       "+test=segments +seed=7",
       "+test=segments +seed=21",

@@ -58,7 +58,7 @@ the block does not carry it yet and the plan states the limit of use instead.
        and its age wraps to 0.
      - high
      - Only the event's byte is taken out of the sweep's mask.
-     - test=review
+     - test=review, test=sweep_race
    * - R5
      - Chain k ended on the partition's lockup latch, which drove
        ``scan_out[k]``. The latch opens at half the period, and with about

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import itertools
 import pathlib
 import random
@@ -632,6 +633,131 @@ def free_running_hold(case, lengths):
     case.jump(40, 300, 300)
 
 
+# SWEEP RACE
+# An owned event of u_part0 writes its byte while the sweep of that bank holds the word between its
+# read and its write-back, so only the sweep's record of the write keeps the byte live (review R4).
+# After the refill of the first break every byte has expired and each sweep writes back every word it
+# reads, four cycles a word. Times are clk edges after the edge that releases rst_n. The refill after
+# reset ends in cycle 980 and the first event is taken at edge 986. The sweeps then run words 0 to 132
+# until the break's refill (cycles 1514 to 2474), and ev_in_ready is high again from cycle 2479. An
+# event sent g cycles after the first one is then taken at edge 987 + g, whatever the latency of the
+# results, and starts its slot two cycles later. Its own bank is read in steps 0 to 3 and is free in
+# step 4, and its byte is written in step 5. A sweep that waits to read the event's word from step 0
+# therefore reads it in step 4 and writes it back two cycles after the event's write.
+# These times hold for this stream alone. A change to the fill, the break or the dispatch moves them,
+# and the case then passes without reaching the window, which only the mutation check would show.
+RACE_FIRST = 986            # edge that takes the first event
+RACE_READY = 2479           # first cycle of ev_in_ready after the break
+RACE_RESTART = 2475         # first cycle of the sweeps after the break's refill
+RACE_ADDRESS = 133          # address that each of them reads first
+SWEEP_WORDS = 960
+
+
+class SweepTiming:
+    """The four sweeps of u_part0 (adige_part_sweep), cycle by cycle, with every byte expired."""
+
+    def __init__(self, cycle, address):
+        self.cycle = cycle
+        self.state = ["read"] * 4
+        self.address = [address] * 4
+        self.reads = []
+        self.writes = []
+
+    def step(self, busy=()):
+        for bank in range(4):
+            free = bank not in busy
+            state = self.state[bank]
+            if state == "read" and free:
+                self.reads.append((self.cycle, bank, self.address[bank]))
+                self.state[bank] = "macro"
+            elif state == "macro":
+                self.state[bank] = "capture"
+            elif state == "capture":
+                self.state[bank] = "check"
+            elif state in ("check", "write"):
+                if free:
+                    self.writes.append((self.cycle, bank, self.address[bank]))
+                    self.state[bank] = "read"
+                    self.address[bank] = (self.address[bank] + 1) % SWEEP_WORDS
+                else:
+                    self.state[bank] = "write"
+        self.cycle += 1
+
+    def run_to(self, cycle):
+        while self.cycle < cycle:
+            self.step()
+
+
+def slot_busy(x, y):
+    """Banks taken in each step of an owned slot of u_part0, for rows 4 to 315."""
+    local = x + HALO
+    pair = {(2 * ((y ^ y >> 2) & 1) + (local - 4) // 8 + k) % 4 for k in (0, 1)}
+    return [{0, 1, 2, 3}] * 4 + [{0, 1, 2, 3} - pair, {bank_and_lane(x, y)[0]}]
+
+
+def race_pixel(bank, address):
+    """An owned pixel of u_part0 in that word, clear of rows 0 to 3 and 316 to 319."""
+    y = address // 3
+    word = 4 * (address % 3) + (bank - 2 * ((y ^ y >> 2) & 1)) % 4
+    if not 4 <= y <= 315 or word > 10:
+        return None
+    local = 8 * word + (5 if word < 10 else 1)
+    return local - HALO, y
+
+
+def race_arcs(x, y):
+    """Centre and arcs of a corner whose inner arc has pixel (x, y) in its middle."""
+    if x >= 7:
+        centre, inner, outer = (x - 3, y), (3, 3), (4, 4)
+    else:
+        centre, inner, outer = (x + 3, y), (11, 3), (14, 4)
+    return centre, ring_pixels(*centre, INNER, *inner) + ring_pixels(*centre, OUTER, *outer)
+
+
+def sweep_race(seed):
+    case = Case("sweep_race", seed)
+    case.begin(2000)
+
+    # VICTIMS IN BANKS 1 AND 3
+    timing = SweepTiming(RACE_RESTART, RACE_ADDRESS)
+    taken = RACE_FIRST
+    victims = []
+    for bank in (1, 3):
+        gap = max(0, RACE_READY - taken - 1)
+        while True:
+            gap += 1
+            start = taken + 1 + gap + 2
+            trial = copy.deepcopy(timing)
+            trial.run_to(start)
+            pixel = race_pixel(bank, trial.address[bank]) if trial.state[bank] == "read" else None
+            if pixel and all(abs(pixel[1] - other[1]) > 9 for other in victims):
+                break
+        timing = trial
+        address = timing.address[bank]
+        for busy in slot_busy(*pixel):
+            timing.step(busy)
+        timing.run_to(start + 12)
+        read = [cycle for cycle, where, word in timing.reads if (where, word) == (bank, address)][-1]
+        back = [cycle for cycle, where, word in timing.writes if (where, word) == (bank, address)][-1]
+        assert read < start + 5 < back
+        taken += 1 + gap
+        victims.append(pixel)
+        case.event(*pixel, 1, gap=gap)
+
+    # CORNERS THAT NEED THE VICTIMS
+    for x, y in victims:
+        centre, arcs = race_arcs(x, y)
+        for pixel in arcs:
+            if pixel != (x, y):
+                case.event(*pixel, 1)
+        without = copy.deepcopy(case.model)
+        del without.surface[(x, y)]
+        assert not without.is_corner(*centre, 1)
+        assert case.event(*centre, 1) == 1
+    finish(case)
+    return case
+
+
 def traffic(seed):
     case = Case("traffic", seed)
     case.begin(7700)
@@ -1070,7 +1196,7 @@ def resets(seed):
     return case
 
 
-SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets]
+SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets, sweep_race]
 
 
 def main():
