@@ -636,14 +636,11 @@ def free_running_hold(case, lengths):
 # SWEEP RACE
 # An owned event of u_part0 writes its byte while the sweep of that bank holds the word between its
 # read and its write-back, so only the sweep's record of the write keeps the byte live (review R4).
-# After the refill of the first break every byte has expired and each sweep writes back every word it
-# reads, four cycles a word. Times are clk edges after the edge that releases rst_n. The refill after
-# reset ends in cycle 980 and the first event is taken at edge 986. The sweeps then run words 0 to 132
-# until the break's refill (cycles 1514 to 2474), and ev_in_ready is high again from cycle 2479. An
-# event sent g cycles after the first one is then taken at edge 987 + g, whatever the latency of the
-# results, and starts its slot two cycles later. Its own bank is read in steps 0 to 3 and is free in
-# step 4, and its byte is written in step 5. A sweep that waits to read the event's word from step 0
-# therefore reads it in step 4 and writes it back two cycles after the event's write.
+# After the break's refill every byte has expired, and each sweep writes back every word it reads.
+# Times are clk edges after the release of rst_n. An event taken at edge E starts its slot in cycle
+# E + 2, and its own bank is busy in steps 0 to 3, free in step 4 and written in step 5. A sweep that
+# waits at the event's word from step 0 reads it in step 4 and writes it back two cycles after the
+# event's write.
 # These times hold for this stream alone. A change to the fill, the break or the dispatch moves them,
 # and the case then passes without reaching the window, which only the mutation check would show.
 RACE_FIRST = 986            # edge that takes the first event

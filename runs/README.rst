@@ -40,6 +40,7 @@ top-6   ``f5d3d51``        top, GDS, sign-off slack in the ECO     +0.356   0.00
 eco-15  ``f5d3d51``        top, ECO round 1 (eco1), sign-off       +0.439   0.00     +0.059    n/a      0      n/a                   ``route_top4.rst``
 eco-16  ``f5d3d51``        top, eco2, SIGNOFF PASS (30 checks)     +0.444   0.00     +0.051    n/a      0      473,767 (23,993)      ``route_top4.rst``
 eco-17  ``31e22e1`` draft  top, ECO with diodes, stopped           n/a      n/a      n/a       n/a      n/a    n/a                   ``route_top4.rst``
+bench-3 ``1c89909``        bench, 12 runs, with sweep_race         n/a      n/a      n/a       n/a      n/a    n/a                   ``mutants.rst``
 ======= ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

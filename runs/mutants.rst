@@ -39,8 +39,86 @@ margin.
 - ``adige_part_sweep.sv``: a sweep write-back with an empty byte mask. It
   changes no bit of the surface.
 
-The partition's one survivor in the control draw that a test could reach (the
-sweep's record of an event write between its read and write-back) needs an
-event to hit the 3 to 9 cycles between the sweep's read and write-back of the
-same word, which the bench cannot aim at from the ports. It stays a known
-weakness.
+Sweep race
+----------
+
+The partition's one survivor in the control draw that a test could reach was
+the sweep's record of an event write between its read and its write-back
+(``event_addr == address`` stuck at 0 in bank 1's sweep). A survivor of the
+all draw loses the same record in bank 3 (``(state == READ) && granted``
+stuck at 1, which clears ``taken`` in every cycle). In both, an event byte
+written inside the window is rewritten as expired, which only a later ring
+that needs the byte can show.
+
+The sweep's timing is fixed from reset, so the generator now aims at the
+window from the event port (case ``sweep_race``). Cycles below are ``clk``
+edges after the release of ``rst_n``. The fill after reset ends in cycle 980,
+and the first event is taken at edge 986 and is a break. The sweeps of
+``u_part0`` run four cycles a word over words 0 to 132 until the break's
+refill (cycles 1514 to 2474), and then go on from word 133. An owned event
+taken at edge E starts its slot in cycle E + 2. Its own bank is read in steps
+0 to 3 and is free in step 4, and its byte is written in step 5. A sweep that
+waits at the event's word from step 0 therefore reads it one cycle before the
+event's write and writes it back two cycles after. The generator plays the
+four sweeps through each slot, picks the gap and the pixel so that this
+happens in bank 1 and then in bank 3, adds the arcs of a corner around each
+pixel and asserts in the model that the corner is lost without the pixel.
+
+============ ============= ====== ====== ===== ====== ====== ========== =========
+event (x, y) bank, address gap    taken  slot  sweep  event  write-back corner at
+                                                read   write
+============ ============= ====== ====== ===== ====== ====== ========== =========
+(9, 45)      1, 135        1494   2481   2483  2487   2488   2490       (6, 45)
+(25, 55)     3, 165        124    2606   2608  2612   2613   2615       (22, 55)
+============ ============= ====== ====== ===== ====== ====== ========== =========
+
+Both events are owned by ``u_part0`` and sent at t = 2000 with polarity 1, and
+each gap counts idle cycles after the event before it. The case waits for no
+result before these events, so their timing does not depend on the latency.
+The length of the break (its flush and refill) and the first cycle of
+``ev_in_ready`` after it (2479) were not derived by hand. They were read from
+a scratch copy of the bench that prints the state of ``u_part0``'s sweeps,
+and the same copy showed both writes above landing while the sweep held the
+word. The committed bench does not look inside the design.
+
+The case rides on the review run as ``+test=review,sweep_race +seed=5``, so the
+bench keeps twelve runs. We applied each mutation by hand to a scratch copy of
+the RTL, in the one bank's sweep as the draw does, and ran that run on it:
+
+============================ ===================== ==============================================
+RTL                          ``review,sweep_race`` failure
+============================ ===================== ==============================================
+scratch, bank 1 record lost  BENCH FAIL, 2 errors  (6, 45) returned without the corner tag
+scratch, bank 3 record lost  BENCH FAIL, 2 errors  (22, 55) returned without the corner tag
+``1c89909``                  BENCH PASS
+============================ ===================== ==============================================
+
+``CORNERS`` then also read 1 against 2. The review case alone passes on both
+scratch copies. On ``1c89909`` all twelve runs of ``tb/run.sh`` passed in
+21.7 s (latency 16, interval 5.963).
+
+``signoff run signoff/adige_part.toml --only mutants -j 4`` was run on the tree
+of ``f9b7167`` and again on ``1c89909``, and the same for ``adige_top`` on
+``1c89909`` only, whose bench has the same runs:
+
+============== ========== ================= =================
+level          draw       ``f9b7167``       ``1c89909``
+============== ========== ================= =================
+``adige_part`` all        28 of 30          29 of 30
+``adige_part`` control    15 of 20          16 of 20
+``adige_top``  all        not run           26 of 30
+``adige_top``  control    not run           20 of 20
+============== ========== ================= =================
+
+The partition's run of ``1c89909`` caught both sweep survivors in
+``review,sweep_race``. The top's run left the four survivors listed above.
+Our run of ``f9b7167`` gave 15 of 20 in control where CI gave 16 of 20 on the
+same commit, and we did not look into the difference. The partition's
+survivors left are four in ``adige_march`` (bit 2 of ``address - 1'b1``
+inverted at its input or stuck at 0 at its output, ``element != 3'd5`` stuck at
+1, ``bist_ren`` not reset) and ``func_idle`` stuck at 1 in ``adige_part``. None
+of them was worked on here.
+
+The case's times hold for this stream alone. A change to the fill, the break
+or the dispatch moves them, and the case then passes without reaching the
+window, which only the mutation check shows.
