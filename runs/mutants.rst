@@ -97,7 +97,8 @@ scratch, bank 3 record lost  BENCH FAIL, 2 errors  (22, 55) returned without the
 scratch copies. On ``1c89909`` all twelve runs of ``tb/run.sh`` passed in
 21.7 s (latency 16, interval 5.963). ``signoff run signoff/adige_part.toml
 --only lock,design,bench,coverage`` on the same tree passed, with 98.9% of
-lines and 98.8% of branches of the partition's RTL covered.
+lines and 98.8% of branches of the partition's RTL covered, and so did the
+same groups of ``signoff/adige_top.toml``.
 
 ``signoff run signoff/adige_part.toml --only mutants -j 4`` was run on the tree
 of ``f9b7167`` and again on ``1c89909``, and the same for ``adige_top`` on
