@@ -15,6 +15,7 @@ place-2  ``75ea08b``        part, placed                            +0.23    0.0
 place-2  ``75ea08b``        top, placed                             -0.02    -0.03    n/a       n/a      n/a    374,147 (19,863)      ``placement.rst``
 bench-1  ``0fa5962``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
 bench-2  ``810b248``        bench, 12 runs                          n/a      n/a      n/a       n/a      n/a    n/a                   ``bench.rst``
+bench-3  ``1c89909``        bench, 12 runs, with sweep_race         n/a      n/a      n/a       n/a      n/a    n/a                   ``mutants.rst``
 route-1  ``3c76bd3``        part, clock tree                        +0.05    0.00     +0.03     n/a      n/a    n/a                   ``route_part.rst``
 route-1  ``3c76bd3``        part, global route                      +0.04    0.00     -0.007    2        n/a    n/a                   ``route_part.rst``
 route-1  ``3c76bd3``        part, GDS, route stopped after 3 passes -1.25    -14.73   0.00      n/a      17,656 286,314 (22,229)      ``route_part.rst``
