@@ -875,6 +875,20 @@ slows about 2.5 times from the fast to the slow corner and the ``clk`` tree
 drives more than 8 sinks gets copies on the same input
 (``flow/adige_top/clock_fanout.tcl``).
 
+Closing the partition
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow repairs setup to a margin of 0.15 ns, since sign-off's
+slow corner reads maximum RC on the slower cell Liberty 0.1.4. Its
+repairs run on estimated parasitics, and on the 266-row partition sign-off's
+extraction put one clock gate's enable over its slew limit (2.599 ns against
+2.507, 280 um from its driver). A scripted ECO round on sign-off's
+parasitics (``flow/adige_part/eco.tcl``, ``make part-eco``) gives each driver
+within 10% of a slew or capacitance limit the next larger drive and routes
+the touched nets again. Its result, the variant eco1, is the partition's
+final layout, from which the views, the top's merged GDS and the hand-off
+are written.
+
 Closing the top
 ~~~~~~~~~~~~~~~
 
