@@ -224,7 +224,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_FINAL)/6_final.gds
 # parasitics into the variant eco1 (round 1, every move). Sign-off extracts
 # that, and round 2 resizes on those parasitics into eco2, the final layout.
 TOP_VARIANTS = $(FLOW_BUILD)/adige_top/results/ihp-sg13g2/adige_top
-STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl $(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl
+STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl $(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl \
+                      $(ADIGE_ROOT)/flow/common/eco_procs.tcl
 .PHONY: top-eco
 top-eco: $(TOP_VARIANTS)/eco2/6_final.gds
 
