@@ -373,7 +373,36 @@ proc partition_net_diodes {} {
       }
     }
   }
-  utl::info FLW 314 "ECO: [llength $added] diodes on partition nets that had none"
+
+  # An input port's net is long from the pin to its gates, and sign-off's
+  # antenna check gives the port no credit: ev_in_data[23] read 529 at a hold
+  # buffer that the flow's repair put on it. Each gate of an input port's
+  # net without a diode gets one beside it too.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    set diodes 0
+    set gates {}
+    foreach sink [$net getITerms] {
+      set other [$sink getInst]
+      if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } elseif {[$sink isInputSignal] && ![[$other getMaster] isBlock]} {
+        lappend gates $other
+      }
+    }
+    if {$diodes} continue
+    foreach gate $gates {
+      set x [[$gate getBBox] xMax]
+      set y [[$gate getBBox] yMin]
+      set diode [odb::dbInst_create $block $master "eco$::env(ECO_ROUND)_diode_[incr ::partition_diode_serial]"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend added [list $diode $x $y]
+    }
+  }
+  utl::info FLW 314 "ECO: [llength $added] diodes on partition and input port nets that had none"
   return $added
 }
 
