@@ -58,6 +58,13 @@ rtl-1    ``cc88a2c``        part, 266 rows, global route            +0.03    0.0
 rtl-2    ``f51ab45``        part, 266 rows, global route            +0.28    0.00     +0.08     0        n/a    300,947 (22,341)      ``partition_rtlkeys.rst``
 supply-1 ``fbf7489``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 supply-2 ``4a708e4``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
+part-5   ``b09e4c4``        part, 266 rows, global route            +0.21    0.00     +0.08     0        n/a    n/a                   ``route_outline.rst``
+part-5   ``b09e4c4``        part, GDS, sign-off, stopped, slack met n/a      n/a      n/a       n/a      n/a    n/a                   ``route_outline.rst``
+pe-1     ``7bcb6fa``        part, eco1, SIGNOFF PASS (29 checks)    +0.015   0.00     +0.033    n/a      0      277,197 (21,384)      ``route_outline.rst``
+top-7    ``8d6c0d1``        top, 2146.62 um, GDS, flow report       -1.62    -33.95   n/a       0        0      n/a                   ``route_outline.rst``
+eco-18   ``5c21824``        top, ECO round 1 (eco1), sign-off       -1.531   -15.49   -0.012    n/a      n/a    n/a                   ``route_outline.rst``
+eco-19   ``5c21824``        top, eco2, sign-off, FAIL               -1.388   -13.08   TOPHOLD   n/a      TOPDRC TOPAREA               ``route_outline.rst``
+grid-1   ``5c21824`` draft  top, strap-pin grid, global route       n/a      n/a      n/a       0        n/a    n/a                   ``route_outline.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

@@ -12,44 +12,64 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Both levels are routed to GDS and each whole `signoff run` ends **SIGNOFF
-PASS**: the partition `adige_part` (30 checks, route-4 layout, RTL of
-`209af8a`) and the top `adige_top` (30 checks, eco2 layout of `f5d3d51`,
-run with `--record` on `31e22e1`). The top is routed on the partition's
-views and closed by a scripted ECO stage in two rounds on sign-off's own
-parasitics; its chains end in a buffer at each `scan_out`
-(`runs/route_top4.rst`). Three of our own checks miss and are listed in
-`signoff/pending`: partition utilisation (39.5% against 52%), flat timing on
-the kit's newer cell Liberty (revision 0.1.4: -0.188 ns setup inside the
-partitions; with the revision that the flow and sign-off read, every mode and
-corner passes), and one gate at an antenna ratio of 236 in the strict antenna
-deck (220 may stand). The RTL is frozen at `209af8a`: later changes need a
-reason from a report, the review table or a failing test.
+Both levels are rebuilt at the outline that the locked limits now give
+(partition 1609.44 x 1028.16 um, top 4324.32 x 2146.62 um), on the kit's own
+cell Liberty (release 0.1.4) at every corner, with the supply entering the
+top through five TopMetal2 taps per rail as the specification has it
+(`runs/route_outline.rst`). The partition reaches 51.1% utilisation with a
+floorplan drawn from its data flow (`runs/partition_floorplan.rst`) and is
+closed by one ECO round on sign-off's parasitics.
+
+- The partition `adige_part` (eco1 layout, RTL of `209af8a`) ends its whole
+  `signoff run` with **SIGNOFF PASS** (29 checks, run with `--record` on
+  `5c21824`): setup +0.015 ns and hold +0.033 ns over every mode and corner
+  on the 0.1.4 Liberty, DRC, LVS and antennas clean.
+- The top `adige_top` (eco2 layout) is **not signed off**. Its whole
+  sign-off run fails setup by 1.39 ns on the `ev_in_valid` input path into
+  the ingress (func and bist, slow corner), the port skew of one merge
+  register (1.21 ns against 1.2 in shift and 0.6 in capture) and the antenna
+  rule on three `ev_in_data` nets at hold buffers. Our own BIST IR check
+  misses on the five-tap grid (1.49% on VDD against 0.8%), and flat timing
+  shows the same setup miss.
+
+The top of the previous outline (eco2 of `f5d3d51`), which passed sign-off
+on the platform's older Liberty with every TopMetal2 strap a supply pin, is
+replaced. Every miss is listed in `signoff/pending`. The next work is the
+top's floorplan at the west mouth of the central channel, where the event
+inputs meet the ingress, and a second supply layer for the top over the
+partitions. The RTL is frozen at `209af8a`: later changes need a reason
+from a report, the review table or a failing test.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `209af8a` |
-| cycles between events, one saturated partition | 6 | 5.963 | bench workload, `209af8a` |
-| partition setup, all modes and corners, with OCV | 0 ns | +0.095 ns (sign-off) | route-4, `156b678` |
-| partition hold, all modes and corners | 0 ns | +0.013 ns (sign-off) | route-4, `156b678` |
-| partition DRC, LVS, antennas, router markers | none | none (sign-off) | route-4, `156b678` |
-| top setup, all modes and corners, with OCV | 0 ns | +0.444 ns (sign-off, partitions by their Liberty views); flat over both levels +0.095 ns; on the kit's Liberty 0.1.4 -0.188 ns inside the partitions, **missed** by our own check | eco2, `f5d3d51` |
-| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off); flat +0.018 ns; on the kit's Liberty 0.1.4 -0.004 ns (func and bist, fast), **missed** by our own check | eco2, `f5d3d51` |
-| top LVS, antennas, routing, DRC | none | none (sign-off); strict antenna deck: one gate at 236, **missed** (220 may stand) | eco2, `f5d3d51` |
-| top slew, capacitance, fanout, port buffers | none over | none over, a buffer at every port (sign-off) | eco2, `f5d3d51` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco2, `f5d3d51` |
-| partition utilisation | 52% | 39.5% after routing, **missed**: a lower strip did not route | route-4, `156b678` |
-| channels between partitions | 40 um | 39.90 (central), 30.24 (vertical) | eco2, `f5d3d51` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.533 ns slow, 0.390 typical, 0.283 fast, over 8,993 flop and latch clock pins | eco2, `f5d3d51` |
-| hold buffers | 10% of cell area | 1.28% over both levels (partition 1.65%, top 0.41%) | eco2, `f5d3d51` |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.430% at 1.25 x its power | route-4, `156b678` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.483% (VSS) at 1.25 x its power with every TopMetal2 strap a supply pin; with five taps per rail as the plan gives, 0.805% (VDD) and 1.093% (VSS) on the placed top, **missed** (review R25) | eco2, `f5d3d51`; supply-2, `4a708e4` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco2, `f5d3d51` |
-| RTL coverage, lines and branches | 90% | 98.3% and 98.2% (partition's RTL, sign-off) | `3b55822` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, `209af8a`; eco2 of `f5d3d51` |
-| cells, partition | 34,000 | 18,709 at synthesis | route-4, `156b678` |
+| event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
+| cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | part-eco-1, `7bcb6fa` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 | eco-19, `5c21824` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.015 ns (sign-off) | part-eco-1, `7bcb6fa` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | part-eco-1, `7bcb6fa` |
+| partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: four gates per partition at 216 to 236, **missed** (220 may stand) | part-eco-1, `7bcb6fa` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | -1.388 ns, `ev_in_valid` to `u_ingress/prescale[15]`, 29 endpoints in func and bist at slow, **missed** (sign-off); flat over both levels the same | eco-19, `5c21824` |
+| top hold, all modes and corners | 0 ns | TOP_HOLD (sign-off) | eco-19, `5c21824` |
+| top LVS, routing, DRC | none | LVS and routing clean; DRC TOP_DRC (sign-off) | eco-19, `5c21824` |
+| top antennas | none | three `ev_in_data` nets at hold buffers (ratios 529, 330, 214), **missed** (sign-off) | eco-19, `5c21824` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | eco-19, `5c21824` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 1.206 ns at `u_merge/near_valid[2]`, **missed** (sign-off) | eco-19, `5c21824` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco-19 and part-eco-1 |
+| partition utilisation | 52% within two points | 51.12% after routing | part-eco-1, `7bcb6fa` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | eco-19, `5c21824` |
+| core-clock skew over the hierarchy | 0.8 ns | 1.494 early, 1.685 late at slow, 1.069 typical, **missed**; 0.742 fast; the outlier is `u_merge/near_valid[2]` (2.37 ns against 3.3 to 3.9) | eco-19, `5c21824` |
+| hold buffers | 10% of cell area | 1.40% over both levels (partition 1.82%, top 0.43%) | eco-19 and part-eco-1 |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | part-eco-1, `7bcb6fa` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 1.488% (VDD) and 0.977% (VSS) at 1.25 x its 435.3 mW on five taps per rail, **missed** | eco-19, `5c21824` |
+| supply current density at taps, straps and vias | kit limits | within them (TopVia2 arrays at most 10%) | eco-19, `5c21824` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 shapes, 10 wider than 5 um | eco-19, `5c21824` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco-19, `5c21824` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, `a7c4a0b` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, eco-19 and part-eco-1 |
+| cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
 `runs/signoff.csv`. Every run is recorded in `runs/`.
@@ -97,13 +117,16 @@ signed off.
   `build/handoff/` (GDS, abstract, Liberty at three corners, netlists, SPEF,
   one SDC per mode) and checks them against the netlists. `make signoff`
   runs it last.
-- `make signoff` builds both levels from RTL to GDS, the top through its
-  ECO stage (`make top-eco`: two rounds of `flow/adige_top/eco.tcl` on
-  sign-off's parasitics), runs `signoff run` on each, then our own checks
-  (`make netlist-checks measure-timing measure-physical`), and names every
-  failure at the end. It takes about four hours. The listed misses make it
-  end in FAIL: `utilisation` (measure-physical) and `flat-timing-kit`
-  (measure-timing, flat timing on the kit's cell Liberty 0.1.4).
+- `make signoff` builds both levels from RTL to GDS, the partition through
+  its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`) and the top
+  through its ECO stage (`make top-eco`: two rounds of
+  `flow/adige_top/eco.tcl`), each on sign-off's parasitics, runs `signoff
+  run` on each level, then our own checks (`make netlist-checks
+  measure-timing measure-physical`) and the hand-off, and names every
+  failure at the end. It takes about four hours. It has not yet been run
+  end to end at this outline (its steps were run one at a time,
+  `runs/route_outline.rst`), and the top's misses in `signoff/pending` make
+  it end in FAIL.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
