@@ -56,7 +56,12 @@ moved from route-4's::
       fail die_area_um2: 1.6548e+06, recorded as 1.8129e+06
     SIGNOFF FAIL adige_part (not signed off): 29 passed; failed: record
 
-It was run again with ``--record`` (below). Its other figures: lines and
+Run again with ``--record`` (``signoff run signoff/adige_part.toml -j 5
+--record``, repository at ``5c21824``), which renews the recorded figures in
+``signoff.csv``, it ended::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+ Its other figures: lines and
 branches covered 98.9% and 98.8%, mutants killed 96.7% of the whole draw and
 80% of the control draw (``sweep_race`` now kills the sweep survivors,
 ``mutants.rst``), static drop 0.081% in the workload run.
@@ -131,3 +136,92 @@ Setup repair stopped on the ingress paths (``u_ingress/prescale[15]``), with
 ``makeBufferedNet failed`` on their drivers. Two of the four new diodes were
 legalised 113 and 117 um from their gates. Round 2 (eco2) started at -1.531
 ns on the extraction of eco1 and ended its repairs at -1.034 ns.
+
+grid-1: the strap-pin grid at the same outline
+----------------------------------------------
+
+To see what the five-tap grid costs the top's routing, a trial in a worktree
+of its own (``grid-1``, not kept) rebuilt the top from synthesis with the
+grid of ``65ff99c``, every TopMetal2 strap a supply pin and the top's
+TopMetal1 at the full pitch, on the same partition. Its global route cleared
+the overflow after 29 rounds (the five-tap top took about 45), with 2,016,748
+tracks of resource against 1,949,275, and the stage's setup repair started
+from -0.84 ns against -0.87 ns in the flow's mode. It was stopped during that
+repair. The five-tap grid costs the top 3.4% of its routing resource, mostly
+in the via stacks of its half-pitch TopMetal1, but it is not what makes the
+top miss timing.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/adige_top.toml -j 8 --record`` on eco2 (repository at
+``5c21824``)::
+
+    FAIL  antenna  ev_in_data[23] on Metal3 at hold6978/A (ratio 529.12, at most 200.00),
+                   ev_in_data[22] on Metal3 at hold7596/A (ratio 330.23),
+                   ev_in_data[19] on Metal3 at hold7599/A (ratio 213.62)
+    FAIL  slack    setup/func/slow_1p08V_125C: -1.3875 ns, ev_in_valid to
+                   u_ingress/prescale[15]$_DFFE_PN0P_/D; 29 of 8101 endpoints miss
+                   (bist the same)
+    FAIL  clocks   port_skew/shift/slow_1p08V_125C/clk: 1.2064 ns (at most 1.2),
+                   u_merge/near_valid[2]$_DFF_PN0_/CLK at 2.51, mean 3.716;
+                   capture 1.2064 and 0.7477 ns (at most 0.6)
+
+Every other check that had ended by then passed, electrical with 37 of 37
+items, LVS, routing, equivalence, the bench, coverage, gate-level
+simulation, power, ir and mutants among them.
+
+The setup miss is an input path. ``ev_in_valid`` leaves its west pin on a
+net of 0.34 pF and runs through four ``buf_16`` with 0.12 to 0.61 pF each
+(0.67 ns and 0.93 ns for two of them) to a ``nor3_2`` that drives 87 fF with
+a 0.94 ns edge, before the ingress's prescale counter ripples through
+fourteen more gates. The input's budget is counted from the clock at the
+port's reference register (3.94 ns), and the capturing flop's clock arrives
+at 3.69 ns. The wire, not the logic, is what moved: the ingress band and
+the channel's west mouth are crowded, and the input buffer sits 300 um into
+the channel. The port-skew miss is one register of the merge, whose clock
+arrives at 2.37 ns at the slow corner against 3.3 to 3.9 ns for the rest of
+the top and the partitions. The antenna misses are hold buffers that the
+flow put on three event inputs in the central channel, with no diode on the
+net: sign-off gives a port no credit. The ECO now puts a diode beside every
+gate of an input port's net that has none (not yet run).
+
+Our own checks on the final layouts
+-----------------------------------
+
+``make netlist-checks measure-physical measure-timing`` on the top's eco2
+and the partition's eco1:
+
+- chains 564 to 566 flops (0.35%), 16 chains, 9,042 scan flops; scan shift
+  (27,978 bits), BIST through the TAP (three runs) and the four-state reset
+  (5,024 cycles) pass on the final netlists, and each bad case fails;
+  ``handoff/scan_chains.json`` was written again from these netlists
+  (``682627c``);
+- utilisation 51.12%, channels 39.90 and 30.24 um, TM2.bR (20 TopMetal2
+  shapes, 10 wider than 5 um) and the supply currents pass;
+- BIST IR drop at 1.25 times the power: partition 0.393% (VDD) and 0.578%
+  (VSS), passes; top 1.488% (VDD) and 0.977% (VSS) at 435.3 mW, misses
+  (R25);
+- flat timing: setup -1.387 ns in func and bist at slow, the same path as
+  sign-off's; every other mode and corner and all hold pass;
+- skew over the hierarchy: 1.494 ns early and 1.685 ns late at slow, 1.069
+  ns at typical, against 0.8 ns, missed; 0.742 ns at fast; the outlier is
+  the same merge register as sign-off's port skew;
+- hold buffers 1.40% of the cell area (partition 1.82%, top 0.43%);
+- the strict antenna deck: the same three top gates (533.9, 343.7, 217.5)
+  and four gates inside each partition at 216 to 236.
+
+What to do next
+---------------
+
+- The top's floorplan at the west mouth of the central channel: give the
+  ingress band and the event inputs room, so that ``ev_in_valid`` and its
+  neighbours reach the ingress on short wires, and check the channel's
+  tracks at global route before routing.
+- The merge register's clock (``u_merge/near_valid[2]``), which a clock
+  group of its own or a branch of the east tree leaves 1.2 ns early.
+- A second layer for the top's supply over the partitions, so that the
+  TopMetal2 straps are fed from both edges (R25).
+- The partition's setup margin (+0.015 ns on ``fill_active`` to the east
+  banks' sweep).
+
