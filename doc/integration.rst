@@ -8,10 +8,13 @@ edges. Every output comes from a flop of the block. The function, the
 register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
-Figures below name the run they come from. The final layouts are not built
-yet. Outline, pin positions and supply taps will be taken from them by
-``make handoff``, and the figures quoted here from the present layouts
-(partition route-4, top eco2) give their scale only.
+Figures below name the run they come from. The layouts at the locked outline
+(partition eco1, top eco2 of ``runs/route_outline.rst``) are built, and the
+partition is signed off. The top is not: its open items are listed at the
+end of this note and in ``signoff/pending``. Figures quoted from the earlier
+layouts (partition route-4, top eco2 of ``f5d3d51``) are marked so, and the
+hand-off views of the new layouts have not yet been written by ``make
+handoff``.
 
 Hand-off files
 --------------
@@ -51,10 +54,9 @@ broken copies of a small case fail (``make own-checks-bad-cases``).
 Outline and pins
 ----------------
 
-The block is a rectangle with its origin at the lower left corner. On eco2
-(``f5d3d51``) it is 4324.32 x 2343.18 um. The final layout, with partitions
-1028.16 um high, is expected at about 4324.32 x 2146.62 um. The exact
-figures are the ``SIZE`` of ``adige_top.lef``.
+The block is a rectangle with its origin at the lower left corner, 4324.32 x
+2146.62 um on the layout at the locked outline (the partitions are 1609.44 x
+1028.16 um). The ``SIZE`` of ``adige_top.lef`` gives it exactly.
 
 The pins are grouped by edge as below. Positions and shapes are listed in
 ``adige_top_pins.rst`` for the layout that was handed off.
@@ -83,31 +85,39 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with the SRAM array
-supplies joined to ``VDD`` inside. On eco2 every TopMetal2 strap of the top
-is a supply pin (33 of ``VDD`` and 32 of ``VSS``, 4 um wide at a 75.6 um
-pitch). The final layout will instead be fed through five taps per rail on
-TopMetal2 along the north and south edges.
+supplies joined to ``VDD`` inside. It is fed through five taps per rail on
+TopMetal2, which are its only supply pins, the two rails alternating along
+the north and south edges. On the final top layout (eco2 of
+``runs/route_outline.rst``) the taps are:
 
-**To be filled from the final run.** The table below is written from
-``adige_top_pins.rst`` of the final layout.
+===== ====== ====== ============================================= ============
+rail  edge   count  x ranges (um)                                 height (um)
+===== ====== ====== ============================================= ============
+VDD   north  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  123.84
+VDD   south  2      418.7 - 818.7, 2524.3 - 2924.3                123.84
+VSS   north  2      418.7 - 818.7, 2524.3 - 2924.3                123.84
+VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  123.84
+===== ====== ====== ============================================= ============
 
-===== ====== ===== ============== ============== ==================
-taps  rail   edge  x range (um)   width (um)     current (mA)
-===== ====== ===== ============== ============== ==================
-1 - 5 VDD    north to be filled   to be filled   to be filled
-1 - 5 VSS    south to be filled   to be filled   to be filled
-===== ====== ===== ============== ============== ==================
+A tap reaches the die edge. In BIST on all 18 macros at 1.25 times its power
+our own current check (``supply-em`` on eco2) gives the ten taps 14 to 145 mA
+on ``VDD`` and 15 to 178 mA on ``VSS``, 445 mA per rail in all, within the
+kit's current density at every tap, strap and via array.
 
 The specification allows 2% static drop per rail at 1.25 times the heaviest
 workload's power. The block keeps 0.8% for the partitions and 0.8% for the
 top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 (4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
-Our own IR run gives the block 442.5 mW in BIST (``measure-physical`` on
-eco2 and route-4, ``runs/route_top4.rst``), which is 461 mA per rail at
-1.25 times, or about 92 mA per tap if the five share it evenly. The drops inside the block on that run were
-0.413% (``VDD``) and 0.483% (``VSS``) in the top and 0.430% and 0.474% in the
-partitions, on the strap grid. The top's figure will be measured again on
-the tap grid.
+On the final layouts our
+own IR run gives the top 435.3 mW in BIST, 453 mA per rail at 1.25 times
+(about 91 mA per tap if the five shared it evenly). The drops inside the
+block at that power are 0.393% (``VDD``) and 0.578% (``VSS``) in the
+partitions, within their share, and 1.488% and 0.977% in the top, over its
+share of 0.8% (``signoff/pending``, ``runs/route_outline.rst``). Until the
+top meets its share the block's own drop in BIST adds up to about 1.9% on
+``VDD`` (1.6% on ``VSS``), which leaves the chip's grid 0.1% instead of
+0.4% in that workload. In the sustained event run the
+sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes
 ------------------------
@@ -124,7 +134,7 @@ clock       period  modes                         insertion at slow, typ, fast
 =========== ======= ============================= ==================================
 
 The insertion is the mean clock arrival at the top's registers in sign-off's
-run on eco2 (``31e22e1``). Port budgets count from that arrival, so the
+run on the earlier eco2 (``31e22e1``). Port budgets count from that arrival, so the
 chip's tree must allow for it (the timing models carry it in their arcs). The setup
 uncertainty is 3% of each period and the hold uncertainty 50 ps. In
 ``shift`` and ``capture`` the tester drives ``clk`` and ``reg_clk`` in
@@ -265,23 +275,24 @@ too long, two status bits swapped).
 Open items
 ----------
 
-Three of our own checks miss on the present layouts and stand in
-``signoff/pending``. Sign-off passes both levels.
+The partition is signed off at the locked outline. The top is not, and the
+items below stand in ``signoff/pending`` with what they mean for the chip.
+All figures are from the layouts of ``runs/route_outline.rst``.
 
-- **Partition utilisation** is 39.5% against 52% (route-4, ``156b678``). For
-  the chip this is area only. The final run's lower partitions
-  (1028.16 um) are meant to close it.
-- **Flat timing on the kit's Liberty 0.1.4** misses setup by 0.188 ns at the
-  slow corner inside the partitions (``func`` and ``bist``, 12 endpoints)
-  and hold by 0.004 ns at the fast corner (16 endpoints), on eco2 and
-  route-4. These layouts were closed and signed off on the older release
-  0.1.3, on which every mode and corner passes. The flow and sign-off now read
-  0.1.4 (``b1a4556``), so the final run is closed on it. These paths are
-  inside the block and are not in the timing models. On 0.1.4 the block needs a ``clk`` period of about
-  10.19 ns at the slow corner in ``func`` and ``bist`` until the final run
-  closes these paths.
-- **Strict antenna deck**: one gate of the top (``fanout6741``, a buffer on
-  ``u_part1``'s ``res_out_valid``) reaches a ratio of 236.1 in the kit's deck
-  without diode credit, over the 220 that may stand (eco2). A chip-level
-  antenna check on the flat GDS with that deck will report it inside the
-  block. It is not on a chip net.
+- **Top setup** misses by 1.39 ns at the slow corner in ``func`` and
+  ``bist`` (29 endpoints), on the path from the ``ev_in_valid`` pin into the
+  ingress's prescale counter. Until it is closed the block needs a ``clk``
+  period of about 11.4 ns at the slow corner, or an ``ev_in_valid`` input
+  delay 1.4 ns shorter than its budget (Timing at the pins). Typical and fast corners pass.
+- **Port skew** of one merge register (``u_merge/near_valid[2]``) is 1.21 ns
+  in ``shift`` and ``capture`` against 1.2 and 0.6 ns. The chip's scan
+  timing must allow for it until the register's clock is moved.
+- **Clock skew over the hierarchy** is 1.49 ns early and 1.69 ns late at
+  the slow corner against 0.8 ns, set by the same register.
+- **Antennas**: three ``ev_in_data`` nets of the top fail the sign-off
+  antenna rule at hold buffers near the west pins (ratios 529, 330 and 214
+  against 200), and the kit's deck without credit for small diodes also
+  flags four gates inside each partition at 216 to 236. A chip-level antenna
+  check on the flat GDS will report these inside the block.
+- **IR drop of the top in BIST** is 1.49% on ``VDD`` against its 0.8% share
+  (above, Supply).
