@@ -177,9 +177,17 @@ net of 0.34 pF and runs through four ``buf_16`` with 0.12 to 0.61 pF each
 a 0.94 ns edge, before the ingress's prescale counter ripples through
 fourteen more gates. The input's budget is counted from the clock at the
 port's reference register (3.94 ns), and the capturing flop's clock arrives
-at 3.69 ns. The wire, not the logic, is what moved: the ingress band and
-the channel's west mouth are crowded, and the input buffer sits 300 um into
-the channel. The port-skew miss is one register of the merge, whose clock
+at 3.69 ns. The wire, not the logic, is what moved. The pin is at (0, 868)
+um and the ingress band in the west strip, but two of the four buffers
+stand on the die's bottom row near x = 1,000 um (``wire7725`` at (1013.8,
+11.3), ``u_ingress/wire7723`` at (997.9, 11.3)) and the input buffer 314 um
+into the channel. The repairs put them by the ingress, no site there took
+them (the band is held for the ingress's own cells, and the channel's mouth
+is full), and legalising, whose reach the global-route stage had raised to
+1,000 um to avoid DPL-0036, carried them that far. The next top must leave
+room for repair buffers by the ingress (or let them join its group) and
+keep the legaliser's reach short, so that such a buffer fails loudly
+instead of moving a millimetre. The port-skew miss is one register of the merge, whose clock
 arrives at 2.37 ns at the slow corner against 3.3 to 3.9 ns for the rest of
 the top and the partitions. The antenna misses are hold buffers that the
 flow put on three event inputs in the central channel, with no diode on the
