@@ -617,7 +617,9 @@ At 52% they need 530,200 um2 of core beside the 1,055,800 um2 of the four
 banks, 1,586,000 um2 of core, or 998 um of core height at the banks' width.
 The next row count that keeps the die on the top's 0.42 um pin grid is 266
 rows, which gives a die of 1,654,770 um2 (the specification's goal is at most
-1,660,000 um2) and 50.9% for those cells.
+1,660,000 um2) and 50.9% for those cells. The partition as built at this
+outline (part-eco-1 in ``runs/route_outline.rst``) has 277,197 um2 of cells,
+51.12% by ``scripts/measure/utilisation.tcl``.
 
 The strip is crossed mostly east to west. Every port is on the west edge, and
 each bank's data pins are spread over its 784 um width. The window gathers all
