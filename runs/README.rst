@@ -71,7 +71,8 @@ Cell counts in parentheses leave out buffers from ABC, and the placed figures
 count every placed cell but fill. Layout pictures of the placed levels are
 ``adige_part_place.png`` and ``adige_top_place.png``, drawn by
 ``scripts/layout_png.py`` (banks blue, partitions green, cell density yellow,
-signal pins red), and ``route_part.png`` shows the routed partition.
+signal pins red), and ``route_part.png`` shows the routed partition at the
+locked outline (eco1 of pe-1).
 
 The whole sign-off run of the partition on route-1 (``signoff run
 signoff/adige_part.toml``) ended SIGNOFF OPEN: 21 checks passed, and the
@@ -85,7 +86,13 @@ signoff/adige_top.toml -j 8 --record`` on ``31e22e1``) ended::
 
     SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``route_top.png`` shows the final top, eco2 of eco-16 (partitions green, segment
-macros blue, cell density yellow). From top-3 on, hold is the worst hold slack
+At the locked outline the partition's run on eco1 of pe-1 (``signoff run
+signoff/adige_part.toml -j 5 --record`` on ``5c21824``) ended::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the top's on eco2 of eco-19 failed slack, clocks and antenna
+(``route_outline.rst``). ``route_top.png`` shows that top (partitions green,
+segment macros blue, supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.
