@@ -156,22 +156,26 @@ part-timing: $(PART_RESULTS)/3_place.odb
 part-early: $(PART_RESULTS)/3_place.odb
 	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml --early $<
 
-# CI: synthesis to global placement, with the flow's own checks on the
+# CI: synthesis to detailed placement, with the flow's own checks on the
 # constraints, macros and supplies, then the early sign-off run and the
-# floorplan targets on the globally placed database.
-PART_GLOBAL = $(PART_RESULTS)/3_3_place_gp.odb
+# floorplan targets on the placed database. The keep-outs are judged on the
+# legal placement: global placement leaves a few cells overlapping the
+# banks' halos (one to two per bank with the anchored registers), which
+# legalising moves out.
+PART_PLACED = $(PART_RESULTS)/3_5_place_dp.odb
 
 .PHONY: part-ci part-ci-early check-floorplan-ci
 part-ci: $(PART_RESULTS)/1_synth.odb
-	$(call orfs,adige_part) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,adige_part) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp
 
 part-ci-early: part-ci
-	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml --early $(PART_GLOBAL)
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_part.toml --early $(PART_PLACED)
 
 check-floorplan-ci: part-ci
-	cd $(ADIGE_ROOT) && FLOORPLAN_ODB=$(PART_GLOBAL) FLOORPLAN_SETTINGS=flow/adige_part/config.mk \
+	cd $(ADIGE_ROOT) && FLOORPLAN_ODB=$(PART_PLACED) FLOORPLAN_SETTINGS=flow/adige_part/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
-	cd $(ADIGE_ROOT) && ! FLOORPLAN_ODB=$(PART_GLOBAL) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad.mk \
+	cd $(ADIGE_ROOT) && ! FLOORPLAN_ODB=$(PART_PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/adige_part/floorplan_bad.log
 	@echo "floorplan check: the bad case fails as it should"
 

@@ -104,7 +104,7 @@ signed off.
   its bad case, the generated cases against their generator, the four-state
   reset simulation (Icarus) and its bad case, `signoff run --only
   lock,design,bench,coverage` and `--only mutants` on both levels, the partition's flow
-  through global placement with its checks, `signoff run --early` on that
+  through detailed placement with its checks, `signoff run --early` on that
   database and on the top's synthesised netlist, and the floorplan and scan
   check with its bad case, and the bad cases of our own checks that need no
   layout.
