@@ -63,7 +63,7 @@ part-5   ``b09e4c4``        part, GDS, sign-off, stopped, slack met n/a      n/a
 pe-1     ``7bcb6fa``        part, eco1, SIGNOFF PASS (29 checks)    +0.015   0.00     +0.033    n/a      0      277,197 (21,384)      ``route_outline.rst``
 top-7    ``8d6c0d1``        top, 2146.62 um, GDS, flow report       -1.62    -33.95   n/a       0        0      n/a                   ``route_outline.rst``
 eco-18   ``5c21824``        top, ECO round 1 (eco1), sign-off       -1.531   -15.49   -0.012    n/a      n/a    n/a                   ``route_outline.rst``
-eco-19   ``5c21824``        top, eco2, sign-off, FAIL               -1.388   -13.08   TOPHOLD   n/a      TOPDRC TOPAREA               ``route_outline.rst``
+eco-19   ``5c21824``        top, eco2, sign-off, FAIL               -1.388   -13.08   +0.051    n/a      26     477,367 (24,271)      ``route_outline.rst``
 grid-1   ``5c21824`` draft  top, strap-pin grid, global route       n/a      n/a      n/a       0        n/a    n/a                   ``route_outline.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
@@ -91,8 +91,13 @@ signoff/adige_part.toml -j 5 --record`` on ``5c21824``) ended::
 
     SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the top's on eco2 of eco-19 failed slack, clocks and antenna
-(``route_outline.rst``). ``route_top.png`` shows that top (partitions green,
+and the top's on eco2 of eco-19 (``signoff run signoff/adige_top.toml -j 8
+--record`` on ``5c21824``) ended::
+
+    SIGNOFF FAIL adige_top (not signed off): 25 passed; failed: antenna, drc, slack, clocks, levels
+
+(``route_outline.rst``; levels passed on its own once the partition's run
+had ended). ``route_top.png`` shows that top (partitions green,
 segment macros blue, supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

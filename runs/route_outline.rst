@@ -167,7 +167,25 @@ Sign-off of the top
                    u_merge/near_valid[2]$_DFF_PN0_/CLK at 2.51, mean 3.716;
                    capture 1.2064 and 0.7477 ns (at most 0.6)
 
-Every other check that had ended by then passed, electrical with 37 of 37
+The run ended::
+
+    FAIL  drc    rule/Slt.c.TM2: 10 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+                 rule/TV2.a: 8 of 'Min. and max. TopVia2 width: 0.9 um' at (99.64, 2119.82) ...
+                 rule/TV2.b: 8 of 'Min. TopVia2 space: 1.06 um'
+    FAIL  levels adige_part: no run of its own has judged this GDS
+    SIGNOFF FAIL adige_top (not signed off): 25 passed; failed: antenna, drc, slack, clocks, levels
+
+The levels failure came from the partition's own run, which was started
+again with ``--record`` while the top's was going; ``--only levels`` on its
+own afterwards passed. The DRC markers are the supply grid's: the taps
+(400 um) and bus pieces (100 um) are wider than the 30 um of TopMetal2 that
+needs no slit, and eight TopVia2 cuts by the north edge are drawn at the
+wrong width and spacing. ``supply.tcl`` must slot its wide TopMetal2 and
+draw its cuts at the kit's size. Hold passed at +0.051 ns, and the top has
+477,367 um2 of cells (24,271), 2,869,327 um of wire and 22.7 mW in the
+workload run.
+
+Every other check passed, electrical with 37 of 37
 items, LVS, routing, equivalence, the bench, coverage, gate-level
 simulation, power, ir and mutants among them.
 
@@ -232,4 +250,6 @@ What to do next
   TopMetal2 straps are fed from both edges (R25).
 - The partition's setup margin (+0.015 ns on ``fill_active`` to the east
   banks' sweep).
+- Slots in the supply's wide TopMetal2 and TopVia2 cuts of the kit's size
+  (DRC).
 

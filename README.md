@@ -28,7 +28,9 @@ closed by one ECO round on sign-off's parasitics.
   sign-off run fails setup by 1.39 ns on the `ev_in_valid` input path into
   the ingress (func and bist, slow corner), the port skew of one merge
   register (1.21 ns against 1.2 in shift and 0.6 in capture) and the antenna
-  rule on three `ev_in_data` nets at hold buffers. Our own BIST IR check
+  rule on three `ev_in_data` nets at hold buffers, and its DRC finds the
+wide TopMetal2 of the supply taps without slits and eight misdrawn TopVia2
+cuts. Our own BIST IR check
   misses on the five-tap grid (1.49% on VDD against 0.8%), and flat timing
   shows the same setup miss.
 
@@ -52,8 +54,8 @@ from a report, the review table or a failing test.
 | partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | part-eco-1, `7bcb6fa` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: four gates per partition at 216 to 236, **missed** (220 may stand) | part-eco-1, `7bcb6fa` |
 | top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | -1.388 ns, `ev_in_valid` to `u_ingress/prescale[15]`, 29 endpoints in func and bist at slow, **missed** (sign-off); flat over both levels the same | eco-19, `5c21824` |
-| top hold, all modes and corners | 0 ns | TOP_HOLD (sign-off) | eco-19, `5c21824` |
-| top LVS, routing, DRC | none | LVS and routing clean; DRC TOP_DRC (sign-off) | eco-19, `5c21824` |
+| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off) | eco-19, `5c21824` |
+| top LVS, routing, DRC | none | LVS and routing clean; DRC 26 markers, **missed**: TopMetal2 wider than 30 um without slits at the ten taps (Slt.c.TM2), and eight TopVia2 cuts of the wrong width and spacing at x 99.6 um by the north edge (TV2.a, TV2.b) (sign-off) | eco-19, `5c21824` |
 | top antennas | none | three `ev_in_data` nets at hold buffers (ratios 529, 330, 214), **missed** (sign-off) | eco-19, `5c21824` |
 | top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | eco-19, `5c21824` |
 | port skew at the top | 1.2 ns shift, 0.6 ns capture | 1.206 ns at `u_merge/near_valid[2]`, **missed** (sign-off) | eco-19, `5c21824` |
