@@ -29,17 +29,16 @@ closed by one ECO round on sign-off's parasitics.
   the ingress (func and bist, slow corner), the port skew of one merge
   register (1.21 ns against 1.2 in shift and 0.6 in capture) and the antenna
   rule on three `ev_in_data` nets at hold buffers, and its DRC finds the
-wide TopMetal2 of the supply taps without slits and eight misdrawn TopVia2
-cuts. Our own BIST IR check
-  misses on the five-tap grid (1.49% on VDD against 0.8%), and flat timing
-  shows the same setup miss.
+  wide TopMetal2 of the supply taps without slits and eight misdrawn
+  TopVia2 cuts. Our own BIST IR check misses on the five-tap grid (1.49% on
+  VDD against 0.8%), and flat timing shows the same setup miss.
 
 The top of the previous outline (eco2 of `f5d3d51`), which passed sign-off
 on the platform's older Liberty with every TopMetal2 strap a supply pin, is
 replaced. Every miss is listed in `signoff/pending`. The next work is the
 top's floorplan at the west mouth of the central channel, where the event
-inputs meet the ingress, and a second supply layer for the top over the
-partitions. The RTL is frozen at `209af8a`: later changes need a reason
+inputs meet the ingress, slots in the supply's wide TopMetal2, and a second
+supply layer for the top over the partitions. The RTL is frozen at `209af8a`: later changes need a reason
 from a report, the review table or a failing test.
 
 ## Targets
