@@ -286,9 +286,12 @@ carry it yet and the plan states the limit of use instead.
        south over the partitions' pins and each joins one of five bus pieces
        per edge, which alternate between the rails. On the placed top
        (supply-2) BIST drops 9.66 mV on VDD and 13.11 mV on VSS at 1.25 times
-       its power, against 9.6 mV, and 12.95 mV and 15.54 mV once routed. The straps are fed from one end and take
-       7.2 mV even with ideal buses. Meeting the share needs a second layer
-       for the top over the partitions or a new split between the levels.
+       its power, against 9.6 mV, 12.95 mV and 15.54 mV once routed, and
+       17.85 mV and 11.72 mV on the routed top at the locked outline (eco-19).
+       The straps are fed from one end and take 7.2 mV even with ideal buses.
+       Meeting the share needs a second layer for the top over the
+       partitions or a new split between the levels. The taps and bus pieces
+       also need slots (Slt.c.TM2 in sign-off's DRC of eco-19).
      - floorplan check (supply), ir-second, supply-em, tm2-spacing-db
    * - R26
      - The top's TopMetal2 straps turned north to south no longer cross the
