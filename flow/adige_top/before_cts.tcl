@@ -5,11 +5,13 @@
 # detailed_placement stopped there once (DPL-0036), so every legalisation in
 # this stage is given a reach of 1000 um. The farthest move on floorplan-1
 # was 204 um.
+source $::env(ADIGE_ROOT)/flow/adige_top/ingress_repair.tcl
 rename ::detailed_placement ::detailed_placement_plain
 proc ::detailed_placement {args} {
   if {"-max_displacement" ni $args} {
     lappend args -max_displacement {1000 1000}
   }
+  join_ingress_group
   uplevel 1 [list ::detailed_placement_plain {*}$args]
 }
 

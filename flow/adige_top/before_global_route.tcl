@@ -44,11 +44,32 @@ source $::env(ADIGE_ROOT)/flow/adige_top/partition_antennas.tcl
 # LEGALISING THE REPAIRS
 # The stage's timing repair can add a buffer where no site within the
 # default reach takes it (DPL-0036 on u_reg_file/wire8074 in supply-2), as
-# in the clock tree stage, so its legalisation gets the same 1000 um.
+# in the clock tree stage, so its legalisation gets the same 1000 um. Every
+# cell that it carries more than 100 um is named in the log, since such a
+# move adds a long wire that the repair did not plan for.
+source $::env(ADIGE_ROOT)/flow/adige_top/ingress_repair.tcl
 rename ::detailed_placement ::detailed_placement_plain
 proc ::detailed_placement {args} {
   if {"-max_displacement" ni $args} {
     lappend args -max_displacement {1000 1000}
   }
+  join_ingress_group
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set before $inst [$inst getLocation] }
+  }
   uplevel 1 [list ::detailed_placement_plain {*}$args]
+  set limit [expr {100 * [$block getDbUnitsPerMicron]}]
+  set far 0
+  dict for {inst location} $before {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > $limit} {
+      utl::warn FLW 165 [format "legalising moved %s %.0f um" [$inst getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+      incr far
+    }
+  }
+  utl::info FLW 166 "$far cells moved over 100 um by legalising"
 }

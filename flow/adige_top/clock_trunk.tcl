@@ -15,12 +15,13 @@ proc box_of {name} {
 # A buffer centred on (x, y), on the row that holds y, driving a new net.
 # The net takes the name and the buffer the name with _buf, because a
 # Verilog netlist may not give an instance and a net the same name.
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {master ""}} {
   global trunk_master row_height
+  if {$master eq ""} { set master $trunk_master }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set inst [odb::dbInst_create $block $trunk_master ${name}_buf]
-  set width [$trunk_master getWidth]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
+  set width [$master getWidth]
   set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   $inst setLocation [expr {$x - $width / 2}] $row_y
   $inst setPlacementStatus PLACED
@@ -68,7 +69,15 @@ set root_x [expr {[$core xMin] + [$::trunk_master getWidth] / 2 + $dbu}]
 # macros and balance them against the flops by itself, so each group gets a
 # head of its own and is balanced after the tree (after_cts.tcl). A gate with
 # more than 64 flops needs a third level of tree below it and forms a third
-# group.
+# group. A flop that the placer put in a channel, between the strips, is far
+# from both heads, and the tree builder gave it a copy of its head of its
+# own, which left it 1.2 ns early and out of the balancing (u_merge's
+# near_valid[2] in top eco2). Such flops form a group of their own on each
+# side, with a head at the crossing, and are reached by runs of our own
+# along the channels (CHANNEL FLOPS below), which the balancing then
+# delays like any other group.
+set strip_west_ux [expr {[$upper_west xMin] - $halo}]
+set strip_east_lx [expr {[$upper_east xMax] + $halo}]
 set clock_net [[$block findBTerm clk] getNet]
 set groups [dict create]
 set partition_pins {}
@@ -79,10 +88,13 @@ foreach iterm [$clock_net getITerms] {
     lappend partition_pins $iterm
     continue
   }
-  set side [expr {[lindex [$iterm getAvgXY] 1] < $crossing_x ? "west" : "east"}]
+  lassign [$iterm getAvgXY] -> sink_x
+  set side [expr {$sink_x < $crossing_x ? "west" : "east"}]
   set group $side
   set output [[$iterm getInst] findITerm GCLK]
-  if {$output ne "NULL" && [llength [[$output getNet] getITerms]] - 1 > 64} {
+  if {$output eq "NULL" && ![$master isBlock] && $sink_x > $strip_west_ux && $sink_x < $strip_east_lx} {
+    set group ${side}_channel
+  } elseif {$output ne "NULL" && [llength [[$output getNet] getITerms]] - 1 > 64} {
     set group ${side}_wide
   } elseif {$output ne "NULL" || [$master isBlock]} {
     set group ${side}_gated
@@ -100,6 +112,7 @@ dict for {group members} $groups {
 # TRUNK
 set net [trunk_buffer clk_trunk_root $root_x $channel_y $clock_net]
 set net [trunk_run clk_trunk_out $net $root_x $channel_y $crossing_x $channel_y]
+set crossing_net $net
 set west_stages [expr {int(ceil(($crossing_x - $west_x) / double($::spacing)))}]
 set east_stages [expr {int(ceil(($east_x - $crossing_x) / double($::spacing)))}]
 set leg_stages [expr {max($west_stages, $east_stages)}]
@@ -138,6 +151,7 @@ foreach iterm $partition_pins {
 set tree_nets {}
 set counts {}
 dict for {group members} $groups {
+  if {[string match *_channel $group]} continue
   if {[string match west* $group]} {
     set head [trunk_buffer clk_head_$group $west_x [expr {$channel_y + $::row_height}] $west_tap]
   } else {
@@ -146,6 +160,73 @@ dict for {group members} $groups {
   foreach iterm $members { $iterm connect $head }
   lappend tree_nets [$head getName]
   lappend counts "[llength $members] $group"
+}
+
+# CHANNEL FLOPS
+# The flops are gathered into clusters of 150 um. Each cluster gets a run
+# from its group's head that goes along the vertical channel to the
+# cluster's row and then along that row, so that its buffers stay in the
+# channels. Every run of a group has the same number of stages, of a buffer
+# narrow enough for the vertical channel's rows.
+set ::channel_master [[ord::get_db] findMaster $::env(CLOCK_CHANNEL_BUFFER)]
+proc channel_run {prefix input x0 y0 x1 y1 stages} {
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set net [trunk_buffer ${prefix}_$stage $x $y $net $::channel_master]
+  }
+  return $net
+}
+
+dict for {group members} $groups {
+  if {![string match *_channel $group]} continue
+  set offset [expr {[string match west* $group] ? 2 : -2}]
+  set head_y [expr {$channel_y + $offset * $::row_height}]
+  set head [trunk_buffer clk_head_$group $crossing_x $head_y $crossing_net]
+  set reach [expr {150 * $dbu}]
+  set clusters {}
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] -> x y
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] first_x first_y pins
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset clusters $index 2 [concat $pins [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend clusters [list $x $y [list $iterm]] }
+  }
+  set ends {}
+  set stages 1
+  foreach cluster $clusters {
+    set pins [lindex $cluster 2]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] -> pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    lappend ends [list $x $y $pins]
+    set stages [expr {max($stages, int(ceil((abs($y - $head_y) + abs($x - $crossing_x)) / double($::spacing))))}]
+  }
+  set index 0
+  foreach end $ends {
+    lassign $end x y pins
+    set net [channel_run clk_run_${group}_[incr index] $head $crossing_x $head_y $x $y $stages]
+    foreach iterm $pins { $iterm connect $net }
+  }
+  lappend counts "[llength $members] $group in [llength $ends] runs of $stages"
 }
 utl::info FLW 192 "clk trunk: sinks [join $counts {, }]; $leg_stages stages a leg, $branch_stages a partition branch"
 

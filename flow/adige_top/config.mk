@@ -70,6 +70,7 @@ export CHANNEL_Y = 39.90
 export EDGE_MARGIN = 25.20
 export SEGMENT_MARGIN = 20.0
 export MACRO_HALO = 10
+export INGRESS_COLUMN = 20
 export REMOVE_ABC_BUFFERS = 1
 export SCAN_EXCLUDED_CLOCKS = tck
 export POST_FLOORPLAN_TCL = $(ADIGE_ROOT)/flow/common/scan_replace.tcl
@@ -105,6 +106,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 150
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 300
+export CLOCK_CHANNEL_BUFFER = sg13g2_buf_8
 export CLOCK_DELAY_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export CLOCK_DELAY_LIMIT = 24
 # reg_clk is delayed to the top's clk flops by at most this many trunk

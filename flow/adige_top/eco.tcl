@@ -453,7 +453,8 @@ eco_report "after repair, before legalising"
 # With every unchanged cell locked, the legaliser carried new cells up to
 # 557 um from their place in the crowded logic strip (eco-6), and their long
 # wires missed setup by 1.97 ns. Neighbours may move instead; each net that
-# they touch is routed again.
+# they touch is routed again. New cells of the ingress join its band first.
+source $::env(ADIGE_ROOT)/flow/adige_top/ingress_repair.tcl
 detailed_placement
 check_placement -verbose
 report_diodes $new_diodes

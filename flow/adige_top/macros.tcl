@@ -66,8 +66,15 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 # ingress is kept in a band of the west strip on the line of the central
 # channel, beside the event pins. The band is sized for 40% density and
 # leaves the rest of the strip to port buffers and the near pair's wiring.
+# The legaliser keeps every other cell out of the band, so a column of
+# INGRESS_COLUMN um stays free on each side of it: by the pins for the
+# ports' input, hold and antenna cells, and by the partitions for the
+# repair buffers of the nets that leave the band. Without them such cells
+# were carried up to a millimetre away (top eco2 of 5c21824).
+set column [expr {round($::env(INGRESS_COLUMN) * $dbu / $site) * $site}]
 set west_ux [expr {round(($west_x - $::env(MACRO_HALO)) * $dbu)}]
-set west_ux [expr {[$core xMin] + ($west_ux - [$core xMin]) / $site * $site}]
+set west_ux [expr {[$core xMin] + ($west_ux - [$core xMin]) / $site * $site - $column}]
+set west_lx [expr {[$core xMin] + $column}]
 set members {}
 set area 0.0
 foreach inst [$block getInsts] {
@@ -77,14 +84,15 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
 }
-set band [expr {round($area / 0.40 / ($west_ux - [$core xMin]))}]
+set band [expr {round($area / 0.40 / ($west_ux - $west_lx))}]
 set centre [expr {$lower_y + $height + $::env(CHANNEL_Y) / 2.0}]
 set middle [expr {round($centre * $dbu)}]
 set region [odb::dbRegion_create $block ingress]
-odb::dbBox_create $region [$core xMin] [expr {max([$core yMin], $middle - $band / 2)}] \
+odb::dbBox_create $region $west_lx [expr {max([$core yMin], $middle - $band / 2)}] \
   $west_ux [expr {min([$core yMax], $middle + $band / 2)}]
 set group [odb::dbGroup_create $region ingress]
 foreach inst $members {
   $group addInst $inst
 }
-utl::info FLW 163 "[llength $members] ingress cells kept in [format %.0f [expr {$band / double($dbu)}]] um of the west strip"
+utl::info FLW 163 [format "%d ingress cells kept in %.0f x %.0f um of the west strip" [llength $members] \
+  [expr {($west_ux - $west_lx) / double($dbu)}] [expr {$band / double($dbu)}]]
