@@ -19,6 +19,16 @@ set bus_clearance 80.0
 set margin_line 4.5
 set via_step 20.0
 set rail_width 2.2
+set tm1_pitch 37.8
+# Buses and taps are drawn as bars (Slt.c.TM2 in supply.tcl). The pin is the
+# tap's bar along the die edge, pin_depth deep, which keeps 5 um to the bus.
+set bar_width 25.0
+set pin_depth 18.0
+# A bridge lies over a Metal1 rail and must clear the via stacks of the
+# rails beside it (3.78 um away, 0.63 um half height) by the TopMetal1
+# spacing of 1.64 um.
+set bridge_width 3.0
+set rail_clearance 1.65
 
 # PARTITION PINS
 # The TopMetal1 pins of a partition's rail in the top's coordinates.
@@ -118,6 +128,23 @@ for {set index 1} {$index < [llength $column_edges]} {incr index} {
   set channel_middle [expr {($gap_low + [lindex $column_edges $index]) / 2.0 / $dbu - $core_left / double($dbu)}]
   add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch 37.8 -number_of_straps 2 \
     -offset [expr {$channel_middle - 4.0}] -spacing [expr {8.0 - $rail_width}] -starts_with GROUND
+}
+
+# Over the partitions the rows of the central channel and the margins reach
+# TopMetal1 only through via stacks on their Metal1 rails. The channel holds
+# four rows on two VSS rails and three VDD rails, so a VSS stack there
+# carries twice the current of an outer VDD one. A second set of pairs, half
+# a pitch over and within each column of partitions, doubles the stacks in
+# those rows and leaves the strips as they were.
+set half_pitch 18.9
+foreach left $column_edges {
+  set low [expr {($left - $core_left) / double($dbu)}]
+  set high [expr {([dict get $columns $left] - $core_left) / double($dbu)}]
+  set first [expr {int(ceil(($low - $ground_offset - $half_pitch) / 37.8))}]
+  set last [expr {int(floor(($high - $power_offset - $half_pitch) / 37.8))}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch 37.8 \
+    -offset [expr {$ground_offset + $half_pitch + $first * 37.8}] -number_of_straps [expr {$last - $first + 1}] \
+    -spacing [expr {$power_offset - $ground_offset - $rail_width}] -starts_with GROUND
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

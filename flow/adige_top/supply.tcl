@@ -1,6 +1,7 @@
 # The flow sources this file inside a proc, so the sizes and the pin proc
 # come from pdn.tcl through the global scope.
-global strap_width bus_width tap_width wide_spacing bus_clearance via_step margin_line
+global strap_width bus_width tap_width wide_spacing bus_clearance via_step margin_line bar_width pin_depth \
+  bridge_width rail_clearance tm1_pitch
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,12 +59,6 @@ for {set index 1} {$index < [llength $column_edges]} {incr index} {
   set offset [expr {round(($wide_spacing + $strap_width) / 2 * $dbu)}]
   lappend sources [list 0 [expr {$middle - $offset}] VSS] [list 0 [expr {$middle + $offset}] VDD]
 }
-foreach name {VDD VSS} {
-  foreach box [own_boxes [$block findNet $name] TopMetal1] {
-    lappend lower_metal [list $name {*}$box]
-  }
-}
-
 # STRAPS
 # The straps over the partitions' pins come first. A repeated strap that
 # cannot keep 5 um to the other rail is narrowed or left out.
@@ -146,22 +141,93 @@ proc bus_piece {pieces edge x} {
   return ""
 }
 
+# SLOTTED METAL
+# The kit asks for a slit in TopMetal2 wider than 30 um (Slt.c.TM2), and
+# OpenDB has no slit layer. Buses and taps are therefore drawn as bars of at
+# most bar_width with wide_spacing between them, so that no 30 um square of
+# metal is left.
+proc bar_spans {low high widest gap} {
+  set count [expr {int(ceil(double($high - $low + $gap) / ($widest + $gap)))}]
+  set width [expr {($high - $low - ($count - 1) * $gap) / $count / 10 * 10}] ;# on a 10 nm grid
+  set spans {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($width + $gap)}]
+    lappend spans [list $start [expr {$index == $count - 1 ? $high : $start + $width}]]
+  }
+  return $spans
+}
+
+set bar [expr {round($bar_width * $dbu)}]
+set taps {}
+foreach piece $pieces {
+  lassign $piece edge name lx ly ux uy
+  set x [expr {($lx + $ux) / 2}]
+  set half_tap [expr {min(round($tap_width * $dbu / 2), ($ux - $lx) / 2 - $spacing)}]
+  lappend taps [list $edge $name [expr {$x - $half_tap}] [expr {$x + $half_tap}]]
+}
+
+proc tap_over {taps edge lx ux margin} {
+  foreach tap $taps {
+    lassign $tap side - tap_lx tap_ux
+    if {$side eq $edge && $lx < $tap_ux + $margin && $ux > $tap_lx - $margin} { return 1 }
+  }
+  return 0
+}
+
 # TOPMETAL2
 # A strap joins the bus piece of its own rail and stops short of the other
-# rail's piece.
+# rail's piece. It runs across the whole piece to tie the bars together,
+# except beside a tap, whose own bars do that. There it ends on the first
+# bar, since a strap over the gap between two tap bars would fill it.
 set clearance [expr {round($bus_clearance * $dbu)}]
 set upper_metal {}
 foreach strap $straps {
   lassign $strap lx ux name
   set centre [expr {($lx + $ux) / 2}]
-  lassign [bus_piece $pieces north $centre] - north_name - north_ly
-  lassign [bus_piece $pieces south $centre] - south_name - - - south_uy
-  set uy [expr {$north_name eq $name ? $north_ly : $north_ly - $clearance}]
-  set ly [expr {$south_name eq $name ? $south_uy : $south_uy + $clearance}]
+  lassign [bus_piece $pieces north $centre] - north_name - north_ly - north_uy
+  lassign [bus_piece $pieces south $centre] - south_name - south_ly - south_uy
+  set north_spans [bar_spans $north_ly $north_uy $bar $spacing]
+  set south_spans [bar_spans $south_ly $south_uy $bar $spacing]
+  if {$north_name ne $name} {
+    set uy [expr {$north_ly - $clearance}]
+  } elseif {[tap_over $taps north $lx $ux $spacing]} {
+    set uy [lindex $north_spans 0 1]
+  } else {
+    set uy $north_uy
+  }
+  if {$south_name ne $name} {
+    set ly [expr {$south_uy + $clearance}]
+  } elseif {[tap_over $taps south $lx $ux $spacing]} {
+    set ly [lindex $south_spans end 0]
+  } else {
+    set ly $south_ly
+  }
   lappend upper_metal [list $name $lx $ly $ux $uy]
 }
 foreach piece $pieces {
-  lappend upper_metal [lrange $piece 1 end]
+  lassign $piece edge name lx ly ux uy
+  foreach span [bar_spans $ly $uy $bar $spacing] {
+    lappend upper_metal [list $name $lx {*}[lindex $span 0] $ux [lindex $span 1]]
+  }
+}
+
+# Each tap runs from its piece to the die edge as bars across the edge, and
+# ends in one bar along the edge, which is the supply pin. That bar keeps
+# wide_spacing to the bus.
+set depth [expr {round($pin_depth * $dbu)}]
+set pins {}
+foreach tap $taps piece $pieces {
+  lassign $tap edge name tap_lx tap_ux
+  lassign $piece - - - ly - uy
+  set low [expr {$edge eq "north" ? $ly : [$die yMin]}]
+  set high [expr {$edge eq "north" ? [$die yMax] : $uy}]
+  foreach span [bar_spans $tap_lx $tap_ux $bar $spacing] {
+    lappend upper_metal [list $name [lindex $span 0] $low [lindex $span 1] $high]
+  }
+  set pin_ly [expr {$edge eq "north" ? [$die yMax] - $depth : [$die yMin]}]
+  set pin [list $name $tap_lx $pin_ly $tap_ux [expr {$pin_ly + $depth}]]
+  lappend upper_metal $pin
+  lappend pins $pin
 }
 
 # MARGIN LINES
@@ -169,8 +235,9 @@ foreach piece $pieces {
 # each bus piece a line of the other rail serves it, and joins that rail's
 # next piece to the east with a step down. The last line lies over the east
 # strip, whose TopMetal1 joins it to its rail. A tap of the piece below
-# passes the line in a gap.
+# passes the line in a gap, and a bridge carries the line under it (below).
 set step_width [expr {round(10.0 * $dbu)}]
+set gaps {}
 foreach edge {north south} {
   set edge_pieces [lsearch -all -inline -exact -index 0 $pieces $edge]
   set line_ly [expr {$edge eq "north" ? [$core yMax] - $line_inset - $line : [$core yMin] + $line_inset}]
@@ -191,9 +258,116 @@ foreach edge {north south} {
     }
     set tap [expr {($lx + $ux) / 2}]
     set half_tap [expr {min(round($tap_width * $dbu / 2), ($ux - $lx) / 2 - $spacing)}]
-    foreach {low high} [list $start [expr {$tap - $half_tap - $spacing}] [expr {$tap + $half_tap + $spacing}] $stop] {
+    set gap_lx [expr {$tap - $half_tap - $spacing}]
+    set gap_ux [expr {$tap + $half_tap + $spacing}]
+    foreach {low high} [list $start $gap_lx $gap_ux $stop] {
       if {$high > $low} { lappend upper_metal [list $other $low $line_ly $high $line_uy] }
     }
+    lappend gaps [list $edge $other $gap_lx $gap_ux [expr {($line_ly + $line_uy) / 2}]]
+  }
+}
+
+# MARGIN BRIDGES
+# Under each tap the line's rail crosses on TopMetal1, over its own Metal1
+# rail next to the line, and reaches one TopMetal1 strap of its rail under
+# the line on each side. The tap's own TopMetal1 straps are cut around the
+# bridge, just clear of their Metal1 via stacks. The piece towards the die
+# edge is lengthened to 4 um, which keeps it over the TopMetal1 minimum
+# width and lets it take a TopVia2 array under the tap.
+set tech_layer [$tech findLayer TopMetal1]
+set rail_step [expr {round($tm1_pitch * $dbu)}]
+set bridge_half [expr {round($bridge_width * $dbu / 2)}]
+set clear [expr {round($rail_clearance * $dbu)}]
+set stub_width [expr {round(2.2 * $dbu)}]
+set least [expr {round(4.0 * $dbu)}]
+proc rails {name lx ux} {
+  set ys {}
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1" || [$box getWireShapeType] ne "FOLLOWPIN"} continue
+      if {[$box xMax] < $lx || [$box xMin] > $ux} continue
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  return [lsort -unique -integer $ys]
+}
+
+proc holds_rail {ys low high} {
+  foreach y $ys {
+    if {$y > $low && $y < $high} { return 1 }
+  }
+  return 0
+}
+
+set bridges 0
+foreach gap $gaps {
+  lassign $gap edge other gap_lx gap_ux line_middle
+  set own [expr {$other eq "VDD" ? "VSS" : "VDD"}]
+
+  # The other rail's Metal1 rail nearest the line
+  set rail_y ""
+  foreach y [rails $other $gap_lx $gap_ux] {
+    if {$rail_y eq "" || abs($y - $line_middle) < abs($rail_y - $line_middle)} { set rail_y $y }
+  }
+  if {$rail_y eq "" || abs($rail_y - $line_middle) > $rail_step} {
+    utl::error FLW 175 "no $other rail under the margin line at x [expr {$gap_lx / double($dbu)}] um"
+  }
+  set bridge_ly [expr {$rail_y - $bridge_half}]
+  set bridge_uy [expr {$rail_y + $bridge_half}]
+  set bridge_lx [expr {max([$core xMin], $gap_lx - 2 * $rail_step)}]
+  set bridge_ux [expr {min([$core xMax], $gap_ux + 2 * $rail_step)}]
+  set ends 0
+  foreach box [own_boxes [$block findNet $other] TopMetal1] {
+    lassign $box lx ly ux uy
+    if {$ly >= $bridge_uy || $uy <= $bridge_ly || $ux - $lx > $stub_width} continue
+    if {$lx >= $gap_ux && $ux <= $bridge_ux} { set bridge_ux $ux; set ends [expr {$ends | 2}] }
+    if {$ux <= $gap_lx && $lx >= $bridge_lx} { set bridge_lx $lx; set ends [expr {$ends | 1}] }
+  }
+  if {$gap_lx <= [$core xMin]} { set ends [expr {$ends | 1}] }
+  if {$ends != 3} {
+    utl::error FLW 176 "no $other TopMetal1 strap beside the tap at x [expr {$gap_lx / double($dbu)}] um for the bridge to reach"
+  }
+
+  set cuts {}
+  foreach swire [[$block findNet $own] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box xMax] <= $bridge_lx - $clear || [$box xMin] >= $bridge_ux + $clear} continue
+      if {[$box yMax] <= $bridge_ly - $clear || [$box yMin] >= $bridge_uy + $clear} continue
+      lappend cuts [list $swire $box]
+    }
+  }
+  # The piece on the partition's side always reaches the bus. The piece on
+  # the edge's side is kept only where it holds a via stack of its rail.
+  set own_rails [rails $own $bridge_lx $bridge_ux]
+  set lower_top [expr {$bridge_ly - $clear}]
+  set upper_bottom [expr {$bridge_uy + $clear}]
+  foreach cut $cuts {
+    lassign $cut swire box
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+    odb::dbSBox_destroy $box
+    if {$edge eq "north"} {
+      odb::dbSBox_create $swire $tech_layer $lx $ly $ux $lower_top STRIPE
+      if {[holds_rail $own_rails $upper_bottom $uy]} {
+        set uy [expr {max($uy, $upper_bottom + $least)}]
+        odb::dbSBox_create $swire $tech_layer $lx $upper_bottom $ux $uy STRIPE
+      }
+    } else {
+      odb::dbSBox_create $swire $tech_layer $lx $upper_bottom $ux $uy STRIPE
+      if {[holds_rail $own_rails $ly $lower_top]} {
+        set ly [expr {min($ly, $lower_top - $least)}]
+        odb::dbSBox_create $swire $tech_layer $lx $ly $ux $lower_top STRIPE
+      }
+    }
+  }
+  set swire [lindex [[$block findNet $other] getSWires] 0]
+  odb::dbSBox_create $swire $tech_layer $bridge_lx $bridge_ly $bridge_ux $bridge_uy STRIPE
+  incr bridges
+}
+
+foreach name {VDD VSS} {
+  foreach box [own_boxes [$block findNet $name] TopMetal1] {
+    lappend lower_metal [list $name {*}$box]
   }
 }
 
@@ -206,7 +380,10 @@ foreach shape $upper_metal {
 # VIAS
 # TopVia2 arrays of one column wherever TopMetal2 covers a line of
 # TopMetal1 of its own rail, one array every via_step along the overlap.
-# The cut, spacing and enclosures are those of the arrays pdngen draws.
+# The overlaps of one line are merged first, because arrays laid for two
+# overlapping shapes (a line and its step, a step and a bus) put cuts on top
+# of each other. The cut, spacing and enclosures are those of the arrays
+# pdngen draws.
 proc via_sizes {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [lmap value {0.9 1.06 0.5 0.65} { expr {round($value * $dbu)} }]
@@ -246,30 +423,55 @@ proc rows_in {height} {
 lassign [via_sizes] cut cut_spacing enclosure side_enclosure
 set step [expr {round($via_step * $dbu)}]
 set vias 0
+
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+lassign [via_sizes] cut cut_spacing enclosure side_enclosure
+set step [expr {round($via_step * $dbu)}]
+set columns [dict create]
 foreach line $lower_metal {
   lassign $line name lx ly ux uy
   if {$ux - $lx < $cut + 2 * $side_enclosure} continue
-  set swire [lindex [[$block findNet $name] getSWires] 0]
   foreach shape [lsearch -all -inline -exact -index 0 $upper_metal $name] {
     lassign $shape - top_lx top_ly top_ux top_uy
     if {$top_lx > $lx || $top_ux < $ux} continue
     set low [expr {max($ly, $top_ly)}]
     set high [expr {min($uy, $top_uy)}]
+    if {$high > $low} { dict lappend columns [list $name [expr {($lx + $ux) / 2}]] [list $low $high] }
+  }
+}
+set vias 0
+dict for {column spans} $columns {
+  lassign $column name x
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach span [merge_spans $spans] {
+    lassign $span low high
     if {$high - $low < $step} {
       if {[rows_in [expr {$high - $low}]] < 1} continue
-      odb::dbSBox_create $swire [array_via [rows_in [expr {$high - $low}]]] [expr {($lx + $ux) / 2}] [expr {($low + $high) / 2}] STRIPE
+      odb::dbSBox_create $swire [array_via [rows_in [expr {$high - $low}]]] $x [expr {($low + $high) / 2}] STRIPE
       incr vias
       continue
     }
     for {set y [expr {$low + $step / 2}]} {$y + $step / 2 <= $high} {incr y $step} {
-      odb::dbSBox_create $swire [array_via [rows_in $step]] [expr {($lx + $ux) / 2}] $y STRIPE
+      odb::dbSBox_create $swire [array_via [rows_in $step]] $x $y STRIPE
       incr vias
     }
   }
 }
 
 # TAPS
-# The supply pins are the taps only, one at the middle of each bus piece.
+# The supply pins are the taps' bars along the edge, one for each bus piece.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
@@ -278,19 +480,13 @@ foreach name {VDD VSS} {
   $bterm setIoType INOUT
   foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
 }
-for {set piece 0} {$piece < 10} {incr piece} {
-  lassign [lindex $pieces $piece] edge name lx ly ux uy
-  set x [expr {($lx + $ux) / 2}]
-  set half_tap [expr {min(round($tap_width * $dbu / 2), ($ux - $lx) / 2 - $spacing)}]
-  set low [expr {$edge eq "north" ? $ly : [$die yMin]}]
-  set high [expr {$edge eq "north" ? [$die yMax] : $uy}]
-  set swire [lindex [[$block findNet $name] getSWires] 0]
-  odb::dbSBox_create $swire $top_metal [expr {$x - $half_tap}] $low [expr {$x + $half_tap}] $high STRIPE
+foreach pin $pins {
+  lassign $pin name lx ly ux uy
   set bpin [odb::dbBPin_create [$block findBTerm $name]]
-  odb::dbBox_create $bpin $top_metal [expr {$x - $half_tap}] $low [expr {$x + $half_tap}] $high
+  odb::dbBox_create $bpin $top_metal $lx $ly $ux $uy
   $bpin setPlacementStatus FIRM
 }
-utl::info FLW 172 [format "TopMetal2: %d straps, bus pieces from %s um, %d via arrays, five taps per rail" \
-  [llength $straps] [join [lmap bound $bounds { format %.2f [expr {$bound / double($dbu)}] }] " "] $vias]
+utl::info FLW 172 [format "TopMetal2: %d straps, bus pieces from %s um, %d via arrays, %d margin bridges, five taps per rail" \
+  [llength $straps] [join [lmap bound $bounds { format %.2f [expr {$bound / double($dbu)}] }] " "] $vias $bridges]
 
 source $::env(ADIGE_ROOT)/flow/common/after_pdn.tcl
