@@ -24,9 +24,10 @@ set tm1_pitch 37.8
 # tap's bar along the die edge, pin_depth deep, which keeps 5 um to the bus.
 set bar_width 25.0
 set pin_depth 18.0
-# A bridge lies over a Metal1 rail and must clear the via stacks of the
-# rails beside it (3.78 um away, 0.63 um half height) by the TopMetal1
-# spacing of 1.64 um.
+# The Metal1 via stacks are stack_height tall on TopMetal1. A bridge lies
+# over a Metal1 rail and clears the stacks of the rails beside it (3.78 um
+# away) by the TopMetal1 spacing of 1.64 um.
+set stack_height 1.26
 set bridge_width 3.0
 set rail_clearance 1.65
 

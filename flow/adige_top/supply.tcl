@@ -1,7 +1,7 @@
 # The flow sources this file inside a proc, so the sizes and the pin proc
 # come from pdn.tcl through the global scope.
 global strap_width bus_width tap_width wide_spacing bus_clearance via_step margin_line bar_width pin_depth \
-  bridge_width rail_clearance tm1_pitch
+  bridge_width rail_clearance tm1_pitch stack_height
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -365,6 +365,72 @@ foreach gap $gaps {
   incr bridges
 }
 
+# CHANNEL BARS
+# The central channel's rows keep clear of the partitions by about 12 um, so
+# over each column of partitions a TopMetal1 bar of each rail fits between
+# the rows and a partition, VSS to the south and VDD to the north. Each bar
+# joins every TopMetal1 strap of its rail in the channel, and so every strap
+# of its rail in TopMetal2 at mid-height, whichever edge feeds it. The other
+# rail's TopMetal1 straps stop short of the bar.
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set channel_low [$die yMin]
+set channel_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "adige_part"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} { set channel_low [expr {max($channel_low, [$box yMax])}] }
+  if {[$box yMin] > $middle} { set channel_high [expr {min($channel_high, [$box yMin])}] }
+}
+set stack_half [expr {round($stack_height * $dbu / 2)}]
+set channel_bars 0
+foreach left $column_edges {
+  set right [[[lindex [dict get $columns $left] 0] getBBox] xMax]
+  set ys {}
+  foreach name {VDD VSS} {
+    foreach y [rails $name $left $right] {
+      if {$y > $channel_low && $y < $channel_high} { lappend ys $y }
+    }
+  }
+  if {[llength $ys] < 2} { utl::error FLW 177 "no rows in the central channel over the column at x [expr {$left / double($dbu)}] um" }
+  set ys [lsort -integer $ys]
+  set bars [list VSS $channel_low [expr {[lindex $ys 0] - $stack_half - $clear}] \
+                 VDD [expr {[lindex $ys end] + $stack_half + $clear}] $channel_high]
+  foreach {name bar_ly bar_uy} $bars {
+    set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+    set bar_lx $left
+    set bar_ux $right
+    set cuts {}
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$box xMax] <= $left - $clear || [$box xMin] >= $right + $clear} continue
+        if {[$box yMax] <= $bar_ly - $clear || [$box yMin] >= $bar_uy + $clear} continue
+        # The straps of the vertical channel pass the column's edge, and the
+        # bar stops short of them.
+        if {[$box xMin] < $left || [$box xMax] > $right} {
+          if {[$box xMax] < ($left + $right) / 2} {
+            set bar_lx [expr {max($bar_lx, [$box xMax] + $clear)}]
+          } else {
+            set bar_ux [expr {min($bar_ux, [$box xMin] - $clear)}]
+          }
+          continue
+        }
+        lappend cuts [list $swire $box]
+      }
+    }
+    foreach cut $cuts {
+      lassign $cut swire box
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+      odb::dbSBox_destroy $box
+      if {$name eq "VSS"} { set ly [expr {$bar_uy + $clear}] } else { set uy [expr {$bar_ly - $clear}] }
+      if {$uy > $ly} { odb::dbSBox_create $swire $tech_layer $lx $ly $ux $uy STRIPE }
+    }
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    odb::dbSBox_create $swire $tech_layer $bar_lx $bar_ly $bar_ux $bar_uy STRIPE
+    incr channel_bars
+  }
+}
+
 foreach name {VDD VSS} {
   foreach box [own_boxes [$block findNet $name] TopMetal1] {
     lappend lower_metal [list $name {*}$box]
@@ -486,7 +552,7 @@ foreach pin $pins {
   odb::dbBox_create $bpin $top_metal $lx $ly $ux $uy
   $bpin setPlacementStatus FIRM
 }
-utl::info FLW 172 [format "TopMetal2: %d straps, bus pieces from %s um, %d via arrays, %d margin bridges, five taps per rail" \
-  [llength $straps] [join [lmap bound $bounds { format %.2f [expr {$bound / double($dbu)}] }] " "] $vias $bridges]
+utl::info FLW 172 [format "TopMetal2: %d straps, bus pieces from %s um, %d via arrays, %d margin bridges, %d channel bars, five taps per rail" \
+  [llength $straps] [join [lmap bound $bounds { format %.2f [expr {$bound / double($dbu)}] }] " "] $vias $bridges $channel_bars]
 
 source $::env(ADIGE_ROOT)/flow/common/after_pdn.tcl
