@@ -130,23 +130,6 @@ for {set index 1} {$index < [llength $column_edges]} {incr index} {
   add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch 37.8 -number_of_straps 2 \
     -offset [expr {$channel_middle - 4.0}] -spacing [expr {8.0 - $rail_width}] -starts_with GROUND
 }
-
-# Over the partitions the rows of the central channel and the margins reach
-# TopMetal1 only through via stacks on their Metal1 rails. The channel holds
-# four rows on two VSS rails and three VDD rails, so a VSS stack there
-# carries twice the current of an outer VDD one. A second set of pairs, half
-# a pitch over and within each column of partitions, doubles the stacks in
-# those rows and leaves the strips as they were.
-set half_pitch 18.9
-foreach left $column_edges {
-  set low [expr {($left - $core_left) / double($dbu)}]
-  set high [expr {([dict get $columns $left] - $core_left) / double($dbu)}]
-  set first [expr {int(ceil(($low - $ground_offset - $half_pitch) / 37.8))}]
-  set last [expr {int(floor(($high - $power_offset - $half_pitch) / 37.8))}]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch 37.8 \
-    -offset [expr {$ground_offset + $half_pitch + $first * 37.8}] -number_of_straps [expr {$last - $first + 1}] \
-    -spacing [expr {$power_offset - $ground_offset - $rail_width}] -starts_with GROUND
-}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SEGMENT MACROS
