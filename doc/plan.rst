@@ -763,7 +763,9 @@ partitions' TopMetal1 pins and join them through TopVia2 arrays along the
 overlap, and the segment macros keep their Metal5 grid. The kit's TM2.bR
 rule asks for 5 um between TopMetal2 lines where one is wider than 5 um and
 they run side by side for over 50 um, and every line wider than 5 um keeps
-5 um to its neighbours.
+5 um to its neighbours. Slt.c.TM2 leaves no 30 x 30 um square of TopMetal2
+without a slit, and OpenDB has no slit layer, so every TopMetal2 shape wider
+than 25 um is drawn as bars with 5 um gaps.
 
 - Straps: one over each partition pin, and each column's pattern repeated
   out to the die edge over the strips, with a strap of each rail over the
@@ -771,50 +773,69 @@ they run side by side for over 50 um, and every line wider than 5 um keeps
 - Bus pieces: a strap on one layer can join a bus of its own rail at one end
   only, so each edge is cut into five 100 um pieces that alternate between
   the rails, and each piece carries one tap at its middle. A strap joins the
-  piece of its rail and stops 80 um short of the other rail's piece. The
-  first cut halves the west strip, whose dense logic then draws each rail
-  from both edges, and the other cuts share the rest of the width.
+  piece of its rail across all its bars and stops 80 um short of the other
+  rail's piece. Beside a tap it ends on the first bar, which the tap's bars
+  join to the others. The first cut halves the west strip, whose dense logic
+  then draws each rail from both edges, and the other cuts share the rest of
+  the width.
+- Taps: bars from the piece to the die edge, ending in one bar along the
+  edge, which is the supply pin.
 - Margin rows: the row between a partition and the die edge runs the whole
   width. A 4.5 um line of the other rail over each piece serves it and joins
-  that rail's next piece.
+  that rail's next piece. Under each tap the line's rail crosses on a
+  TopMetal1 bridge over its own Metal1 rail, and the tap's TopMetal1 straps
+  are cut around it.
+- Central channel: over each column of partitions a TopMetal1 bar of each
+  rail lies between the channel's rows and a partition, VSS to the south. It
+  joins every TopMetal1 strap of its rail in the channel, and so every
+  TopMetal2 strap of that rail at mid-height, whichever edge feeds it.
 - TopMetal1: the top's own straps run at half the pin pitch, placed so that
   every TopMetal2 strap covers one of its rail in both column patterns, with
   pairs of their own in the vertical channel and beside the segment macros.
+  TopVia2 arrays are laid once over the merged overlap of a TopMetal1 strap
+  with the TopMetal2 of its rail.
 
 pdngen builds the grid up to TopMetal1 and ``flow/adige_top/supply.tcl``
 draws the rest, since pdngen lays TopMetal2 only across the pins. Every
 place follows from the die, the core and the partitions' boxes.
 
 The sizes follow from the current and the kit's technology LEF (TopMetal2
-0.0145 ohm per square and 16 mA/um, TopVia2 2.2 ohm and 10 mA/um2, so
-8.1 mA per cut). BIST on all 18 SRAMs drew 442.5 mW on eco2, 461 mA per rail
-at 1.25 times that power.
+0.0145 ohm per square and 16 mA/um, TopMetal1 0.021 ohm per square, TopVia2
+2.2 ohm and 10 mA/um2, so 8.1 mA per cut). BIST on all 18 SRAMs drew
+442.5 mW on eco2, 461 mA per rail at 1.25 times that power.
 
 - Straps: the pins of the two rails are 37.8 um apart, and the kit's density
   maximum of 70% allows 26.4 um on each. At 26 um a column of two partitions
   has 546 um of strap per rail. Fed from one end over the 2.1 mm between
   the buses with the load spread evenly, its 194 mA drop 5.4 mV at 1.25 times
   the power. A strap carries up to 416 mA.
-- Bus pieces: 100 um of bus beside the straps of one rail stays under 70% in
-  a window of 200 um. A piece of 1,060 um carries about 113 mA, half each way
-  from its tap, and drops 1.3 mV over the 330 um from a 400 um tap to its
-  end.
-- Taps: the most that one tap carries is 187 mA, which needs 12 um. The
-  drop sets the width. In trial grids on the placed top of fbf7489 the
-  middles of the partitions dropped 9 to 11 mV at the measured power with
-  30 um taps and 4 to 5 mV with 200 um taps. The taps are 400 um, or less
-  where a piece is narrower. Taps of 700 um cut the other rail's margin line
-  over most of a piece and lost more than they gained.
+- Bus pieces: four bars of 21.25 um leave 85 um of metal in each 100 um
+  piece. A piece of 1,060 um carries about 113 mA, half each way from its
+  tap, or 0.7 mA/um, and drops 1.5 mV over the 330 um from a 400 um tap to
+  its end. 100 um of bus beside the straps of one rail stays under 70% in a
+  window of 200 um.
+- Taps: the most that one tap carries is 157 mA (supply-4), which needs
+  10 um. The drop sets the width. In trial grids on the placed top of
+  fbf7489 the middles of the partitions dropped 9 to 11 mV at the measured
+  power with 30 um taps and 4 to 5 mV with 200 um taps. The taps are 400 um,
+  or less where a piece is narrower, drawn as fourteen bars of about 24 um.
+  The pin bar is 18 um deep, which keeps 5 um to the bus within the 23.4 um
+  or more between the bus and the die edge. Taps of 700 um cut the other
+  rail's margin line over most of a piece and lost more than they gained.
+- Bridges: the margin row's Metal1 rails are 3.78 um apart and their via
+  stacks are 1.26 um tall on TopMetal1, so a bridge over one rail clears the
+  stacks beside it by the TopMetal1 spacing of 1.64 um at 3.0 um. It carries
+  only the current of the row under its tap.
+- Channel bars: the channel's rows stand about 12 um from each partition,
+  which leaves 10.3 um (VSS) and 9.9 um (VDD) of bar after the same
+  clearance. Between two straps of a rail (75.6 um) a bar adds 0.16 ohm.
 - Vias: an array of one column every 20 um along each pin, ten cuts or
   81 mA.
 
-On the placed top the drop is 9.66 mV on VDD and 13.11 mV on VSS at 1.25
-times the power (12.95 mV and 15.54 mV routed), so the grid misses the share
-on both rails (review R25,
-``runs/supply.rst``). With every bus piece made a supply pin the drop is
-still 7.2 mV, since each strap is fed from one end over the height of the
-die, and that leaves 2.4 mV for buses and taps. Feeding the straps from both
-edges needs a second layer for the top over the partitions.
+On the placed top of ``c29010c`` (supply-4 in ``runs/supply.rst``) the drop is
+7.02 mV on VDD and 6.69 mV on VSS at 1.25 times the power, within the share.
+It has not been measured after routing, which raised the drop by about a
+third on supply-2. TopMetal2 covers 67.8% of the die.
 
 Clock
 ~~~~~

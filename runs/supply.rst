@@ -168,3 +168,144 @@ What failed and what is open
   buses, not checked. DRC was not run on the new grid.
 - The grid was built and measured on the present outline and partition
   views. The partitions of 1028.16 um were not available.
+
+
+supply-3 and supply-4: slits, margin bridges and channel bars
+-------------------------------------------------------------
+
+Sign-off of eco2 (``5c21824``) failed the top's grid on three counts:
+Slt.c.TM2 on all ten taps and bus pieces, TV2.a and TV2.b on eight cuts each
+at x = 99.64 um (north) and x = 1,158.04 um (south), and the drop on the routed
+layout (VDD 17.85 mV, VSS 11.72 mV at 1.25x). We rebuilt the top to placement
+on ``f63f6ef`` with the final partition (``make top-place``, 4 threads) and
+took its placed database as the base for every trial below. All IR figures
+are ``ir-second`` on a placed database with estimated parasitics, 416.7 mW in
+every run, at 1.25 times that power.
+
+Causes
+~~~~~~
+
+- Slt.c.TM2 leaves no 30 x 30 um square of TopMetal2 without a slit, and the
+  taps (400 um) and bus pieces (100 um) were solid.
+- The TopVia2 cuts sat on top of each other where two TopMetal2 shapes of one
+  rail cover the same TopMetal1 strap: a margin line, its step and the next
+  bus piece, at x = 99.64 um (north) and x = 1,158.04 um (south).
+  ``supply.tcl`` laid one array set per shape.
+- The margins hold a single row each (rails at 11.34 and 15.12 um, 2,131.92
+  and 2,135.70 um). Under each tap the other rail's margin line has its gap,
+  so that rail's row under the tap reached TopMetal2 only over Metal1 from
+  the ends of the gap. The TopVia2 arrays were also laid before the taps were
+  drawn, so no TopMetal1 under a tap was joined to it. On the base the worst
+  VDD node (17.10 mV at 1.0x) was the west end of the VDD line over the VSS
+  piece from x = 2,197 to 3,251 um, which reached VDD only over Metal1.
+- Over the east column the central channel's VSS stood 2.2 to 3.5 mV above
+  VDD at 1.0x along its whole length on the base. The first trial row below,
+  which does not touch the channel, removed that excess (8.63 to 6.34 mV, VDD
+  unchanged), and we did not isolate which of its three changes did it. The
+  channel's four rows hang on three VDD rails and two VSS rails, so each VSS
+  rail carries two rows. A second set of TopMetal1 pairs over the columns,
+  which doubles the via stacks there, lowered VSS by 0.45 mV and was dropped
+  once the channel bars were in (below).
+
+Changes
+~~~~~~~
+
+- Buses and taps are bars. A bus piece is four bars of 21.25 um with 5 um
+  gaps. A tap is fourteen bars of about 24 um from its piece to the die edge and
+  one 400 x 18 um bar along the edge, which is the tap's only pin box (the
+  floorplan check counts boxes). A strap of the piece's rail runs across all
+  four bars, except within 5 um of the tap, where it ends on the first bar.
+- The overlaps of one TopMetal1 strap with the TopMetal2 of its rail, taps
+  included, are merged before the arrays are laid.
+- Under each tap a 3.0 um TopMetal1 bridge of the other rail lies over that
+  rail's Metal1 rail and reaches the first TopMetal1 strap under the line on
+  each side. The tap's own TopMetal1 straps are cut 1.65 um clear of it.
+- Over each partition column a TopMetal1 bar of each rail lies between the
+  channel's rows and a partition (VSS 10.32 um to the south, VDD 9.90 um to
+  the north), and joins every TopMetal1 strap of its rail in the channel.
+
+Trials and runs
+~~~~~~~~~~~~~~~
+
+The trials redrew the whole grid (pdngen and ``supply.tcl``) on the base's
+placed database in an OpenROAD session of our own. supply-3 and supply-4 are
+``make top-place`` runs on the commits named.
+
+================================================================= =========== ===========
+grid                                                              VDD (mV)    VSS (mV)
+================================================================= =========== ===========
+base, ``f63f6ef``                                                 21.38       10.79
+bars, merged arrays, arrays under the taps                        20.15       7.93
+and margin bridges                                                7.95        7.92
+and a second TopMetal1 pair set, supply-3 (``b845efe``)           7.95        7.47
+and channel bars (``f93743b``, trial only)                        7.01        6.65
+channel bars without the second pair set, trial                   7.02        6.69
+supply-4 (``c29010c``)                                            7.02        6.69
+================================================================= =========== ===========
+
+supply-3 gave the same figures by make as its trial. The second pair set
+added 747 Metal1 via stacks in the channel and margin rows, where the top's
+cells and routes sit, for 0.04 mV, so ``c29010c`` removed it.
+
+supply-4
+~~~~~~~~
+
+The grid step reported::
+
+    [INFO FLW-0172] TopMetal2: 114 straps, bus pieces from 0.00 89.50 1147.90
+    2195.06 3253.46 4324.32 um, 11094 via arrays, 10 margin bridges,
+    4 channel bars, five taps per rail
+    [INFO FLW-0123] every supply pin is connected and every supply net passes
+    check_power_grid
+
+On its placed database (``ir-second supply-em`` with ``IR_TOP_DB`` and
+``IR_TOP_SDC`` on ``3_place`` and ``IR_TOP_SPEF`` empty)::
+
+    ir-second: PASS, adige_top in BIST on all SRAMs, 416.7 mW ..., at 1.25x:
+    VDD 7.02 mV (0.585%, 5.62 mV at 1.0x over 20476 nodes),
+    VSS 6.69 mV (0.558%, 5.35 mV at 1.0x over 20474 nodes)
+    supply-em: PASS, ... TopMetal2 at most 1.49 mA/um (limit 16), ...
+    TopVia2 arrays at most 17% of their limit, ... taps: ..., 0 over
+
+==================================== ====================================== =========================
+check                                result                                 limit
+==================================== ====================================== =========================
+IR drop, VDD                         7.02 mV (0.585%)                       9.6 mV (0.8%)
+IR drop, VSS                         6.69 mV (0.558%)                       9.6 mV (0.8%)
+current per tap                      7 to 157 mA, 0 over                    16 mA/um of tap width
+TopMetal2 current density            1.49 mA/um (a 24 um tap bar)           16 mA/um
+TopVia2 arrays                       13.5 mA through 10 cuts, 17%           8.1 mA per cut
+TM2.bR (``tm2-spacing``, GDS)        PASS, no pair under 5 um over 50 um    5 um
+TopMetal2 density                    67.8% of the die (68.5% on the base)   70%
+floorplan check, supply              five taps per rail, alternating        as the plan
+==================================== ====================================== =========================
+
+The worst VDD node at 1.0x is still the west end of that margin line
+(5.62 mV at x = 2,237 um), whose way to VDD now runs over the bridge under
+the tap and then 730 um along the line to its step. The west strip at
+y = 688 um follows (5.61 mV VDD, 5.34 mV VSS), and the worst VSS node is in
+the channel at x = 2,272 um (5.35 mV).
+
+For DRC we wrote the placed database to DEF, read it into KLayout with the
+technology, cell, SRAM and partition LEFs, merged the partition's GDS and
+kept TopVia1 to TopMetal2. The kit's ``run_drc.py`` ran its TopMetal1,
+TopVia2, TopMetal2 and pin tables, and its maximal deck (which holds
+Slt.c.TM2) ran on the same file, 4 threads. On the base this gives the
+markers of the eco2 sign-off (Slt.c.TM2 10, TV2.a 8, TV2.b 8). On supply-4
+both decks report none.
+
+Cost where the top's cells sit (outside the partitions): TopMetal1 shapes
+rise from 578 to 624 and their area by 66,500 um2, mostly the four channel
+bars. TopVia2 arrays fall from 3,301 to 3,291 and the Metal1 via stacks stay
+at 16,045. Signals route on Metal2 to Metal5, so the new TopMetal1 takes no
+track.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Clock tree, routing and sign-off were not run on this grid. On supply-2 the
+  routed drop was a third above the placed one, which would put supply-4 near
+  9.4 mV, so the share may still be missed after routing.
+- The density decks, the SRAM macros' own GDS and the top's fill were not
+  part of the DRC run, and TopMetal1 density was not checked.
+- ``signoff`` was not run.
