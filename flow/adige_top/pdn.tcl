@@ -19,6 +19,17 @@ set bus_clearance 80.0
 set margin_line 4.5
 set via_step 20.0
 set rail_width 2.2
+set tm1_pitch 37.8
+# Buses and taps are drawn as bars (Slt.c.TM2 in supply.tcl). The pin is the
+# tap's bar along the die edge, pin_depth deep, which keeps 5 um to the bus.
+set bar_width 25.0
+set pin_depth 18.0
+# The Metal1 via stacks are stack_height tall on TopMetal1. A bridge lies
+# over a Metal1 rail and clears the stacks of the rails beside it (3.78 um
+# away) by the TopMetal1 spacing of 1.64 um.
+set stack_height 1.26
+set bridge_width 3.0
+set rail_clearance 1.65
 
 # PARTITION PINS
 # The TopMetal1 pins of a partition's rail in the top's coordinates.
