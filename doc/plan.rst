@@ -697,6 +697,15 @@ limit of 1.8, and it is 2.01 now.
 The top's 14,000 cells fill only a small part of the strips. The strips are set
 by the macros, the pins and the aspect ratio.
 
+The ingress is held in a band of the west strip on the line of the central
+channel, beside the event pins, sized for 40% density (101 x 1,061 um). The
+legaliser keeps every other cell out of such a band, so 20 um of the strip
+stay free on each side of it: by the pins for the ports' input, hold and
+antenna cells, and by the partitions for repair buffers on the nets that
+leave the ingress. With the band across the whole strip, two buffers of
+``ev_in_valid`` were legalised onto the die's bottom row about 1 mm away
+and the path missed setup by 1.39 ns (``runs/route_outline.rst``).
+
 ============ =========================================================================
 edge         pins
 ============ =========================================================================
@@ -856,8 +865,15 @@ and the tree builder only builds the register trees below it.
   clk sinks on each side are grouped as plain flops, clock gates with the
   segment macros, and gates of more than 64 flops (only
   ``u_segment/u_release_gate``). Each group has a head of its own.
-- The tree builder builds the tree below every head and below every clock
-  gate, with clusters of 8 (Liberty's fanout limit) and buffers every
+- Flops that the placer puts in a channel, between the strips (some of
+  ``u_merge``'s registers), form a channel group on each side. Their head
+  stands at the crossing, and runs of ``sg13g2_buf_8`` (narrow enough for
+  the vertical channel's rows) go from it along the vertical channel and
+  then along the flop's row, every run of a group with the same number of
+  stages. The tree builder had given such a flop a copy of its side's head
+  on a wire of its own, 1.2 ns early and outside the balancing.
+- The tree builder builds the tree below every head but the channel
+  groups' and below every clock gate, with clusters of 8 (Liberty's fanout limit) and buffers every
   150 um. The gated trees are not balanced against the others by the tree
   builder.
 

@@ -65,6 +65,9 @@ top-7    ``8d6c0d1``        top, 2146.62 um, GDS, flow report       -1.62    -33
 eco-18   ``5c21824``        top, ECO round 1 (eco1), sign-off       -1.531   -15.49   -0.012    n/a      n/a    n/a                   ``route_outline.rst``
 eco-19   ``5c21824``        top, eco2, sign-off, FAIL               -1.388   -13.08   +0.051    n/a      26     477,367 (24,271)      ``route_outline.rst``
 grid-1   ``5c21824`` draft  top, strap-pin grid, global route       n/a      n/a      n/a       0        n/a    n/a                   ``route_outline.rst``
+supply-3 ``b845efe``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
+supply-4 ``c29010c``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
+top-9    ``88517f8``        top, ingress columns, global route      -0.32    n/a      +0.08     0        n/a    n/a                   ``top_closure.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
