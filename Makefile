@@ -99,20 +99,45 @@ own-checks-bad-cases:
 # SIGN-OFF
 # Every level from RTL to GDS (the top through its ECO on sign-off's
 # parasitics), the command on each, then our own checks and the hand-off
-# files. A failing step does not stop the rest, and the summary names every
-# failure.
-OWN_CHECKS = netlist-checks measure-timing measure-physical handoff
+# files. The partition's run goes on beside the top's flow, the top's run
+# starts once the partition's has ended (its levels check reads that run),
+# and our own checks go on beside the top's run; the hand-off files take
+# both runs' parasitics. Each step leaves its exit status in
+# build/steps/, so a failing step does not stop the rest, and the summary
+# names every failure.
+OWN_CHECKS = netlist-checks measure-timing measure-physical
+STEPS = $(BUILD)/steps
+SIGNOFF_STEPS = $(STEPS)/adige_part $(STEPS)/adige_top $(addprefix $(STEPS)/,$(OWN_CHECKS) handoff)
 
-signoff: part-final part-views top-eco
+$(STEPS)/adige_part: part-final part-views
+	@mkdir -p $(STEPS)
+	$(SIGNOFF) signoff/adige_part.toml -j 8 --out $(BUILD)/signoff/adige_part > $(BUILD)/signoff_adige_part.log 2>&1; \
+	  echo $$? > $@
+
+$(STEPS)/adige_top: top-eco $(STEPS)/adige_part
+	@mkdir -p $(STEPS)
+	$(SIGNOFF) signoff/adige_top.toml -j 8 --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
+	  echo $$? > $@
+
+$(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
+	@mkdir -p $(STEPS)
+	$(MAKE) --no-print-directory -j1 $* > $(BUILD)/$*.log 2>&1; echo $$? > $@
+
+$(STEPS)/handoff: $(STEPS)/adige_part $(STEPS)/adige_top
+	@mkdir -p $(STEPS)
+	$(MAKE) --no-print-directory -j1 handoff > $(BUILD)/handoff.log 2>&1; echo $$? > $@
+
+signoff:
+	@rm -rf $(STEPS)
+	@$(MAKE) --no-print-directory -j 3 $(SIGNOFF_STEPS)
 	@failed=""; \
 	for level in adige_part adige_top; do \
-	  $(SIGNOFF) signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff_$$level.log 2>&1 \
-	    || failed="$$failed $$level"; \
 	  tail -1 $(BUILD)/signoff_$$level.log; \
+	  [ "$$(cat $(STEPS)/$$level)" = 0 ] || failed="$$failed $$level"; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	for check in $(OWN_CHECKS) handoff; do \
 	  grep -E ": (PASS|FAIL)" $(BUILD)/$$check.log | tail -20; \
+	  [ "$$(cat $(STEPS)/$$check)" = 0 ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"

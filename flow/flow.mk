@@ -8,7 +8,8 @@ OPENROAD = openroad -no_init -exit
 # Runs repeat exactly at a fixed thread count, so the count is pinned.
 FLOW_THREADS ?= 8
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's steps run one after another even under make -j.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(ADIGE_ROOT)/flow/$(1)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$(1) \
        ADIGE_ROOT=$(ADIGE_ROOT) \

@@ -122,12 +122,12 @@ signed off.
   its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`) and the top
   through its ECO stage (`make top-eco`: two rounds of
   `flow/adige_top/eco.tcl`), each on sign-off's parasitics, runs `signoff
-  run` on each level, then our own checks (`make netlist-checks
-  measure-timing measure-physical`) and the hand-off, and names every
-  failure at the end. It takes about four hours. It has not yet been run
-  end to end at this outline (its steps were run one at a time,
-  `runs/route_outline.rst`), and the top's misses in `signoff/pending` make
-  it end in FAIL.
+  run` on each level, our own checks (`make netlist-checks measure-timing
+  measure-physical`) and the hand-off, and names every failure at the end.
+  The partition's sign-off run goes on beside the top's flow, and our own
+  checks beside the top's sign-off run, so it takes about four hours on
+  this machine. It has not yet been run end to end at this outline: its
+  steps were run one at a time (`runs/top_closure.rst`).
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
