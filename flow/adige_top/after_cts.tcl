@@ -45,13 +45,19 @@ proc centre {arrivals} {
 }
 
 # Flop centre of a group less its side's partition centre, the mean of the
-# slow corner (late) and the fast corner (early).
+# slow corner (late) and the fast corner (early). A channel group is judged
+# at the slow corner alone: its runs of long wires spread further between
+# the corners than the trees, and the mean left top-10's channel flops
+# 0.11 to 0.13 ns late at the slow corner after the tree and 0.12 ns later
+# than every other flop once routed, which set the skew over the hierarchy
+# (0.810 ns against 0.8).
 proc group_offset {group} {
   estimate_parasitics -placement
   set side [lindex [split $group _] 0]
   set slow [expr {[centre [dict get [top_arrivals max] $group]] - [side_target $side max *adige_part_slow.lib]}]
   set fast [expr {[centre [dict get [top_arrivals min] $group]] - [side_target $side min *adige_part_fast.lib]}]
   utl::info FLW 195 [format "clk %s: top flops %+.3f ns slow and %+.3f ns fast from the partitions' flops" $group $slow $fast]
+  if {[string match *_channel $group]} { return $slow }
   return [expr {($slow + $fast) / 2.0}]
 }
 
