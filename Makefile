@@ -127,8 +127,11 @@ $(STEPS)/handoff: $(STEPS)/adige_part $(STEPS)/adige_top
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 handoff > $(BUILD)/handoff.log 2>&1; echo $$? > $@
 
+# The partition is finished first, in a make of its own: its views come from
+# the routed partition only if that exists when make reads this file.
 signoff:
 	@rm -rf $(STEPS)
+	@$(MAKE) --no-print-directory part-final part-views
 	@$(MAKE) --no-print-directory -j 3 $(SIGNOFF_STEPS)
 	@failed=""; \
 	for level in adige_part adige_top; do \
