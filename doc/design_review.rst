@@ -10,7 +10,8 @@ R24 by the measurement of IR drop in BIST, and R25 by a reading of R24's fix
 against the specification. Rows R26 to R31 come from a review of the changes
 for the locked outline (the 266-row partition with its data-flow floorplan,
 the ranking units' key registers, the top's outline and its supply through
-five taps per rail), by a reviewer who had no part in them. Where a fix is marked open, the block does not
+five taps per rail), by a reviewer who had no part in them. Rows R32 and
+R33 come from the top's sign-off run at the locked outline (eco-19). Where a fix is marked open, the block does not
 carry it yet and the plan states the limit of use instead.
 
 .. list-table::
@@ -281,17 +282,20 @@ carry it yet and the plan states the limit of use instead.
        the fix changes the supply entry instead of meeting it, and the drops of
        0.41% to 0.48% in BIST hold only for that entry.
      - high
-     - Open. The supply pins are five taps per rail again, alternating along
+     - The supply pins are five taps per rail again, alternating along
        both edges (``supply.tcl``). The top's TopMetal2 straps run north to
        south over the partitions' pins and each joins one of five bus pieces
        per edge, which alternate between the rails. On the placed top
        (supply-2) BIST drops 9.66 mV on VDD and 13.11 mV on VSS at 1.25 times
        its power, against 9.6 mV, 12.95 mV and 15.54 mV once routed, and
        17.85 mV and 11.72 mV on the routed top at the locked outline (eco-19).
-       The straps are fed from one end and take 7.2 mV even with ideal buses.
-       Meeting the share needs a second layer for the top over the
-       partitions or a new split between the levels. The taps and bus pieces
-       also need slots (Slt.c.TM2 in sign-off's DRC of eco-19).
+       The worst nodes there were not the straps' far ends but the margin
+       rows under and beside each tap, which reached the other rail only
+       over Metal1, and the central channel. TopMetal1 bridges under the
+       taps and TopMetal1 bars of each rail in the central channel
+       (supply-4) bring the routed top of top-10 to 7.58 mV (0.632%) on VDD
+       and 7.18 mV (0.599%) on VSS. The taps and buses are drawn as slotted
+       bars (Slt.c.TM2 in sign-off's DRC of eco-19).
      - floorplan check (supply), ir-second, supply-em, tm2-spacing-db
    * - R26
      - The top's TopMetal2 straps turned north to south no longer cross the
@@ -313,9 +317,10 @@ carry it yet and the plan states the limit of use instead.
        with 100 um buses and 20.6 mV with 20 um buses, against 9.6 mV, and
        the taps carry 64 to 117 mA, over the 80 mA of a 5 um tap.
      - high
-     - Open. Straps of 26 um at 5 um or more from their neighbours, 100 um
-       buses and 400 um taps (``supply.tcl``). The taps' current is within
-       its limit, but the drop still misses the share (R25).
+     - Straps of 26 um at 5 um or more from their neighbours, 100 um
+       buses and 400 um taps, drawn as bars of at most 25 um (``supply.tcl``).
+       The taps carry at most 162 mA against 6.4 A, and the drop meets the
+       share once the margin rows and the central channel are fed (R25).
      - ir-second, supply-em, tm2-spacing-db
    * - R28
      - At 266 rows the strip holds 58.7% of its area with the key registers,
@@ -351,3 +356,26 @@ carry it yet and the plan states the limit of use instead.
      - Both outlines land together, and the upper partitions stand at
        1,093.26 um, a multiple of the 0.42 um pitch.
      - floorplan check on the top
+   * - R32
+     - The ingress band spans the west strip's whole width, and the legaliser
+       keeps every cell outside the ingress's group out of its region. The
+       input, hold and antenna cells of the event pins and the repair
+       buffers of ``ev_in_valid`` find no site by the pins: two buffers land
+       on the die's bottom row 1 mm away, and setup misses by 1.39 ns.
+     - high
+     - The band leaves 20 um of the strip free on each side
+       (``INGRESS_COLUMN``), and only new ingress cells that stand by the band
+       join its group. The global-route stage names every cell that
+       legalising moves over 100 um.
+     - top-9 and top-10 (``top_closure.rst``), sign-off slack
+   * - R33
+     - Two merge registers placed in the channels are 1.5 to 1.6 mm from
+       their side's register tree head. The tree builder gives each a copy of
+       the head on the trunk's tap, outside the tree and the balancing, and
+       ``u_merge/near_valid[2]`` is clocked 1.2 ns before the rest: port skew
+       1.206 ns against 1.2 in shift and 0.6 in capture.
+     - high
+     - Flops in the channels form a group on each side, with a head at the
+       trunk's crossing and buffer runs of our own along the channels,
+       balanced like the other groups (``clock_trunk.tcl``).
+     - top-10, sign-off clocks, clock skew over the hierarchy

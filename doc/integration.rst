@@ -8,13 +8,11 @@ edges. Every output comes from a flop of the block. The function, the
 register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
-Figures below name the run they come from. The layouts at the locked outline
-(partition eco1, top eco2 of ``runs/route_outline.rst``) are built, and the
-partition is signed off. The top is not: its open items are listed at the
-end of this note and in ``signoff/pending``. Figures quoted from the earlier
-layouts (partition route-4, top eco2 of ``f5d3d51``) are marked so, and the
-hand-off views of the new layouts have not yet been written by ``make
-handoff``.
+Figures below name the run they come from. The final layouts are the
+partition's eco1 and the top's eco2 of ``runs/top_closure.rst``, and the
+hand-off views are written from them by ``make handoff``. Figures quoted
+from earlier layouts are marked so. What remains open is listed at the end
+of this note and in ``signoff/pending``.
 
 Hand-off files
 --------------
@@ -87,37 +85,34 @@ Supply
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with the SRAM array
 supplies joined to ``VDD`` inside. It is fed through five taps per rail on
 TopMetal2, which are its only supply pins, the two rails alternating along
-the north and south edges. On the final top layout (eco2 of
-``runs/route_outline.rst``) the taps are:
+the north and south edges. Each tap is a TopMetal2 pin of 400 x 18 um at
+the die edge (77 um for the two at the west corners), from which slotted
+bars of the same rail run to a bus along the edge. On the final top layout
+(top-10 of ``runs/top_closure.rst``) the taps are:
 
 ===== ====== ====== ============================================= ============
 rail  edge   count  x ranges (um)                                 height (um)
 ===== ====== ====== ============================================= ============
-VDD   north  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  123.84
-VDD   south  2      418.7 - 818.7, 2524.3 - 2924.3                123.84
-VSS   north  2      418.7 - 818.7, 2524.3 - 2924.3                123.84
-VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  123.84
+VDD   north  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
+VDD   south  2      418.7 - 818.7, 2524.3 - 2924.3                18.0
+VSS   north  2      418.7 - 818.7, 2524.3 - 2924.3                18.0
+VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
 ===== ====== ====== ============================================= ============
 
-A tap reaches the die edge. In BIST on all 18 macros at 1.25 times its power
-our own current check (``supply-em`` on eco2) gives the ten taps 14 to 145 mA
-on ``VDD`` and 15 to 178 mA on ``VSS``, 445 mA per rail in all, within the
-kit's current density at every tap, strap and via array.
+In BIST on all 18 macros at 1.25 times its power our own current check
+(``supply-em`` on top-10) gives the ten taps 14 to 162 mA on ``VDD`` and 9
+to 156 mA on ``VSS``, within the kit's current density at every tap, strap
+and via array (a 400 um tap takes 6.4 A).
 
 The specification allows 2% static drop per rail at 1.25 times the heaviest
 workload's power. The block keeps 0.8% for the partitions and 0.8% for the
 top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 (4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
-On the final layouts our
-own IR run gives the top 435.3 mW in BIST, 453 mA per rail at 1.25 times
-(about 91 mA per tap if the five shared it evenly). The drops inside the
-block at that power are 0.393% (``VDD``) and 0.578% (``VSS``) in the
-partitions, within their share, and 1.488% and 0.977% in the top, over its
-share of 0.8% (``signoff/pending``, ``runs/route_outline.rst``). Until the
-top meets its share the block's own drop in BIST adds up to about 1.9% on
-``VDD`` (1.6% on ``VSS``), which leaves the chip's grid 0.1% instead of
-0.4% in that workload. In the sustained event run the
-sign-off command's static drop passes at both levels.
+On the final layouts our own IR run gives the top 432.9 mW in BIST. The
+drops inside the block at 1.25 times that power are 0.393% (``VDD``) and
+0.578% (``VSS``) in the partitions and 0.632% and 0.599% in the top
+(top-10), each within its share, 1.03% and 1.18% in all. In the sustained
+event run the sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes
 ------------------------
@@ -275,24 +270,17 @@ too long, two status bits swapped).
 Open items
 ----------
 
-The partition is signed off at the locked outline. The top is not, and the
-items below stand in ``signoff/pending`` with what they mean for the chip.
-All figures are from the layouts of ``runs/route_outline.rst``.
+The items below stand in ``signoff/pending`` with what they mean for the
+chip. The figures are from the final layouts (top-10 and partition eco1 of
+``runs/top_closure.rst``).
 
-- **Top setup** misses by 1.39 ns at the slow corner in ``func`` and
-  ``bist`` (29 endpoints), on the path from the ``ev_in_valid`` pin into the
-  ingress's prescale counter. Until it is closed the block needs a ``clk``
-  period of about 11.4 ns at the slow corner, or an ``ev_in_valid`` input
-  delay 1.4 ns shorter than its budget (Timing at the pins). Typical and fast corners pass.
-- **Port skew** of one merge register (``u_merge/near_valid[2]``) is 1.21 ns
-  in ``shift`` and ``capture`` against 1.2 and 0.6 ns. The chip's scan
-  timing must allow for it until the register's clock is moved.
-- **Clock skew over the hierarchy** is 1.49 ns early and 1.69 ns late at
-  the slow corner against 0.8 ns, set by the same register.
-- **Antennas**: three ``ev_in_data`` nets of the top fail the sign-off
-  antenna rule at hold buffers near the west pins (ratios 529, 330 and 214
-  against 200), and the kit's deck without credit for small diodes also
-  flags four gates inside each partition at 216 to 236. A chip-level antenna
-  check on the flat GDS will report these inside the block.
-- **IR drop of the top in BIST** is 1.49% on ``VDD`` against its 0.8% share
-  (above, Supply).
+- **Antennas inside the partitions.** The kit's antenna deck without credit
+  for diodes of 0.16 um2 or less flags four gates inside each partition at
+  ratios of 216 to 236 against 200, of which 220 may stand. Sign-off's
+  antenna check passes at both levels, and the top's own gates read at
+  most 200.6 in that deck. A chip-level antenna check on the flat GDS with
+  the same deck will report these gates inside the block.
+- **Placed utilisation of the partition.** Our floorplan check holds the
+  placed partition to 52% within three points and reads 46.9%. The routed
+  partition reaches 51.12%, within the target, so nothing follows for the
+  chip.

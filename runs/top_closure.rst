@@ -1,0 +1,125 @@
+Closing the top at the locked outline
+=====================================
+
+The top's sign-off run on eco2 of eco-19 (``route_outline.rst``) failed on
+four classes: setup on ``ev_in_valid`` into the ingress, the port skew of
+one merge register, the antenna rule on three event inputs, and the DRC of
+the supply grid. Our own BIST IR check missed on the same grid. This record
+follows the fixes at their causes and the rebuilt top. The partition is
+eco1 of pe-1 throughout, and the RTL is ``209af8a``.
+
+Causes
+------
+
+- **Setup.** The ingress band of the west strip spanned the strip's whole
+  width, and the legaliser keeps every cell outside a group out of a group's
+  region. The input buffer, hold buffers and antenna diodes of the event
+  pins, and the wire buffers that repair put on ``ev_in_valid``, had no site
+  by the pins. The global-route stage's legaliser, whose reach is 1,000 um,
+  carried two of those buffers to the die's bottom row near x = 1,000 um.
+- **Port skew.** ``u_merge/near_valid[2]`` and ``u_merge/near_corner[2]``
+  are placed in the channels, 1,600 um from the west head and 1,500 um from
+  the east one. The tree builder took each out of its head's tree and gave it
+  a copy of the head on the trunk's tap (``clone_1_clk_head_west_buf``), so
+  the flop's clock skipped the tree and the balancing, 1.2 ns early. A
+  trial of the trunk script and the tree builder on the placed database
+  reproduced the copy for a single head.
+- **Antennas.** The flow's hold repair put buffers on three ``ev_in_data``
+  nets in the central channel, far from their pins, and sign-off gives a
+  port no diode credit.
+- **DRC and IR.** The supply grid's wide TopMetal2 had no slits and its
+  TopVia2 arrays were laid twice where shapes overlapped; the margin rows
+  under each tap reached the other rail only over Metal1
+  (``supply.rst``, supply-3 and supply-4).
+
+Fixes
+-----
+
+- ``flow/adige_top/macros.tcl`` leaves 20 um of the west strip free on each
+  side of the ingress band (``INGRESS_COLUMN``), by the pins and by the
+  partitions. The band is 101 x 1,061 um at 40% density. Later stages add
+  the ingress's new cells to its group only where they stand by the band
+  (``ingress_repair.tcl``). Adding every new ``u_ingress`` cell, as a first
+  try did (top-8, not kept), pulled 25 wire buffers of nets that leave the
+  band 1.5 to 3 mm back into it.
+- The global-route stage names every cell that legalising moves over
+  100 um (FLW-0165).
+- ``clock_trunk.tcl`` gathers the flops in the channels into a group on each
+  side, with its head at the crossing and runs of ``sg13g2_buf_8`` along the
+  channels, the same number of stages a run. The tree builder does not see
+  these groups, and ``after_cts.tcl`` balances them like the others.
+- ``eco.tcl`` puts a diode beside every gate of an input port's net that has
+  none (69 in round 1), and adds the ingress's new cells to its band before
+  legalising.
+- The supply grid of supply-4 (``c29010c``): slotted buses and taps, one
+  TopVia2 array set per merged overlap, TopMetal1 bridges under the taps and
+  TopMetal1 bars in the central channel.
+
+top-9: the fixes on the earlier grid
+------------------------------------
+
+``make top-grt`` and ``make top-eco`` on ``88517f8`` (8 threads). The trunk
+script reported::
+
+    [INFO FLW-0192] clk trunk: sinks 1355 east, 374 west, 1 east_wide,
+    44 east_gated, 4 east_channel in 2 runs of 5, 2 west_channel in 1 runs
+    of 4; 6 stages a leg, 3 a partition branch
+
+Global routing cleared its overflow in 7 extra rounds (about 45 on eco-19's
+top), every legalisation of the stage moved no cell over 100 um, and the
+stage ended at -0.32 ns, on the reset's max-delay path from ``rst_n`` through
+a chain of 32 rebuffers, which ECO round 1 removes. After the tree the clock
+spread over the hierarchy was 0.509 ns at the slow corner and 0.261 ns at
+the fast one (placement parasitics), against 1.49 and 0.74 ns measured on
+eco-19 (our own skew check, routed). The flow's report on the routed top read +0.29 ns, and the ECO
+rounds, on sign-off's parasitics, started at +0.112 ns (setup) and +0.007
+ns (hold) and ended at +0.126 and +0.050 ns.
+
+``signoff run signoff/adige_top.toml --only slack,clocks,antenna`` on its
+eco2 passed every item except the pending rows that these fixes retired
+(setup +0.127 ns, hold +0.051 ns).
+
+top-10: the supply grid of supply-4
+-----------------------------------
+
+``make top-eco`` on ``12d3716`` (8 threads from placement on). The grid
+draws only TopMetal1 and TopMetal2, which neither placement nor signal
+routing (Metal2 to Metal5) uses, so the placement, tree and routes came out
+as top-9's: global route -0.32 ns, the flow's report +0.29 ns, ECO round 1
+from +0.112 ns. The grid step reported::
+
+    [INFO FLW-0172] TopMetal2: 114 straps, bus pieces from 0.00 89.50
+    1147.90 2195.06 3253.46 4324.32 um, 11094 via arrays, 10 margin
+    bridges, 4 channel bars, five taps per rail
+
+Our own checks on its eco2 (``make measure-physical measure-timing
+netlist-checks`` in the run's checkout):
+
+- BIST IR drop at 1.25 times the power: top 7.58 mV (0.632%) on VDD and
+  7.18 mV (0.599%) on VSS at 432.9 mW, against 9.6 mV, passes (17.85 and
+  11.72 mV on eco-19); partition 0.393% and 0.578% as before;
+- supply currents: taps 14 to 162 mA (VDD) and 9 to 156 mA (VSS), TopMetal2
+  at most 1.60 mA/um, TopVia2 arrays at most 8% of their limit, passes;
+- TM2.bR, channels (39.90 and 30.24 um) and utilisation (51.12%) pass;
+- flat timing over both levels passes in every mode and corner, and hold
+  buffers are within their limit;
+- clock skew over the hierarchy: 0.748 ns early and **0.810 ns late** at the
+  slow corner against 0.8, missed; 0.437 ns at typical and 0.299 ns at fast
+  pass. The late end is the east channel group's three ``u_control`` flops
+  (``bist_fail_seen[1]``, ``bist_fail_seen[3]``, ``force_break``) at
+  4.22 ns, 0.12 ns after every other flop;
+- chains 564 to 566 flops; scan shift, BIST through the TAP and the
+  four-state reset pass on the final netlists; the committed scan chain
+  definitions no longer matched the netlists (handoff-current failed) and
+  were written again (``6664ea6``);
+- the strict antenna deck: the three ``ev_in_data`` gates of eco-19 are
+  gone, the top's worst gates read 200.4 to 200.6 (three in the east strip,
+  under the 220 that may stand), and each partition keeps its four gates at
+  216 to 236.
+
+The channel groups had been balanced on the mean of their slow and fast
+offsets, which left them 0.11 to 0.13 ns late at the slow corner after the
+tree (FLW-0195), and routing added to that. ``8c010be`` balances the
+channel groups at the slow corner alone: on the same placement the tree
+stage then put the east channel group at 3.81 to 3.90 ns and the west one at
+3.78 ns (slow, placement parasitics), against 4.05 to 4.14 and 3.98 ns.
