@@ -23,16 +23,16 @@ adige_top,bench_interval_cycles,5.963
 adige_top,bench_latency_cycles,16
 adige_top,bench_load_end_ns,72350
 adige_top,bench_load_start_ns,27146
-adige_top,cell_area_um2,477367
+adige_top,cell_area_um2,476059
 adige_top,core_area_um2,9.14359e+06
 adige_top,die_area_um2,9.28267e+06
-adige_top,excepted_endpoints,852
+adige_top,excepted_endpoints,856
 adige_top,exceptions,20
-adige_top,hold_slack_ns,0.050503
+adige_top,hold_slack_ns,0.050815
 adige_top,max_delays_ns,120
 adige_top,period_ns,10
-adige_top,power_mw,22.6923
-adige_top,setup_slack_ns,-1.38752
+adige_top,power_mw,115.446
+adige_top,setup_slack_ns,0.127347
 adige_top,synth_cells,16143
-adige_top,timed_endpoints,40314
-adige_top,wire_length_um,2.86933e+06
+adige_top,timed_endpoints,40316
+adige_top,wire_length_um,2.64841e+06
