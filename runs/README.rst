@@ -68,6 +68,7 @@ grid-1   ``5c21824`` draft  top, strap-pin grid, global route       n/a      n/a
 supply-3 ``b845efe``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 supply-4 ``c29010c``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 top-9    ``88517f8``        top, ingress columns, global route      -0.32    n/a      +0.08     0        n/a    n/a                   ``top_closure.rst``
+top-10   ``12d3716``        top, eco2, SIGNOFF PASS (30 checks)     +0.127   0.00     +0.051    0        0      476,059 (24,209)      ``top_closure.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -100,7 +101,13 @@ and the top's on eco2 of eco-19 (``signoff run signoff/adige_top.toml -j 8
     SIGNOFF FAIL adige_top (not signed off): 25 passed; failed: antenna, drc, slack, clocks, levels
 
 (``route_outline.rst``; levels passed on its own once the partition's run
-had ended). ``route_top.png`` shows that top (partitions green,
+had ended). The top of top-10, with the ingress columns, the channel clock
+groups and the slotted supply grid (``signoff run signoff/adige_top.toml
+-j 8 --record``, checkout at ``d1a2e48``), ended::
+
+    SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+(``top_closure.rst``). ``route_top.png`` shows that top (partitions green,
 segment macros blue, supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

@@ -92,6 +92,38 @@ from +0.112 ns. The grid step reported::
     1147.90 2195.06 3253.46 4324.32 um, 11094 via arrays, 10 margin
     bridges, 4 channel bars, five taps per rail
 
+``signoff run signoff/adige_top.toml -j 8 --record`` on its eco2 (checkout
+at ``d1a2e48``; the files that build the layout are those of ``12d3716``)
+ended::
+
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  drc          3 of 3 items passed, 7255 s
+    figures: ... cell_area_um2=4.7606e+05 wire_length_um=2.6484e+06
+      power_mw=115.45 setup_slack_ns=0.12735 hold_slack_ns=0.050815 ...
+    SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The port skew is at most 0.495 ns (0.278 ns at ``clk`` in func), the
+clock slew 79 ps, and the DRC has no marker in any deck, Slt.c.TM2 and
+TopVia2 included. The power figure counts each partition with the 23.23 mW
+of its own run this time (eco-19's 22.7 mW counted the top's cells alone,
+since the partition's folder was being rewritten during that run).
+
+================================= ================ ================
+figure                            eco-19           top-10
+================================= ================ ================
+setup, sign-off (ns)              -1.388           +0.127
+hold, sign-off (ns)               +0.051           +0.051
+port skew, sign-off (ns)          1.206            0.495
+DRC markers                       26               0
+antenna nets, sign-off            3                0
+BIST IR drop, VDD / VSS (%)       1.488 / 0.977    0.632 / 0.599
+skew over the hierarchy, slow     1.685            0.810
+cell area (um2), cells            477,367 (24,271) 476,059 (24,209)
+signal wire (um)                  2,869,327        2,648,410
+================================= ================ ================
+
 Our own checks on its eco2 (``make measure-physical measure-timing
 netlist-checks`` in the run's checkout):
 

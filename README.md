@@ -12,34 +12,36 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Both levels are rebuilt at the outline that the locked limits now give
-(partition 1609.44 x 1028.16 um, top 4324.32 x 2146.62 um), on the kit's own
-cell Liberty (release 0.1.4) at every corner, with the supply entering the
-top through five TopMetal2 taps per rail as the specification has it
-(`runs/route_outline.rst`). The partition reaches 51.1% utilisation with a
-floorplan drawn from its data flow (`runs/partition_floorplan.rst`) and is
-closed by one ECO round on sign-off's parasitics.
+Both levels are built at the outline of the locked limits (partition
+1609.44 x 1028.16 um, top 4324.32 x 2146.62 um), on the kit's own cell
+Liberty (release 0.1.4) at every corner, with the supply entering the top
+through five TopMetal2 taps per rail as the specification has it. The
+partition reaches 51.1% utilisation with a floorplan drawn from its data
+flow (`runs/partition_floorplan.rst`), and each level is closed by ECO
+rounds on sign-off's parasitics.
 
-- The partition `adige_part` (eco1 layout, RTL of `209af8a`) ends its whole
-  `signoff run` with **SIGNOFF PASS** (29 checks, run with `--record` on
-  `5c21824`): setup +0.015 ns and hold +0.033 ns over every mode and corner
-  on the 0.1.4 Liberty, DRC, LVS and antennas clean.
-- The top `adige_top` (eco2 layout) is **not signed off**. Its whole
-  sign-off run fails setup by 1.39 ns on the `ev_in_valid` input path into
-  the ingress (func and bist, slow corner), the port skew of one merge
-  register (1.21 ns against 1.2 in shift and 0.6 in capture) and the antenna
-  rule on three `ev_in_data` nets at hold buffers, and its DRC finds the
-  wide TopMetal2 of the supply taps without slits and eight misdrawn
-  TopVia2 cuts. Our own BIST IR check misses on the five-tap grid (1.49% on
-  VDD against 0.8%), and flat timing shows the same setup miss.
+- The partition `adige_part` (eco1, RTL of `209af8a`) ends its whole
+  `signoff run` with **SIGNOFF PASS** (29 checks, `--record` on `5c21824`):
+  setup +0.015 ns and hold +0.033 ns over every mode and corner, DRC, LVS
+  and antennas clean.
+- The top `adige_top` (eco2 of top-10, `runs/top_closure.rst`) ends its
+  whole `signoff run` with **SIGNOFF PASS** (30 checks, `--record` on
+  `d1a2e48`, layout of `12d3716`): setup +0.127 ns and hold +0.051 ns, DRC
+  clean on the slotted supply grid, LVS and antennas clean. Our own checks
+  pass on it but one: BIST IR drop 0.632% in the top, flat timing, chains,
+  scan shift, BIST through the TAP and the four-state reset all pass, and
+  the clock skew over the hierarchy read 0.810 ns late at the slow corner
+  against 0.8 ns, which `8c010be` addresses in the clock tree stage.
+- Open (`signoff/pending`): the kit's antenna deck without credit for small
+  diodes flags four gates inside each partition at 216 to 236 (220 may
+  stand), and the placed partition reads 46.9% in our floorplan check.
+- One `make signoff` from a clean checkout, on `4c96447` and later `e19937f`
+  (documents and recorded figures only), is under way; its result and the
+  release are not yet recorded. The `--release` runs of sign-off have not
+  been made.
 
-The top of the previous outline (eco2 of `f5d3d51`), which passed sign-off
-on the platform's older Liberty with every TopMetal2 strap a supply pin, is
-replaced. Every miss is listed in `signoff/pending`. The next work is the
-top's floorplan at the west mouth of the central channel, where the event
-inputs meet the ingress, slots in the supply's wide TopMetal2, and a second
-supply layer for the top over the partitions. The RTL is frozen at `209af8a`: later changes need a reason
-from a report, the review table or a failing test.
+The RTL is frozen at `209af8a`: later changes need a reason from a report,
+the review table or a failing test.
 
 ## Targets
 
@@ -48,28 +50,28 @@ from a report, the review table or a failing test.
 | event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
 | cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
 | partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | part-eco-1, `7bcb6fa` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 | eco-19, `5c21824` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-10, `12d3716` |
 | partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.015 ns (sign-off) | part-eco-1, `7bcb6fa` |
 | partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | part-eco-1, `7bcb6fa` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: four gates per partition at 216 to 236, **missed** (220 may stand) | part-eco-1, `7bcb6fa` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | -1.388 ns, `ev_in_valid` to `u_ingress/prescale[15]`, 29 endpoints in func and bist at slow, **missed** (sign-off); flat over both levels the same | eco-19, `5c21824` |
-| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off) | eco-19, `5c21824` |
-| top LVS, routing, DRC | none | LVS and routing clean; DRC 26 markers, **missed**: TopMetal2 wider than 30 um without slits at the ten taps (Slt.c.TM2), and eight TopVia2 cuts of the wrong width and spacing at x 99.6 um by the north edge (TV2.a, TV2.b) (sign-off) | eco-19, `5c21824` |
-| top antennas | none | three `ev_in_data` nets at hold buffers (ratios 529, 330, 214), **missed** (sign-off) | eco-19, `5c21824` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | eco-19, `5c21824` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 1.206 ns at `u_merge/near_valid[2]`, **missed** (sign-off) | eco-19, `5c21824` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | eco-19 and part-eco-1 |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.127 ns (sign-off); flat over both levels passes | top-10, `12d3716` |
+| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off) | top-10, `12d3716` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-10, `12d3716` |
+| top antennas | none | none (sign-off); strict antenna deck: the top's own gates at most 200.6 | top-10, `12d3716` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-10, `12d3716` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.495 ns at most (sign-off) | top-10, `12d3716` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-10, `12d3716` and part-eco-1 |
 | partition utilisation | 52% within two points | 51.12% after routing | part-eco-1, `7bcb6fa` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | eco-19, `5c21824` |
-| core-clock skew over the hierarchy | 0.8 ns | 1.494 early, 1.685 late at slow, 1.069 typical, **missed**; 0.742 fast; the outlier is `u_merge/near_valid[2]` (2.37 ns against 3.3 to 3.9) | eco-19, `5c21824` |
-| hold buffers | 10% of cell area | 1.40% over both levels (partition 1.82%, top 0.43%) | eco-19 and part-eco-1 |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-10, `12d3716` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.748 early, **0.810 late** at slow, missed; 0.437 typical, 0.299 fast; the late end is three channel flops of `u_control`, which `8c010be` balances at the slow corner | top-10, `12d3716` |
+| hold buffers | 10% of cell area | 1.43% over both levels (partition 1.82%, top 0.53%) | top-10, `12d3716` and part-eco-1 |
 | static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | part-eco-1, `7bcb6fa` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 1.488% (VDD) and 0.977% (VSS) at 1.25 x its 435.3 mW on five taps per rail, **missed** | eco-19, `5c21824` |
-| supply current density at taps, straps and vias | kit limits | within them (TopVia2 arrays at most 10%) | eco-19, `5c21824` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 shapes, 10 wider than 5 um | eco-19, `5c21824` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check holds clock pins to 150 ps at typical | eco-19, `5c21824` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, `a7c4a0b` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, eco-19 and part-eco-1 |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.632% (VDD) and 0.599% (VSS) at 1.25 x its 432.9 mW on five taps per rail | top-10, `12d3716` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-10, `12d3716` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-10, `12d3716` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 79 ps at most | top-10, `12d3716` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition, `a7c4a0b`), 99.3% and 99.3% (top, top-10) | sign-off |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-10, `12d3716` and part-eco-1 |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
