@@ -843,8 +843,8 @@ The sizes follow from the current and the kit's technology LEF (TopMetal2
 
 On the placed top of ``c29010c`` (supply-4 in ``runs/supply.rst``) the drop is
 7.02 mV on VDD and 6.69 mV on VSS at 1.25 times the power, within the share.
-It has not been measured after routing, which raised the drop by about a
-third on supply-2. TopMetal2 covers 67.8% of the die.
+On the routed top of top-10 (``runs/top_closure.rst``) it is 7.58 mV (0.632%)
+and 7.18 mV (0.599%) at 432.9 mW. TopMetal2 covers 67.8% of the die.
 
 Clock
 ~~~~~
@@ -942,7 +942,10 @@ load and routes the touched nets; round 2, on sign-off's parasitics of round
 of a capacitance or slew limit, since the nets that it routes again change.
 Both rounds keep every signal net within the fanout limit of 8, counting the
 antenna diodes, which are loads to the timer: a net over it after repair or
-after the antenna repair has its farthest loads moved to new buffers.
+after the antenna repair has its farthest loads moved to new buffers. Round 1
+also puts a diode beside every gate of a partition net or an input port's
+net that has none, since sign-off gives a port and a partition pin no
+antenna credit.
 
 Budgets
 -------

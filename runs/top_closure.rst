@@ -155,3 +155,50 @@ tree (FLW-0195), and routing added to that. ``8c010be`` balances the
 channel groups at the slow corner alone: on the same placement the tree
 stage then put the east channel group at 3.81 to 3.90 ns and the west one at
 3.78 ns (slow, placement parasitics), against 4.05 to 4.14 and 3.98 ns.
+
+top-11: one make signoff from a clean checkout
+----------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``4c96447`` with an empty build
+folder (8 threads), from synthesis of both levels. The partition and its
+views were built first. Its sign-off run then went on beside the top's flow,
+and our own checks beside the top's sign-off run. Before the top's sign-off
+run started, the clone was moved to ``e19937f``, whose changes since
+``4c96447`` are documents, the own checks' pending rows and the recorded
+figures of top-10 in ``runs/signoff.csv`` (which the top's record check
+compares against); no file that builds a layout changed.
+
+The partition came out as before: its views are equal byte for byte to
+those of pe-1 and its DEF and netlist equal to pe-1's eco1. The top's trunk
+script and tree stage reported::
+
+    [INFO FLW-0192] clk trunk: sinks 1355 east, 374 west, 1 east_wide,
+    44 east_gated, 4 east_channel in 2 runs of 5, 2 west_channel in 1 runs
+    of 4; 6 stages a leg, 3 a partition branch
+    [INFO FLW-0196] 37 delay stages balance the top against the partition views
+
+Global routing cleared its overflow in 7 extra rounds with no cell moved
+over 100 um by legalising, the flow's report on the routed top read
++0.27 ns, and the ECO rounds on sign-off's parasitics went from +0.286 ns
+(setup) and +0.001 ns (hold) to +0.225 and +0.050 ns. Round 1 removed 32
+rebuffers and put 69 diodes on partition and input port nets.
+
+The partition's sign-off run::
+
+    figures: ... setup_slack_ns=0.014803 hold_slack_ns=0.033342 ...
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Our own checks (steps of the same run):
+
+- clock skew over the hierarchy: 0.610 ns early and 0.655 ns late at slow,
+  0.424 ns at typical, 0.294 ns at fast, against 0.8, passes; the late end is
+  still ``u_control/bist_fail_seen[3]`` of the east channel group, at
+  4.10 ns (4.22 ns on top-10);
+- flat timing over both levels passes in every mode and corner; hold buffers
+  1.44% of the cell area (partition 1.82%, top 0.56%);
+- BIST IR drop at 1.25 times the power: top 7.73 mV (0.644%) on VDD and
+  7.26 mV (0.605%) on VSS at 432.8 mW, partition 0.393% and 0.578%, pass;
+  supply currents, TM2.bR, channels and utilisation (51.12%) pass;
+- chains 564 to 566 flops, the committed scan and TAP definitions match the
+  netlists, and scan shift, BIST through the TAP and the four-state reset
+  pass on the final netlists; every bad case fails as it should.
