@@ -45,9 +45,9 @@ register nearest the mean clock arrival at all three corners.
 A checker (``scripts/handoff/check_handoff.py``) fails unless every file
 exists, is not empty and names the level and every port of the netlist,
 unless every pin that an SDC names belongs to an instance of the netlist,
-and unless the GDS is the one in sign-off's report. On the present layouts both
-levels pass (74 ports of ``adige_part``, 325 of ``adige_top``), and six
-broken copies of a small case fail (``make own-checks-bad-cases``).
+and unless the GDS is the one in sign-off's report. In the ``make signoff`` run
+of release 1.0 (top-11) both levels pass (74 ports of ``adige_part``, 325
+of ``adige_top``), and six broken copies of a small case fail.
 
 Outline and pins
 ----------------
@@ -88,7 +88,7 @@ TopMetal2, which are its only supply pins, the two rails alternating along
 the north and south edges. Each tap is a TopMetal2 pin of 400 x 18 um at
 the die edge (77 um for the two at the west corners), from which slotted
 bars of the same rail run to a bus along the edge. On the final top layout
-(top-10 of ``runs/top_closure.rst``) the taps are:
+(top-11 of ``runs/top_closure.rst``, release 1.0) the taps are:
 
 ===== ====== ====== ============================================= ============
 rail  edge   count  x ranges (um)                                 height (um)
@@ -100,7 +100,7 @@ VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
 ===== ====== ====== ============================================= ============
 
 In BIST on all 18 macros at 1.25 times its power our own current check
-(``supply-em`` on top-10) gives the ten taps 14 to 162 mA on ``VDD`` and 9
+(``supply-em`` on top-11) gives the ten taps 14 to 162 mA on ``VDD`` and 9
 to 156 mA on ``VSS``, within the kit's current density at every tap, strap
 and via array (a 400 um tap takes 6.4 A).
 
@@ -108,10 +108,10 @@ The specification allows 2% static drop per rail at 1.25 times the heaviest
 workload's power. The block keeps 0.8% for the partitions and 0.8% for the
 top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 (4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
-On the final layouts our own IR run gives the top 432.9 mW in BIST. The
+On the final layouts our own IR run gives the top 432.8 mW in BIST. The
 drops inside the block at 1.25 times that power are 0.393% (``VDD``) and
-0.578% (``VSS``) in the partitions and 0.632% and 0.599% in the top
-(top-10), each within its share, 1.03% and 1.18% in all. In the sustained
+0.578% (``VSS``) in the partitions and 0.644% and 0.605% in the top
+(top-11), each within its share, 1.04% and 1.18% in all. In the sustained
 event run the sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes
@@ -271,14 +271,14 @@ Open items
 ----------
 
 The items below stand in ``signoff/pending`` with what they mean for the
-chip. The figures are from the final layouts (top-10 and partition eco1 of
+chip. The figures are from the final layouts (top-11 of
 ``runs/top_closure.rst``).
 
 - **Antennas inside the partitions.** The kit's antenna deck without credit
-  for diodes of 0.16 um2 or less flags four gates inside each partition at
-  ratios of 216 to 236 against 200, of which 220 may stand. Sign-off's
-  antenna check passes at both levels, and the top's own gates read at
-  most 200.6 in that deck. A chip-level antenna check on the flat GDS with
+  for diodes of 0.16 um2 or less reports eight gates of the partition at
+  ratios of 216 to 236 against 200, of which 220 may stand, all in
+  ``u_part2``'s area. Sign-off's antenna check passes at both levels, and
+  the top's own gates read at most 200.5 in that deck. A chip-level antenna check on the flat GDS with
   the same deck will report these gates inside the block.
 - **Placed utilisation of the partition.** Our floorplan check holds the
   placed partition to 52% within three points and reads 46.9%. The routed

@@ -69,6 +69,8 @@ supply-3 ``b845efe``        top, placed, BIST IR drop               n/a      n/a
 supply-4 ``c29010c``        top, placed, BIST IR drop               n/a      n/a      n/a       n/a      n/a    n/a                   ``supply.rst``
 top-9    ``88517f8``        top, ingress columns, global route      -0.32    n/a      +0.08     0        n/a    n/a                   ``top_closure.rst``
 top-10   ``12d3716``        top, eco2, SIGNOFF PASS (30 checks)     +0.127   0.00     +0.051    0        0      476,059 (24,209)      ``top_closure.rst``
+top-11   ``e19937f``        part, make signoff, SIGNOFF PASS        +0.015   0.00     +0.033    0        0      277,197 (21,384)      ``top_closure.rst``
+top-11   ``e19937f``        top, make signoff, SIGNOFF PASS         +0.324   0.00     +0.050    0        0      476,285 (24,232)      ``top_closure.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -107,7 +109,15 @@ groups and the slotted supply grid (``signoff run signoff/adige_top.toml
 
     SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-(``top_closure.rst``). ``route_top.png`` shows that top (partitions green,
-segment macros blue, supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
+(``top_closure.rst``). One ``make signoff`` from a clean checkout (top-11,
+design of ``e19937f``, release 1.0) ended with both levels signed off::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adige_top: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff: PASS
+
+and ``signoff run --release`` passed at both levels (``top_closure.rst``).
+``route_top.png`` shows that top (partitions green, segment macros blue,
+supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

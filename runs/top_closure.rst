@@ -146,8 +146,8 @@ netlist-checks`` in the run's checkout):
   were written again (``6664ea6``);
 - the strict antenna deck: the three ``ev_in_data`` gates of eco-19 are
   gone, the top's worst gates read 200.4 to 200.6 (three in the east strip,
-  under the 220 that may stand), and each partition keeps its four gates at
-  216 to 236.
+  under the 220 that may stand), and the deck reports eight gates of the
+  partition at 216 to 236, all in ``u_part2``'s area, as on eco-19.
 
 The channel groups had been balanced on the mean of their slow and fast
 offsets, which left them 0.11 to 0.13 ns late at the slow corner after the
@@ -202,3 +202,62 @@ Our own checks (steps of the same run):
 - chains 564 to 566 flops, the committed scan and TAP definitions match the
   netlists, and scan shift, BIST through the TAP and the four-state reset
   pass on the final netlists; every bad case fails as it should.
+
+The top's sign-off run of the same ``make signoff``::
+
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  drc          3 of 3 items passed, 6582 s
+    PASS  record       21 of 21 items passed
+    figures: ... cell_area_um2=4.7629e+05 wire_length_um=2.6453e+06
+      power_mw=115.43 setup_slack_ns=0.32437 hold_slack_ns=0.049974 ...
+    SIGNOFF PASS adige_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+and the hand-off step, the last::
+
+    handoff adige_part: PASS, 14 files, 74 ports in every view, GDS as sign-off read it
+    handoff adige_top: PASS, 14 files, 325 ports in every view, GDS as sign-off read it
+    handoff-bad: PASS, the good case passes and each of 6 broken copies fails
+    make signoff: PASS
+
+The run took 3 hours 10 minutes. Setup is better than top-10's (+0.324
+against +0.127 ns), since the channel groups' clocks now arrive with the
+rest at the slow corner; the port skew is 0.354 ns at most and the clock
+slew 78 ps.
+
+Release runs
+------------
+
+``signoff run signoff/adige_top.toml --release -j 6`` on the top of top-11
+(``--out build/signoff/top_release`` in the same build folder) ended::
+
+    SIGNOFF PASS adige_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the same figures. ``signoff run signoff/adige_part.toml --release -j 4``
+ran on the partition of pe-1 in the earlier build folder, whose DEF,
+netlist and views equal top-11's byte for byte, and ended::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A second ``--release`` run of the partition, in top-11's own build folder,
+had passed 26 of its checks when this record was written.
+
+The kit's antenna deck without credit for small diodes, run by hand on the
+top's final GDS, reports no gate of the top over 200.5 and eight gates of
+the partition at 216 to 236, all in ``u_part2``'s area, against 200, of
+which 220 may stand. That miss stays in ``signoff/pending``: a diode beside
+those gates needs the partition's ECO and a new sign-off of both levels.
+
+================================= ================ ================ ================
+figure                            eco-19           top-10           top-11
+================================= ================ ================ ================
+top setup, sign-off (ns)          -1.388           +0.127           +0.324
+top hold, sign-off (ns)           +0.051           +0.051           +0.050
+port skew, sign-off (ns)          1.206            0.495            0.354
+DRC markers, top                  26               0                0
+antenna nets, sign-off            3                0                0
+BIST IR drop, VDD / VSS (%)       1.488 / 0.977    0.632 / 0.599    0.644 / 0.605
+skew over the hierarchy, slow     1.685            0.810            0.655
+strict antenna deck, top's gates  533.9            200.6            200.5
+top cell area (um2)               477,367          476,059          476,285
+================================= ================ ================ ================

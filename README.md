@@ -12,6 +12,9 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
+Release 1.0 is the design of `e19937f`, on which one `make signoff` ran
+from a clean checkout with an empty build folder (top-11 in
+`runs/top_closure.rst`); the commit tagged `v1.0` adds that run's records.
 Both levels are built at the outline of the locked limits (partition
 1609.44 x 1028.16 um, top 4324.32 x 2146.62 um), on the kit's own cell
 Liberty (release 0.1.4) at every corner, with the supply entering the top
@@ -21,24 +24,26 @@ flow (`runs/partition_floorplan.rst`), and each level is closed by ECO
 rounds on sign-off's parasitics.
 
 - The partition `adige_part` (eco1, RTL of `209af8a`) ends its whole
-  `signoff run` with **SIGNOFF PASS** (29 checks, `--record` on `5c21824`):
-  setup +0.015 ns and hold +0.033 ns over every mode and corner, DRC, LVS
-  and antennas clean.
-- The top `adige_top` (eco2 of top-10, `runs/top_closure.rst`) ends its
-  whole `signoff run` with **SIGNOFF PASS** (30 checks, `--record` on
-  `d1a2e48`, layout of `12d3716`): setup +0.127 ns and hold +0.051 ns, DRC
-  clean on the slotted supply grid, LVS and antennas clean. Our own checks
-  pass on it but one: BIST IR drop 0.632% in the top, flat timing, chains,
-  scan shift, BIST through the TAP and the four-state reset all pass, and
-  the clock skew over the hierarchy read 0.810 ns late at the slow corner
-  against 0.8 ns, which `8c010be` addresses in the clock tree stage.
-- Open (`signoff/pending`): the kit's antenna deck without credit for small
-  diodes flags four gates inside each partition at 216 to 236 (220 may
-  stand), and the placed partition reads 46.9% in our floorplan check.
-- One `make signoff` from a clean checkout, on `4c96447` and later `e19937f`
-  (documents and recorded figures only), is under way; its result and the
-  release are not yet recorded. The `--release` runs of sign-off have not
-  been made.
+  `signoff run` with **SIGNOFF PASS** in that run (30 checks) and in a
+  `--release` run on the same layout of an earlier build (equal DEF,
+  netlist and views): setup +0.015 ns and hold +0.033 ns over every mode
+  and corner, DRC, LVS and antennas clean.
+- The top `adige_top` (eco2) ends its whole `signoff run` with
+  **SIGNOFF PASS** in that run (31 checks) and in a `--release` run on
+  the same layout: setup +0.324 ns and hold +0.050 ns, DRC clean on the
+  slotted supply grid, LVS and antennas clean.
+- Every own check of `make signoff` passes on the final layouts: BIST IR
+  drop 0.644% (VDD) and 0.605% (VSS) in the top and 0.578% at most in the
+  partitions, clock skew over the hierarchy 0.655 ns at the slow corner,
+  flat timing, chains, scan shift, BIST through the TAP, the four-state
+  reset and the hand-off files, and the run ends `make signoff: PASS`.
+- Open (`signoff/pending`), outside `make signoff`: the kit's antenna deck
+  without credit for small diodes, run by hand on the top's final GDS,
+  flags eight gates of the partition at 216 to 236 against 200 (220 may
+  stand), all in `u_part2`'s area; sign-off's own antenna check passes at
+  both levels. Our floorplan check
+  reads the placed partition at 46.9% against 52% within three points,
+  while the routed partition reaches 51.12%.
 
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
 the review table or a failing test.
@@ -49,29 +54,29 @@ the review table or a failing test.
 |---|---|---|---|
 | event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
 | cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
-| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | part-eco-1, `7bcb6fa` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-10, `12d3716` |
-| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.015 ns (sign-off) | part-eco-1, `7bcb6fa` |
-| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | part-eco-1, `7bcb6fa` |
-| partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: four gates per partition at 216 to 236, **missed** (220 may stand) | part-eco-1, `7bcb6fa` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.127 ns (sign-off); flat over both levels passes | top-10, `12d3716` |
-| top hold, all modes and corners | 0 ns | +0.051 ns (sign-off) | top-10, `12d3716` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-10, `12d3716` |
-| top antennas | none | none (sign-off); strict antenna deck: the top's own gates at most 200.6 | top-10, `12d3716` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-10, `12d3716` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.495 ns at most (sign-off) | top-10, `12d3716` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-10, `12d3716` and part-eco-1 |
-| partition utilisation | 52% within two points | 51.12% after routing | part-eco-1, `7bcb6fa` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-10, `12d3716` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.748 early, **0.810 late** at slow, missed; 0.437 typical, 0.299 fast; the late end is three channel flops of `u_control`, which `8c010be` balances at the slow corner | top-10, `12d3716` |
-| hold buffers | 10% of cell area | 1.43% over both levels (partition 1.82%, top 0.53%) | top-10, `12d3716` and part-eco-1 |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | part-eco-1, `7bcb6fa` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.632% (VDD) and 0.599% (VSS) at 1.25 x its 432.9 mW on five taps per rail | top-10, `12d3716` |
-| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-10, `12d3716` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-10, `12d3716` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 79 ps at most | top-10, `12d3716` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition, `a7c4a0b`), 99.3% and 99.3% (top, top-10) | sign-off |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-10, `12d3716` and part-eco-1 |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | top-11, `e19937f` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-11, `e19937f` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.015 ns (sign-off) | top-11, `e19937f` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | top-11, `e19937f` |
+| partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: eight gates at 216 to 236, all in `u_part2`'s area, **missed** (220 may stand) | top-11, `e19937f` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.324 ns (sign-off); flat over both levels passes | top-11, `e19937f` |
+| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | top-11, `e19937f` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-11, `e19937f` |
+| top antennas | none | none (sign-off); strict antenna deck: the top's own gates at most 200.5 | top-11, `e19937f` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-11, `e19937f` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.354 ns at most (sign-off) | top-11, `e19937f` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-11, `e19937f` |
+| partition utilisation | 52% within two points | 51.12% after routing | top-11, `e19937f` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-11, `e19937f` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.655 late at slow, 0.424 typical, 0.294 fast (0.810 late at slow on top-10, before the channel groups were balanced at the slow corner) | top-11, `e19937f` |
+| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | top-11, `e19937f` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | top-11, `e19937f` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | top-11, `e19937f` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-11, `e19937f` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-11, `e19937f` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | top-11, `e19937f` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, top-11, `e19937f` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-11, `e19937f` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
