@@ -239,8 +239,10 @@ netlist and views equal top-11's byte for byte, and ended::
 
     SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-A second ``--release`` run of the partition, in top-11's own build folder,
-had passed 26 of its checks when this record was written.
+A second ``--release`` run of the partition, in top-11's own build folder
+(``-j 4``), ended the same::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The kit's antenna deck without credit for small diodes, run by hand on the
 top's final GDS, reports no gate of the top over 200.5 and eight gates of

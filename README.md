@@ -25,9 +25,8 @@ rounds on sign-off's parasitics.
 
 - The partition `adige_part` (eco1, RTL of `209af8a`) ends its whole
   `signoff run` with **SIGNOFF PASS** in that run (30 checks) and in a
-  `--release` run on the same layout of an earlier build (equal DEF,
-  netlist and views): setup +0.015 ns and hold +0.033 ns over every mode
-  and corner, DRC, LVS and antennas clean.
+  `--release` run on the same layout: setup +0.015 ns and hold +0.033 ns
+  over every mode and corner, DRC, LVS and antennas clean.
 - The top `adige_top` (eco2) ends its whole `signoff run` with
   **SIGNOFF PASS** in that run (31 checks) and in a `--release` run on
   the same layout: setup +0.324 ns and hold +0.050 ns, DRC clean on the
