@@ -131,9 +131,9 @@ signed off.
   run` on each level, our own checks (`make netlist-checks measure-timing
   measure-physical`) and the hand-off, and names every failure at the end.
   The partition's sign-off run goes on beside the top's flow, and our own
-  checks beside the top's sign-off run, so it takes about four hours on
-  this machine. It has not yet been run end to end at this outline: its
-  steps were run one at a time (`runs/top_closure.rst`).
+  checks beside the top's sign-off run. From a clean checkout it took
+  3 hours 10 minutes on this machine and ended `make signoff: PASS`
+  (top-11 in `runs/top_closure.rst`).
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
