@@ -5,7 +5,8 @@
 # limits that the flow's repairs did not see (a clock gate's enable 280 um
 # from its nor4 driver read 2.599 ns against 2.507 in the 266-row
 # partition). Each driver of a net within ECO_LIMIT_MARGIN of a slew or
-# capacitance limit takes a larger drive, the touched nets are routed again,
+# capacitance limit takes a larger drive, and each bank pin of a net that
+# reaches two banks gets an antenna diode. The touched nets are routed again,
 # and the result is filled and written as 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
@@ -41,6 +42,60 @@ dict for {inst driver} [violators $::env(ECO_LIMIT_MARGIN)] {
 }
 utl::info FLW 403 "ECO: $resized drivers near a slew or capacitance limit changed"
 eco_report "after repair, before legalising"
+
+# DIODES BESIDE THE BANKS' SHARED PINS
+# The BIST address and controls of two banks that face each other across the
+# strip share one net, which the router lays as a straight Metal4 run of
+# about 330 um from one bank's pin to the other's and joins to its driver on
+# Metal5. The kit's antenna deck without credit for small diodes adds that
+# run to the gates inside both banks before the driver is joined: eight such
+# gates read 216 to 236 against 200 (top-11). Each bank pin of a net that
+# reaches two banks gets a diode just outside the bank's halo, below its
+# pin, placed before legalising.
+proc bank_pair_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round(($::env(BANK_HALO) + 0.5) * $dbu)}]
+  set height [$master getHeight]
+  set serial 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set pins {}
+    set banks {}
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } elseif {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+        lappend pins $iterm
+        lappend banks [$inst getName]
+      }
+    }
+    if {$diodes || [llength [lsort -unique $banks]] < 2} continue
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        utl::error FLW 406 "no shape for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set box [[$iterm getInst] getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $gap - $height}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      set diode [odb::dbInst_create $block $master "eco_bank_diode_[incr serial]"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      utl::info FLW 407 "ECO: [$diode getName] on [$net getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  utl::info FLW 408 "ECO: $serial diodes beside bank pins of nets that reach two banks"
+  return $serial
+}
+bank_pair_diodes
 
 # LEGALISING AND ROUTING
 detailed_placement
