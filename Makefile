@@ -93,7 +93,7 @@ handoff:
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
 	$(MAKE) -f tb/netlist/netlist.mk check-chains-bad
-	$(MAKE) -f scripts/measure/physical.mk utilisation-bad channels-bad tm2-spacing-bad
+	$(MAKE) -f scripts/measure/physical.mk utilisation-bad channels-bad tm2-spacing-bad antenna-strict-bad
 	$(MAKE) -f scripts/handoff/handoff.mk handoff-bad
 
 # SIGN-OFF

@@ -27,12 +27,16 @@ IR_TOP_DB ?= $(PHYSICAL_TOP)/6_final.odb
 IR_TOP_SDC ?= $(PHYSICAL_TOP)/6_final.sdc
 IR_TOP_SPEF ?= $(PHYSICAL_TOP)/6_final.spef
 IR_PART_VIEW ?= $(PHYSICAL_ROOT)/build/flow/adige_part/views/adige_part_typ.lib
+ANTENNA_GDS ?= $(PHYSICAL_TOP)/6_final.gds
+ANTENNA_TOP ?= adige_top
+ANTENNA_THREADS ?= 4
+ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: physical utilisation utilisation-bad channels channels-bad tm2-spacing tm2-spacing-db tm2-spacing-bad \
-        ir-second ir-second-bad supply-em supply-em-bad physical-bad
+        ir-second ir-second-bad supply-em supply-em-bad antenna-strict antenna-strict-bad physical-bad
 
-physical: utilisation channels tm2-spacing ir-second supply-em
-physical-bad: utilisation-bad channels-bad tm2-spacing-bad ir-second-bad supply-em-bad
+physical: utilisation channels tm2-spacing ir-second supply-em antenna-strict
+physical-bad: utilisation-bad channels-bad tm2-spacing-bad ir-second-bad supply-em-bad antenna-strict-bad
 
 $(PHYSICAL_BUILD):
 	mkdir -p $@
@@ -155,3 +159,42 @@ supply-em-bad: supply-em
 	  $(PHYSICAL_OPENROAD) scripts/measure/supply_em.tcl > $(PHYSICAL_BUILD)/supply_em_bad.log
 	grep "^supply-em: FAIL, .* [1-9][0-9]* over" $(PHYSICAL_BUILD)/supply_em_bad.log
 	@echo "supply-em bad case: FAILS as it should"
+
+# STRICT ANTENNA RATIOS
+# The kit's antenna deck credits any diffusion on a net, however small and
+# however high the metal that joins it. A copy without that credit reads the
+# top's final GDS, the partition's cells included (markers name the cell and
+# its own coordinates). About 20 minutes at four threads.
+# The deck is written afresh for each run, from the kit's present deck.
+ANTENNA_DECK = $(PHYSICAL_BUILD)/antenna_strict.drc
+antenna_deck = $(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/antenna_strict.py deck \
+  $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_DECK) --rules $(ANTENNA_KIT_DECKS)
+
+antenna-strict: | $(PHYSICAL_BUILD)
+	$(antenna_deck)
+	rm -f $(PHYSICAL_BUILD)/antenna_strict.lyrdb
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) -rd threads=$(ANTENNA_THREADS) \
+	  -rd report=$(PHYSICAL_BUILD)/antenna_strict.lyrdb > $(PHYSICAL_BUILD)/antenna_strict.log 2>&1 \
+	  || { tail -5 $(PHYSICAL_BUILD)/antenna_strict.log; echo "antenna-strict: FAIL, the deck stopped"; exit 1; }
+	$(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/antenna_strict.py judge $(PHYSICAL_BUILD)/antenna_strict.lyrdb \
+	  --label $(ANTENNA_TOP)
+
+# A gate at 208 within the allowance and one protected by a diode pass; a
+# gate at 383 without a diode fails.
+antenna-strict-bad: | $(PHYSICAL_BUILD)
+	$(antenna_deck)
+	$(PHYSICAL_PYTHON) $(PHYSICAL_CASES)/antenna_gates.py $(PHYSICAL_BUILD)/antenna_cases
+	for case in good bad; do \
+	  rm -f $(PHYSICAL_BUILD)/antenna_cases/$$case.lyrdb; \
+	  klayout -b -r $(ANTENNA_DECK) -rd input=$(PHYSICAL_BUILD)/antenna_cases/antenna_$$case.gds -rd topcell=antenna_$$case \
+	    -rd threads=2 -rd report=$(PHYSICAL_BUILD)/antenna_cases/$$case.lyrdb \
+	    > $(PHYSICAL_BUILD)/antenna_cases/$$case.log 2>&1 || { echo "the deck stopped on the $$case case"; exit 1; }; \
+	done
+	$(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/antenna_strict.py judge \
+	  $(PHYSICAL_BUILD)/antenna_cases/good.lyrdb --label antenna_good
+	! $(PHYSICAL_PYTHON) $(PHYSICAL_ROOT)/scripts/measure/antenna_strict.py judge \
+	  $(PHYSICAL_BUILD)/antenna_cases/bad.lyrdb --label antenna_bad > $(PHYSICAL_BUILD)/antenna_cases/bad.verdict
+	grep "^antenna-strict: FAIL, antenna_bad: 1 gate polygons over 200 (worst 382.6)" \
+	  $(PHYSICAL_BUILD)/antenna_cases/bad.verdict
+	@echo "antenna-strict bad case: FAILS as it should"
+
