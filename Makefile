@@ -102,7 +102,8 @@ own-checks-bad-cases:
 # files. The partition's run goes on beside the top's flow, the top's run
 # starts once the partition's has ended (its levels check reads that run),
 # and our own checks go on beside the top's run; the hand-off files take
-# both runs' parasitics. Each step leaves its exit status in
+# both runs' parasitics. Each level's run writes its figures to
+# runs/signoff.csv (--record). Each step leaves its exit status in
 # build/steps/, so a failing step does not stop the rest, and the summary
 # names every failure.
 OWN_CHECKS = netlist-checks measure-timing measure-physical
@@ -111,12 +112,12 @@ SIGNOFF_STEPS = $(STEPS)/adige_part $(STEPS)/adige_top $(addprefix $(STEPS)/,$(O
 
 $(STEPS)/adige_part: part-final part-views
 	@mkdir -p $(STEPS)
-	$(SIGNOFF) signoff/adige_part.toml -j 8 --out $(BUILD)/signoff/adige_part > $(BUILD)/signoff_adige_part.log 2>&1; \
+	$(SIGNOFF) signoff/adige_part.toml -j 8 --record --out $(BUILD)/signoff/adige_part > $(BUILD)/signoff_adige_part.log 2>&1; \
 	  echo $$? > $@
 
 $(STEPS)/adige_top: top-eco $(STEPS)/adige_part
 	@mkdir -p $(STEPS)
-	$(SIGNOFF) signoff/adige_top.toml -j 8 --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
+	$(SIGNOFF) signoff/adige_top.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
 	  echo $$? > $@
 
 $(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
