@@ -88,7 +88,7 @@ TopMetal2, which are its only supply pins, the two rails alternating along
 the north and south edges. Each tap is a TopMetal2 pin of 400 x 18 um at
 the die edge (77 um for the two at the west corners), from which slotted
 bars of the same rail run to a bus along the edge. On the final top layout
-(top-11 of ``runs/top_closure.rst``, release 1.0) the taps are:
+(top-12 of ``runs/top_closure.rst``, release 1.1) the taps are:
 
 ===== ====== ====== ============================================= ============
 rail  edge   count  x ranges (um)                                 height (um)
@@ -100,7 +100,7 @@ VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
 ===== ====== ====== ============================================= ============
 
 In BIST on all 18 macros at 1.25 times its power our own current check
-(``supply-em`` on top-11) gives the ten taps 14 to 162 mA on ``VDD`` and 9
+(``supply-em`` on top-12) gives the ten taps 14 to 162 mA on ``VDD`` and 9
 to 156 mA on ``VSS``, within the kit's current density at every tap, strap
 and via array (a 400 um tap takes 6.4 A).
 
@@ -111,7 +111,7 @@ top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 On the final layouts our own IR run gives the top 432.8 mW in BIST. The
 drops inside the block at 1.25 times that power are 0.393% (``VDD``) and
 0.578% (``VSS``) in the partitions and 0.644% and 0.605% in the top
-(top-11), each within its share, 1.04% and 1.18% in all. In the sustained
+(top-12), each within its share, 1.04% and 1.18% in all. In the sustained
 event run the sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes
@@ -270,17 +270,17 @@ too long, two status bits swapped).
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with what they mean for the
-chip. The figures are from the final layouts (top-11 of
+The item below stands in ``signoff/pending`` with what it means for the
+chip. The figures are from the final layouts (top-12 of
 ``runs/top_closure.rst``).
 
-- **Antennas inside the partitions.** The kit's antenna deck without credit
-  for diodes of 0.16 um2 or less reports eight gates of the partition at
-  ratios of 216 to 236 against 200, of which 220 may stand, all in
-  ``u_part2``'s area. Sign-off's antenna check passes at both levels, and
-  the top's own gates read at most 200.5 in that deck. A chip-level antenna check on the flat GDS with
-  the same deck will report these gates inside the block.
 - **Placed utilisation of the partition.** Our floorplan check holds the
   placed partition to 52% within three points and reads 46.9%. The routed
-  partition reaches 51.12%, within the target, so nothing follows for the
+  partition reaches 51.16%, within the target, so nothing follows for the
   chip.
+
+The kit's antenna deck without credit for diodes of 0.16 um2 or less, read
+on the block's final GDS by our own check ``antenna-strict`` (a step of
+``make signoff``), finds no gate of the partitions over 200 and three gates
+of the top at 200.4 to 200.5 (top-12), within the 220 that may stand. A
+chip-level run of the same deck can expect those three inside the block.

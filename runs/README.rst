@@ -71,6 +71,8 @@ top-9    ``88517f8``        top, ingress columns, global route      -0.32    n/a
 top-10   ``12d3716``        top, eco2, SIGNOFF PASS (30 checks)     +0.127   0.00     +0.051    0        0      476,059 (24,209)      ``top_closure.rst``
 top-11   ``e19937f``        part, make signoff, SIGNOFF PASS        +0.015   0.00     +0.033    0        0      277,197 (21,384)      ``top_closure.rst``
 top-11   ``e19937f``        top, make signoff, SIGNOFF PASS         +0.324   0.00     +0.050    0        0      476,285 (24,232)      ``top_closure.rst``
+top-12   ``20415a6``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``top_closure.rst``
+top-12   ``20415a6``        top, make signoff, SIGNOFF PASS         +0.324   0.00     +0.050    0        0      476,285 (24,232)      ``top_closure.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -117,6 +119,15 @@ design of ``e19937f``, release 1.0) ended with both levels signed off::
     make signoff: PASS
 
 and ``signoff run --release`` passed at both levels (``top_closure.rst``).
+With 32 antenna diodes beside the banks' shared BIST pins in the partition's
+ECO, one ``make signoff`` from a clean checkout of ``20415a6`` (top-12,
+release 1.1) ended::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    make signoff: PASS
+
+with our own strict antenna check passing (``top_closure.rst``).
 ``route_top.png`` shows that top (partitions green, segment macros blue,
 supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the

@@ -5,34 +5,34 @@ adige_part,bench_interval_cycles,5.963
 adige_part,bench_latency_cycles,16
 adige_part,bench_load_end_ns,72350
 adige_part,bench_load_start_ns,27146
-adige_part,cell_area_um2,277197
+adige_part,cell_area_um2,277371
 adige_part,core_area_um2,1.59799e+06
 adige_part,die_area_um2,1.65476e+06
 adige_part,excepted_endpoints,0
 adige_part,exceptions,6
-adige_part,hold_slack_ns,0.033342
+adige_part,hold_slack_ns,0.033203
 adige_part,period_ns,10
-adige_part,power_mw,23.2274
-adige_part,setup_slack_ns,0.014803
+adige_part,power_mw,23.2262
+adige_part,setup_slack_ns,0.016128
 adige_part,synth_cells,18709
 adige_part,timed_endpoints,13202
-adige_part,wire_length_um,1.31947e+06
+adige_part,wire_length_um,1.32019e+06
 adige_top,bench_bist_end_ns,325030
 adige_top,bench_bist_start_ns,210600
 adige_top,bench_interval_cycles,5.963
 adige_top,bench_latency_cycles,16
 adige_top,bench_load_end_ns,72350
 adige_top,bench_load_start_ns,27146
-adige_top,cell_area_um2,476059
+adige_top,cell_area_um2,476285
 adige_top,core_area_um2,9.14359e+06
 adige_top,die_area_um2,9.28267e+06
 adige_top,excepted_endpoints,856
 adige_top,exceptions,20
-adige_top,hold_slack_ns,0.050815
+adige_top,hold_slack_ns,0.049974
 adige_top,max_delays_ns,120
 adige_top,period_ns,10
-adige_top,power_mw,115.446
-adige_top,setup_slack_ns,0.127347
+adige_top,power_mw,115.428
+adige_top,setup_slack_ns,0.324368
 adige_top,synth_cells,16143
 adige_top,timed_endpoints,40316
-adige_top,wire_length_um,2.64841e+06
+adige_top,wire_length_um,2.64531e+06

@@ -201,7 +201,10 @@ Our own checks (steps of the same run):
   supply currents, TM2.bR, channels and utilisation (51.12%) pass;
 - chains 564 to 566 flops, the committed scan and TAP definitions match the
   netlists, and scan shift, BIST through the TAP and the four-state reset
-  pass on the final netlists; every bad case fails as it should.
+  pass on the final netlists; every bad case fails as it should. The hand-off
+step passed for both levels (74 and 325 ports in every view). The run took
+3 hours 13 minutes; for its last 80 minutes a ``--release`` run of the
+partition went on beside it.
 
 The top's sign-off run of the same ``make signoff``::
 
@@ -246,9 +249,9 @@ A second ``--release`` run of the partition, in top-11's own build folder
 
 The kit's antenna deck without credit for small diodes, run by hand on the
 top's final GDS, reports no gate of the top over 200.5 and eight gates of
-the partition at 216 to 236, all in ``u_part2``'s area, against 200, of
-which 220 may stand. That miss stays in ``signoff/pending``: a diode beside
-those gates needs the partition's ECO and a new sign-off of both levels.
+the partition at 216 to 236 against 200, of which 220 may stand (the record
+first placed them in ``u_part2``'s area; top-12 below finds them in every
+copy). That miss stayed in ``signoff/pending`` until top-12.
 
 ================================= ================ ================ ================
 figure                            eco-19           top-10           top-11
@@ -263,3 +266,85 @@ skew over the hierarchy, slow     1.685            0.810            0.655
 strict antenna deck, top's gates  533.9            200.6            200.5
 top cell area (um2)               477,367          476,059          476,285
 ================================= ================ ================ ================
+
+top-12: diodes beside the banks' shared pins
+--------------------------------------------
+
+**Cause.** Each marker of the strict deck carries the coordinates of the cell
+in which its gate lies. Top-11's eight partition gates are marked in cell
+``adige_part``, so their coordinates are the partition's own and they stand
+for all four copies; the note above read them as the top's, which put them
+in ``u_part2``'s area. The same deck on the partition's own GDS (eco1 of
+pe-1) reported the same eight gates. They lie inside the banks, 30 to 45 um
+from the edge that carries the pins. In the bank's own GDS, with the deck's
+limit lowered to 60, the same gates read 60.7 and 69.3, nearly all of it
+the bank's own Metal2. In the partition each gains 165 on Metal4: the BIST
+enable and address of two banks that face each other across the strip share
+one net, which the router laid as a straight Metal4 run of 332 um from one
+bank's pin to the other's and joined to its driver only on Metal5. In the
+column of ``u_bank1`` and ``u_bank3`` the two runs at x = 1204.3 and
+1208.2 um, y = 348.1 to 680.1 um, carry ``A_BIST_EN`` and
+``A_BIST_ADDR[0]``. Until Metal5, the deck adds such a run to the gates of
+both banks with no diffusion joined.
+
+**Fix** (``6c267d1``). The partition's ECO puts an ``sg13g2_antennanp``
+beside each bank pin of a net that reaches two banks, just outside the
+bank's halo and in line with the pin, before legalising. Of the 20 such nets
+(the BIST address, enables and strobes of the bank pairs), 16 got two
+diodes each, 32 in all; the other four already had a diode from the flow's
+antenna repair. The ECO rerouted 37 nets with no DRC marker and ended at
+setup +0.015 ns and hold +0.033 ns on sign-off's parasitics, as before. The
+partition's timing views changed by less than a picosecond, its LEF not at
+all.
+
+**Own check** (``385470a``). ``antenna-strict`` writes the strict deck from
+the kit's (failing if any of the three edits finds no match) and judges its
+markers on the top's final GDS, which holds the partition's cells: a gate
+over 220, a marker of another rule or a value that it cannot read fails. It
+is a step of ``measure-physical`` and so of ``make signoff``. On top-11's GDS
+it fails (12 gate polygons over 220); of its generated cases a gate at 207.6
+and one behind a 1 um2 diffusion pass, and one at 382.6 fails.
+
+**Runs.** The deck on the partition's GDS after the ECO (built from ``6c267d1``
+in a copy of top-11's build folder) reported no gate over 200. On that copy's
+top, after its ECO rounds, the check passed with six gate polygons (three of
+the top's own gates, in the east strip) at 200.4 to 200.5 and none of the
+partition. One ``make signoff`` then ran from a clean checkout of ``20415a6``
+with an empty build folder (top-12), with the same steps as top-11 and
+``--record`` on each level's sign-off run. The partition's flow, ECO and
+views equal those of the copy byte for byte. The run ended::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS adige_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    make signoff: PASS
+
+(``record`` is not applicable in a run that writes the record.) Partition:
+setup +0.016 ns, hold +0.033 ns, 21,416 cells and 277,371 um2 (32 diodes
+more than top-11). Top: setup +0.324 ns, hold +0.050 ns, port skew 0.354 ns
+at most, clock slew 78 ps, DRC clean (its check took 7,270 s); the top's
+netlist and DEF of every variant equal top-11's byte for byte, so only the
+partition's cells inside its GDS differ. Our own checks: flat timing passes in
+every mode and corner (worst setup +0.016 ns, worst hold +0.039 ns); skew
+over the hierarchy 0.610 ns early and 0.655 ns late at slow, 0.424 ns at
+typical, 0.294 ns at fast; hold buffers 1.44%; utilisation
+51.16%; channels 39.90 and 30.24 um; BIST IR drop 0.644% (VDD) and 0.605%
+(VSS) in the top, 0.393% and 0.578% in the partition; supply currents and TM2.bR pass; the strict
+antenna deck passes with six polygons of the top at 200.4 to 200.5; chains
+564 to 566 flops, scan shift, BIST through the TAP and the four-state reset
+pass on the final netlists; every bad case fails as it should. The hand-off
+step passed for both levels (74 and 325 ports in every view). The run took
+3 hours 13 minutes; for its last 80 minutes a ``--release`` run of the
+partition went on beside it.
+
+================================= ================ ================
+figure                            top-11           top-12
+================================= ================ ================
+strict antenna deck, partition    236.4 (8 gates)  none over 200
+strict antenna deck, top's gates  200.5            200.5
+partition setup / hold (ns)       +0.015 / +0.033  +0.016 / +0.033
+top setup / hold (ns)             +0.324 / +0.050  +0.324 / +0.050
+partition cells (um2)             21,384 (277,197) 21,416 (277,371)
+utilisation, routed partition     51.12%           51.16%
+skew over the hierarchy, slow     0.655            0.655
+================================= ================ ================
+

@@ -12,37 +12,40 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.0 is the design of `e19937f`, on which one `make signoff` ran
-from a clean checkout with an empty build folder (top-11 in
-`runs/top_closure.rst`); the commit tagged `v1.0` adds that run's records.
-Both levels are built at the outline of the locked limits (partition
-1609.44 x 1028.16 um, top 4324.32 x 2146.62 um), on the kit's own cell
-Liberty (release 0.1.4) at every corner, with the supply entering the top
-through five TopMetal2 taps per rail as the specification has it. The
-partition reaches 51.1% utilisation with a floorplan drawn from its data
-flow (`runs/partition_floorplan.rst`), and each level is closed by ECO
-rounds on sign-off's parasitics.
+Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+from a clean checkout with an empty build folder (top-12 in
+`runs/top_closure.rst`); the commit tagged `v1.1` adds that run's records.
+It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
+partition's ECO, beside the bank pins of the BIST nets that two banks share,
+and by our own strict antenna check in `make signoff`. Both levels are built
+at the outline of the locked limits (partition 1609.44 x 1028.16 um, top
+4324.32 x 2146.62 um), on the kit's own cell Liberty (release 0.1.4) at
+every corner, with the supply entering the top through five TopMetal2 taps
+per rail as the specification has it. The partition reaches 51.2%
+utilisation with a floorplan drawn from its data flow
+(`runs/partition_floorplan.rst`), and each level is closed by ECO rounds on
+sign-off's parasitics.
 
 - The partition `adige_part` (eco1, RTL of `209af8a`) ends its whole
-  `signoff run` with **SIGNOFF PASS** in that run (30 checks) and in a
-  `--release` run on the same layout: setup +0.015 ns and hold +0.033 ns
-  over every mode and corner, DRC, LVS and antennas clean.
+  `signoff run` with **SIGNOFF PASS** in that run (29 checks, and `record`
+  not applicable since the run writes it): setup +0.016 ns and hold
+  +0.033 ns over every mode and corner, DRC, LVS and antennas clean.
 - The top `adige_top` (eco2) ends its whole `signoff run` with
-  **SIGNOFF PASS** in that run (31 checks) and in a `--release` run on
-  the same layout: setup +0.324 ns and hold +0.050 ns, DRC clean on the
-  slotted supply grid, LVS and antennas clean.
-- Every own check of `make signoff` passes on the final layouts: BIST IR
-  drop 0.644% (VDD) and 0.605% (VSS) in the top and 0.578% at most in the
-  partitions, clock skew over the hierarchy 0.655 ns at the slow corner,
-  flat timing, chains, scan shift, BIST through the TAP, the four-state
-  reset and the hand-off files, and the run ends `make signoff: PASS`.
-- Open (`signoff/pending`), outside `make signoff`: the kit's antenna deck
-  without credit for small diodes, run by hand on the top's final GDS,
-  flags eight gates of the partition at 216 to 236 against 200 (220 may
-  stand), all in `u_part2`'s area; sign-off's own antenna check passes at
-  both levels. Our floorplan check
-  reads the placed partition at 46.9% against 52% within three points,
-  while the routed partition reaches 51.12%.
+  **SIGNOFF PASS** in that run (30 checks, and `record` not applicable):
+  setup +0.324 ns and hold +0.050 ns, DRC clean on the slotted supply grid,
+  LVS and antennas clean. Its own netlist and DEF equal release 1.0's, on
+  which a `--release` run passed; that run was not repeated for 1.1.
+- Every own check of `make signoff` passes on the final layouts: the kit's
+  antenna deck without credit for small diodes (no gate of the partition
+  over 200, three of the top at 200.4 to 200.5, within the 220 that may
+  stand), BIST IR drop 0.644% (VDD) and 0.605% (VSS) in the top and 0.578%
+  at most in the partitions, clock skew over the hierarchy 0.655 ns at the
+  slow corner, flat timing, chains, scan shift, BIST through the TAP, the
+  four-state reset and the hand-off files, and the run ends
+  `make signoff: PASS`.
+- Open (`signoff/pending`): our floorplan check reads the placed partition
+  at 46.9% against 52% within three points, while the routed partition
+  reaches 51.16%.
 
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
 the review table or a failing test.
@@ -53,29 +56,29 @@ the review table or a failing test.
 |---|---|---|---|
 | event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
 | cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
-| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | top-11, `e19937f` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-11, `e19937f` |
-| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.015 ns (sign-off) | top-11, `e19937f` |
-| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | top-11, `e19937f` |
-| partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck: eight gates at 216 to 236, all in `u_part2`'s area, **missed** (220 may stand) | top-11, `e19937f` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.324 ns (sign-off); flat over both levels passes | top-11, `e19937f` |
-| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | top-11, `e19937f` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-11, `e19937f` |
-| top antennas | none | none (sign-off); strict antenna deck: the top's own gates at most 200.5 | top-11, `e19937f` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-11, `e19937f` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.354 ns at most (sign-off) | top-11, `e19937f` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-11, `e19937f` |
-| partition utilisation | 52% within two points | 51.12% after routing | top-11, `e19937f` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-11, `e19937f` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.655 late at slow, 0.424 typical, 0.294 fast (0.810 late at slow on top-10, before the channel groups were balanced at the slow corner) | top-11, `e19937f` |
-| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | top-11, `e19937f` |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | top-11, `e19937f` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | top-11, `e19937f` |
-| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-11, `e19937f` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-11, `e19937f` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | top-11, `e19937f` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, top-11, `e19937f` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-11, `e19937f` |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | top-12, `20415a6` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-12, `20415a6` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | top-12, `20415a6` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | top-12, `20415a6` |
+| partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck (own check): no gate over 200 (eight at 216 to 236 on top-11) | top-12, `20415a6` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.324 ns (sign-off); flat over both levels passes | top-12, `20415a6` |
+| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | top-12, `20415a6` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-12, `20415a6` |
+| top antennas | none | none (sign-off); strict antenna deck (own check): three of the top's own gates at 200.4 to 200.5, within the 220 that may stand | top-12, `20415a6` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-12, `20415a6` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.354 ns at most (sign-off) | top-12, `20415a6` |
+| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-12, `20415a6` |
+| partition utilisation | 52% within two points | 51.16% after routing | top-12, `20415a6` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-12, `20415a6` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.655 late at slow, 0.424 typical, 0.294 fast | top-12, `20415a6` |
+| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | top-12, `20415a6` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | top-12, `20415a6` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | top-12, `20415a6` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-12, `20415a6` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-12, `20415a6` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | top-12, `20415a6` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, top-12, `20415a6` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-12, `20415a6` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
@@ -91,7 +94,7 @@ Figures of the whole sign-off runs of both levels are in
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
 | `constraints/` | one SDC per level for the modes func, shift, capture and bist |
 | `flow/` | ORFS configurations and hooks for both levels |
-| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop and supply currents; the layout picture |
+| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop, supply currents and the kit's antenna deck without credit for small diodes; the layout picture |
 | `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
 | `handoff/` | TAP definition and scan chains for integration, generated from the final netlists (`scripts/tap_registers.py`, `scripts/scan_chains.py`) |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -132,8 +135,8 @@ signed off.
   measure-physical`) and the hand-off, and names every failure at the end.
   The partition's sign-off run goes on beside the top's flow, and our own
   checks beside the top's sign-off run. From a clean checkout it took
-  3 hours 10 minutes on this machine and ended `make signoff: PASS`
-  (top-11 in `runs/top_closure.rst`).
+  3 hours 13 minutes on this machine and ended `make signoff: PASS`
+  (top-12 in `runs/top_closure.rst`).
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
