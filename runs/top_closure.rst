@@ -204,7 +204,16 @@ Our own checks (steps of the same run):
   pass on the final netlists; every bad case fails as it should. The hand-off
 step passed for both levels (74 and 325 ports in every view). The run took
 3 hours 13 minutes; for its last 80 minutes a ``--release`` run of the
-partition went on beside it.
+partition went on beside it. That run (``signoff run
+signoff/adige_part.toml --release -j 4 --out build/signoff/part_release`` in
+the same checkout and build folder, with the record that the partition's
+run had just written) ended::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's ``--release`` run was not repeated: the top's netlist and DEF are
+top-11's, whose ``--release`` run passed (above), and its GDS differs only
+by the partition's cells.
 
 The top's sign-off run of the same ``make signoff``::
 
@@ -334,7 +343,16 @@ antenna deck passes with six polygons of the top at 200.4 to 200.5; chains
 pass on the final netlists; every bad case fails as it should. The hand-off
 step passed for both levels (74 and 325 ports in every view). The run took
 3 hours 13 minutes; for its last 80 minutes a ``--release`` run of the
-partition went on beside it.
+partition went on beside it. That run (``signoff run
+signoff/adige_part.toml --release -j 4 --out build/signoff/part_release`` in
+the same checkout and build folder, with the record that the partition's
+run had just written) ended::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's ``--release`` run was not repeated: the top's netlist and DEF are
+top-11's, whose ``--release`` run passed (above), and its GDS differs only
+by the partition's cells.
 
 ================================= ================ ================
 figure                            top-11           top-12

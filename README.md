@@ -28,7 +28,8 @@ sign-off's parasitics.
 
 - The partition `adige_part` (eco1, RTL of `209af8a`) ends its whole
   `signoff run` with **SIGNOFF PASS** in that run (29 checks, and `record`
-  not applicable since the run writes it): setup +0.016 ns and hold
+  not applicable since the run writes it) and in a `--release` run on the
+  same layout (30 checks): setup +0.016 ns and hold
   +0.033 ns over every mode and corner, DRC, LVS and antennas clean.
 - The top `adige_top` (eco2) ends its whole `signoff run` with
   **SIGNOFF PASS** in that run (30 checks, and `record` not applicable):
