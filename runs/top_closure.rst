@@ -147,7 +147,8 @@ netlist-checks`` in the run's checkout):
 - the strict antenna deck: the three ``ev_in_data`` gates of eco-19 are
   gone, the top's worst gates read 200.4 to 200.6 (three in the east strip,
   under the 220 that may stand), and the deck reports eight gates of the
-  partition at 216 to 236, all in ``u_part2``'s area, as on eco-19.
+  partition at 216 to 236, all in ``u_part2``'s area, as on eco-19 (read as
+  the top's coordinates; top-12 below finds them in every copy).
 
 The channel groups had been balanced on the mean of their slow and fast
 offsets, which left them 0.11 to 0.13 ns late at the slow corner after the
