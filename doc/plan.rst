@@ -394,27 +394,42 @@ Reads and writes alternate on the two macros, and every fourth read turn
 belongs to the aging sweep. A visit reads one record and, when it has aged,
 writes the tile empty in the write turn that follows, so a pass over the 256
 records takes 256 x 8 = 2,048 cycles (20.5 us). At a 1 us tick that is 21
-ticks, against the 8,192 after which a 13-bit age wraps. A record is therefore found aged long before its age can
-wrap, provided that ``SEG_AGE`` plus one aging pass and one correction (64
-ticks at SLICE 2) stays below 8,192. At a 1 us tick and SLICE 2 that allows
-``SEG_AGE`` up to about 8,000.
+ticks, against the 8,192 after which a 13-bit age wraps. A record is therefore
+found aged long before its age can wrap, provided that ``SEG_AGE`` plus one
+aging pass and one correction (64 ticks at SLICE 2) stays below 8,192. At a
+1 us tick and SLICE 2 that allows ``SEG_AGE`` up to about 8,000.
 
 The segment time is ``T``, held behind every corner not yet applied. Since no
-later corner has an earlier effective time, a
-record that the sweep finds aged would also be found aged by any later corner
-of its tile. The released
-content is the same either way and depends only on the stream and the
-registers.
+later corner has an earlier effective time, a record that the sweep finds aged
+would also be found aged by any later corner of its tile. The released content
+is the same either way and depends only on the stream and the registers.
 
-A release waits while ``seg_out`` is held. If the aging sweep waits that way
-with ``T`` still moving for longer than ``8,192 - SEG_AGE`` ticks, a record
-can pass its wrap unvisited and look young again (review R18). Aging is
-specified for holds of ``seg_out`` shorter than that.
+Every job reserves one of the two places in the release path when it is
+issued, since a read cannot be held once it has reached the macro. While
+``seg_out`` is held and both places are taken, corners and flush visits wait,
+but the sweep goes on without a place. A visit that then finds a record aged
+and at or above ``SEG_MIN`` marks it instead of releasing it. The mark is bit
+125 of the record, the lowest of the three spare bits, and a mark writes only
+that bit: ``mem_mark`` leaves the low macro idle and masks every lower bit of
+the high one. A marked record counts as aged whatever its age reads later, so
+the first visit or corner of its tile that holds a place releases it. A record
+below ``SEG_MIN`` is dropped as before, which needs no place. A record that has
+aged is therefore released once ``seg_out`` takes it, whatever the hold and
+however far ``T`` moves meanwhile (review R18).
+
+A mark is not forwarded to the job that reads the same record next, because
+the write register then holds only the mark bit. Such a job is a corner, whose
+effective time is no earlier than the sweep's, so it finds the record aged by
+its own age. Released words always carry the mark bit as zero.
+
+The change adds four flip-flops (``marking_issued``, ``marking_data``,
+``mem_mark`` and bit 125 of ``mem_din``) and was made to the released layout
+as a functional ECO.
 
 A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can
-change the fate of an aged record that the sweep has not reached yet. These
-registers are therefore written only while no record is held, after a flush
-(review R22).
+change the fate of an aged record that the sweep has not reached yet, and a
+record marked under the old setting stays aged. These registers are therefore
+written only while no record is held, after a flush (review R22).
 
 Capacity
 ~~~~~~~~

@@ -132,6 +132,7 @@ module adige_top
   logic        mem_ren;
   logic [7:0]  mem_addr;
   logic [127:0] mem_din;
+  logic         mem_mark;
   logic [127:0] mem_dout;
 
   // PARTITION PORTS
@@ -373,6 +374,7 @@ module adige_top
     .mem_ren       (mem_ren),
     .mem_addr      (mem_addr),
     .mem_din       (mem_din),
+    .mem_mark      (mem_mark),
     .mem_dout      (mem_dout),
     .seg_out_valid (seg_out_valid),
     .seg_out_data  (seg_out_data),
@@ -381,9 +383,11 @@ module adige_top
   );
 
   // SEGMENT MACROS
+  // An aging mark writes only bit 125 of the record: the low macro is left
+  // idle and the high one masks every bit below the mark.
   adige_sram_256x64 u_seg_lo (
     .clk       (clk),
-    .men       (mem_men),
+    .men       (mem_men & ~mem_mark),
     .wen       (mem_wen),
     .ren       (mem_ren),
     .addr      (mem_addr),
@@ -407,7 +411,7 @@ module adige_top
     .ren       (mem_ren),
     .addr      (mem_addr),
     .din       (mem_din[127:64]),
-    .bm        ({64{1'b1}}),
+    .bm        ({{3{1'b1}}, {61{~mem_mark}}}),
     .dout      (mem_dout[127:64]),
     .bist_en   (march_bist_en),
     .bist_men  (march_men),
