@@ -22,6 +22,7 @@ module adige_segment
   output logic         clearing,
   output logic         flushing,
   output logic         idle,
+  output logic         stalled,
 
   // MACRO FUNCTIONAL PORT
   output logic         mem_men,
@@ -216,6 +217,18 @@ module adige_segment
   end
 
   assign job_done_quiet = !read_turn && (job_data.kind != OP_NONE) && !release_now && !marking_data;
+
+  // STALL
+  // A corner that waits for a place holds the segment time at its own while
+  // the sweep goes on. The time base stops and takes no event meanwhile, so
+  // that no age can run past its wrap behind the waiting corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+    end else begin
+      stalled <= !corner_empty && !release_free;
+    end
+  end
 
   // FLUSH
   always_ff @(posedge clk or negedge rst_n) begin

@@ -126,6 +126,7 @@ module adige_top
   logic        seg_clearing;
   logic        seg_flushing;
   logic        seg_idle;
+  logic        segment_stalled;
   logic        clear_request;
   logic        mem_men;
   logic        mem_wen;
@@ -284,6 +285,7 @@ module adige_top
     .ev_in_data      (ev_in_data),
     .ev_in_ready     (ev_in_ready),
     .accept_enable   (accept_enable),
+    .segment_stalled (segment_stalled),
     .slice_applied   (slice_applied),
     .tick_applied    (tick_cycles),
     .force_break     (force_break),
@@ -369,6 +371,7 @@ module adige_top
     .clearing      (seg_clearing),
     .flushing      (seg_flushing),
     .idle          (seg_idle),
+    .stalled       (segment_stalled),
     .mem_men       (mem_men),
     .mem_wen       (mem_wen),
     .mem_ren       (mem_ren),
