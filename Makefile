@@ -64,12 +64,13 @@ x-reset:
 	@echo "x-reset without reset: FAILS as it should"
 
 # EARLY CONSTRAINT CHECKS
-# CI places only the partition, so the top's constraints are judged on its
-# synthesised netlist, built on the partition's placed views.
+# CI places only the partition, so the top's constraints are judged on the
+# synthesis of its RTL (the variant fixed), built on the partition's placed
+# views.
 early: part-early top-early
 
-top-early-synth: top-synth
-	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
+top-early-synth: top-fixed
+	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # OWN MEASUREMENTS
 # Each group keeps its own make file and runs as a sub-make, so that its
@@ -90,6 +91,27 @@ measure-physical:
 handoff:
 	$(MAKE) -f scripts/handoff/handoff.mk handoff handoff-bad
 
+# Release 1.1's partition (database, netlist, abstract and timing views)
+# and the top's start of the functional ECO (eco2: database, netlist and
+# DEF), rebuilt here from committed files, must equal the released ones.
+# runs/release-1.1.sha256 holds their checksums, written by
+# 'make release-sums' in release 1.1's build folder (run top-12).
+RELEASE_FILES = flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.odb \
+                flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.def \
+                flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.v \
+                $(addprefix flow/adige_part/views/,adige_part.lef adige_part_slow.lib adige_part_typ.lib adige_part_fast.lib) \
+                $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco2/,6_final.v 6_final.def 6_final.odb)
+
+.PHONY: release-sums check-release
+release-sums:
+	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(ROOT)/runs/release-1.1.sha256
+
+check-release:
+	cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-1.1.sha256
+	sed '1s/^./x/' $(ROOT)/runs/release-1.1.sha256 > $(BUILD)/release-1.1-bad.sha256
+	cd $(BUILD) && ! sha256sum -c --quiet release-1.1-bad.sha256
+	@echo "check-release: PASS, the partition and the ECO's start equal release 1.1's (a changed sum fails)"
+
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
 	$(MAKE) -f tb/netlist/netlist.mk check-chains-bad
@@ -108,7 +130,7 @@ own-checks-bad-cases:
 # names every failure.
 OWN_CHECKS = netlist-checks measure-timing measure-physical
 STEPS = $(BUILD)/steps
-SIGNOFF_STEPS = $(STEPS)/adige_part $(STEPS)/adige_top $(addprefix $(STEPS)/,$(OWN_CHECKS) handoff)
+SIGNOFF_STEPS = $(STEPS)/adige_part $(STEPS)/adige_top $(addprefix $(STEPS)/,$(OWN_CHECKS) handoff check-release)
 
 $(STEPS)/adige_part: part-final part-views
 	@mkdir -p $(STEPS)
@@ -123,6 +145,10 @@ $(STEPS)/adige_top: top-eco $(STEPS)/adige_part
 $(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 $* > $(BUILD)/$*.log 2>&1; echo $$? > $@
+
+$(STEPS)/check-release: top-release part-final part-views
+	@mkdir -p $(STEPS)
+	$(MAKE) --no-print-directory -j1 check-release > $(BUILD)/check-release.log 2>&1; echo $$? > $@
 
 $(STEPS)/handoff: $(STEPS)/adige_part $(STEPS)/adige_top
 	@mkdir -p $(STEPS)
@@ -139,7 +165,7 @@ signoff:
 	  tail -1 $(BUILD)/signoff_$$level.log; \
 	  [ "$$(cat $(STEPS)/$$level)" = 0 ] || failed="$$failed $$level"; \
 	done; \
-	for check in $(OWN_CHECKS) handoff; do \
+	for check in $(OWN_CHECKS) handoff check-release; do \
 	  grep -E ": (PASS|FAIL)" $(BUILD)/$$check.log | tail -20; \
 	  [ "$$(cat $(STEPS)/$$check)" = 0 ] || failed="$$failed $$check"; \
 	done; \

@@ -11,8 +11,12 @@ against the specification. Rows R26 to R31 come from a review of the changes
 for the locked outline (the 266-row partition with its data-flow floorplan,
 the ranking units' key registers, the top's outline and its supply through
 five taps per rail), by a reviewer who had no part in them. Rows R32 and
-R33 come from the top's sign-off run at the locked outline (eco-19). Where a fix is marked open, the block does not
-carry it yet and the plan states the limit of use instead.
+R33 come from the top's sign-off run at the locked outline (eco-19). Rows
+R34 to R38 come from a review of the change for R18, by a reviewer who was
+given the specification and the changed Aging section and had no part in
+the change, and R39 from a reading of that change. Where a fix is marked
+open, the block does not carry it yet and the plan states the limit of use
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +215,11 @@ carry it yet and the plan states the limit of use instead.
        8,191 unvisited and wraps to young, so it is not released, and a later
        corner of its tile is added to it.
      - medium
-     - Open. The plan specifies aging for holds of ``seg_out`` shorter than
-       8,192 - ``SEG_AGE`` ticks.
-     - none
+     - The sweep goes on without a release place during a hold and marks
+       the records that it finds aged (spare bit 125), and a marked record
+       stays aged. A corner that waits for a place stops the time base's
+       count and the event input (R34).
+     - test=aging_hold, the functional ECO (``eco_r18.rst``)
    * - R19
      - Counted from the port widths, the nets that cross from the west strip
        to the east strip are about 136, not 75. Routed through the central
@@ -379,3 +385,58 @@ carry it yet and the plan states the limit of use instead.
        trunk's crossing and buffer runs of our own along the channels,
        balanced like the other groups (``clock_trunk.tcl``).
      - top-10, sign-off clocks, clock skew over the hierarchy
+   * - R34
+     - ``SEG_AGE`` 2,048, ``SEG_MIN`` 2, ``T`` counting, input idle. Tile 0
+       gets two corners at ``T`` 1,100. ``seg_out`` is held and both release
+       places fill. A corner of another tile arrives at 2,200 and waits in
+       the corner queue, so the segment time stays at 2,200 while ``T`` runs
+       9,000 ticks. After the hold the segment time jumps to 11,200, tile 0
+       reads age 1,908 (modulo 8,192) and a new corner of tile 0 is added to
+       the 10,100-tick-old record.
+     - high
+     - A corner that waits for a place raises ``stalled``, which stops the
+       count and holds ``ev_in_ready`` low until the corner is applied.
+     - test=aging_wait
+   * - R35
+     - A record is marked under ``SEG_MIN`` 2 with count 2, and the host then
+       writes ``SEG_MIN`` 3 during the hold. The record is dropped, not
+       released.
+     - low
+     - ``SEG_MIN`` is checked again when a marked record leaves. The
+       interface gives the host rule of R22: both registers are written only
+       after a flush, before the next event.
+     - none
+   * - R36
+     - The plan said that the job reading a record right after its mark is a
+       corner. A flush can start at the same edge as an aging visit, so a
+       flush visit can follow a mark.
+     - low
+     - The flush visit releases the record whether marked or not, and its
+       full write lands after the mark. The plan now says so.
+     - none
+   * - R37
+     - The bench passed on the change without writing a single mark.
+     - low
+     - The case ``aging_hold`` holds ``seg_out`` while four records age, so
+       the sweep marks records during the hold.
+     - test=aging_hold
+   * - R38
+     - The plan said that the change was made as a functional ECO before any
+       such run existed.
+     - medium
+     - The statement names the run record of the ECO.
+     - ``eco_r18.rst``
+   * - R39
+     - ``ev_out`` is held with events in flight while the input is idle and
+       ``T`` counts. The segment time stays at the oldest event in flight, and
+       when the hold ends it jumps to ``T``. At ``SLICE`` 6 the sweep guard
+       breaks only 4,096 ticks past the held events, so with ``SEG_AGE`` above
+       about 4,100 a jump of 1,100 to 4,096 ticks can carry a record past its
+       wrap without a break, and a later corner of its tile is added to it.
+       Found by reading, not simulated.
+     - medium
+     - Open. The count would have to stop while ``ev_out`` is held, as it
+       does for a corner that waits for ``seg_out``, which changes the tags
+       of the held-output cases. The plan specifies aging for ``ev_out``
+       holds shorter than 8,192 - ``SEG_AGE`` ticks, as before.
+     - none

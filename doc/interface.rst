@@ -128,7 +128,10 @@ A record is released to ``seg_out`` in three cases:
   least ``SEG_MIN`` and empties all tiles.
 
 Released records queue behind a full ``seg_out``. No corner is ever lost: a
-full corner queue holds ``ev_out``, which in turn holds ``ev_in``. The content
+full corner queue holds ``ev_out``, which in turn holds ``ev_in``. When the
+release path is full and a corner waits for it, ``ev_in_ready`` stays low and
+``T`` does not count until ``seg_out`` takes a record. A record that has aged
+is released once ``seg_out`` takes it, however long ``seg_out`` is held. The content
 of every released record depends only on the event stream and the registers.
 The order in which aged and flushed records leave is free. Count releases leave
 in corner order.
@@ -167,6 +170,9 @@ ignored. Unused bits read zero. The arc bounds take effect for events accepted
 after the write. A write to ``SLICE`` that changes its value makes the next
 event a time break, so the stored surface is never read with two slices. A
 flush starts after every corner of the events returned so far has been applied.
+``SEG_AGE`` and ``SEG_MIN`` are written only while no record is held: after a
+flush, with no event sent since. Written otherwise, they can change whether a
+record that has already aged is released.
 
 Counters count at the port: ``EVENTS`` and ``CORNERS`` when ``ev_out`` takes a
 word, ``SEGMENTS`` when ``seg_out`` takes one.
@@ -211,8 +217,8 @@ Time base
 The top keeps the current time ``T``, 13 bits in sensor ticks. When
 ``TICK_CYCLES`` is not zero, ``T`` advances by one every ``TICK_CYCLES``
 cycles, except while an event waits at ``ev_in`` (valid high, not yet taken)
-or has been taken but not yet compared with ``T``, and while a time break is
-in progress. The count restarts whenever an event moves ``T``. ``T`` never
+or has been taken but not yet compared with ``T``, while a time break is in
+progress, and while a corner waits for ``seg_out`` (see Segment records). The count restarts whenever an event moves ``T``. ``T`` never
 steps back outside a time break.
 
 Each event is compared with ``T`` in sensor ticks, ``D = t - T`` taken as a

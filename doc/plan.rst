@@ -412,24 +412,41 @@ and at or above ``SEG_MIN`` marks it instead of releasing it. The mark is bit
 125 of the record, the lowest of the three spare bits, and a mark writes only
 that bit: ``mem_mark`` leaves the low macro idle and masks every lower bit of
 the high one. A marked record counts as aged whatever its age reads later, so
-the first visit or corner of its tile that holds a place releases it. A record
-below ``SEG_MIN`` is dropped as before, which needs no place. A record that has
-aged is therefore released once ``seg_out`` takes it, whatever the hold and
-however far ``T`` moves meanwhile (review R18).
+the first visit or corner of its tile that holds a place releases it, if its
+count still meets ``SEG_MIN`` then. A record below ``SEG_MIN`` is dropped as
+before, which needs no place.
+
+A corner that waits for a place holds the segment time at its own time. So
+that no age can pass its wrap behind it, the unit then raises ``stalled``,
+which stops the time base's free-running count and holds ``ev_in_ready`` low
+until the corner is applied. ``T`` therefore moves during a hold only while
+no corner waits, and then the segment time follows it and the sweep marks
+what ages. A record that has aged is released once ``seg_out`` takes it,
+whatever the hold and however far ``T`` moves meanwhile (review R18). A reset
+or BIST empties every record, marked or not, as before.
+
+A hold of ``ev_out`` keeps events in flight, and the segment time stays at the
+oldest of them while the count runs. The sweep guard breaks only 64 stored
+ticks past the held events, so aging is specified for holds of ``ev_out``
+shorter than 8,192 - ``SEG_AGE`` ticks (review R39, open).
 
 A mark is not forwarded to the job that reads the same record next, because
-the write register then holds only the mark bit. Such a job is a corner, whose
-effective time is no earlier than the sweep's, so it finds the record aged by
-its own age. Released words always carry the mark bit as zero.
+the write register then holds only the mark bit. That job reads the record
+before the mark lands. A corner there has an effective time no earlier than
+the sweep's, so it finds the record aged by its own age, and a flush visit
+releases it whether marked or not. Released words always carry the mark bit
+as zero.
 
-The change adds four flip-flops (``marking_issued``, ``marking_data``,
-``mem_mark`` and bit 125 of ``mem_din``) and was made to the released layout
-as a functional ECO.
+The change adds five flip-flops (``marking_issued``, ``marking_data``,
+``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It was made to release
+1.1's routed top as a functional ECO (``runs/eco_r18.rst``).
 
 A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can
-change the fate of an aged record that the sweep has not reached yet, and a
-record marked under the old setting stays aged. These registers are therefore
-written only while no record is held, after a flush (review R22).
+change the fate of an aged record that the sweep has not reached yet. A record
+marked under the old ``SEG_AGE`` stays aged, and one marked under a lower
+``SEG_MIN`` is dropped if it no longer meets the new one. These registers are
+therefore written only while no record is held, after a flush and before the
+next corner (review R22).
 
 Capacity
 ~~~~~~~~

@@ -24,17 +24,9 @@ PART_FINAL = $(FLOW_BUILD)/adige_part/results/ihp-sg13g2/adige_part/eco1
 TOP_RESULTS = $(call results,adige_top)
 PART_VIEWS = $(FLOW_BUILD)/adige_part/views
 
-# SRAM LIBERTY COPIES
-# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which
-# stops the resizer (RSZ-0169). The flow reads copies with 0.064 pF, the end
-# of the pin's own load table.
-SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
-              $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(FLOW_BUILD)/lib/$(macro)_$(corner).lib))
-
-$(FLOW_BUILD)/lib/%.lib: $(KIT)/lib/%.lib
-	mkdir -p $(dir $@)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
-	grep -q 'max_capacitance : 0.064' $@
+# SRAM VIEWS
+# The kit's own Liberty, LEF and GDS of both macros.
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # CONTENT STAMPS
 # A stage depends on a checksum of its committed inputs, not on their dates. The
@@ -70,7 +62,7 @@ STAMP_FILES_part-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl
 STAMP_FILES_part-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl $(ADIGE_ROOT)/flow/common/after_global_route.tcl
 STAMP_FILES_part-views = $(ADIGE_ROOT)/flow/adige_part/views.tcl
 
-$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.sum $(SRAM_LIBS)
+$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.sum
 	$(call orfs,adige_part) clean_synth synth
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(STAMPS)/part-floorplan.sum
@@ -133,7 +125,7 @@ $(PART_VIEWS)/views.done: $(if $(PART_ROUTED),$(PART_FINAL)/6_final.gds,$(PART_R
 	for entry in $(PART_VIEW_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  VIEW_CORNER=$$1 VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS)/new \
-	  VIEW_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$2.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
+	  VIEW_LIBS="$(CELL_LIBS)/sg13g2_stdcell_$$2.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$3.lib" \
 	  ADIGE_ROOT=$(ADIGE_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/adige_part/views.tcl || exit 1; \
 	done
@@ -148,7 +140,7 @@ $(addprefix $(PART_VIEWS)/,$(PART_VIEW_FILES)): $(PART_VIEWS)/views.done ;
 part-timing: $(PART_RESULTS)/3_place.odb
 	for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_part.sdc \
-	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
 	    > $(FLOW_BUILD)/adige_part/timing_$$mode.log || exit 1; \
 	  grep -A2 "^mode" $(FLOW_BUILD)/adige_part/timing_$$mode.log; \
@@ -181,8 +173,19 @@ check-floorplan-ci: part-ci
 	@echo "floorplan check: the bad case fails as it should"
 
 # TOP
+# The top's layout up to eco2 is release 1.1's, built from the RTL as
+# committed at RELEASE_COMMIT and read out of git. The functional ECO
+# (eco3, eco4) then takes it to the RTL in rtl/.
+RELEASE_COMMIT = 20415a6
+RELEASE_RTL = $(FLOW_BUILD)/release_rtl
 TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
+
+$(RELEASE_RTL)/$(RELEASE_COMMIT).done:
+	rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	git -C $(ADIGE_ROOT) archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	test -s $(RELEASE_RTL)/rtl/top/adige_segment.sv
+	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-early
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -193,7 +196,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
-STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
+STAMP_FILES_top-synth = $(TOP_SETTINGS)
 STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl supply.tcl)
 STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
 STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
@@ -202,8 +205,9 @@ STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
 STAMP_FILES_top-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl $(ADIGE_ROOT)/flow/common/after_global_route.tcl \
                       $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_global_route.tcl partition_antennas.tcl)
 
-$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(SRAM_LIBS) $(PART_VIEWS)/adige_part.lef
-	$(call orfs,adige_top) clean_synth synth
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(RELEASE_RTL)/$(RELEASE_COMMIT).done \
+                            $(PART_VIEWS)/adige_part.lef
+	$(call orfs,adige_top) TOP_RTL_ROOT=$(RELEASE_RTL) clean_synth synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorplan.sum
 	$(call orfs,adige_top) do-floorplan
@@ -231,8 +235,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_FINAL)/6_final.gds
 TOP_VARIANTS = $(FLOW_BUILD)/adige_top/results/ihp-sg13g2/adige_top
 STAMP_FILES_top-eco = $(ADIGE_ROOT)/flow/adige_top/eco.tcl $(ADIGE_ROOT)/flow/adige_top/clock_fanout.tcl \
                       $(ADIGE_ROOT)/flow/common/eco_procs.tcl
-.PHONY: top-eco
-top-eco: $(TOP_VARIANTS)/eco2/6_final.gds
+.PHONY: top-release
+top-release: $(TOP_VARIANTS)/eco2/6_final.gds
 
 # One round of each: sign-off's parasitics of the variant before it, the
 # round, and the flow's report and GDS. ECO_PORT_BUFFER stays empty: the
@@ -261,10 +265,73 @@ endef
 $(eval $(call eco_round,1,base))
 $(eval $(call eco_round,2,eco1))
 
+# FUNCTIONAL ECO
+# The fixed RTL is synthesised on its own (variant fixed, sign-off's
+# files.synth). scripts/eco/functional_patch.py compares that netlist with
+# eco2's and writes the patch, which eco_function.tcl puts into eco2 as eco3:
+# new cells in free sites, start cells locked, touched nets routed again.
+# Sign-off extracts eco3, and eco_timing.tcl repairs it on those parasitics
+# into eco4, the final layout, touching only the cells that eco3 added.
+TOP_FIXED = $(TOP_VARIANTS)/fixed
+STAMP_FILES_top-fixed = $(TOP_RTL) $(TOP_SETTINGS)
+STAMP_FILES_top-patch = $(ADIGE_ROOT)/scripts/eco/functional_patch.py
+STAMP_FILES_top-eco3 = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
+STAMP_FILES_top-eco4 = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
+ECO_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_BLOCK_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
+
+.PHONY: top-fixed top-eco
+top-fixed: $(TOP_FIXED)/1_synth.odb
+top-eco: $(TOP_VARIANTS)/eco4/6_final.gds
+
+$(TOP_FIXED)/1_synth.odb: $(STAMPS)/top-fixed.sum $(PART_VIEWS)/adige_part.lef
+	$(call orfs,adige_top) FLOW_VARIANT=fixed clean_synth synth
+
+# The patch is proved equal to the new synthesis on every sink that it
+# reaches and every sink of the changed modules; the same run with one moved
+# pin left out must fail its proof.
+PATCH_ARGS = --old $(TOP_VARIANTS)/eco2/6_final.v --old-def $(TOP_VARIANTS)/eco2/6_final.def \
+             --new $(TOP_FIXED)/1_2_yosys.v --liberty $(ECO_LIBS) --lib-blocks $(ECO_BLOCK_LIBS) --top adige_top \
+             --prefix eco3
+
+$(TOP_VARIANTS)/eco3/patch.tcl: $(TOP_VARIANTS)/eco2/6_final.gds $(TOP_FIXED)/1_synth.odb $(STAMPS)/top-patch.sum
+	mkdir -p $(@D)/spoiled
+	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $(PATCH_ARGS) --tcl $@.new --report $(@D)/patch.txt
+	! python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $(PATCH_ARGS) --spoil --tcl $(@D)/spoiled/patch.tcl \
+	  --report $(@D)/spoiled/patch.txt 2> $(@D)/spoiled/error.txt
+	grep -q "counterexample, as it should" $(@D)/spoiled/error.txt
+	@echo "functional patch: proved, and the spoiled patch fails its proof"
+	mv $@.new $@
+
+$(TOP_VARIANTS)/eco3/6_1_fill.odb: $(TOP_VARIANTS)/eco3/patch.tcl $(STAMPS)/top-eco3.sum
+	$(call orfs,adige_top) FLOW_VARIANT=eco3 RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_function.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../eco2/6_final.odb ECO_START_SDC=../eco2/6_1_fill.sdc \
+	  ECO_PATCH_TCL=$(TOP_VARIANTS)/eco3/patch.tcl run
+	test -s $@
+
+$(TOP_VARIANTS)/eco3/6_final.gds: $(TOP_VARIANTS)/eco3/6_1_fill.odb $(PART_FINAL)/6_final.gds
+	$(call orfs,adige_top) FLOW_VARIANT=eco3 do-6_report do-gds
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+
+$(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/eco3/6_final.gds
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=eco3 --only parasitics --out build/signoff/top_rc_eco3
+	test -s $@ && test -s $(@D)/fast_1p32V_m40C.spef
+
+$(TOP_VARIANTS)/eco4/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics/slow_1p08V_125C.spef \
+                                   $(STAMPS)/top-eco4.sum
+	$(call orfs,adige_top) FLOW_VARIANT=eco4 RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../eco3/6_final.odb ECO_START_SDC=../eco3/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics ECO_NEW_CELLS=$(TOP_VARIANTS)/eco3/eco_cells.txt run
+	test -s $@
+
+$(TOP_VARIANTS)/eco4/6_final.gds: $(TOP_VARIANTS)/eco4/6_1_fill.odb $(PART_FINAL)/6_final.gds
+	$(call orfs,adige_top) FLOW_VARIANT=eco4 do-6_report do-gds
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$< TIMING_SDC=$(ADIGE_ROOT)/constraints/adige_top.sdc \
-	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_BUILD)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib" \
+	  TIMING_LIBS="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib" \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 $(ADIGE_ROOT)/flow/common/placed_timing.tcl \
 	    > $(FLOW_BUILD)/adige_top/timing_$$mode.log || exit 1; \
 	  grep -A2 "^mode" $(FLOW_BUILD)/adige_top/timing_$$mode.log; \

@@ -1,10 +1,11 @@
 include = "signoff/adige_top.limits.toml"
 design = "design.json"
 
-# The final layout is the ECO variant; -D variant=base reads the routed
-# database that the ECO starts from.
+# The final layout is eco4: release 1.1's layout (eco2) with the functional
+# ECO of review R18 (eco3) and its timing round. -D variant=base, eco1, eco2
+# or eco3 reads an earlier stage.
 [vars]
-variant = "eco2"
+variant = "eco4"
 
 # Corners: the kit's own cell Liberty (revision 0.1.4), not the flow platform's older copy
 [[corner]]
@@ -20,9 +21,16 @@ name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [files]
-synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"
+synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/fixed/1_2_yosys.v"
 odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.odb"
 gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.gds"
+
+# The functional ECO starts from release 1.1's routed top and adds cells only.
+[frozen]
+start = "build/flow/adige_top/results/ihp-sg13g2/adige_top/eco2/6_final.odb"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["u_segment.marking_issued$_DFFE_PN0P_", "u_segment.marking_data$_DFF_PN0_", "u_segment.mem_mark$_DFF_PN0_", "u_segment.mem_din[125]$_DFFE_PN0P_", "u_segment.stalled$_DFF_PN0_"]
+reason = "review R18 changes the segment unit's aging, and the change goes into release 1.1's routed layout as new cells in free sites with every start cell in place; the five flip-flops that it adds are new sinks of the clock tree, each on a leaf buffer beside it"
 
 [[mode]]
 name = "func"
@@ -43,10 +51,16 @@ sdc = ["constraints/adige_top.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "adige_part"
@@ -65,9 +79,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds wherever a chain passes between clk and reg_clk flops"
 
-[[timing.macro_pin]]
-name = ["u_seg_*/u_macro/A_DOUT*"]
-reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a thousandth of the last index of the pin's own load table (0.064 pF), so no capture flop can meet it; the flow reads a copy with 0.064 pF"
 
 [[allow]]
 what = "unread_input"

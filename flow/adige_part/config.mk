@@ -10,16 +10,15 @@ export ADIGE_ROOT
 export PLATFORM_TCL = $(ADIGE_ROOT)/flow/common/strict_sdc.tcl
 
 # MACROS
-# The banks' Liberty comes from the copies that flow.mk makes, with the
-# A_DOUT capacitance limit mended.
+# The banks' views are the kit's own.
 BANK = RM_IHPSG13_1P_1024x64_c2_bm_bist
-MACRO_LIBS = $(ADIGE_ROOT)/build/flow/lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds
-export ADDITIONAL_LIBS = $(MACRO_LIBS)/$(BANK)_slow_1p08V_125C.lib
-export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(BANK)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(BANK)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(BANK)_typ_1p20V_25C.lib
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(BANK).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(BANK).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(BANK)_typ_1p20V_25C.lib
 
 # CORNERS
 # Synthesis maps against the slow corner, where the design is signed off for setup.

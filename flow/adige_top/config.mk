@@ -3,9 +3,11 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = adige_top
 export DESIGN_NICKNAME = adige_top
 # The partition is resolved from its Liberty view, so neither its RTL nor the
-# banks' wrapper is read here.
-export VERILOG_FILES = $(filter-out %/adige_sram_1024x64.sv,$(sort $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv))) \
-                       $(sort $(wildcard $(ADIGE_ROOT)/rtl/top/*.sv))
+# banks' wrapper is read here. The layout up to eco2 is built from the RTL
+# of release 1.1, which flow.mk reads out of git into TOP_RTL_ROOT.
+TOP_RTL_ROOT ?= $(ADIGE_ROOT)
+export VERILOG_FILES = $(filter-out %/adige_sram_1024x64.sv,$(sort $(wildcard $(TOP_RTL_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(TOP_RTL_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(ADIGE_ROOT)/constraints/adige_top.sdc
 export ADIGE_MODE = flow
 export ADIGE_ROOT
@@ -13,18 +15,17 @@ export PLATFORM_TCL = $(ADIGE_ROOT)/flow/common/strict_sdc.tcl
 
 # MACROS
 # The partition comes as the abstract of its placed database, one Liberty
-# view per corner. The segment macros' Liberty comes from the copies that
-# flow.mk makes, with the A_DOUT capacitance limit mended.
+# view per corner. The segment macros' views are the kit's own.
 SEGMENT = RM_IHPSG13_1P_256x64_c2_bm_bist
-MACRO_LIBS = $(ADIGE_ROOT)/build/flow/lib
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PART_VIEWS = $(ADIGE_ROOT)/build/flow/adige_part/views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SEGMENT).lef $(PART_VIEWS)/adige_part.lef
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SEGMENT).lef $(PART_VIEWS)/adige_part.lef
 PART_GDS = $(ADIGE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.gds
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SEGMENT).gds $(wildcard $(PART_GDS))
-export ADDITIONAL_LIBS = $(MACRO_LIBS)/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
-export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
-export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(SEGMENT)_fast_1p32V_m55C.lib $(PART_VIEWS)/adige_part_fast.lib
-export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(SEGMENT)_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SEGMENT).gds $(wildcard $(PART_GDS))
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SEGMENT)_slow_1p08V_125C.lib $(PART_VIEWS)/adige_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SEGMENT)_fast_1p32V_m55C.lib $(PART_VIEWS)/adige_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SEGMENT)_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
 
 # CORNERS
 # The cells' Liberty is the kit's own release (revision 0.1.4), at every
@@ -141,3 +142,10 @@ export ECO_SPEF_DIR ?= $(ADIGE_ROOT)/build/signoff/top_eco_rc/parasitics
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
+
+# FUNCTIONAL ECO (eco_function.tcl, variant eco3)
+# A new net that reaches more than ECO_REPEATER_DISTANCE um across gets
+# repeaters in the central channel, about ECO_REPEATER_STEP um apart.
+export ECO_REPEATER_DISTANCE = 1000
+export ECO_REPEATER_STEP = 700
+export ECO_REPEATER_BUFFER = sg13g2_buf_4

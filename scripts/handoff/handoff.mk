@@ -14,12 +14,12 @@ PYTHON_EXE ?= python3
 # database that the views and SDCs come from and the names they use.
 HANDOFF_BUILD ?= $(HANDOFF_ROOT)/build/handoff
 PART_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco4
 TOP_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 PART_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/adige_part
 TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/adige_top
 CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-SRAM_LIB_DIR ?= $(HANDOFF_ROOT)/build/flow/lib
+SRAM_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 RESULTS_adige_part = $(PART_RESULTS)
 RESULTS_adige_top = $(TOP_RESULTS)

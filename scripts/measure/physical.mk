@@ -13,7 +13,7 @@ PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_s
 # SPEF variables empty so that parasitics are estimated.
 PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco4
 PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 UTILISATION_DB ?= $(PHYSICAL_PART)/6_final.odb
 CHANNELS_DB ?= $(PHYSICAL_TOP)/6_final.odb
@@ -107,9 +107,9 @@ $(PHYSICAL_ACTIVITY): $(PHYSICAL_RTL) $(PHYSICAL_BENCH) | $(PHYSICAL_BUILD)
 # The partition runs first and writes its power, which the top spreads over
 # each partition's supply pins.
 IR_PART = MEASURE_DB=$(IR_PART_DB) IR_SDC=$(IR_PART_SDC) IR_SPEF=$(IR_PART_SPEF) IR_WORK=$(PHYSICAL_BUILD)/ir \
-          IR_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PHYSICAL_KIT)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib"
+          IR_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib"
 IR_TOP = MEASURE_DB=$(IR_TOP_DB) IR_SDC=$(IR_TOP_SDC) IR_SPEF=$(IR_TOP_SPEF) IR_WORK=$(PHYSICAL_BUILD)/ir \
-         IR_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PHYSICAL_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(IR_PART_VIEW)"
+         IR_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(IR_PART_VIEW)"
 
 ir-second: $(PHYSICAL_ACTIVITY)
 	cd $(PHYSICAL_ROOT) && status=0; \

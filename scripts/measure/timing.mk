@@ -23,13 +23,13 @@ MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure/$(STAGE)
 PART_VARIANT ?= eco1
 PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/$(PART_VARIANT)/$(STAGE).odb
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco4
 TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/$(STAGE).odb
 TOP_SDC ?= $(MEASURE_ROOT)/constraints/adige_top.sdc
 # The cells' Liberty is the kit's own release (revision 0.1.4), as in the
 # flow and the sign-off runs.
 CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-SRAM_LIB_DIR ?= $(MEASURE_ROOT)/build/flow/lib
+SRAM_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 ODB_adige_part = $(PART_ODB)
 ODB_adige_top = $(TOP_ODB)
