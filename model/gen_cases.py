@@ -839,6 +839,97 @@ def aging_hold(seed):
     return case
 
 
+# CORNER WAITING FOR A RELEASE PLACE
+# Two records age while seg_out is held and take both places of the release path. A corner of a
+# third tile then waits in the corner queue, and TICK_CYCLES is set with the input idle. The count
+# must stay stopped until the hold ends and that corner has been applied, so only the run after the
+# hold is declared free. A fourth record, young by one stored tick when the corner arrived, ages in
+# that run, and a corner of its tile follows inside the window. Had T run through the wait, that
+# record would be more than 8,192 ticks old behind the waiting corner, read young after the hold,
+# and take the later corner in. The corner stays inside the window of such a T as well, so that no
+# break hides the merge, and the flush again comes without a drain before it.
+WAIT_QUEUE_CYCLES = 200      # cycles for the corner to reach the queue before TICK_CYCLES is set
+WAIT_STALL_CYCLES = 13000    # cycles of the hold with TICK_CYCLES set, 1,625 ticks had T run
+WAIT_HOLD_LEFT = 600         # cycles of the hold past the stall, less the time of the operations
+WAIT_RUN_CYCLES = 1000       # cycles from the stall to the second TICK_CYCLES write
+WAIT_LATE = 950              # ticks from the waiting corner to the corner of the young tile
+WAIT_AGED_TILES = [(3, 4), (12, 6)]
+WAIT_YOUNG_TILE = (7, 13)
+WAIT_QUEUED_TILE = (14, 1)
+
+
+def aging_wait(seed):
+    case = Case("aging_wait", seed)
+    rng = case.random
+    case.write(SLICE, 6)
+    case.begin(rng.randrange(128) << 6)
+    case.ready(100, 100)
+    case.write(SEG_AGE, HOLD_SEG_AGE)
+    case.write(SEG_MIN, 1)
+
+    def corner_in(tile, polarity):
+        tx, ty = tile
+        return case.designed_corner(TILE * tx + rng.randint(4, 15), TILE * ty + rng.randint(4, 15), polarity, tick=False)
+
+    # RECORDS
+    case.next_tick()
+    for tile in WAIT_AGED_TILES:
+        assert corner_in(tile, 1) == 1
+    case.next_tick(2)
+    assert corner_in(WAIT_YOUNG_TILE, 0) == 1
+    assert set(case.model.records) == set(WAIT_AGED_TILES) | {WAIT_YOUNG_TILE}
+    aged_at = case.model.records[WAIT_AGED_TILES[0]].updated
+    young = copy.deepcopy(case.model.records[WAIT_YOUNG_TILE])
+
+    # TIME TO ONE STORED TICK SHORT OF THE AGE
+    target = ((aged_at + HOLD_SEG_AGE) >> case.slice()) - 1
+    while case.model.stored_time() < target:
+        if case.since_settle() >= 32:
+            case.settle()
+        case.jump(min(16, target - case.model.stored_time()), *QUIET_SPOT)
+    case.settle()
+    assert not case.model.releases
+
+    # HOLD OF SEG_OUT WITH A CORNER WAITING
+    hold = HOLD_SWEEP_WAIT + WAIT_QUEUE_CYCLES + WAIT_STALL_CYCLES + WAIT_HOLD_LEFT
+    case.ready(100, 100, hold=hold, hold_segments=True)
+    case.jump(2, *QUIET_SPOT)
+    assert sorted(tile_of(release.word) for release in case.model.releases) == sorted(WAIT_AGED_TILES)
+    case.wait(HOLD_SWEEP_WAIT)
+    corners = case.model.corners
+    assert corner_in(WAIT_QUEUED_TILE, 1) == 1 and case.model.corners == corners + 1
+    waited = case.model.time_unwrapped
+    assert waited - young.updated <= HOLD_SEG_AGE
+    assert waited - young.updated + WAIT_STALL_CYCLES // HOLD_TICK_CYCLES > TIME_MOD
+    case.wait(WAIT_QUEUE_CYCLES)
+    case.write(TICK_CYCLES, HOLD_TICK_CYCLES)
+    case.wait(WAIT_STALL_CYCLES + WAIT_RUN_CYCLES)
+    case.write(TICK_CYCLES, 0)
+    least = (WAIT_RUN_CYCLES - WAIT_HOLD_LEFT) // HOLD_TICK_CYCLES - 4
+    most = WAIT_RUN_CYCLES // HOLD_TICK_CYCLES + 4
+    case.free_run(most, least)
+    case.wait(600)
+
+    # CORNER OF THE YOUNG TILE
+    window = CORRECTION << case.slice()
+    assert most <= WAIT_LATE <= least + window
+    assert WAIT_STALL_CYCLES // HOLD_TICK_CYCLES + most - WAIT_LATE < window
+    releases = len(case.model.releases)
+    case.now = waited + WAIT_LATE
+    assert corner_in(WAIT_YOUNG_TILE, 0) == 1
+    assert [(release.word, release.kind) for release in case.model.releases[releases:]] == [(young.word(), "aged")]
+    assert case.model.records[WAIT_YOUNG_TILE].start_t == case.model.time
+
+    # FLUSH
+    case.wait(200)
+    case.write(CTRL, 1)
+    case.poll(STATUS, 4)
+    case.read(CTRL)
+    case.drain()
+    case.end()
+    return case
+
+
 def traffic(seed):
     case = Case("traffic", seed)
     case.begin(7700)
@@ -1277,7 +1368,8 @@ def resets(seed):
     return case
 
 
-SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets, sweep_race, aging_hold]
+SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets, sweep_race, aging_hold,
+             aging_wait]
 
 
 def main():

@@ -1887,7 +1887,7 @@ module adige_tb;
             "tap": test_tap();
             "bist_abort": test_bist_abort();
             "config": test_config();
-            "traffic", "timebase", "segments", "workload", "bist", "sweep_race", "aging_hold": begin
+            "traffic", "timebase", "segments", "workload", "bist", "sweep_race", "aging_hold", "aging_wait": begin
                 power_on();
                 run_case(name);
             end
