@@ -121,3 +121,123 @@ Open
   the last settle, although the sweep guard follows ``T`` while nothing is in
   flight. The hold of review R18 itself (7 ms at ``TICK_CYCLES`` 100 and
   ``SLICE`` 2) therefore cannot be generated, and the case uses ``SLICE`` 6.
+
+A corner waiting for a release place
+====================================
+
+The change of ``79375d6`` lets the aging sweep go on during a hold of
+``seg_out``, but the segment time stays at the time of a corner that waits in
+the corner queue for a release place. If ``T`` runs free meanwhile, the segment
+time jumps after the hold by more than the 13-bit wrap, and a record that was
+young when the corner arrived can then read young again although it has aged.
+In ``0b60c01`` a corner that waits for a place stops the free-running count and
+holds ``ev_in_ready`` low, so ``T`` does not move until the corner is applied.
+The generated case ``aging_wait`` shows the difference at the top's ports.
+
+The case
+--------
+
+Two records age while ``seg_out`` is held and take both places of the release
+path. A corner of a third tile then waits in the corner queue, and
+``TICK_CYCLES`` is set with the input idle. A fourth record, young when the
+corner arrived, is followed after the hold by a corner of its tile. The
+stimulus declares only the free run after the hold, which the model takes as
+46 to 129 ticks.
+
+=============================== ==========================================
+setting                         value
+=============================== ==========================================
+``SLICE``                       6 (window 1,024 ticks, stored tick 64)
+``SEG_AGE``                     6,848
+``SEG_MIN``                     1
+``TICK_CYCLES``                 8 during the hold, 0 before and after it
+hold of ``seg_out``             16,800 cycles
+``TICK_CYCLES`` at 8            14,000 cycles, 13,000 of them in the hold
+=============================== ==========================================
+
+Times are sensor ticks counted without wrap from the case's first break at
+2,176, with the 13-bit value in parentheses where the bench prints it.
+
+=========================================== ================= ==========================================
+step                                        ``T``             tile 7,13
+=========================================== ================= ==========================================
+one corner each in tiles 3,4 and 12,6       2,240
+one corner in tile 7,13                     2,368
+last settle                                 9,024
+``seg_out`` held, event at a quiet pixel    9,152             6,784, young (3,4 and 12,6 aged at 6,912)
+corner of tile 14,1 waits                   9,152             6,784
+end of the hold, free run (``0b60c01``)     9,210             6,842
+free run through the wait (``79375d6``)     10,905 (2,713)    8,537, read as 345
+corner of tile 7,13                         10,102 (1,910)    7,734, aged
+=========================================== ================= ==========================================
+
+On ``0b60c01`` the last corner is 892 ticks ahead of ``T``, so ``T`` moves to
+it, the record of tile 7,13 is released on its own and the corner starts a new
+record. On ``79375d6`` the same corner is 803 ticks late, inside the window, so
+there is no break. Its effective time is 2,713, the record reads 345 ticks old
+and the corner is added to it. The flush again comes without a drain before it.
+
+A scratch copy of the bench with a monitor on ``u_segment.stalled`` and
+``u_ingress.time_base`` (not committed) showed the stall on ``0b60c01``. It
+rose at cycle 74,238 and fell at 87,967, three cycles after the hold ended.
+``TICK_CYCLES`` reached the core 166 cycles into it, ``ev_in_ready`` stayed low
+throughout, and ``T`` stayed at 960 (9,152). After the stall ``T`` ran 58 ticks
+to 1,018 (9,210), inside the declared 46 to 129.
+
+On the RTL of 79375d6
+---------------------
+
+Run on 2026-12-27 with ``bash tb/run.sh BUILD 7`` in a scratch folder that
+holds ``rtl/`` of ``79375d6`` and ``tb/`` and ``tests/cases/`` of ``d865e41``.
+The case rides on run 7, ``+test=segments,aging_hold,aging_wait +seed=21``.
+Its first error::
+
+    ERROR at 2548870.0 ns, cycle 254887: seg_out word not expected: tile 7,13 count 2 sums 8 24 32 96 296 ends 4,10 4,14 times 2368 2713
+
+The drains then time out on the two records of tile 7,13, ``SEGMENTS`` reads 4
+against 5, ``TIME`` reads 2,713 against 1,910, and the run ends
+``BENCH FAIL (6 errors)`` in 4.3 s. ``BREAKS`` matches, so no break was taken.
+``segments`` and ``aging_hold`` pass in the same run. ``+test=aging_wait`` alone
+fails with the same word at seeds 1 to 6 and 21 (the later time reads 2,714 at
+some seeds).
+
+On the RTL of 0b60c01
+---------------------
+
+Run on 2026-12-27 with ``bash tb/run.sh build/bench`` at ``d865e41`` (``rtl/``
+of ``0b60c01``). The case ends ``case aging_wait done in 90248 cycles: 66
+events and 5 segments checked``, and ``+test=aging_wait`` alone passes at seeds
+1 to 6 and 21. ``make check-cases`` ends ``cases: PASS``.
+
+=========================================== ======== ==========
+run                                         time (s) result
+=========================================== ======== ==========
+``+test=traffic +seed=1``                   0.9      BENCH PASS
+``+test=traffic +seed=2``                   0.9      BENCH PASS
+``+test=ports,tap,config +seed=3``          1.9      BENCH PASS
+``+test=resets +seed=4``                    0.8      BENCH PASS
+``+test=review,sweep_race +seed=5``         2.6      BENCH PASS
+``+test=timebase +seed=6``                  3.7      BENCH PASS
+``+test=segments +seed=7``                  0.7      BENCH PASS
+``+test=segments,aging_hold,aging_wait``    2.3      BENCH PASS
+``+test=bist,bist_abort +seed=8``           4.2      BENCH PASS
+``+test=bist_fault +seed=9 ...``            0.5      BENCH PASS
+``+test=workload +seed=10``                 0.1      BENCH PASS
+``+test=traffic +seed=11``                  0.9      BENCH PASS
+total                                       19.5     0 of 12 failed
+=========================================== ======== ==========
+
+The workload figures are unchanged (interval 5.963 cycles, latency 16).
+
+Open
+----
+
+- The interface note's list of when the count stops (Time base) and the plan's
+  Aging subsection do not yet name the wait for a release place.
+- The declared free run rests on the bench's own pacing: the hold is timed
+  from the ``READY`` operation, and the upper bound assumes that the
+  operations before the long wait, with the last ``TICK_CYCLES`` write, take
+  no more than about 600 cycles beyond their two waits. They took about 70 in
+  this run.
+- Sign-off was not run. It reads run 7 from ``design.json``, which now lists
+  ``segments,aging_hold,aging_wait``.
