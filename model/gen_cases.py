@@ -843,8 +843,8 @@ def aging_hold(seed):
 # Two records age while seg_out is held and take both places of the release path. A corner of a
 # third tile then waits in the corner queue, and TICK_CYCLES is set with the input idle. The count
 # must stay stopped until the hold ends and that corner has been applied, so only the run after the
-# hold is declared free. A fourth record, young by one stored tick when the corner arrived, ages in
-# that run, and a corner of its tile follows inside the window. Had T run through the wait, that
+# hold is declared free. A fourth record, young by one stored tick when the corner arrived, has aged
+# when a corner of its tile follows inside the window. Had T run through the wait, that
 # record would be more than 8,192 ticks old behind the waiting corner, read young after the hold,
 # and take the later corner in. The corner stays inside the window of such a T as well, so that no
 # break hides the merge, and the flush again comes without a drain before it.
