@@ -249,11 +249,6 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-set names {}
-foreach cell $::new_cells { lappend names [$cell getName] }
-set file [open $::env(RESULTS_DIR)/eco_cells.txt w]
-puts $file [join [lsort $names] "\n"]
-close $file
 
 eco_report "patched and placed, before routing"
 
@@ -274,6 +269,17 @@ if {![design_is_routed -verbose]} {
   write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
   utl::error FLW 303 "the ECO left nets unrouted (listed above; database in 6_0_eco_unrouted.odb)"
 }
+
+# NEW CELLS
+# Every cell that the patch, the buffering or the antenna repair added, for
+# the timing round.
+set names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} { lappend names [$inst getName] }
+}
+set file [open $::env(RESULTS_DIR)/eco_cells.txt w]
+puts $file [join [lsort $names] "\n"]
+close $file
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -1,9 +1,9 @@
 # ECO TIMING ROUND AFTER THE FUNCTIONAL ECO
 # Run by ORFS's 'run' target in the variant eco4, from eco3 and the
 # parasitics that sign-off extracted from it (ECO_SPEF_DIR). Cells of the
-# released layout stay as they are: they are dont_touch for the repairs and
-# locked while the new cells are legalised, so repairs can only add buffers
-# or resize the cells that eco3 added (listed in ECO_NEW_CELLS).
+# released layout stay as they are and are locked while the new cells are
+# legalised, so repairs can only add buffers or resize the cells that eco3
+# added (listed in ECO_NEW_CELLS).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 source $::env(ADIGE_ROOT)/flow/common/eco_procs.tcl
@@ -22,6 +22,10 @@ foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast 
 eco_report "start, sign-off parasitics"
 
 # START CELLS
+# Repairs may add buffers anywhere and resize the cells that eco3 added, but
+# no start cell may move, change or go. So repair_timing runs without the
+# moves that remove or resize cells, drivers over their limits are handled
+# below, and any start cell whose master a repair changed anyway is put back.
 set block [ord::get_db_block]
 set new [dict create]
 set file [open $::env(ECO_NEW_CELLS)]
@@ -32,14 +36,13 @@ close $file
 lassign [snapshot] before_insts before_nets
 remove_fillers
 set start_status [dict create]
-set frozen {}
+set start_master [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $new [$inst getName]]} continue
   dict set start_status [$inst getName] [$inst getPlacementStatus]
-  lappend frozen [$inst getName]
+  dict set start_master [$inst getName] [$inst getMaster]
 }
-set_dont_touch [get_cells $frozen]
-utl::info FLW 330 "ECO: [llength $frozen] start cells dont_touch, [dict size $new] new cells free"
+utl::info FLW 330 "ECO: [dict size $start_status] start cells kept, [dict size $new] new cells free"
 
 source $::env(ADIGE_ROOT)/flow/common/route_layers.tcl
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -47,12 +50,37 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
-# REPAIRS
-# Slew, capacitance and fanout first, without margin: the start nets met
-# them on these parasitics, so only new nets can need it.
-repair_design
-eco_report "after repair_design"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
+# DRIVERS OVER THEIR LIMITS
+# A new driver takes the next larger drive of its kind; a start driver, or a
+# new one of the largest drive, gets a buffer beside it, of the drive that
+# eco.tcl's rounds use.
+set ::env(ECO_DRIVE_BUFFER) sg13g2_buf_8
+for {set round 0} {$round < 3} {incr round} {
+  set handled 0
+  dict for {inst driver} [violators 0] {
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set master [expr {[dict exists $start_status [$inst getName]] ? "" : [larger [$inst getMaster]]}]
+    if {$master eq ""} {
+      buffer_beside $inst $driver
+    } else {
+      utl::info FLW 306 "ECO: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+    incr handled
+  }
+  if {$handled == 0} break
+}
+eco_report "after the drivers over their limits"
+
+# A repair that stops with an error leaves the rest of the round to run;
+# sign-off judges what is left.
+proc eco_repair {args} {
+  if {[catch {{*}$args} message]} {
+    utl::warn FLW 331 "ECO: '$args' stopped: $message"
+  }
+}
+eco_repair repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -skip_size_down -sequence "buffer,split"
 eco_report "after setup repair, functional mode"
 
 # HOLD VIEW
@@ -62,8 +90,27 @@ unset_case_analysis [concat [get_ports scan_en] [get_pins {u_part*/bist_en}] [ge
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n trst_n}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_size_down
 eco_report "after hold repair, every mode's hold checks"
+
+# START CELLS PUT BACK
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_master $name]} continue
+  if {[$inst getMaster] ne [dict get $start_master $name]} {
+    utl::warn FLW 332 "ECO: $name was resized by a repair and is put back"
+    $inst swapMaster [dict get $start_master $name]
+    incr restored
+  }
+}
+foreach name [dict keys $start_status] {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 333 "ECO: start cell $name was removed by a repair"
+  }
+}
+utl::info FLW 334 "ECO: $restored start cells put back to their masters"
 
 # LEGALISING
 foreach inst [$block getInsts] {

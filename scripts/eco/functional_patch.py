@@ -684,8 +684,22 @@ class Layout:
                     found += feeders(inner, seen)
             return found
 
+        siblings = {}
+        for old_name in self.places:
+            match = re.match(r"^(.*)\[(\d+)\]\$", old_name)
+            if match:
+                siblings[(match.group(1), int(match.group(2)))] = old_name
         for name, cell in self.patch.cells.items():
             if cell["role"] == "register":
+                # A new bit of a register bus stands by its neighbour bit,
+                # whose output runs to the same macro or unit.
+                match = re.match(r"^(.*)\[(\d+)\]\$", name)
+                near = [siblings.get((match.group(1), int(match.group(2)) + step)) for step in (-1, 1, -2, 2)] \
+                    if match else []
+                near = [other for other in near if other]
+                if near:
+                    self.site[name] = self.places[near[0]]
+                    continue
                 points = feeders(cell["inputs"]["D"], {name})
                 if not points:
                     raise PatchError(f"no place for register {name}")
