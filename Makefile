@@ -108,7 +108,7 @@ release-sums:
 
 check-release:
 	cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-1.1.sha256
-	sed '1s/^./x/' $(ROOT)/runs/release-1.1.sha256 > $(BUILD)/release-1.1-bad.sha256
+	sed -E '1{s/^0/1/;t;s/^./0/}' $(ROOT)/runs/release-1.1.sha256 > $(BUILD)/release-1.1-bad.sha256
 	cd $(BUILD) && ! sha256sum -c --quiet release-1.1-bad.sha256
 	@echo "check-release: PASS, the partition and the ECO's start equal release 1.1's (a changed sum fails)"
 

@@ -267,6 +267,28 @@ write now. The scan and BIST benches take their lengths, sequences and
 status bits from the files, and a wrong file fails them (a chain one flop
 too long, two status bits swapped).
 
+Changes for the chip's software in release 1.2
+-----------------------------------------------
+
+Release 1.2 changes the segment unit's aging only (review R18 of the design
+review), by a functional ECO on release 1.1's routed top. Ports, pins,
+outline, registers and the partition stay as they were.
+
+- Aging has no bound on the hold of ``seg_out`` any more. A record that has
+  aged (its ``update_t`` more than ``SEG_AGE`` ticks behind the segment time,
+  counted without wrap) is released once ``seg_out`` takes it, however long
+  the host holds ``seg_out`` and however far ``T`` moves meanwhile. Release 1.1
+  needed holds shorter than 8,192 - ``SEG_AGE`` ticks.
+- While ``seg_out`` is held and a corner waits for the full release path,
+  ``ev_in_ready`` stays low and the free-running count of ``T`` stops, so
+  ``TIME`` reads the same value until ``seg_out`` takes a word. A host that
+  reads ``TIME`` as a clock during such a hold sees it stand still.
+- ``SEG_AGE`` and ``SEG_MIN`` are written only after a flush, before the next
+  event, as the interface note now states. Written at another time, a record
+  that has already aged can be dropped or released by the old setting.
+- A hold of ``ev_out`` keeps the old bound: aging holds for ``ev_out`` holds
+  shorter than 8,192 - ``SEG_AGE`` ticks (review R39, open).
+
 Open items
 ----------
 

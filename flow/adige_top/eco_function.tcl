@@ -250,6 +250,70 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# NEW DRIVERS
+# The patch's gates come at synthesis sizes, and several now drive a data
+# path's select over a few hundred um. A new gate with four loads or more, or
+# a net over 100 um across, takes the largest drive of its kind up
+# to 4; then, on placement parasitics, a new driver still over its slew or
+# capacitance limit takes the next drive. Legalising again places the
+# larger cells.
+proc net_span {net} {
+  set first 1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {$first} {
+      set x0 $x; set x1 $x; set y0 $y; set y1 $y; set first 0
+    } else {
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+  }
+  if {$first} { return 0 }
+  return [expr {($x1 - $x0 + $y1 - $y0) / double($::dbu)}]
+}
+set upsized 0
+foreach cell $::new_cells {
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal]} continue
+    set driven [$output getNet]
+    if {$driven eq "NULL"} continue
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$driven getITerms] {$iterm isInputSignal}] 0]]
+    if {$loads < 4 && [net_span $driven] < 100} continue
+    for {set step 0} {$step < 2} {incr step} {
+      set master [larger [$cell getMaster]]
+      if {$master eq "" || [regexp {_(8|16)$} [$master getName]]} break
+      $cell swapMaster $master
+    }
+    incr upsized
+  }
+}
+utl::info FLW 329 "ECO: $upsized new cells upsized for their loads"
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  dict for {inst driver} [violators 0] {
+    if {[dict exists $start_status [$inst getName]]} continue
+    set master [larger [$inst getMaster]]
+    if {$master eq ""} continue
+    $inst swapMaster $master
+    incr resized
+  }
+  if {$resized == 0} break
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+}
+check_placement -verbose
+
 eco_report "patched and placed, before routing"
 
 # TOUCHED NETS

@@ -982,7 +982,10 @@ def main():
         built = build(old, new, library, arguments)
         patch, layout, chain, first_changed, changed, substitutions = built
         if arguments.spoil:
-            dropped = patch.rewired.pop(0)
+            # A moved pin of a block (the high macro's bit mask) is left behind.
+            index = next(index for index, (instance, pin, _) in enumerate(patch.rewired)
+                         if library[old.cells[instance][0]]["state"])
+            dropped = patch.rewired.pop(index)
             print(f"spoiled: {dropped[0]}/{dropped[1]} left on its old net")
         patched = Patched(old, patch)
         patched_sim = Simulator(patched, library)

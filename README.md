@@ -14,8 +14,8 @@ block.
 
 Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
-`runs/top_closure.rst`); the commit tagged `v1.1` adds that run's records.
-It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
+`runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
+git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
 partition's ECO, beside the bank pins of the BIST nets that two banks share,
 and by our own strict antenna check in `make signoff`. Both levels are built
 at the outline of the locked limits (partition 1609.44 x 1028.16 um, top
