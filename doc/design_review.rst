@@ -424,7 +424,8 @@ instead.
      - The plan said that the change was made as a functional ECO before any
        such run existed.
      - medium
-     - The statement names the run record of the ECO.
+     - The plan names the run record of the ECO and says what it has shown
+       so far.
      - ``eco_r18.rst``
    * - R39
      - ``ev_out`` is held with events in flight while the input is idle and

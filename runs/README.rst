@@ -73,6 +73,13 @@ top-11   ``e19937f``        part, make signoff, SIGNOFF PASS        +0.015   0.0
 top-11   ``e19937f``        top, make signoff, SIGNOFF PASS         +0.324   0.00     +0.050    0        0      476,285 (24,232)      ``top_closure.rst``
 top-12   ``20415a6``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``top_closure.rst``
 top-12   ``20415a6``        top, make signoff, SIGNOFF PASS         +0.324   0.00     +0.050    0        0      476,285 (24,232)      ``top_closure.rst``
+r18-1    ``20415a6``        bench, aging_hold fails (release RTL)   n/a      n/a      n/a       n/a      n/a    n/a                   ``r18_case.rst``
+r18-2    ``79375d6``        bench, aging_wait fails                 n/a      n/a      n/a       n/a      n/a    n/a                   ``r18_case.rst``
+r18-3    ``0b60c01``        bench, 12 runs pass                     n/a      n/a      n/a       n/a      n/a    n/a                   ``r18_case.rst``
+r18-e1   ``162cf54``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
+r18-e1   ``162cf54``        top, eco2 equal to release 1.1          n/a      n/a      n/a       n/a      n/a    n/a                   ``eco_r18.rst``
+r18-e2   ``cb19abf``        top, eco4, sign-off parasitics          -1.295   n/a      n/a       n/a      0      n/a                   ``eco_r18.rst``
+r18-e3   ``11d3596``        top, eco4, sign-off parasitics          -1.484   -9.54    +0.050    n/a      0      n/a                   ``eco_r18.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

@@ -1,0 +1,145 @@
+Functional ECO of review R18 on release 1.1's top
+=================================================
+
+Review R18 changes the segment unit's aging (``runs/r18_case.rst`` records
+the failing cases and the model). The change is carried into release 1.1's
+routed top as a functional ECO: the partition and every start cell of the top
+stay as released, and the new logic goes into free sites beside the segment
+unit.
+
+The change
+----------
+
+The RTL of ``0b60c01`` adds five flip-flops to ``adige_segment`` and a few
+gates (the plan's Aging section gives the rule):
+
+=============================== ==================================================
+register                        role
+=============================== ==================================================
+``marking_issued``              an aging visit issued without a release place
+``marking_data``                the same visit at its data stage
+``mem_din[125]``                the mark bit that such a visit writes
+``mem_mark``                    masks the mark write (low macro idle, high macro's
+                                lower bits masked)
+``stalled``                     a corner waits for a place: the time base's count
+                                and ``ev_in`` stop (review R34)
+=============================== ==================================================
+
+How the ECO is built
+--------------------
+
+``make top-eco`` (``flow/flow.mk``) runs these stages from committed files:
+
+1. The top up to eco2 from the RTL of ``20415a6``, read out of git. ``make
+   check-release`` compares it, and the partition, with release 1.1's
+   checksums (``runs/release-1.1.sha256``, from top-12's build folder).
+2. The variant ``fixed``: synthesis of the RTL in ``rtl/`` (sign-off's
+   ``files.synth``).
+3. ``scripts/eco/functional_patch.py`` compares ``fixed`` with eco2's netlist.
+   Every register, port and macro output is a free input of a random
+   simulation (8,192 patterns, half of them biased towards all-zero or all-one
+   states). The sinks whose functions differ are fixed at old nets where one
+   new value, or one gate of the old net and a new net, serves all sinks
+   downstream (rectification points), and otherwise by copies of the new
+   netlist's cones. z3 then proves every sink that the patch reaches and every
+   sink of the changed modules equal to the new netlist's. A counterexample
+   goes back into the simulation as a pattern, and the patch is made again.
+   The same run with one moved pin of the high macro left out must fail its
+   proof.
+4. ``flow/adige_top/eco_function.tcl`` (variant eco3) puts the patch into
+   eco2: new registers as scan flops on the nearest leaf buffer of ``clk``,
+   stitched after the last flop of the nearest chain; wide new nets buffered
+   in groups of eight; repeaters in the central channel for a new net that
+   crosses from the east strip to the ingress; new gates upsized for their
+   loads; legalising with every start cell locked; incremental global and
+   detailed routing of the touched nets.
+5. Sign-off extracts eco3, and ``flow/adige_top/eco_timing.tcl`` (variant
+   eco4) repairs it on those parasitics. New cells may be resized and buffers
+   added anywhere, and a start cell that a repair resizes is put back.
+
+Runs
+----
+
+r18-e1 is one ``make signoff`` from a clean clone of ``162cf54`` with an
+empty build folder, started at 01:58. The checkout was fast-forwarded twice
+while it ran: to ``870844a`` (the case ``aging_wait``, bench files only)
+before the partition's sign-off run began, and to ``cb19abf`` (ECO scripts
+only) before the ECO stage. Neither touched a file that an earlier stage had
+read.
+
+- The partition, built through its ECO on the kit's own SRAM views, and the
+  top up to eco2, built from the RTL of ``20415a6``, equal release 1.1's:
+  ``check-release`` read 10 of 10 checksums as OK (database, DEF and netlist
+  of the partition's eco1, its abstract and three timing views, and eco2's
+  netlist, DEF and database).
+- ``signoff run`` of the partition: **SIGNOFF PASS adige_part: 29 passed**
+  (``record`` not applicable, the run writes it), setup +0.016 ns and hold
+  +0.033 ns, as release 1.1.
+- The patch stage stopped on its own bad case: the spoiled copy left the
+  first moved pin behind, a diode's, so its proof passed. The spoiled copy
+  now leaves a macro pin behind (``11d3596``). ``check-release``'s bad case
+  wrote a malformed line, which ``sha256sum`` skips, and now writes a
+  well-formed wrong checksum (``11d3596``).
+- The top's ECO stages and sign-off run did not run.
+
+The ECO stages were then worked on a copy of top-12's build folder, whose
+eco2 is the released one. The patch of the final RTL (``0b60c01``) comes out
+at 90 gates and five registers on 28 rectification points, 26 of them one
+gate beside the old net, and 62 sinks fed from new cones (the high macro's
+61 bit-mask pins and the low macro's enable). Its proof covers 2,922 sinks
+after one counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage and state (run)
+     - result
+     - note
+   * - patch from signatures alone (RTL ``79375d6``)
+     - equiv and rtl fail: 111 registers differ (``mem_din``,
+       ``release_held``)
+     - a rectification point held only on the sampled patterns; z3 found a
+       counterexample in 0.2 s
+   * - patch with the proof (RTL ``0b60c01``)
+     - structure, equiv, rtl and crossings pass; frozen fails only on the new
+       flops as clock sinks
+     - frozen passes once the five flops stand under ``except``
+   * - eco3 of that patch
+     - routed with 0 violations and 0 antenna nets; setup -3.665 ns, 240
+       endpoints
+     - on sign-off's parasitics, through the new select logic
+   * - eco4, one-gate rectification (``cb19abf``, r18-e2)
+     - setup -1.295 ns, 46 endpoints
+     - worst from the age comparator to ``mem_din[125]`` through five new
+       gates
+   * - eco4, gates at the mean of all their pins
+     - setup -2.591 ns
+     - worse, not kept
+   * - eco4, new gates sized in eco3 (``11d3596``, r18-e3)
+     - setup -1.484 ns, 49 endpoints, hold +0.050 ns
+     - two new gates of drive 1 and 2 drive 0.12 and 0.20 pF of wire to the
+       flop by the macro
+
+The worst paths run from ``job_data`` through the age comparator, which
+arrives at 8.8 ns, and then through the new logic of the mark write
+(``mem_din[125]``, ``mem_mark``) and of ``mem_wen``, ``mem_men`` and
+``last_valid``, which the change gates with ``marking_data``. The old
+comparator kept +0.3 ns of slack, so the new logic has about 0.3 ns to spend
+after it, where a few gates and their wires now take 2 to 5 ns. The patch
+follows the synthesised structure of the new RTL and places each new gate at
+the mean of its loads, so some of these gates sit between the comparator and
+a flop 600 um away.
+
+Open
+----
+
+- Setup of the ECO'd top is not met (-1.484 ns at best, eco4 of
+  ``11d3596``). The ECO is therefore not signed off, and release 1.1 stays
+  the signed-off layout. The next rounds: registers by their data logic with
+  long output nets buffered (running), and a rectification at the aged net
+  itself, which needs a second point for ``release_now``.
+- No sign-off run of the top has judged an ECO'd layout in full (drc, lvs,
+  antennas, power, IR were not run on it).
+- The clean run's ECO stage and the top's sign-off and ``--release`` runs
+  remain to be made once the timing closes.

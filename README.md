@@ -48,8 +48,21 @@ sign-off's parasitics.
   at 46.9% against 52% within three points, while the routed partition
   reaches 51.16%.
 
+Release 1.2 is under way and is not signed off. It changes the segment
+unit's aging so that a record that has aged is released however long the
+host holds `seg_out` (review R18): RTL `79375d6` and `0b60c01`, the model
+and the bench cases `aging_hold` and `aging_wait`, which fail on release
+1.1's RTL and pass now (`runs/r18_case.rst`). The change goes into release
+1.1's routed top as a functional ECO (`runs/eco_r18.rst`): the rebuilt
+start equals release 1.1's byte for byte, and the patch is proved equal to
+the new RTL's synthesis, but the ECO'd top still misses setup (-1.484 ns on
+sign-off's parasitics after its timing round). Until it closes, the layouts
+above are the signed-off ones, and they carry the RTL of `20415a6`, not the
+RTL in `rtl/`.
+
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
-the review table or a failing test.
+the review table or a failing test. Review R18 is the reason for the change
+above.
 
 ## Targets
 
@@ -95,7 +108,7 @@ Figures of the whole sign-off runs of both levels are in
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
 | `constraints/` | one SDC per level for the modes func, shift, capture and bist |
 | `flow/` | ORFS configurations and hooks for both levels |
-| `scripts/` | our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop, supply currents and the kit's antenna deck without credit for small diodes; the layout picture |
+| `scripts/` | the functional ECO's patch generator (`eco/`), our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop, supply currents and the kit's antenna deck without credit for small diodes; the layout picture |
 | `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
 | `handoff/` | TAP definition and scan chains for integration, generated from the final netlists (`scripts/tap_registers.py`, `scripts/scan_chains.py`) |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -105,6 +118,7 @@ Figures of the whole sign-off runs of both levels are in
 
 The flow needs the tools of this machine: Yosys (with `read_slang`),
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Python 3,
+z3 (the proof of the functional ECO's patch),
 the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command `signoff`, which
 judges every level. Only a `signoff run` that prints SIGNOFF PASS counts as
 signed off.
@@ -130,14 +144,18 @@ signed off.
   runs it last.
 - `make signoff` builds both levels from RTL to GDS, the partition through
   its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`) and the top
-  through its ECO stage (`make top-eco`: two rounds of
-  `flow/adige_top/eco.tcl`), each on sign-off's parasitics, runs `signoff
-  run` on each level, our own checks (`make netlist-checks measure-timing
+  through release 1.1's layout (`make top-release`: the RTL of `20415a6`
+  read out of git, two rounds of `flow/adige_top/eco.tcl`) and the
+  functional ECO of the RTL in `rtl/` (`make top-eco`: eco3 and eco4, see
+  `runs/eco_r18.rst`), runs `signoff run` on each level, `make
+  check-release`, our own checks (`make netlist-checks measure-timing
   measure-physical`) and the hand-off, and names every failure at the end.
   The partition's sign-off run goes on beside the top's flow, and our own
-  checks beside the top's sign-off run. From a clean checkout it took
-  3 hours 13 minutes on this machine and ended `make signoff: PASS`
-  (top-12 in `runs/top_closure.rst`).
+  checks beside the top's sign-off run. For release 1.1, from a clean
+  checkout, it took 3 hours 13 minutes on this machine and ended `make
+  signoff: PASS` (top-12 in `runs/top_closure.rst`).
+- `make check-release` compares the rebuilt partition and the ECO's start
+  (eco2) with release 1.1's checksums in `runs/release-1.1.sha256`.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
