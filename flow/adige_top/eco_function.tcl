@@ -289,6 +289,34 @@ foreach cell $::new_cells {
   }
 }
 utl::info FLW 329 "ECO: $upsized new cells upsized for their loads"
+
+# A new gate's net over 300 um across gets a strong buffer beside the gate,
+# which takes all its loads.
+set long_buffers 0
+foreach cell $::new_cells {
+  if {[string match sg13g2_buf* [[$cell getMaster] getName]]} continue
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal]} continue
+    set driven [$output getNet]
+    if {$driven eq "NULL" || [net_span $driven] < 300} continue
+    set name "eco3_long_[incr long_buffers]"
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$driven getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $branch
+    lassign [$cell getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+  }
+}
+utl::info FLW 335 "ECO: $long_buffers new nets over 300 um get a buffer beside their gate"
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
   set resized 0

@@ -667,7 +667,11 @@ class Layout:
         return netlist.cells[key[0]][1][key[1]][1]
 
     def place_cells(self):
-        """Registers by the old cells that feed their data cone, gates at the mean place of their loads."""
+        """Registers by the old cells that feed their data cone, gates at the mean place of their loads.
+
+        A register stands by the logic of its data input, so that a long net, if any, is on its output,
+        which has the whole cycle.
+        """
         owners = {cell["net"]: name for name, cell in self.patch.cells.items()}
 
         def feeders(handle, seen):
@@ -684,22 +688,8 @@ class Layout:
                     found += feeders(inner, seen)
             return found
 
-        siblings = {}
-        for old_name in self.places:
-            match = re.match(r"^(.*)\[(\d+)\]\$", old_name)
-            if match:
-                siblings[(match.group(1), int(match.group(2)))] = old_name
         for name, cell in self.patch.cells.items():
             if cell["role"] == "register":
-                # A new bit of a register bus stands by its neighbour bit,
-                # whose output runs to the same macro or unit.
-                match = re.match(r"^(.*)\[(\d+)\]\$", name)
-                near = [siblings.get((match.group(1), int(match.group(2)) + step)) for step in (-1, 1, -2, 2)] \
-                    if match else []
-                near = [other for other in near if other]
-                if near:
-                    self.site[name] = self.places[near[0]]
-                    continue
                 points = feeders(cell["inputs"]["D"], {name})
                 if not points:
                     raise PatchError(f"no place for register {name}")
