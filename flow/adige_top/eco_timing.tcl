@@ -82,15 +82,20 @@ proc eco_repair {args} {
 # Setup: new cells are upsized first, with every start cell dont_touch, and
 # then nets are buffered or split with nothing dont_touch, since a buffer in
 # front of a dont_touch load is refused (RSZ-3006).
+# The rerouted nets have no parasitics in this session: on the dev build
+# sign-off then read setup 0.08 ns below this round's last report (+0.069
+# against +0.148 ns), and the top is held to +0.1 ns. So this round repairs
+# to a margin of 0.25 ns.
+set setup_margin 0.25
 set start_cells {}
 foreach cell [get_cells *] {
   if {[dict exists $start_status [[sta::sta_to_db_inst $cell] getName]]} { lappend start_cells $cell }
 }
 set_dont_touch $start_cells
-eco_repair repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence "sizeup"
+eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -sequence "sizeup"
 unset_dont_touch $start_cells
 eco_report "after upsizing new cells, functional mode"
-eco_repair repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning \
+eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -skip_size_down -sequence "buffer,split"
 eco_report "after setup repair, functional mode"
 
