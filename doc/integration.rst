@@ -9,8 +9,10 @@ register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
 Figures below name the run they come from. The final layouts are the
-partition's eco1 and the top's eco2 of ``runs/top_closure.rst``, and the
-hand-off views are written from them by ``make handoff``. Figures quoted
+partition's eco1 of ``runs/top_closure.rst`` and the top's eco4 of
+``runs/eco_r18.rst`` (release 1.2, the functional ECO on release 1.1's eco2,
+which keeps eco2's placement, clock tree, pins and supply), and the hand-off
+views are written from them by ``make handoff``. Figures quoted
 from earlier layouts are marked so. What remains open is listed at the end
 of this note and in ``signoff/pending``.
 

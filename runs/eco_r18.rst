@@ -120,26 +120,74 @@ after one counterexample.
      - setup -1.484 ns, 49 endpoints, hold +0.050 ns
      - two new gates of drive 1 and 2 drive 0.12 and 0.20 pF of wire to the
        flop by the macro
+   * - eco4, registers by their data logic, buffers on long new nets
+       (``08c1362``, r18-e4)
+     - the round's last report: setup +0.148 ns, hold +0.050 ns. Sign-off
+       (11 checks): structure, equiv, rtl, frozen, crossings, placement,
+       routing, antenna, electrical (37 of 37), clocks (44 of 44) and slack
+       (84 of 84) pass; setup +0.069 ns, hold +0.050 ns
+     - 122 cells added, none resized, moved or removed, 337 nets rerouted.
+       Chains, scan shift, BIST through the TAP and the four-state reset
+       pass on its netlist. Setup is under the +0.1 ns that the top keeps,
+       so eco4 now repairs to a margin of 0.25 ns (``b9a6041``)
 
-The worst paths run from ``job_data`` through the age comparator, which
-arrives at 8.8 ns, and then through the new logic of the mark write
-(``mem_din[125]``, ``mem_mark``) and of ``mem_wen``, ``mem_men`` and
-``last_valid``, which the change gates with ``marking_data``. The old
-comparator kept +0.3 ns of slack, so the new logic has about 0.3 ns to spend
-after it, where a few gates and their wires now take 2 to 5 ns. The patch
-follows the synthesised structure of the new RTL and places each new gate at
-the mean of its loads, so some of these gates sit between the comparator and
-a flop 600 um away.
+The worst paths of the early rounds ran from ``job_data`` through the age
+comparator, which arrives at 8.8 ns, and then through the new logic of the
+mark write (``mem_din[125]``, ``mem_mark``) and of ``mem_wen``, ``mem_men``
+and ``last_valid``, which the change gates with ``marking_data``. The old
+comparator kept +0.3 ns of slack, and a few new gates of drive 1 with their
+wires took 2 to 5 ns after it. Three changes closed it: the new registers
+stand by the logic of their data input (``mem_din[125]`` had stood by its
+neighbour bit at the macro, 600 um away), a new gate's net over 300 um gets a
+``buf_8`` beside the gate, and eco3 sizes new gates for their loads.
+
+r18-e5 is the second invocation of ``make signoff`` in r18-e1's checkout and
+build folder, at ``b9a6041`` (the checkout fast-forwarded from ``cb19abf``;
+only ECO scripts, ``handoff/scan_chains.json`` and documents changed). Its
+stamps rebuilt the patch, eco3 and eco4 and reused everything before them.
+A first start at ``08c1362`` was stopped while eco4 ran, so that eco4 would
+take the margin of ``b9a6041``.
+
+- The patch: 90 gates and five registers, 28 rectification points (26 by one
+  gate beside the old net), proved on 2,922 sinks after one counterexample;
+  the spoiled copy fails its proof.
+- eco4's last report: setup +0.167 ns. Sign-off's ``slack`` and ``frozen``
+  on eco4, run by hand while the stages went on: setup +0.155 ns, hold
+  +0.050 ns; 122 cells added, none resized, moved or removed, 339 nets
+  rerouted.
+- ``check-release`` passes (10 of 10), and its bad case fails.
+- Our own checks on eco4: flat timing over both levels (setup +0.016 ns, the
+  partition's, and hold +0.039 ns), clock skew 0.610 and 0.656 ns at the slow
+  corner (limit 0.8), hold buffers 1.44% (top 0.56%), chains 564 to 571 flops
+  (1.24%), scan shift (28,443 bits), BIST through the TAP (three runs), the
+  four-state reset on both netlists, ``handoff-current``, utilisation 51.16%,
+  channels 30.24 and 39.90 um, BIST IR drop 0.644% and 0.605% (top) and
+  0.393% and 0.578% (partition), supply currents and TM2.bR: all pass.
+- The top's sign-off run ended::
+
+      SIGNOFF PASS adige_top: 31 passed; not applicable: rebuilt, faults, record
+
+  with ``frozen`` (placement, clock tree, ports, pins, pin order and outline
+  of eco2, the five flops under ``except``), ``equiv`` against the fixed
+  synthesis and ``rtl`` against the RTL passing, both ``points.txt`` empty
+  (no undecided point); setup +0.155 ns and hold +0.050 ns, port skew
+  0.353 ns, clock slew 78 ps, 37 of 37 electrical items, DRC and LVS
+  clean, power 115.5 mW (release 1.1: 115.4 mW) and workload IR drop 0.134%
+  (VDD) and 0.131% (VSS).
+- The partition's sign-off run: **SIGNOFF PASS adige_part: 29 passed**, and
+  a ``--release`` run on the same build (checkout at ``08c1362``): **SIGNOFF
+  PASS adige_part: 30 passed**.
 
 Open
 ----
 
-- Setup of the ECO'd top is not met (-1.484 ns at best, eco4 of
-  ``11d3596``). The ECO is therefore not signed off, and release 1.1 stays
-  the signed-off layout. The next rounds: registers by their data logic with
-  long output nets buffered (running), and a rectification at the aged net
-  itself, which needs a second point for ``release_now``.
-- No sign-off run of the top has judged an ECO'd layout in full (drc, lvs,
-  antennas, power, IR were not run on it).
-- The clean run's ECO stage and the top's sign-off and ``--release`` runs
-  remain to be made once the timing closes.
+- The top's ``--release`` run was not made on r18-e5's build: the session
+  had no time for a second two-hour run beside the first. The partition's
+  ``--release`` run passed on that build.
+- r18-e5 is a second invocation in r18-e1's build folder, not one
+  uninterrupted run from an empty folder; the stages before the patch are
+  those that r18-e1 built from the clean clone.
+- Review R39 (a hold of ``ev_out`` with the count running) stays open; the
+  plan keeps its bound.
+- The mutation run drew one mutant in the new logic (``mem_mark`` stuck at 1
+  at the high macro's bit mask), and the bench caught it.

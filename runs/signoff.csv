@@ -23,16 +23,16 @@ adige_top,bench_interval_cycles,5.963
 adige_top,bench_latency_cycles,16
 adige_top,bench_load_end_ns,72350
 adige_top,bench_load_start_ns,27146
-adige_top,cell_area_um2,476285
+adige_top,cell_area_um2,478036
 adige_top,core_area_um2,9.14359e+06
 adige_top,die_area_um2,9.28267e+06
 adige_top,excepted_endpoints,856
 adige_top,exceptions,20
-adige_top,hold_slack_ns,0.049974
+adige_top,hold_slack_ns,0.050248
 adige_top,max_delays_ns,120
 adige_top,period_ns,10
-adige_top,power_mw,115.428
-adige_top,setup_slack_ns,0.324368
-adige_top,synth_cells,16143
-adige_top,timed_endpoints,40316
-adige_top,wire_length_um,2.64531e+06
+adige_top,power_mw,115.511
+adige_top,setup_slack_ns,0.154562
+adige_top,synth_cells,16041
+adige_top,timed_endpoints,40500
+adige_top,wire_length_um,2.67057e+06

@@ -12,7 +12,7 @@ block.
 
 ![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+Release 1.2, below, is the current release. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
 `runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
 git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
@@ -48,17 +48,34 @@ sign-off's parasitics.
   at 46.9% against 52% within three points, while the routed partition
   reaches 51.16%.
 
-Release 1.2 is under way and is not signed off. It changes the segment
-unit's aging so that a record that has aged is released however long the
-host holds `seg_out` (review R18): RTL `79375d6` and `0b60c01`, the model
-and the bench cases `aging_hold` and `aging_wait`, which fail on release
-1.1's RTL and pass now (`runs/r18_case.rst`). The change goes into release
-1.1's routed top as a functional ECO (`runs/eco_r18.rst`): the rebuilt
-start equals release 1.1's byte for byte, and the patch is proved equal to
-the new RTL's synthesis, but the ECO'd top still misses setup (-1.484 ns on
-sign-off's parasitics after its timing round). Until it closes, the layouts
-above are the signed-off ones, and they carry the RTL of `20415a6`, not the
-RTL in `rtl/`.
+Release 1.2 is the design of `b9a6041` (records in the commits after it). It changes the segment unit's aging so that a record that has aged
+is released however long the host holds `seg_out` (review R18): RTL
+`79375d6` and `0b60c01`, the model, and the bench cases `aging_hold` and
+`aging_wait`, which fail on release 1.1's RTL and pass now
+(`runs/r18_case.rst`). The change is a functional ECO on release 1.1's
+routed top (`runs/eco_r18.rst`): `make signoff` rebuilds release 1.1's
+partition and top from committed files (the top from the RTL of `20415a6`,
+read out of git), checks them against release 1.1's checksums, and puts the
+proved patch into the top as eco3 and eco4, with no start cell moved,
+resized or removed. One `make signoff` invocation in the build
+folder of a clean clone (r18-e5 at `b9a6041`, after r18-e1 had built the
+stages up to eco2 from an empty folder) ends **SIGNOFF PASS adige_part: 29
+passed** and **SIGNOFF PASS adige_top: 31 passed** (`frozen`, `equiv` and
+`rtl` included, with no undecided point), with every own check passing; a
+`--release` run of the partition on that build passed (30 checks), and the
+top's `--release` run was not made. The figures below are from those
+runs.
+
+| figure | release 1.1 (top-12, `20415a6`) | release 1.2 (r18-e5, `b9a6041`) |
+|---|---|---|
+| top cells added, resized, moved, removed by the ECO | n/a | 122, 0, 0, 0 |
+| top nets rerouted by the ECO | n/a | 339 |
+| top setup, hold (sign-off) | +0.324 ns, +0.050 ns | +0.155 ns, +0.050 ns |
+| partition setup, hold (sign-off) | +0.016 ns, +0.033 ns | +0.016 ns, +0.033 ns (partition unchanged) |
+| top power, workload (sign-off) | 115.4 mW | 115.5 mW |
+| top IR drop, workload (sign-off) | 0.134% (VDD), 0.131% (VSS) | 0.134% (VDD), 0.131% (VSS) |
+| BIST IR drop at 1.25 x power (own check) | 0.644% (VDD), 0.605% (VSS) | 0.644% (VDD), 0.605% (VSS) |
+| scan chains | 564 to 566 flops | 564 to 571 flops (1.24%) |
 
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
 the review table or a failing test. Review R18 is the reason for the change
@@ -75,22 +92,22 @@ above.
 | partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | top-12, `20415a6` |
 | partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | top-12, `20415a6` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck (own check): no gate over 200 (eight at 216 to 236 on top-11) | top-12, `20415a6` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.324 ns (sign-off); flat over both levels passes | top-12, `20415a6` |
-| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | top-12, `20415a6` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | top-12, `20415a6` |
-| top antennas | none | none (sign-off); strict antenna deck (own check): three of the top's own gates at 200.4 to 200.5, within the 220 that may stand | top-12, `20415a6` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | top-12, `20415a6` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.354 ns at most (sign-off) | top-12, `20415a6` |
-| chain lengths | within 2% | 564 to 566 flops (0.35%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | top-12, `20415a6` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.155 ns (sign-off); flat over both levels passes | r18-e5, `b9a6041` |
+| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r18-e5, `b9a6041` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r18-e5, `b9a6041` |
+| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r18-e5, `b9a6041` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r18-e5, `b9a6041` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.353 ns at most (sign-off) | r18-e5, `b9a6041` |
+| chain lengths | within 2% | 564 to 571 flops (1.24%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r18-e5, `b9a6041` |
 | partition utilisation | 52% within two points | 51.16% after routing | top-12, `20415a6` |
 | channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-12, `20415a6` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.655 late at slow, 0.424 typical, 0.294 fast | top-12, `20415a6` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.656 late at slow, 0.424 typical, 0.294 fast | r18-e5, `b9a6041` |
 | hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | top-12, `20415a6` |
 | static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | top-12, `20415a6` |
 | static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | top-12, `20415a6` |
 | supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-12, `20415a6` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-12, `20415a6` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | top-12, `20415a6` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r18-e5, `b9a6041` |
 | RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, top-12, `20415a6` |
 | no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-12, `20415a6` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
