@@ -174,6 +174,8 @@ take the margin of ``b9a6041``.
   0.353 ns, clock slew 78 ps, 37 of 37 electrical items, DRC and LVS
   clean, power 115.5 mW (release 1.1: 115.4 mW) and workload IR drop 0.134%
   (VDD) and 0.131% (VSS).
+- The hand-off views of both levels pass their checker (74 and 325 ports),
+  and the invocation ended ``make signoff: PASS`` after 2 h 33 min.
 - The partition's sign-off run: **SIGNOFF PASS adige_part: 29 passed**, and
   a ``--release`` run on the same build (checkout at ``08c1362``): **SIGNOFF
   PASS adige_part: 30 passed**.
