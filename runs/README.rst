@@ -83,6 +83,10 @@ r18-e3   ``11d3596``        top, eco4, sign-off parasitics          -1.484   -9.
 r18-e4   ``08c1362``        top, eco4, sign-off (11 checks)         +0.069   0.00     +0.050    n/a      0      478,036               ``eco_r18.rst``
 r18-e5   ``b9a6041``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
 r18-e5   ``b9a6041``        top, make signoff, SIGNOFF PASS         +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
+r18-e6   ``d166cc3``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
+r18-e6   ``d166cc3``        top, make signoff, SIGNOFF PASS         +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
+r18-e6   ``d166cc3``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
+r18-e6   ``d166cc3``        top, --release, SIGNOFF PASS            +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

@@ -180,16 +180,80 @@ take the margin of ``b9a6041``.
   a ``--release`` run on the same build (checkout at ``08c1362``): **SIGNOFF
   PASS adige_part: 30 passed**.
 
+r18-e6: one ``make signoff`` from an empty build folder
+-------------------------------------------------------
+
+r18-e6 is one uninterrupted ``make signoff`` in a clean clone of
+``d166cc3`` (the design of ``b9a6041``; the commits after it change
+documents and records only) with ``build/`` linked to an empty folder, on a
+newly laid machine, started at 07:46 with nothing built before it. The
+checkout was not touched while it ran. Beside it, a second clone of the same
+commit, whose ``build/`` is the same folder, ran ``signoff run --release`` of
+each level with an ``--out`` of its own once that level's final layout
+existed (the partition's at ``-j 6`` after the partition's sign-off run, the
+top's at ``-j 6`` once eco4 was written).
+
+- The partition through its ECO, its abstract and three timing views, and
+  the top up to eco2 from the RTL of ``20415a6``, read out of git:
+  ``check-release`` read 10 of 10 checksums of release 1.1 as OK, and its
+  bad case failed.
+- The patch came out as in r18-e5: 28 rectification points, 62 sinks left
+  to whole cones, 2,922 sinks proved by z3 after one counterexample, and
+  the spoiled copy failed its proof; eco3 and eco4 followed.
+- ``signoff run`` of the partition: **SIGNOFF PASS adige_part: 29 passed**,
+  setup +0.016 ns and hold +0.033 ns, every figure equal to r18-e5's.
+- ``signoff run --release`` of the partition on that build: **SIGNOFF PASS
+  adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults**
+  (40 min), with ``record`` at 20 of 20 figures.
+- ``signoff run`` of the top: **SIGNOFF PASS adige_top: 31 passed; not
+  applicable: rebuilt, faults, record**, with every figure that it wrote to
+  ``runs/signoff.csv`` equal to r18-e5's (the file came out unchanged). Its
+  DRC ran the kit's extra rules as well (116 min); the ``--release`` runs
+  leave those out for a design of over 10,000 cells, and say so.
+- ``signoff run --release`` of the top on that build: **SIGNOFF PASS
+  adige_top: 32 passed; not applicable: rebuilt, faults** (48 min), with
+  ``frozen`` (cells added 122, resized 0, moved 0, removed 0, nets rerouted
+  339; the five flops under ``except`` as clock-tree sinks), ``equiv`` (207
+  outputs, 3,821 registers and 812 macro inputs proved equal to the fixed
+  synthesis) and ``rtl`` (207 outputs, 3,835 registers and 812 macro inputs
+  proved equal to the RTL), both ``points.txt`` empty; ``levels`` read the
+  partition's whole run, and ``record`` matched 21 of 21 figures: setup
+  +0.155 ns, hold +0.050 ns, power 115.51 mW, cell area 478,036 um2.
+- Own checks on the final layouts, all PASS: chains (16 of 16, 564 to 571
+  flops, 1.24%), scan shift (28,443 bits), BIST through the TAP (three
+  runs), the four-state reset on both netlists (5,024 cycles),
+  ``handoff-current``, flat timing, clock skew, hold buffers, utilisation
+  51.16%, channels 30.24 to 39.90 um, TM2.bR, BIST IR drop 0.644% (VDD) and
+  0.605% (VSS) at the top and 0.393% and 0.578% in the partition, supply
+  currents, and the strict antenna deck (six gate polygons of the top at
+  200.5 at most); each bad case failed as it should.
+- The hand-off views of both levels pass their checker (74 and 325 ports)
+  and its six broken copies fail, and the invocation ended ``make signoff:
+  PASS`` after 3 h 25 min (``real 205m5s``; 15 cores, the two
+  ``--release`` runs beside it from 08:44 and 09:11).
+
+The runs' last lines (from ``build/signoff_adige_part.log``,
+``build/signoff_adige_top.log`` and the two ``--release`` logs), and the
+end of the invocation::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS adige_top: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adige_top: 32 passed; not applicable: rebuilt, faults
+    check-release: PASS, the partition and the ECO's start equal release 1.1's (a changed sum fails)
+    make signoff: PASS
+
+The ``frozen`` check of both top runs::
+
+    PASS  frozen       7 of 7 items passed
+            note: clock_tree: frozen.except allows 5 changes
+    cells_added 122, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 339
+
 Open
 ----
 
-- The top's ``--release`` run was not made on r18-e5's build: the session
-  had no time for a second two-hour run beside the first. The partition's
-  ``--release`` run passed on that build.
-- r18-e5 is a second invocation in r18-e1's build folder, not one
-  uninterrupted run from an empty folder; the stages before the patch are
-  those that r18-e1 built from the clean clone.
 - Review R39 (a hold of ``ev_out`` with the count running) stays open; the
   plan keeps its bound.
-- The mutation run drew one mutant in the new logic (``mem_mark`` stuck at 1
-  at the high macro's bit mask), and the bench caught it.
+- The mutation runs of r18-e5 and r18-e6 drew one mutant in the new logic
+  (``mem_mark`` stuck at 1 at the high macro's bit mask), and the bench
+  caught it.

@@ -57,16 +57,20 @@ routed top (`runs/eco_r18.rst`): `make signoff` rebuilds release 1.1's
 partition and top from committed files (the top from the RTL of `20415a6`,
 read out of git), checks them against release 1.1's checksums, and puts the
 proved patch into the top as eco3 and eco4, with no start cell moved,
-resized or removed. One `make signoff` invocation in the build
-folder of a clean clone (r18-e5 at `b9a6041`, after r18-e1 had built the
-stages up to eco2 from an empty folder) ends **SIGNOFF PASS adige_part: 29
-passed** and **SIGNOFF PASS adige_top: 31 passed** (`frozen`, `equiv` and
-`rtl` included, with no undecided point), with every own check passing; a
-`--release` run of the partition on that build passed (30 checks), and the
-top's `--release` run was not made. The figures below are from those
-runs.
+resized or removed. One uninterrupted `make signoff` from a clean clone of
+`d166cc3` (the design of `b9a6041`) with an empty build folder (r18-e6)
+rebuilt release 1.1's partition and top, ran the ECO and ended
+**SIGNOFF PASS adige_part: 29 passed** and **SIGNOFF PASS adige_top: 31
+passed** (`frozen`,
+`equiv` and `rtl` included, with no undecided point), with every own check
+passing, the hand-off views built and checked, and `make signoff: PASS`
+after 3 h 25 min. `signoff run --release`
+on that build passed at both levels: **SIGNOFF PASS adige_part: 30 passed**
+and **SIGNOFF PASS adige_top: 32 passed** (`rebuilt` and `faults` not
+applicable, since the project lists neither). The figures below are from
+those runs.
 
-| figure | release 1.1 (top-12, `20415a6`) | release 1.2 (r18-e5, `b9a6041`) |
+| figure | release 1.1 (top-12, `20415a6`) | release 1.2 (r18-e6, `d166cc3`, design of `b9a6041`) |
 |---|---|---|
 | top cells added, resized, moved, removed by the ECO | n/a | 122, 0, 0, 0 |
 | top nets rerouted by the ECO | n/a | 339 |
@@ -87,29 +91,29 @@ above.
 |---|---|---|---|
 | event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
 | cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
-| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | top-12, `20415a6` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | top-12, `20415a6` |
-| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | top-12, `20415a6` |
-| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | top-12, `20415a6` |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | r18-e6, `d166cc3` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | r18-e6, `d166cc3` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | r18-e6, `d166cc3` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | r18-e6, `d166cc3` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck (own check): no gate over 200 (eight at 216 to 236 on top-11) | top-12, `20415a6` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.155 ns (sign-off); flat over both levels passes | r18-e5, `b9a6041` |
-| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r18-e5, `b9a6041` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r18-e5, `b9a6041` |
-| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r18-e5, `b9a6041` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r18-e5, `b9a6041` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.353 ns at most (sign-off) | r18-e5, `b9a6041` |
-| chain lengths | within 2% | 564 to 571 flops (1.24%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r18-e5, `b9a6041` |
-| partition utilisation | 52% within two points | 51.16% after routing | top-12, `20415a6` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | top-12, `20415a6` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.656 late at slow, 0.424 typical, 0.294 fast | r18-e5, `b9a6041` |
-| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | top-12, `20415a6` |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | top-12, `20415a6` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | top-12, `20415a6` |
-| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | top-12, `20415a6` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | top-12, `20415a6` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r18-e5, `b9a6041` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, top-12, `20415a6` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles, RTL and both final netlists | x-reset, top-12, `20415a6` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.155 ns (sign-off); flat over both levels passes | r18-e6, `d166cc3` |
+| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r18-e6, `d166cc3` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r18-e6, `d166cc3` |
+| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r18-e6, `d166cc3` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r18-e6, `d166cc3` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.353 ns at most (sign-off) | r18-e6, `d166cc3` |
+| chain lengths | within 2% | 564 to 571 flops (1.24%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r18-e6, `d166cc3` |
+| partition utilisation | 52% within two points | 51.16% after routing | r18-e6, `d166cc3` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | r18-e6, `d166cc3` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.656 late at slow, 0.424 typical, 0.294 fast | r18-e6, `d166cc3` |
+| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | r18-e6, `d166cc3` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | r18-e6, `d166cc3` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | r18-e6, `d166cc3` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | r18-e6, `d166cc3` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | r18-e6, `d166cc3` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r18-e6, `d166cc3` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, r18-e6, `d166cc3` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles on both final netlists (the RTL's run is in `make ci`) | x-reset-netlist, r18-e6, `d166cc3` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
