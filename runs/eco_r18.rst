@@ -232,6 +232,16 @@ top's at ``-j 6`` once eco4 was written).
   PASS`` after 3 h 25 min (``real 205m5s``; 15 cores, the two
   ``--release`` runs beside it from 08:44 and 09:11).
 
+.. image:: eco_r18.png
+
+The top's eco4 of r18-e6 (``scripts/layout_png.py`` with its fourth
+argument, the ECO's ``eco_cells.txt``): partitions green, segment macros
+blue, cell density yellow, and the ECO's instances as magenta squares. The
+list holds 134 instances, 12 of them antenna diodes; ``frozen`` counts 122
+added cells. Most stand in the segment unit's area of the east strip, a
+few by the macros' pins; the repeaters of the new net to the ingress stand
+in the central channel, and its gate at the ingress in the west strip.
+
 The runs' last lines (from ``build/signoff_adige_part.log``,
 ``build/signoff_adige_top.log`` and the two ``--release`` logs), and the
 end of the invocation::

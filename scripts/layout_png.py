@@ -13,6 +13,7 @@ COLOURS = {
     "cell": (235, 200, 90),
     "pin": (240, 70, 70),
     "supply": (120, 70, 90),
+    "marked": (255, 60, 255),
 }
 
 
@@ -29,7 +30,13 @@ def write_png(path, width, height, pixels):
 
 
 def main():
+    # An optional fourth argument names a file of instance names, one a line
+    # (an ECO's eco_cells.txt), whose cells are drawn as marked squares.
     database, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    marked = []
+    if len(sys.argv) > 4:
+        with open(sys.argv[4]) as file:
+            marked = [line.strip() for line in file if line.strip()]
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -84,8 +91,18 @@ def main():
                 grown = odb.Rect(box.xMin() - int(2 / scale), box.yMin() - int(2 / scale), box.xMax() + int(2 / scale), box.yMax() + int(2 / scale))
                 fill(grown, COLOURS["pin"])
 
+    # MARKED CELLS
+    for name in marked:
+        inst = block.findInst(name)
+        if inst is None:
+            raise SystemExit(f"{name}: no such instance in {database}")
+        box = rect_of(inst.getBBox())
+        centre_x, centre_y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        half = int(1.5 / scale)
+        fill(odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half), COLOURS["marked"])
+
     write_png(picture, width, height, pixels)
-    print(f"{picture}: {width} x {height} pixels, {die.dx() / block.getDbUnitsPerMicron():.2f} x {die.dy() / block.getDbUnitsPerMicron():.2f} um")
+    print(f"{picture}: {width} x {height} pixels, {len(marked)} cells marked, {die.dx() / block.getDbUnitsPerMicron():.2f} x {die.dy() / block.getDbUnitsPerMicron():.2f} um")
 
 
 main()

@@ -10,7 +10,7 @@ tag. The top (`adige_top`) also grows line segments from the corners in two
 an IEEE 1149.1 TAP, full scan and March C- BIST on all 18 SRAMs complete the
 block.
 
-![routed top level: four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
+![routed top level of release 1.2 (eco4 of r18-e6): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
 Release 1.2, below, is the current release. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
