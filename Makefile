@@ -10,14 +10,20 @@ include flow/flow.mk
 all: part-place top-place
 
 # FUNCTION
-bench:
-	bash tb/run.sh $(BUILD)/bench
+# The bench, coverage and mutants run on the design as released, the ECO
+# tree $(ECO_RELEASE) (flow/flow.mk, ECO TREES).
+RELEASE_TREE = $(ECO_TREES)/$(ECO_RELEASE)
 
-# The committed cases must be what the generator writes now.
-check-cases:
-	rm -rf $(BUILD)/cases
-	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -x floorplan_bad.mk -x physical -x scan_chains -x handoff tests/cases $(BUILD)/cases
+bench: $(RELEASE_TREE)/tree.done
+	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench
+
+# The committed cases, and each tree's, must be what its generator writes now.
+check-cases: eco-trees
+	for root in $(ROOT) $(ECO_TREES)/r18 $(ECO_TREES)/r39; do \
+	  rm -rf $(BUILD)/cases && \
+	  python3 $$root/model/gen_cases.py --out $(BUILD)/cases > /dev/null && \
+	  diff -r -x floorplan_bad.mk -x physical -x scan_chains -x handoff $$root/tests/cases $(BUILD)/cases || exit 1; \
+	done
 	@echo "cases: PASS"
 
 check-bank-map:
@@ -29,16 +35,16 @@ check-bank-map:
 function-part:
 	$(SIGNOFF) signoff/adige_part.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/part_function
 
-function-top:
-	$(SIGNOFF) signoff/adige_top.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
+function-top: $(RELEASE_TREE)/tree.done
+	$(SIGNOFF) signoff/adige_top_eco.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
 
 function: function-part function-top
 
 function-parallel:
 	$(MAKE) -j 2 function-part function-top
 
-mutants:
-	$(SIGNOFF) signoff/adige_top.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
+mutants: $(RELEASE_TREE)/tree.done
+	$(SIGNOFF) signoff/adige_top_eco.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
 # FOUR-STATE RESET SIMULATION
@@ -47,10 +53,11 @@ mutants:
 # delayed clock and gate nets, which Icarus turns into copies of the ports.
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 X_RESET = $(BUILD)/x_reset
-RTL_FILES = rtl/top/adige_top_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)) \
-            $(filter-out rtl/top/adige_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+# The tree's files, listed from rtl/ because the patches add none.
+RTL_FILES = $(addprefix $(RELEASE_TREE)/,rtl/top/adige_top_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)) \
+              $(filter-out rtl/top/adige_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))))
 
-x-reset:
+x-reset: $(RELEASE_TREE)/tree.done
 	mkdir -p $(X_RESET)
 	awk '/^module sg13g2_slgcp_1 /{on=1} on{print} on && /^endmodule/{on=0}' \
 	  $(CELL_MODELS)/sg13g2_stdcell.v > $(X_RESET)/cells.v
@@ -65,12 +72,12 @@ x-reset:
 
 # EARLY CONSTRAINT CHECKS
 # CI places only the partition, so the top's constraints are judged on the
-# synthesis of its RTL (the variant fixed), built on the partition's placed
-# views.
+# synthesis of the released RTL (the variant fixed_r39), built on the
+# partition's placed views.
 early: part-early top-early
 
 top-early-synth: top-fixed
-	$(SIGNOFF) signoff/adige_top.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
+	$(SIGNOFF) signoff/adige_top_eco.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # OWN MEASUREMENTS
 # Each group keeps its own make file and runs as a sub-make, so that its
@@ -92,25 +99,33 @@ handoff:
 	$(MAKE) -f scripts/handoff/handoff.mk handoff handoff-bad
 
 # Release 1.1's partition (database, netlist, abstract and timing views)
-# and the top's start of the functional ECO (eco2: database, netlist and
-# DEF), rebuilt here from committed files, must equal the released ones.
-# runs/release-1.1.sha256 holds their checksums, written by
-# 'make release-sums' in release 1.1's build folder (run top-12).
-RELEASE_FILES = flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.odb \
-                flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.def \
-                flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.v \
-                $(addprefix flow/adige_part/views/,adige_part.lef adige_part_slow.lib adige_part_typ.lib adige_part_fast.lib) \
-                $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco2/,6_final.v 6_final.def 6_final.odb)
+# and top (eco2: database, netlist and DEF), and release 1.2's top (eco4),
+# rebuilt here from committed files, must equal the released ones. Each
+# file of checksums is written by its target here, in the build folder of
+# the run that the README names, and each check has a bad case with one
+# checksum changed.
+RELEASE_1_1_FILES = flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.odb \
+                    flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.def \
+                    flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.v \
+                    $(addprefix flow/adige_part/views/,adige_part.lef adige_part_slow.lib adige_part_typ.lib adige_part_fast.lib) \
+                    $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco2/,6_final.v 6_final.def 6_final.odb)
+RELEASE_1_2_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco4/,6_final.v 6_final.def 6_final.odb)
 
-.PHONY: release-sums check-release
-release-sums:
-	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(ROOT)/runs/release-1.1.sha256
+.PHONY: release-sums-1.1 release-sums-1.2 check-release
+release-sums-1.1:
+	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(ROOT)/runs/release-1.1.sha256
+
+release-sums-1.2:
+	cd $(BUILD) && sha256sum $(RELEASE_1_2_FILES) > $(ROOT)/runs/release-1.2.sha256
 
 check-release:
-	cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-1.1.sha256
-	sed -E '1{s/^0/1/;t;s/^./0/}' $(ROOT)/runs/release-1.1.sha256 > $(BUILD)/release-1.1-bad.sha256
-	cd $(BUILD) && ! sha256sum -c --quiet release-1.1-bad.sha256
-	@echo "check-release: PASS, the partition and the ECO's start equal release 1.1's (a changed sum fails)"
+	for release in 1.1 1.2; do \
+	  (cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-$$release.sha256) || exit 1; \
+	  sed -E '1{s/^0/1/;t;s/^./0/}' $(ROOT)/runs/release-$$release.sha256 > $(BUILD)/release-$$release-bad.sha256; \
+	  (cd $(BUILD) && ! sha256sum -c --quiet release-$$release-bad.sha256) || exit 1; \
+	  echo "check-release: release $$release's bad case fails as it should"; \
+	done
+	@echo "check-release: PASS, the partition and the tops of releases 1.1 and 1.2 equal the released ones (a changed sum fails)"
 
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
@@ -139,14 +154,14 @@ $(STEPS)/adige_part: part-final part-views
 
 $(STEPS)/adige_top: top-eco $(STEPS)/adige_part
 	@mkdir -p $(STEPS)
-	$(SIGNOFF) signoff/adige_top.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
+	$(SIGNOFF) signoff/adige_top_eco.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
 	  echo $$? > $@
 
 $(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 $* > $(BUILD)/$*.log 2>&1; echo $$? > $@
 
-$(STEPS)/check-release: top-release part-final part-views
+$(STEPS)/check-release: top-eco-r18 part-final part-views
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 check-release > $(BUILD)/check-release.log 2>&1; echo $$? > $@
 

@@ -80,7 +80,7 @@
       "+test=review,sweep_race +seed=5",
       "+test=timebase +seed=6",
       "+test=segments +seed=7",
-      "+test=segments,aging_hold,aging_wait +seed=21",
+      "+test=segments +seed=21",
       "+test=bist,bist_abort +seed=8",
       "+test=bist_fault +seed=9 +sram_fault=u_part2,u_bank1|g_bank[1]",
       "+test=workload +seed=10",

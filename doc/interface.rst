@@ -218,8 +218,10 @@ The top keeps the current time ``T``, 13 bits in sensor ticks. When
 ``TICK_CYCLES`` is not zero, ``T`` advances by one every ``TICK_CYCLES``
 cycles, except while an event waits at ``ev_in`` (valid high, not yet taken)
 or has been taken but not yet compared with ``T``, while a time break is in
-progress, and while a corner waits for ``seg_out`` (see Segment records). The count restarts whenever an event moves ``T``. ``T`` never
-steps back outside a time break.
+progress, while a corner waits for ``seg_out`` (see Segment records), and
+while ``ev_out`` is held: the count does not advance in a cycle that follows
+one with ``ev_out_valid`` high and ``ev_out_ready`` low. The count restarts whenever an event
+moves ``T``. ``T`` never steps back outside a time break.
 
 Each event is compared with ``T`` in sensor ticks, ``D = t - T`` taken as a
 signed 13-bit number, against the window ``W = 16 * 2^SLICE`` (16 stored
@@ -250,7 +252,9 @@ The stored timestamp of an event is its effective time ``e[SLICE+6:SLICE]``.
 Its ring test uses that stamp as the present. Outside the sweep guard below,
 the tags depend only on the event stream and the registers when
 ``TICK_CYCLES`` is 0. With the count running they depend also on the idle
-time between events at ``ev_in``, and never on back-pressure at the outputs.
+time between events at ``ev_in`` and on how long ``ev_out`` is held or a
+corner waits for ``seg_out`` meanwhile, since the count stops then. Back-pressure
+never makes an event that waits at ``ev_in`` late.
 
 The time sent to the partitions (``time_now``) is ``T`` in stored ticks when
 no event is in flight, and otherwise the effective time of the oldest event in

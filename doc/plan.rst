@@ -222,6 +222,8 @@ base"). The derivations below rest on these properties:
   times therefore never decrease between breaks.
 - ``T``'s own count stops while an event waits at ``ev_in``, so back-pressure
   at the outputs never moves ``T`` past a waiting event.
+- ``T``'s own count also stops while ``ev_out`` is held, so that it never
+  runs ahead of the events held in flight (see Aging).
 - When an event moves ``T``, the count of ``TICK_CYCLES`` restarts, so ``n``
   cycles later ``T`` is ``t + floor(n / TICK_CYCLES)`` until the next move. A
   late event changes neither.
@@ -353,9 +355,9 @@ Tags no longer depend on the stream following real time, but every event that
 runs 64 stored ticks ahead of the guard time costs a break and a refill. To
 avoid needless breaks, a replayed stream is sent at its recorded rate or
 slower, and the host keeps ``TICK_CYCLES`` at 0 or at least the sensor tick.
-An output hold while the
-input is idle and the count runs can also cost a break after 16 to 256 us,
-because the sweep stays at the time of the held events while ``T`` moves on.
+Because the count stops during a hold of ``ev_out``, ``T`` falls behind the
+sensor by the length of the hold, and the first event after a hold of more
+than 16 stored ticks (64 us at a 1 us tick and SLICE 2) is a break.
 
 Segment unit
 ------------
@@ -426,9 +428,24 @@ whatever the hold and however far ``T`` moves meanwhile (review R18). A reset
 or BIST empties every record, marked or not, as before.
 
 A hold of ``ev_out`` keeps events in flight, and the segment time stays at the
-oldest of them while the count runs. The sweep guard breaks only 64 stored
-ticks past the held events, so aging is specified for holds of ``ev_out``
-shorter than 8,192 - ``SEG_AGE`` ticks (review R39, open).
+oldest of them. Were ``T`` to count on, the segment time would jump to ``T``
+when the hold ends, and at SLICE 6 the sweep guard allows a jump of up to
+4,096 ticks, which carries a record with ``SEG_AGE`` above about 4,100 past its
+13-bit wrap (review R39). The count therefore also stops while ``ev_out`` is
+held. The register ``output_held`` in the ingress is set when ``ev_out_valid``
+is high and ``ev_out_ready`` low, and it joins the conditions that stop the
+count one cycle later. During a hold ``T`` moves only by the events that the
+input still takes, each within the window and the sweep guard, as it does
+without a hold. When the hold ends ``T`` resumes from where it stopped, so
+it lags the sensor by the hold and the next event moves it forward or, after
+a long hold, is a break.
+
+A stream whose stamps run ahead of real time can still carry ``T`` up to 63
+stored ticks past the guard time within a few events, faster than one aging
+pass. The bound above therefore reads, for such a stream, ``SEG_AGE`` plus one
+aging pass and 64 stored ticks below 8,192, which at SLICE 6 is ``SEG_AGE``
+below 3,840. A stream that follows real time, as the limits of use ask, stays
+within the first bound.
 
 A mark is not forwarded to the job that reads the same record next, because
 the write register then holds only the mark bit. That job reads the record
@@ -437,10 +454,23 @@ the sweep's, so it finds the record aged by its own age, and a flush visit
 releases it whether marked or not. Released words always carry the mark bit
 as zero.
 
-The change adds five flip-flops (``marking_issued``, ``marking_data``,
-``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It went into release
-1.1's routed top as a functional ECO of 122 cells, with no start cell moved,
-resized or removed (``runs/eco_r18.rst``).
+The change of review R18 adds five flip-flops (``marking_issued``,
+``marking_data``, ``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It went
+into release 1.1's routed top as a functional ECO of 122 cells, with no start
+cell moved, resized or removed (``runs/eco_r18.rst``), and made release 1.2.
+The change of review R39 adds the flip-flop ``output_held`` and one more input
+to the count's stop condition. We estimate it at about ten cells as a
+functional ECO on release 1.2's routed top, and at most 40 with the buffers of
+its timing round (``runs/eco_r39.rst``). It makes release 1.3.
+
+This plan describes release 1.3. The RTL, the model, the bench and the cases
+in the repository are those of the frozen design of release 1.1, from which
+make rebuilds the layout that both ECOs start from. Each review's changes to
+them are a patch in ``eco/`` (``r18.patch``, then ``r39.patch``), and make
+applies the patches to a copy in the build folder, the ECO tree, whose RTL
+the ECOs synthesise and whose model, bench and cases the release is
+verified with. So the model in the repository keeps the rules of release
+1.1, and the patched model those of this plan.
 
 A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can
 change the fate of an aged record that the sweep has not reached yet. A record

@@ -41,6 +41,40 @@ $(STAMPS)/%.sum: FORCE
 	@cat $(sort $(STAMP_FILES_$*)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
+# ECO TREES
+# A functional ECO leaves the frozen design's RTL, model, bench and cases as
+# they are and keeps its changes as patches in eco/, one of the RTL and one
+# of the tests. Each tree is a copy of them in build/eco with the patches
+# applied in order, and the ECO's synthesis, bench and sign-off read it. r39
+# holds the design as released.
+ECO_TREES = $(ADIGE_ROOT)/build/eco
+ECO_RELEASE = r39
+ECO_TREE_SOURCES = $(addprefix $(ADIGE_ROOT)/,design.json doc/plan.rst \
+                     $(shell cd $(ADIGE_ROOT) && find rtl model tb tests/cases -type f -not -name '*.pyc' | sort))
+ECO_RTL_PATCHES_r18 = r18/rtl
+ECO_RTL_PATCHES_r39 = r18/rtl r39/rtl
+ECO_PATCHES_r18 = r18/rtl r18/tests
+ECO_PATCHES_r39 = r18/rtl r18/tests r39/rtl r39/tests
+STAMP_FILES_eco-r18 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
+                      $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r18)))
+STAMP_FILES_eco-r39 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
+                      $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r39)))
+
+define eco_tree
+$(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
+	rm -rf $$(@D) && mkdir -p $$(@D)/doc $$(@D)/tests
+	cd $(ADIGE_ROOT) && cp -r rtl model tb design.json $$(@D)/ && cp -r tests/cases $$(@D)/tests/ && cp doc/plan.rst $$(@D)/doc/
+	for name in $(ECO_PATCHES_$(1)); do \
+	  patch -p1 -s -d $$(@D) --no-backup-if-mismatch < $(ADIGE_ROOT)/eco/$$$$name.patch || exit 1; \
+	done
+	cd $(ADIGE_ROOT) && python3 scripts/eco/design_tree.py --tree build/eco/$(1) --design $$(@D)/design.json
+	touch $$@
+endef
+$(foreach tree,r18 r39,$(eval $(call eco_tree,$(tree))))
+
+.PHONY: eco-trees
+eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done
+
 # PARTITION
 PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
 PART_SETTINGS = $(ADIGE_ROOT)/flow/adige_part/config.mk $(ADIGE_ROOT)/constraints/adige_part.sdc
@@ -173,19 +207,11 @@ check-floorplan-ci: part-ci
 	@echo "floorplan check: the bad case fails as it should"
 
 # TOP
-# The top's layout up to eco2 is release 1.1's, built from the RTL as
-# committed at RELEASE_COMMIT and read out of git. The functional ECO
-# (eco3, eco4) then takes it to the RTL in rtl/.
-RELEASE_COMMIT = 20415a6
-RELEASE_RTL = $(FLOW_BUILD)/release_rtl
+# The top's layout up to eco2 is release 1.1's, built from the frozen RTL in
+# rtl/. The functional ECOs (eco3 to eco6) then take it to the RTL of the
+# trees r18 and r39.
 TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
-
-$(RELEASE_RTL)/$(RELEASE_COMMIT).done:
-	rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
-	git -C $(ADIGE_ROOT) archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-	test -s $(RELEASE_RTL)/rtl/top/adige_segment.sv
-	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-early
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -196,7 +222,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
-STAMP_FILES_top-synth = $(TOP_SETTINGS)
+STAMP_FILES_top-synth = $(TOP_RTL) $(TOP_SETTINGS)
 STAMP_FILES_top-floorplan = $(COMMON_HOOKS) $(addprefix $(ADIGE_ROOT)/flow/adige_top/,macros.tcl pdn.tcl supply.tcl)
 STAMP_FILES_top-place = $(addprefix $(ADIGE_ROOT)/flow/adige_top/,pins.tcl scan_chains.tcl after_global_place.tcl ingress_repair.tcl)
 STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
@@ -205,9 +231,8 @@ STAMP_FILES_top-cts = $(ADIGE_ROOT)/flow/common/after_cts.tcl \
 STAMP_FILES_top-grt = $(ADIGE_ROOT)/flow/common/route_layers.tcl $(ADIGE_ROOT)/flow/common/after_global_route.tcl \
                       $(addprefix $(ADIGE_ROOT)/flow/adige_top/,before_global_route.tcl partition_antennas.tcl)
 
-$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(RELEASE_RTL)/$(RELEASE_COMMIT).done \
-                            $(PART_VIEWS)/adige_part.lef
-	$(call orfs,adige_top) TOP_RTL_ROOT=$(RELEASE_RTL) clean_synth synth
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top-synth.sum $(PART_VIEWS)/adige_part.lef
+	$(call orfs,adige_top) clean_synth synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-floorplan.sum
 	$(call orfs,adige_top) do-floorplan
@@ -265,68 +290,80 @@ endef
 $(eval $(call eco_round,1,base))
 $(eval $(call eco_round,2,eco1))
 
-# FUNCTIONAL ECO
-# The fixed RTL is synthesised on its own (variant fixed, sign-off's
-# files.synth). scripts/eco/functional_patch.py compares that netlist with
-# eco2's and writes the patch, which eco_function.tcl puts into eco2 as eco3:
-# new cells in free sites, start cells locked, touched nets routed again.
-# Sign-off extracts eco3, and eco_timing.tcl repairs it on those parasitics
-# into eco4, the final layout, touching only the cells that eco3 added.
-TOP_FIXED = $(TOP_VARIANTS)/fixed
-STAMP_FILES_top-fixed = $(TOP_RTL) $(TOP_SETTINGS)
+# FUNCTIONAL ECOS
+# Each ECO's tree is synthesised on its own (variants fixed and fixed_r39).
+# scripts/eco/functional_patch.py compares that netlist with the start's
+# and writes the patch, which eco_function.tcl puts into the start: new
+# cells in free sites, start cells locked, touched nets routed again.
+# Sign-off extracts the patched layout, and eco_timing.tcl repairs it on
+# those parasitics, touching only the cells that the patch added. Review R18
+# takes eco2 through eco3 to eco4 (release 1.2), and review R39 takes eco4
+# through eco5 to eco6, the final layout (release 1.3).
 STAMP_FILES_top-patch = $(ADIGE_ROOT)/scripts/eco/functional_patch.py
-STAMP_FILES_top-eco3 = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
-STAMP_FILES_top-eco4 = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
+STAMP_FILES_top-eco-patch = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
+STAMP_FILES_top-eco-timing = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
 ECO_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_BLOCK_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
+TOP_FIXED = $(TOP_VARIANTS)/fixed_r39
+TOP_FINAL = $(TOP_VARIANTS)/eco6
 
-.PHONY: top-fixed top-eco
+.PHONY: top-fixed top-eco top-eco-r18
 top-fixed: $(TOP_FIXED)/1_synth.odb
-top-eco: $(TOP_VARIANTS)/eco4/6_final.gds
+top-eco-r18: $(TOP_VARIANTS)/eco4/6_final.gds
+top-eco: $(TOP_FINAL)/6_final.gds
 
-$(TOP_FIXED)/1_synth.odb: $(STAMPS)/top-fixed.sum $(PART_VIEWS)/adige_part.lef
-	$(call orfs,adige_top) FLOW_VARIANT=fixed clean_synth synth
+# functional_eco TREE, SYNTHESIS, START, PATCHED, REPAIRED, PATCH OPTIONS
+# The synthesis depends on the content of the frozen RTL and the RTL
+# patches, not on the tree's date, so a change to the tests alone keeps it. The patch
+# is proved equal to the new synthesis on every sink that it reaches and
+# every sink of the changed modules; the same run with one moved pin left
+# out must fail its proof.
+define functional_eco
+STAMP_FILES_top-$(2) = $$(TOP_RTL) $$(TOP_SETTINGS) $$(addprefix $(ADIGE_ROOT)/eco/,$$(addsuffix .patch,$$(ECO_RTL_PATCHES_$(1))))
 
-# The patch is proved equal to the new synthesis on every sink that it
-# reaches and every sink of the changed modules; the same run with one moved
-# pin left out must fail its proof.
-PATCH_ARGS = --old $(TOP_VARIANTS)/eco2/6_final.v --old-def $(TOP_VARIANTS)/eco2/6_final.def \
-             --new $(TOP_FIXED)/1_2_yosys.v --liberty $(ECO_LIBS) --lib-blocks $(ECO_BLOCK_LIBS) --top adige_top \
-             --prefix eco3
+$(TOP_VARIANTS)/$(2)/1_synth.odb: $(STAMPS)/top-$(2).sum $(PART_VIEWS)/adige_part.lef | $(ECO_TREES)/$(1)/tree.done
+	$$(call orfs,adige_top) FLOW_VARIANT=$(2) TOP_RTL_ROOT=$(ECO_TREES)/$(1) clean_synth synth
 
-$(TOP_VARIANTS)/eco3/patch.tcl: $(TOP_VARIANTS)/eco2/6_final.gds $(TOP_FIXED)/1_synth.odb $(STAMPS)/top-patch.sum
-	mkdir -p $(@D)/spoiled
-	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $(PATCH_ARGS) --tcl $@.new --report $(@D)/patch.txt
-	! python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $(PATCH_ARGS) --spoil --tcl $(@D)/spoiled/patch.tcl \
-	  --report $(@D)/spoiled/patch.txt 2> $(@D)/spoiled/error.txt
-	grep -q "counterexample, as it should" $(@D)/spoiled/error.txt
-	@echo "functional patch: proved, and the spoiled patch fails its proof"
-	mv $@.new $@
+PATCH_ARGS_$(4) = --old $(TOP_VARIANTS)/$(3)/6_final.v --old-def $(TOP_VARIANTS)/$(3)/6_final.def \
+                  --new $(TOP_VARIANTS)/$(2)/1_2_yosys.v --liberty $(ECO_LIBS) --lib-blocks $(ECO_BLOCK_LIBS) \
+                  --top adige_top --prefix $(4) $(6)
 
-$(TOP_VARIANTS)/eco3/6_1_fill.odb: $(TOP_VARIANTS)/eco3/patch.tcl $(STAMPS)/top-eco3.sum
-	$(call orfs,adige_top) FLOW_VARIANT=eco3 RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_function.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../eco2/6_final.odb ECO_START_SDC=../eco2/6_1_fill.sdc \
-	  ECO_PATCH_TCL=$(TOP_VARIANTS)/eco3/patch.tcl run
-	test -s $@
+$(TOP_VARIANTS)/$(4)/patch.tcl: $(TOP_VARIANTS)/$(3)/6_final.gds $(TOP_VARIANTS)/$(2)/1_synth.odb $(STAMPS)/top-patch.sum
+	mkdir -p $$(@D)/spoiled
+	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --tcl $$@.new --report $$(@D)/patch.txt
+	! python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --spoil --tcl $$(@D)/spoiled/patch.tcl \
+	  --report $$(@D)/spoiled/patch.txt 2> $$(@D)/spoiled/error.txt
+	grep -q "counterexample, as it should" $$(@D)/spoiled/error.txt
+	@echo "functional patch $(4): proved, and the spoiled patch fails its proof"
+	mv $$@.new $$@
 
-$(TOP_VARIANTS)/eco3/6_final.gds: $(TOP_VARIANTS)/eco3/6_1_fill.odb $(PART_FINAL)/6_final.gds
-	$(call orfs,adige_top) FLOW_VARIANT=eco3 do-6_report do-gds
-	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+$(TOP_VARIANTS)/$(4)/6_1_fill.odb: $(TOP_VARIANTS)/$(4)/patch.tcl $(STAMPS)/top-eco-patch.sum
+	$$(call orfs,adige_top) FLOW_VARIANT=$(4) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_function.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../$(3)/6_final.odb ECO_START_SDC=../$(3)/6_1_fill.sdc \
+	  ECO_PATCH_TCL=$(TOP_VARIANTS)/$(4)/patch.tcl ECO_PREFIX=$(4) run
+	test -s $$@
 
-$(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/eco3/6_final.gds
-	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=eco3 --only parasitics --out build/signoff/top_rc_eco3
-	test -s $@ && test -s $(@D)/fast_1p32V_m40C.spef
+$(TOP_VARIANTS)/$(4)/6_final.gds: $(TOP_VARIANTS)/$(4)/6_1_fill.odb $(PART_FINAL)/6_final.gds
+	$$(call orfs,adige_top) FLOW_VARIANT=$(4) do-6_report do-gds
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
 
-$(TOP_VARIANTS)/eco4/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics/slow_1p08V_125C.spef \
-                                   $(STAMPS)/top-eco4.sum
-	$(call orfs,adige_top) FLOW_VARIANT=eco4 RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../eco3/6_final.odb ECO_START_SDC=../eco3/6_1_fill.sdc \
-	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_eco3/parasitics ECO_NEW_CELLS=$(TOP_VARIANTS)/eco3/eco_cells.txt run
-	test -s $@
+$(ADIGE_ROOT)/build/signoff/top_rc_$(4)/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(4)/6_final.gds
+	cd $(ADIGE_ROOT) && signoff run signoff/adige_top.toml -D variant=$(4) --only parasitics --out build/signoff/top_rc_$(4)
+	test -s $$@ && test -s $$(@D)/fast_1p32V_m40C.spef
 
-$(TOP_VARIANTS)/eco4/6_final.gds: $(TOP_VARIANTS)/eco4/6_1_fill.odb $(PART_FINAL)/6_final.gds
-	$(call orfs,adige_top) FLOW_VARIANT=eco4 do-6_report do-gds
-	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+$(TOP_VARIANTS)/$(5)/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_$(4)/parasitics/slow_1p08V_125C.spef \
+                                   $(STAMPS)/top-eco-timing.sum
+	$$(call orfs,adige_top) FLOW_VARIANT=$(5) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../$(4)/6_final.odb ECO_START_SDC=../$(4)/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_$(4)/parasitics ECO_NEW_CELLS=$(TOP_VARIANTS)/$(4)/eco_cells.txt run
+	test -s $$@
+
+$(TOP_VARIANTS)/$(5)/6_final.gds: $(TOP_VARIANTS)/$(5)/6_1_fill.odb $(PART_FINAL)/6_final.gds
+	$$(call orfs,adige_top) FLOW_VARIANT=$(5) do-6_report do-gds
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+endef
+$(eval $(call functional_eco,r18,fixed,eco2,eco3,eco4))
+$(eval $(call functional_eco,r39,fixed_r39,eco4,eco5,eco6,--scope u_ingress/))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

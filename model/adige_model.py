@@ -92,9 +92,8 @@ class Record:
     last: tuple = (0, 0)
     start_t: int = 0
     update_t: int = 0
-    updated: int = 0       # update time without wrap, for aging
 
-    def add(self, u, v, t, unwrapped):
+    def add(self, u, v, t):
         if self.count == 0:
             self.first = self.last = (u, v)
             self.start_t = t
@@ -107,7 +106,6 @@ class Record:
         self.sum_uv += u * v
         self.sum_vv += v * v
         self.update_t = t
-        self.updated = unwrapped
 
     def word(self):
         return (self.count
@@ -260,13 +258,10 @@ class Adige:
 
     def advance_time(self, t):
         window = CORRECTION << self.registers[SLICE]
+        d = signed(t - self.time, TIME_BITS)
         ahead = 0 if self.time_known or self.drift is None else self.drift
         least = 0 if self.time_known or self.drift is None else self.least_drift
         offsets = [signed(t - self.time - step, TIME_BITS) for step in range(least, ahead + 1)]
-
-        # Taken from the least drift, so that a free run of more than half the 13-bit range still
-        # counts in full towards the ages of the records.
-        d = least + offsets[0]
         breaks = {self.break_pending or not -window <= offset <= window for offset in offsets}
         if len(breaks) > 1:
             raise ModelError("the time decision depends on how far T ran free")
@@ -364,7 +359,7 @@ class Adige:
 
     # SEGMENT RECORDS
     def aged(self, record):
-        return self.time_unwrapped - record.updated > self.registers[SEG_AGE]
+        return (self.time - record.update_t) % TIME_MOD > self.registers[SEG_AGE]
 
     def release(self, record, kind):
         self.segments += 1
@@ -395,7 +390,7 @@ class Adige:
             return
         key = (x // TILE, y // TILE)
         record = self.records.setdefault(key, Record(*key))
-        record.add(x % TILE, y % TILE, self.time, self.time_unwrapped)
+        record.add(x % TILE, y % TILE, self.time)
         if record.count == COUNT_MAX:
             del self.records[key]
             self.release(record, "count")

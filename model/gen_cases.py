@@ -5,8 +5,8 @@ import pathlib
 import random
 
 from adige_model import (ARC, BREAKS, CORNERS, CORRECTION, CTRL, EVENTS, GUARD_AGE, HALO, HORIZON, INNER, OUTER, SEG_AGE,
-                         SEG_MIN, SEGMENTS, SENSOR, SLICE, STATUS, STRIPE, TICK_CYCLES, TILE, TIME, TIME_MOD, Adige,
-                         event_word, owner)
+                         SEG_MIN, SEGMENTS, SENSOR, SLICE, STATUS, STRIPE, TICK_CYCLES, TILE, TIME, Adige, event_word,
+                         owner)
 
 # OPERATION CODES
 EVENT = 0x01
@@ -755,181 +755,6 @@ def sweep_race(seed):
     return case
 
 
-# AGED RECORD HELD PAST ITS WRAP
-# Records of four tiles age while seg_out is held, which fills the release path and stops the aging
-# sweep on one of them. T then runs free past the wrap of a fifth record that was still young when
-# the sweep stopped, and a corner of that tile follows the hold. The fifth record has aged and must
-# leave on its own (review R18). Its 13-bit age has wrapped to young by then, so a sweep or a corner
-# that reads it modulo 8,192 merges the corner into it. SLICE 6 keeps the number of jumps and settles
-# small. The flush comes without a drain before it, so that a merged record shows as an unexpected
-# word before any drain times out on the record that it replaced.
-HOLD_TICK_CYCLES = 8
-HOLD_SEG_AGE = 6848          # below 8,192 less one aging pass (256 ticks) and one correction (1,024 ticks)
-HOLD_SWEEP_WAIT = 3000       # cycles with T still for the sweep to find the aged records and stop
-HOLD_RUN_CYCLES = 13312      # cycles that T runs free, 1,664 ticks
-HOLD_AGED_TILES = [(1, 2), (6, 5), (10, 9), (14, 13)]
-HOLD_WRAPPED_TILE = (5, 11)
-
-
-def tile_of(word):
-    return word >> 128 & 0xF, word >> 132 & 0xF
-
-
-def aging_hold(seed):
-    case = Case("aging_hold", seed)
-    rng = case.random
-    case.write(SLICE, 6)
-    case.begin(rng.randrange(128) << 6)
-    case.ready(100, 100)
-    case.write(SEG_AGE, HOLD_SEG_AGE)
-    case.write(SEG_MIN, 1)
-
-    # RECORDS
-    case.next_tick()
-    for tx, ty in HOLD_AGED_TILES:
-        assert case.designed_corner(TILE * tx + rng.randint(4, 15), TILE * ty + rng.randint(4, 15), 1, tick=False) == 1
-    case.next_tick(2)
-    tx, ty = HOLD_WRAPPED_TILE
-    assert case.designed_corner(TILE * tx + rng.randint(4, 15), TILE * ty + rng.randint(4, 15), 0, tick=False) == 1
-    assert set(case.model.records) == set(HOLD_AGED_TILES) | {HOLD_WRAPPED_TILE}
-    aged_at = case.model.records[HOLD_AGED_TILES[0]].updated
-    wrapped = copy.deepcopy(case.model.records[HOLD_WRAPPED_TILE])
-
-    # TIME TO ONE STORED TICK SHORT OF THE AGE
-    target = ((aged_at + HOLD_SEG_AGE) >> case.slice()) - 1
-    while case.model.stored_time() < target:
-        if case.since_settle() >= 32:
-            case.settle()
-        case.jump(min(16, target - case.model.stored_time()), *QUIET_SPOT)
-    case.settle()
-    assert not case.model.releases
-
-    # HOLD OF SEG_OUT
-    # The hold ends after the second TICK_CYCLES write and before the corner that follows it.
-    case.ready(100, 100, hold=HOLD_SWEEP_WAIT + HOLD_RUN_CYCLES + 400, hold_segments=True)
-    case.jump(2, *QUIET_SPOT)
-    assert sorted(tile_of(release.word) for release in case.model.releases) == sorted(HOLD_AGED_TILES)
-    assert case.model.time_unwrapped - wrapped.updated <= HOLD_SEG_AGE
-    case.wait(HOLD_SWEEP_WAIT)
-    case.write(TICK_CYCLES, HOLD_TICK_CYCLES)
-    case.wait(HOLD_RUN_CYCLES)
-    case.write(TICK_CYCLES, 0)
-    least = HOLD_RUN_CYCLES // HOLD_TICK_CYCLES - 4
-    most = (HOLD_RUN_CYCLES + 400) // HOLD_TICK_CYCLES + 4
-    assert least > TIME_MOD - HOLD_SEG_AGE
-    assert case.model.time_unwrapped + least - wrapped.updated >= TIME_MOD
-    case.free_run(most, least)
-    case.wait(600)
-
-    # CORNER OF THE WRAPPED TILE
-    releases = len(case.model.releases)
-    case.now = ((case.model.time_unwrapped + most) >> case.slice()) + 1 << case.slice()
-    assert case.designed_corner(TILE * tx + rng.randint(4, 15), TILE * ty + rng.randint(4, 15), 0, tick=False) == 1
-    assert [(release.word, release.kind) for release in case.model.releases[releases:]] == [(wrapped.word(), "aged")]
-    assert (case.model.time - wrapped.update_t) % TIME_MOD <= HOLD_SEG_AGE
-    assert case.model.records[HOLD_WRAPPED_TILE].start_t == case.model.time
-
-    # FLUSH
-    case.wait(200)
-    case.write(CTRL, 1)
-    case.poll(STATUS, 4)
-    case.read(CTRL)
-    case.drain()
-    case.end()
-    return case
-
-
-# CORNER WAITING FOR A RELEASE PLACE
-# Two records age while seg_out is held and take both places of the release path. A corner of a
-# third tile then waits in the corner queue, and TICK_CYCLES is set with the input idle. The count
-# must stay stopped until the hold ends and that corner has been applied, so only the run after the
-# hold is declared free. A fourth record, young by one stored tick when the corner arrived, has aged
-# when a corner of its tile follows inside the window. Had T run through the wait, that
-# record would be more than 8,192 ticks old behind the waiting corner, read young after the hold,
-# and take the later corner in. The corner stays inside the window of such a T as well, so that no
-# break hides the merge, and the flush again comes without a drain before it.
-WAIT_QUEUE_CYCLES = 200      # cycles for the corner to reach the queue before TICK_CYCLES is set
-WAIT_STALL_CYCLES = 13000    # cycles of the hold with TICK_CYCLES set, 1,625 ticks had T run
-WAIT_HOLD_LEFT = 600         # cycles of the hold past the stall, less the time of the operations
-WAIT_RUN_CYCLES = 1000       # cycles from the stall to the second TICK_CYCLES write
-WAIT_LATE = 950              # ticks from the waiting corner to the corner of the young tile
-WAIT_AGED_TILES = [(3, 4), (12, 6)]
-WAIT_YOUNG_TILE = (7, 13)
-WAIT_QUEUED_TILE = (14, 1)
-
-
-def aging_wait(seed):
-    case = Case("aging_wait", seed)
-    rng = case.random
-    case.write(SLICE, 6)
-    case.begin(rng.randrange(128) << 6)
-    case.ready(100, 100)
-    case.write(SEG_AGE, HOLD_SEG_AGE)
-    case.write(SEG_MIN, 1)
-
-    def corner_in(tile, polarity):
-        tx, ty = tile
-        return case.designed_corner(TILE * tx + rng.randint(4, 15), TILE * ty + rng.randint(4, 15), polarity, tick=False)
-
-    # RECORDS
-    case.next_tick()
-    for tile in WAIT_AGED_TILES:
-        assert corner_in(tile, 1) == 1
-    case.next_tick(2)
-    assert corner_in(WAIT_YOUNG_TILE, 0) == 1
-    assert set(case.model.records) == set(WAIT_AGED_TILES) | {WAIT_YOUNG_TILE}
-    aged_at = case.model.records[WAIT_AGED_TILES[0]].updated
-    young = copy.deepcopy(case.model.records[WAIT_YOUNG_TILE])
-
-    # TIME TO ONE STORED TICK SHORT OF THE AGE
-    target = ((aged_at + HOLD_SEG_AGE) >> case.slice()) - 1
-    while case.model.stored_time() < target:
-        if case.since_settle() >= 32:
-            case.settle()
-        case.jump(min(16, target - case.model.stored_time()), *QUIET_SPOT)
-    case.settle()
-    assert not case.model.releases
-
-    # HOLD OF SEG_OUT WITH A CORNER WAITING
-    hold = HOLD_SWEEP_WAIT + WAIT_QUEUE_CYCLES + WAIT_STALL_CYCLES + WAIT_HOLD_LEFT
-    case.ready(100, 100, hold=hold, hold_segments=True)
-    case.jump(2, *QUIET_SPOT)
-    assert sorted(tile_of(release.word) for release in case.model.releases) == sorted(WAIT_AGED_TILES)
-    case.wait(HOLD_SWEEP_WAIT)
-    corners = case.model.corners
-    assert corner_in(WAIT_QUEUED_TILE, 1) == 1 and case.model.corners == corners + 1
-    waited = case.model.time_unwrapped
-    assert waited - young.updated <= HOLD_SEG_AGE
-    assert waited - young.updated + WAIT_STALL_CYCLES // HOLD_TICK_CYCLES > TIME_MOD
-    case.wait(WAIT_QUEUE_CYCLES)
-    case.write(TICK_CYCLES, HOLD_TICK_CYCLES)
-    case.wait(WAIT_STALL_CYCLES + WAIT_RUN_CYCLES)
-    case.write(TICK_CYCLES, 0)
-    least = (WAIT_RUN_CYCLES - WAIT_HOLD_LEFT) // HOLD_TICK_CYCLES - 4
-    most = WAIT_RUN_CYCLES // HOLD_TICK_CYCLES + 4
-    case.free_run(most, least)
-    case.wait(600)
-
-    # CORNER OF THE YOUNG TILE
-    window = CORRECTION << case.slice()
-    assert most <= WAIT_LATE <= least + window
-    assert WAIT_STALL_CYCLES // HOLD_TICK_CYCLES + most - WAIT_LATE < window
-    releases = len(case.model.releases)
-    case.now = waited + WAIT_LATE
-    assert corner_in(WAIT_YOUNG_TILE, 0) == 1
-    assert [(release.word, release.kind) for release in case.model.releases[releases:]] == [(young.word(), "aged")]
-    assert case.model.records[WAIT_YOUNG_TILE].start_t == case.model.time
-
-    # FLUSH
-    case.wait(200)
-    case.write(CTRL, 1)
-    case.poll(STATUS, 4)
-    case.read(CTRL)
-    case.drain()
-    case.end()
-    return case
-
-
 def traffic(seed):
     case = Case("traffic", seed)
     case.begin(7700)
@@ -1368,8 +1193,7 @@ def resets(seed):
     return case
 
 
-SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets, sweep_race, aging_hold,
-             aging_wait]
+SCENARIOS = [traffic, fresh, review, timebase, segments, workload, bist, bist_fault, resets, sweep_race]
 
 
 def main():

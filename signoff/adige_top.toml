@@ -1,11 +1,12 @@
 include = "signoff/adige_top.limits.toml"
 design = "design.json"
 
-# The final layout is eco4: release 1.1's layout (eco2) with the functional
-# ECO of review R18 (eco3) and its timing round. -D variant=base, eco1, eco2
-# or eco3 reads an earlier stage.
+# The frozen top of release 1.1: its final layout is eco2, and -D variant=base
+# or eco1 reads an earlier stage. Flow make extracts every variant with this
+# configuration. The functional ECOs on it are signed off with
+# adige_top_eco.toml.
 [vars]
-variant = "eco4"
+variant = "eco2"
 
 # Corners: the kit's own cell Liberty (revision 0.1.4), not the flow platform's older copy
 [[corner]]
@@ -21,16 +22,9 @@ name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [files]
-synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/fixed/1_2_yosys.v"
+synth = "build/flow/adige_top/results/ihp-sg13g2/adige_top/base/1_2_yosys.v"
 odb = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.odb"
 gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.gds"
-
-# The functional ECO starts from release 1.1's routed top and adds cells only.
-[frozen]
-start = "build/flow/adige_top/results/ihp-sg13g2/adige_top/eco2/6_final.odb"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_segment.marking_issued$_DFFE_PN0P_", "u_segment.marking_data$_DFF_PN0_", "u_segment.mem_mark$_DFF_PN0_", "u_segment.mem_din[125]$_DFFE_PN0P_", "u_segment.stalled$_DFF_PN0_"]
-reason = "review R18 changes the segment unit's aging, and the change goes into release 1.1's routed layout as new cells in free sites with every start cell in place; the five flip-flops that it adds are new sinks of the clock tree, each on a leaf buffer beside it"
 
 [[mode]]
 name = "func"

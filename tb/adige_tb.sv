@@ -795,7 +795,9 @@ module adige_tb;
     // CASE FILES
     task automatic load_case(input string name);
         string prefix;
-        prefix = {"tests/cases/", name};
+        if (!$value$plusargs("cases=%s", prefix))
+            prefix = "tests/cases/";
+        prefix = {prefix, name};
         for (int i = 0; i < OPS_MAX; i++)
             ops[i] = 0;
         $readmemh({prefix, "_ops.hex"}, ops);
@@ -1887,7 +1889,7 @@ module adige_tb;
             "tap": test_tap();
             "bist_abort": test_bist_abort();
             "config": test_config();
-            "traffic", "timebase", "segments", "workload", "bist", "sweep_race", "aging_hold", "aging_wait": begin
+            "traffic", "timebase", "segments", "workload", "bist", "sweep_race": begin
                 power_on();
                 run_case(name);
             end

@@ -149,3 +149,6 @@ export ECO_ANTENNA_ROUNDS = 3
 export ECO_REPEATER_DISTANCE = 1000
 export ECO_REPEATER_STEP = 700
 export ECO_REPEATER_BUFFER = sg13g2_buf_4
+# Names of the cells and nets that a functional ECO adds begin with its
+# variant, so that a second ECO on the first one's layout adds no name twice.
+export ECO_PREFIX ?= eco3

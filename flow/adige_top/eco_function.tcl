@@ -1,9 +1,10 @@
 # FUNCTIONAL ECO ON THE RELEASED TOP
-# Run by ORFS's 'run' target in the variant eco3, from the released routed
-# database (eco2) and the patch that scripts/eco/functional_patch.py wrote
-# from it and the synthesis of the changed RTL (ECO_PATCH_TCL). Only new
-# cells move: every start cell is locked while the new ones are legalised,
-# and only nets whose pins changed are routed again.
+# Run by ORFS's 'run' target in the variant eco3 (review R18, from eco2) or
+# eco5 (review R39, from eco4), from the start's routed database and the
+# patch that scripts/eco/functional_patch.py wrote from it and the synthesis
+# of the changed RTL (ECO_PATCH_TCL). Only new cells move: every start cell
+# is locked while the new ones are legalised, and only nets whose pins
+# changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 source $::env(ADIGE_ROOT)/flow/common/eco_procs.tcl
@@ -37,7 +38,7 @@ proc driver_net {name pin} {
   if {$iterm eq "NULL"} { utl::error FLW 321 "ECO: $name has no pin $pin" }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "eco3_[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"]
+    set net [odb::dbNet_create $::block "$::env(ECO_PREFIX)_[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -100,7 +101,7 @@ proc buffer_wide_nets {limit master_name} {
       set groups [expr {([llength $loads] + $limit - 1) / $limit}]
       for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
-        set name "eco3_fanout_[incr ::fanout_serial]"
+        set name "$::env(ECO_PREFIX)_fanout_[incr ::fanout_serial]"
         set buffer [odb::dbInst_create $::block $master $name]
         set branch [odb::dbNet_create $::block ${name}_net]
         [$buffer findITerm A] connect $net
@@ -155,7 +156,7 @@ proc buffer_new_loads {limit master_name} {
       if {[dict exists $patched $iterm]} { lappend moving $iterm }
     }
     if {$loads <= $limit || [llength $moving] == $loads} continue
-    set buffer_name "eco3_fanout_[incr ::fanout_serial]"
+    set buffer_name "$::env(ECO_PREFIX)_fanout_[incr ::fanout_serial]"
     set buffer [odb::dbInst_create $::block $master $buffer_name]
     set branch [odb::dbNet_create $::block ${buffer_name}_net]
     [$buffer findITerm A] connect $net
@@ -212,7 +213,7 @@ proc channel_repeaters {distance step master_name} {
       set stages [expr {max(1, abs($target_x - $driver_x) / $spacing)}]
       set feed $net
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set name "eco3_repeater_[incr ::repeater_serial]"
+        set name "$::env(ECO_PREFIX)_repeater_[incr ::repeater_serial]"
         set buffer [odb::dbInst_create $::block $master $name]
         set branch [odb::dbNet_create $::block ${name}_net]
         [$buffer findITerm A] connect $feed
@@ -299,7 +300,7 @@ foreach cell $::new_cells {
     if {![$output isOutputSignal]} continue
     set driven [$output getNet]
     if {$driven eq "NULL" || [net_span $driven] < 300} continue
-    set name "eco3_long_[incr long_buffers]"
+    set name "$::env(ECO_PREFIX)_long_[incr long_buffers]"
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
     set branch [odb::dbNet_create $block ${name}_net]
     foreach iterm [$driven getITerms] {

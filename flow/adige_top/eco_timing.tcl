@@ -1,6 +1,6 @@
 # ECO TIMING ROUND AFTER THE FUNCTIONAL ECO
-# Run by ORFS's 'run' target in the variant eco4, from eco3 and the
-# parasitics that sign-off extracted from it (ECO_SPEF_DIR). Cells of the
+# Run by ORFS's 'run' target in the variant eco4 (eco6), from eco3 (eco5)
+# and the parasitics that sign-off extracted from it (ECO_SPEF_DIR). Cells of the
 # released layout stay as they are and are locked while the new cells are
 # legalised, so repairs can only add buffers or resize the cells that eco3
 # added (listed in ECO_NEW_CELLS).

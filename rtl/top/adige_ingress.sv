@@ -14,7 +14,6 @@ module adige_ingress
 
   // CONTROL
   input  logic               accept_enable,
-  input  logic               segment_stalled,
   input  logic [2:0]         slice_applied,
   input  logic [15:0]        tick_applied,
   input  logic               force_break,
@@ -215,7 +214,7 @@ module adige_ingress
       if (port_valid && !skid_valid && !load) begin
         skid_word <= port_word;
       end
-      ev_in_ready <= accept_enable && !segment_stalled && slice_settled && !skid_next_valid && !accepted;
+      ev_in_ready <= accept_enable && slice_settled && !skid_next_valid && !accepted;
     end
   end
 
@@ -331,9 +330,8 @@ module adige_ingress
   // reaches no flop of the base. The count stops while an event waits at the
   // port or in the port and skid registers, so back-pressure at the outputs
   // never makes a waiting event late. It also stops during a break, so the refill and the
-  // sweep after it run at the break event's own time, and while a corner waits for a place
-  // in the segment unit, whose time stays at that corner's meanwhile.
-  assign count_hold = ev_in_valid || port_valid || skid_valid || break_waiting || segment_stalled;
+  // sweep after it run at the break event's own time.
+  assign count_hold = ev_in_valid || port_valid || skid_valid || break_waiting;
   assign tick = (tick_cycles != 16'd0) && !count_hold && (prescale >= tick_cycles - 16'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,7 +22,6 @@ module adige_segment
   output logic         clearing,
   output logic         flushing,
   output logic         idle,
-  output logic         stalled,
 
   // MACRO FUNCTIONAL PORT
   output logic         mem_men,
@@ -30,7 +29,6 @@ module adige_segment
   output logic         mem_ren,
   output logic [7:0]   mem_addr,
   output logic [127:0] mem_din,
-  output logic         mem_mark,
   input  logic [127:0] mem_dout,
 
   // SEGMENT PORT
@@ -54,8 +52,6 @@ module adige_segment
   logic [1:0] release_credit;
   logic       release_free;
   logic       job_done_quiet;
-  logic       marking_issued;  // aging visit issued without a release credit
-  logic       marking_data;
 
   // JOB PIPELINE
   segment_job_t job_next;
@@ -91,7 +87,6 @@ module adige_segment
   logic         aged;
   logic         meets_min;
   logic         write_now;
-  logic         mark_now;
   logic         release_now;
   logic [135:0] release_word;
   logic         release_valid;
@@ -173,8 +168,7 @@ module adige_segment
       job_next.vv = 9'(offset_y * offset_y);
       job_next.time_effective = corner_head.time_effective;
     end
-    issue = read_turn && records_ready && !func_hold && !clearing && (job_next.kind != OP_NONE)
-            && (release_free || (job_next.kind == OP_AGING));
+    issue = read_turn && records_ready && !func_hold && !clearing && release_free && (job_next.kind != OP_NONE);
     corner_pop = issue && (job_next.kind == OP_CORNER);
   end
 
@@ -184,18 +178,13 @@ module adige_segment
     if (!rst_n) begin
       job_issued <= '0;
       job_data <= '0;
-      marking_issued <= 1'b0;
-      marking_data <= 1'b0;
       age_addr <= '0;
     end else begin
       if (read_turn) begin
         job_issued <= issue ? job_next : '0;
         job_data <= job_issued;
-        marking_issued <= issue && !release_free;
-        marking_data <= marking_issued;
       end else begin
         job_data <= '0;
-        marking_data <= 1'b0;
       end
       if (issue && (job_next.kind == OP_AGING)) begin
         age_addr <= age_addr + 8'd1;
@@ -205,30 +194,16 @@ module adige_segment
 
   // RELEASE CREDITS
   // A job reserves a place in the output buffer when it is issued, because a
-  // read cannot be held once it has reached the macro. While seg_out is held
-  // and no place is free, the aging sweep goes on without one and marks the
-  // records it finds aged, so that no age can wrap unvisited during the hold.
+  // read cannot be held once it has reached the macro.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_credit <= 2'd2;
     end else begin
-      release_credit <= release_credit - 2'(issue && release_free) + 2'(job_done_quiet) + 2'(segment_taken);
+      release_credit <= release_credit - 2'(issue) + 2'(job_done_quiet) + 2'(segment_taken);
     end
   end
 
-  assign job_done_quiet = !read_turn && (job_data.kind != OP_NONE) && !release_now && !marking_data;
-
-  // STALL
-  // A corner that waits for a place holds the segment time at its own while
-  // the sweep goes on. The time base stops and takes no event meanwhile, so
-  // that no age can run past its wrap behind the waiting corner.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stalled <= 1'b0;
-    end else begin
-      stalled <= !corner_empty && !release_free;
-    end
-  end
+  assign job_done_quiet = !read_turn && (job_data.kind != OP_NONE) && !release_now;
 
   // FLUSH
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,7 +311,7 @@ module adige_segment
   assign reference_time = (job_data.kind == OP_CORNER) ? job_data.time_effective : aging_time_held;
   assign age = reference_time - record.update_t;
   assign occupied = (record.count != 7'd0);
-  assign aged = occupied && (record.aged_mark || (age > seg_age));
+  assign aged = occupied && (age > seg_age);
   assign meets_min = (record.count >= seg_min);
 
   always_comb begin
@@ -357,7 +332,6 @@ module adige_segment
     end
     grown.update_t = job_data.time_effective;
     grown.zero = '0;
-    grown.aged_mark = 1'b0;
   end
 
   always_comb begin
@@ -380,7 +354,6 @@ module adige_segment
     written = '0;
     released = record;
     write_now = 1'b0;
-    mark_now = 1'b0;
     release_now = 1'b0;
     if (!read_turn) begin
       case (job_data.kind)
@@ -400,9 +373,7 @@ module adige_segment
         end
         OP_AGING: begin
           write_now = aged;
-          release_now = aged && meets_min && !marking_data;
-          mark_now = aged && meets_min && marking_data;
-          written.aged_mark = mark_now;
+          release_now = aged && meets_min;
         end
         OP_FLUSH: begin
           write_now = occupied;
@@ -414,21 +385,16 @@ module adige_segment
       endcase
     end
     released.zero = '0;
-    released.aged_mark = 1'b0;
   end
 
   assign release_word = {job_data.addr[7:4], job_data.addr[3:0], released};
 
   // MACRO REQUESTS
-  // A mark writes only the mark bit (mem_mark masks the rest), so it is not
-  // forwarded: a job that reads the record before the mark lands finds it
-  // aged by its own time, which is no earlier than the sweep's.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
       mem_ren <= 1'b0;
-      mem_mark <= 1'b0;
       mem_addr <= '0;
       mem_din <= '0;
       last_valid <= 1'b0;
@@ -437,7 +403,6 @@ module adige_segment
       mem_men <= 1'b1;
       mem_wen <= 1'b1;
       mem_ren <= 1'b0;
-      mem_mark <= 1'b0;
       mem_addr <= clear_addr[7:0];
       mem_din <= '0;
       last_valid <= 1'b0;
@@ -445,15 +410,13 @@ module adige_segment
       mem_men <= issue;
       mem_wen <= 1'b0;
       mem_ren <= issue;
-      mem_mark <= 1'b0;
       mem_addr <= job_next.addr;
     end else begin
       mem_men <= write_now;
       mem_wen <= write_now;
       mem_ren <= 1'b0;
-      mem_mark <= mark_now;
       mem_addr <= job_data.addr;
-      last_valid <= write_now && !mark_now;
+      last_valid <= write_now;
       last_addr <= job_data.addr;
       mem_din <= written;
     end

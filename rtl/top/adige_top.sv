@@ -126,14 +126,12 @@ module adige_top
   logic        seg_clearing;
   logic        seg_flushing;
   logic        seg_idle;
-  logic        segment_stalled;
   logic        clear_request;
   logic        mem_men;
   logic        mem_wen;
   logic        mem_ren;
   logic [7:0]  mem_addr;
   logic [127:0] mem_din;
-  logic         mem_mark;
   logic [127:0] mem_dout;
 
   // PARTITION PORTS
@@ -285,7 +283,6 @@ module adige_top
     .ev_in_data      (ev_in_data),
     .ev_in_ready     (ev_in_ready),
     .accept_enable   (accept_enable),
-    .segment_stalled (segment_stalled),
     .slice_applied   (slice_applied),
     .tick_applied    (tick_cycles),
     .force_break     (force_break),
@@ -371,13 +368,11 @@ module adige_top
     .clearing      (seg_clearing),
     .flushing      (seg_flushing),
     .idle          (seg_idle),
-    .stalled       (segment_stalled),
     .mem_men       (mem_men),
     .mem_wen       (mem_wen),
     .mem_ren       (mem_ren),
     .mem_addr      (mem_addr),
     .mem_din       (mem_din),
-    .mem_mark      (mem_mark),
     .mem_dout      (mem_dout),
     .seg_out_valid (seg_out_valid),
     .seg_out_data  (seg_out_data),
@@ -386,11 +381,9 @@ module adige_top
   );
 
   // SEGMENT MACROS
-  // An aging mark writes only bit 125 of the record: the low macro is left
-  // idle and the high one masks every bit below the mark.
   adige_sram_256x64 u_seg_lo (
     .clk       (clk),
-    .men       (mem_men & ~mem_mark),
+    .men       (mem_men),
     .wen       (mem_wen),
     .ren       (mem_ren),
     .addr      (mem_addr),
@@ -414,7 +407,7 @@ module adige_top
     .ren       (mem_ren),
     .addr      (mem_addr),
     .din       (mem_din[127:64]),
-    .bm        ({{3{1'b1}}, {61{~mem_mark}}}),
+    .bm        ({64{1'b1}}),
     .dout      (mem_dout[127:64]),
     .bist_en   (march_bist_en),
     .bist_men  (march_men),

@@ -18,8 +18,7 @@ package adige_top_pkg;
 
   // SEGMENT RECORD AS STORED
   typedef struct packed {
-    logic [1:0]  zero;
-    logic        aged_mark;    // found aged while no release credit was free
+    logic [2:0]  zero;
     logic [12:0] update_t;
     logic [12:0] start_t;
     logic [4:0]  last_v;

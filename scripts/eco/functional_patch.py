@@ -787,11 +787,15 @@ class Layout:
             for _ in range(50):
                 driver = self.old.driver[bit]
                 kind, pins = self.old.cells[driver[0]]
-                if kind == SCAN_FLOP:
+                # An earlier ECO's timing round can have upsized the last register.
+                if kind.startswith(SCAN_FLOP[:-1]):
                     root = self.clock_root(pins["CLK"][1])
                     ends.append((key[1], driver[0], load, root))
                     break
-                load = (driver[0], "A")
+                # The new registers go in before the buffer that drives the port: a buffer
+                # nearer the register can carry its functional loads too.
+                if load[0] == "$port":
+                    load = (driver[0], "A")
                 bit = pins["A"][1]
         return ends
 
@@ -928,11 +932,11 @@ def affected(patched, simulator, patch, patched_sinks, new_sinks):
                 frontier.append(reader)
     return [key for key, bit in patched_sinks.items()
             if key in new_sinks and not inserted(key)
-            and (bit in seen or key in moved or key[0].startswith(CHANGED_SCOPE))]
+            and (bit in seen or key in moved or key[0].startswith(tuple(CHANGED_SCOPE)))]
 
 
 # Every sink in the changed RTL's modules is proved, reached by the patch or not.
-CHANGED_SCOPE = ("u_segment/", "u_seg_lo/", "u_seg_hi/")
+CHANGED_SCOPE = []
 
 
 PLACES = {}
@@ -949,10 +953,13 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scope", nargs="+", default=["u_segment/", "u_seg_lo/", "u_seg_hi/"],
+                        help="instance prefixes of the changed modules, whose every sink is proved")
     parser.add_argument("--spoil", action="store_true",
                         help="bad case: drop the patch's first moved pin and expect the proof to fail")
     arguments = parser.parse_args()
 
+    CHANGED_SCOPE.extend(arguments.scope)
     library = read_liberty(arguments.liberty)
     STD_CELLS.update(library)
     for block in arguments.lib_blocks:
@@ -972,9 +979,11 @@ def main():
         built = build(old, new, library, arguments)
         patch, layout, chain, first_changed, changed, substitutions = built
         if arguments.spoil:
-            # A moved pin of a block (the high macro's bit mask) is left behind.
-            index = next(index for index, (instance, pin, _) in enumerate(patch.rewired)
-                         if library[old.cells[instance][0]]["state"])
+            # A moved pin of a block (the high macro's bit mask) is left behind, else the
+            # first moved gate pin off the scan chain.
+            moved = list(enumerate(patch.rewired))
+            index = next((index for index, (instance, pin, _) in moved if library[old.cells[instance][0]]["state"]),
+                         next(index for index, (instance, pin, _) in moved if not chain or instance != chain[2][0]))
             dropped = patch.rewired.pop(index)
             print(f"spoiled: {dropped[0]}/{dropped[1]} left on its old net")
         patched = Patched(old, patch)

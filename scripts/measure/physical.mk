@@ -13,7 +13,7 @@ PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_s
 # SPEF variables empty so that parasitics are estimated.
 PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco4
+TOP_VARIANT ?= eco6
 PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 UTILISATION_DB ?= $(PHYSICAL_PART)/6_final.odb
 CHANNELS_DB ?= $(PHYSICAL_TOP)/6_final.odb
@@ -89,17 +89,19 @@ tm2-spacing-bad: | $(PHYSICAL_BUILD)
 # The bench's BIST run (+test=bist +seed=8) under a wrapper that counts the
 # SRAM enables.
 PHYSICAL_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-PHYSICAL_RTL = $(PHYSICAL_ROOT)/rtl/top/adige_top_pkg.sv \
-              $(filter-out %/adige_top_pkg.sv,$(sort $(wildcard $(PHYSICAL_ROOT)/rtl/common/*.sv $(PHYSICAL_ROOT)/rtl/part/*.sv $(PHYSICAL_ROOT)/rtl/top/*.sv)))
-PHYSICAL_BENCH = $(PHYSICAL_CELLS)/sg13g2_udp.v $(PHYSICAL_CELLS)/sg13g2_stdcell.v $(sort $(wildcard $(PHYSICAL_ROOT)/tb/models/*.v)) \
-                $(PHYSICAL_ROOT)/tb/adige_tb.sv $(PHYSICAL_ROOT)/scripts/measure/bist_activity.sv
+# The design as released is the ECO tree (flow/flow.mk, ECO TREES).
+PHYSICAL_DESIGN ?= $(PHYSICAL_ROOT)/build/eco/r39
+PHYSICAL_RTL = $(PHYSICAL_DESIGN)/rtl/top/adige_top_pkg.sv \
+              $(filter-out %/adige_top_pkg.sv,$(sort $(wildcard $(PHYSICAL_DESIGN)/rtl/common/*.sv $(PHYSICAL_DESIGN)/rtl/part/*.sv $(PHYSICAL_DESIGN)/rtl/top/*.sv)))
+PHYSICAL_BENCH = $(PHYSICAL_CELLS)/sg13g2_udp.v $(PHYSICAL_CELLS)/sg13g2_stdcell.v $(sort $(wildcard $(PHYSICAL_DESIGN)/tb/models/*.v)) \
+                $(PHYSICAL_DESIGN)/tb/adige_tb.sv $(PHYSICAL_ROOT)/scripts/measure/bist_activity.sv
 PHYSICAL_ACTIVITY = $(PHYSICAL_BUILD)/bist_activity.txt
 
 $(PHYSICAL_ACTIVITY): $(PHYSICAL_RTL) $(PHYSICAL_BENCH) | $(PHYSICAL_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --build-jobs 3 \
 	  --top-module bist_activity -Mdir $(PHYSICAL_BUILD)/activity -o bist_activity \
 	  $(PHYSICAL_RTL) $(PHYSICAL_BENCH) > $(PHYSICAL_BUILD)/activity_build.log 2>&1
-	cd $(PHYSICAL_ROOT) && $(PHYSICAL_BUILD)/activity/bist_activity +test=bist +seed=8 +period_ns=10 > $@.new
+	cd $(PHYSICAL_DESIGN) && $(PHYSICAL_BUILD)/activity/bist_activity +test=bist +seed=8 +period_ns=10 > $@.new
 	grep -q "^ACTIVITY end" $@.new
 	mv $@.new $@
 
