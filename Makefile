@@ -4,7 +4,7 @@ SIGNOFF = signoff run
 
 include flow/flow.mk
 
-.PHONY: all ci bench cases check-cases check-bank-map function function-parallel function-part function-top \
+.PHONY: all ci bench bench-misses cases check-cases check-bank-map function function-parallel function-part function-top \
         mutants early top-early-synth x-reset signoff clean
 
 all: part-place top-place
@@ -16,6 +16,11 @@ RELEASE_TREE = $(ECO_TREES)/$(ECO_RELEASE)
 
 bench: $(RELEASE_TREE)/tree.done
 	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench
+
+# The listed misses: cases outside the limits of use that fail on the design
+# (review R40). They stay runnable here and out of the bench's twelve runs.
+bench-misses: $(RELEASE_TREE)/tree.done
+	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench misses
 
 # The committed cases, and each tree's, must be what its generator writes now.
 check-cases: eco-trees
@@ -134,9 +139,10 @@ own-checks-bad-cases:
 	$(MAKE) -f scripts/handoff/handoff.mk handoff-bad
 
 # SIGN-OFF
-# Every level from RTL to GDS (the top through its ECO on sign-off's
-# parasitics), the command on each, then our own checks and the hand-off
-# files. The partition's run goes on beside the top's flow, the top's run
+# Every level from RTL to GDS (the top through release 1.1's layout and both
+# functional ECOs), the command on the partition and on the released top
+# (adige_top_eco.toml), then our own checks and the hand-off files. The
+# partition's run goes on beside the top's flow, the top's run
 # starts once the partition's has ended (its levels check reads that run),
 # and our own checks go on beside the top's run; the hand-off files take
 # both runs' parasitics. Each level's run writes its figures to

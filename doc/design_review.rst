@@ -14,7 +14,9 @@ five taps per rail), by a reviewer who had no part in them. Rows R32 and
 R33 come from the top's sign-off run at the locked outline (eco-19). Rows
 R34 to R38 come from a review of the change for R18, by a reviewer who was
 given the specification and the changed Aging section and had no part in
-the change, and R39 from a reading of that change. Where a fix is marked
+the change, and R39 from a reading of that change. Rows R40 to R48 come from
+a review of the change for R39 in the same way, each with a directed case
+run on the bench. Where a fix is marked
 open, the block does not carry it yet and the plan states the limit of use
 instead.
 
@@ -434,10 +436,99 @@ instead.
        breaks only 4,096 ticks past the held events, so with ``SEG_AGE`` above
        about 4,100 a jump of 1,100 to 4,096 ticks can carry a record past its
        wrap without a break, and a later corner of its tile is added to it.
-       Found by reading, not simulated.
+       The case ``aging_output_hold`` fails so on release 1.2.
      - medium
-     - Open. The count would have to stop while ``ev_out`` is held, as it
-       does for a corner that waits for ``seg_out``, which changes the tags
-       of the held-output cases. The plan specifies aging for ``ev_out``
-       holds shorter than 8,192 - ``SEG_AGE`` ticks, as before.
+     - The register ``output_held`` stops the count while ``ev_out`` is held,
+       as ``stalled`` does for a corner that waits (release 1.3). The tags of
+       the held-output cases did not change.
+     - test=aging_output_hold, ``r39_case.rst``
+   * - R40
+     - Events that the input takes during a hold of ``ev_out`` still move
+       ``T``, each by up to one correction and up to 63 stored ticks past the
+       guard time in all, while the segment time stays at the held events.
+       In ``hold_input_time`` the stamps follow real time at 8 cycles a tick,
+       ``T`` moves 3,840 ticks during the hold, and a record of true age
+       10,624 reads 2,432 and takes the next corner of its tile. A backlog
+       that arrives as a burst after any hold moves ``T`` the same way
+       between two visits of the aging sweep.
+     - high
+     - Open. Keeping ``T`` within one visit of every record needs the
+       segment unit to throttle bursts to the aging sweep, which is more
+       than an ECO. The plan states the limit of use instead: ``SEG_AGE``
+       plus 64 stored ticks plus one aging pass below 8,192 (7,900 at SLICE 2
+       and a 1 us tick, 3,750 at SLICE 6 and the shortest tick). The three
+       failing cases stay as listed misses, outside that limit.
+     - test=hold_input_time_bound; misses hold_input_time,
+       hold_input_time_slice3, hold_input_time_guard
+   * - R41
+     - Both outputs held with a corner waiting, either hold ending first, and
+       ``TICK_CYCLES`` set. ``T`` must stay where the held events left it.
+       No fault found: ``stalled`` and ``output_held`` overlap, so the count
+       never restarts while either keeps the segment time back. Release 1.2
+       fails the order with ``seg_out`` let go first.
      - none
+     - none needed
+     - test=hold_both_segments_first, test=hold_both_events_first
+   * - R42
+     - Writes of ``SLICE``, ``TICK_CYCLES``, ``SEG_AGE`` and ``SEG_MIN`` during
+       a hold of ``ev_out``, the ``SLICE`` change pending behind held events.
+       No fault found: the change forces a break whose refill comes before
+       the next test, and the segment time does not depend on ``SLICE``.
+     - none
+     - none needed
+     - test=hold_register_writes
+   * - R43
+     - A flush during a hold of ``ev_out``, alone and with ``seg_out`` held
+       too. No fault found. When ``ev_out`` is let go while the flush waits
+       behind ``seg_out``, the merge keeps events in flight with neither
+       ``output_held`` nor ``stalled`` high, so ``T`` counts while the
+       segment time stays back. The flush empties every record first, so no
+       age is read across that jump.
+     - none
+     - none needed
+     - test=hold_flush
+   * - R44
+     - BIST requested while events are held at ``ev_out``, and the first
+       events after BIST held again. No fault found: BIST waits for the order
+       queue to drain, so the test starts only after the hold, and ``T`` stays
+       still until then.
+     - none
+     - none needed
+     - test=hold_bist
+   * - R45
+     - ``reg_rst_n``, ``trst_n`` and then ``rst_n`` during holds of
+       ``ev_out`` with ``TICK_CYCLES`` set. No fault found: ``output_held`` is
+       reset with the core, and the other resets do not reach it.
+     - none
+     - none needed
+     - test=hold_resets
+   * - R46
+     - The first event after a hold: late by the window, ahead by the
+       window, at the sensor's time after a hold of more than the window (a
+       break, as the limits of use say), and events up to 63 stored ticks
+       past the settle after a hold of 19,100 cycles. No fault found.
+     - none
+     - none needed
+     - test=hold_first_event
+   * - R47
+     - The plan's first figure for the burst bound counted one aging pass
+       as 256 ticks, which holds for an 8-cycle tick. At the shortest legal
+       tick of 6 cycles a pass is 342 ticks.
+     - low
+     - The plan gives the bound with the pass at the shortest tick, 3,750 at
+       SLICE 6.
+     - test=hold_input_time_bound (3,800 at an 8-cycle tick)
+   * - R48
+     - ``output_held`` takes ``ev_out_valid`` and not ``ev_out_ready``, so a
+       gate lies between the ``ev_out_ready`` pin and a flop of the ingress,
+       against the plan's rule for port paths. A flop of ``ev_out_valid``
+       and the existing ``event_taken`` would give the same flag with no new
+       load on the pin.
+     - low
+     - No change, since the RTL freeze admits only R39's change and the
+       patch already meets the rule's purpose: it drives ``output_held`` from
+       the merge's existing gate of ``ev_out_valid`` and not
+       ``ev_out_ready``, adds no load to the pin's input buffer, and places
+       the flop beside that gate. Sign-off times the path within the port
+       budget. The plan names the exception.
+     - sign-off ``slack`` and port budgets, ``eco_r39.rst``

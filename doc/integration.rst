@@ -288,8 +288,38 @@ outline, registers and the partition stay as they were.
 - ``SEG_AGE`` and ``SEG_MIN`` are written only after a flush, before the next
   event, as the interface note now states. Written at another time, a record
   that has already aged can be dropped or released by the old setting.
-- A hold of ``ev_out`` keeps the old bound: aging holds for ``ev_out`` holds
-  shorter than 8,192 - ``SEG_AGE`` ticks (review R39, open).
+- A hold of ``ev_out`` kept release 1.1's bound in this release: aging held
+  for ``ev_out`` holds shorter than 8,192 - ``SEG_AGE`` ticks. Release 1.3
+  removes it.
+
+Changes for the chip's software in release 1.3
+-----------------------------------------------
+
+Release 1.3 changes the time base only (review R39), by a second functional
+ECO on release 1.2's routed top. Ports, pins, outline, registers and the
+partition stay as they were.
+
+- The bound on ``ev_out`` holds is gone. While ``ev_out`` is held (valid high
+  and ``ev_out_ready`` low), the free-running count of ``T`` stops, so ``T``
+  no longer runs ahead of the held events on its own, and a record that has
+  aged is released however long ``ev_out`` is held.
+- ``TIME`` stands still during an ``ev_out`` hold, as it does while a corner
+  waits for ``seg_out``. After the hold ``T`` lags the sensor by the hold's
+  length, so the first event after a hold longer than the window (16 stored
+  ticks, 64 us at a 1 us tick and SLICE 2) is a time break, which costs about
+  1,000 cycles. A host that holds ``ev_out`` for long should expect one break
+  per hold.
+- With ``TICK_CYCLES`` set, tags now depend also on how long ``ev_out`` is
+  held, as they already depended on the idle time at ``ev_in``.
+- ``SEG_AGE`` has a bound of its own (review R40, open, in every release so
+  far). Events still move ``T``, and a backlog that builds up during a hold
+  of either output arrives as a burst that can move ``T`` up to 64 stored
+  ticks between two visits of the aging sweep. Aging is exact for every
+  stream only while ``SEG_AGE`` plus 64 stored ticks plus one aging pass
+  (2,048 cycles in ticks) stays below 8,192: up to 7,900 at SLICE 2 and a
+  1 us tick, up to 3,750 at SLICE 6 and the shortest tick. With a higher
+  ``SEG_AGE``, a record can take a later corner of its tile after such a
+  burst instead of being released.
 
 Open items
 ----------

@@ -398,8 +398,10 @@ writes the tile empty in the write turn that follows, so a pass over the 256
 records takes 256 x 8 = 2,048 cycles (20.5 us). At a 1 us tick that is 21
 ticks, against the 8,192 after which a 13-bit age wraps. A record is therefore
 found aged long before its age can wrap, provided that ``SEG_AGE`` plus one
-aging pass and one correction (64 ticks at SLICE 2) stays below 8,192. At a
-1 us tick and SLICE 2 that allows ``SEG_AGE`` up to about 8,000.
+aging pass and one correction (64 ticks at SLICE 2) stays below 8,192. This
+first bound holds for a stream in real time without a backlog. A burst of
+events can move ``T`` further between two visits, and the bound for it is
+given below.
 
 The segment time is ``T``, held behind every corner not yet applied. Since no
 later corner has an earlier effective time, a record that the sweep finds aged
@@ -440,19 +442,20 @@ without a hold. When the hold ends ``T`` resumes from where it stopped, so
 it lags the sensor by the hold and the next event moves it forward or, after
 a long hold, is a break.
 
-A stream whose stamps run ahead of real time can still carry ``T`` up to 63
-stored ticks past the guard time within a few events, faster than one aging
-pass. The bound above therefore reads, for such a stream, ``SEG_AGE`` plus one
-aging pass and 64 stored ticks below 8,192, which at SLICE 6 is ``SEG_AGE``
-below 3,840. A stream that follows real time, as the limits of use ask, stays
-within the first bound.
-
-A mark is not forwarded to the job that reads the same record next, because
-the write register then holds only the mark bit. That job reads the record
-before the mark lands. A corner there has an effective time no earlier than
-the sweep's, so it finds the record aged by its own age, and a flush visit
-releases it whether marked or not. Released words always carry the mark bit
-as zero.
+Events still move ``T``, each by up to one correction, and the sweep guard
+lets them carry it up to 63 stored ticks past the guard time before a break,
+faster than one aging pass. That happens when the stamps run ahead of real
+time, and also in a stream that follows real time whenever a backlog builds
+up: the input takes events during a hold of ``ev_out`` while its queues have
+room, and after any hold the waiting events arrive as a burst. The segment
+time then jumps by up to 64 stored ticks between two visits of a record
+(review R40). Aging is therefore exact only while ``SEG_AGE`` plus 64 stored
+ticks plus the ticks of one aging pass (2,048 cycles) stays below 8,192. At
+SLICE 2 and a 1 us tick that is ``SEG_AGE`` up to 7,900, and at SLICE 6 and
+the shortest tick of 6 cycles ``SEG_AGE`` up to 3,750. A record with a
+higher ``SEG_AGE`` can take a later corner of its tile after such a burst.
+Without a backlog and with stamps in real time, the first bound above
+holds.
 
 The change of review R18 adds five flip-flops (``marking_issued``,
 ``marking_data``, ``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It went
@@ -640,7 +643,8 @@ In ``shift`` and ``capture`` every port is a tester pin with 40% of its
 clock's period outside, which leaves 22.8 ns at 40 ns and 11.4 ns at 20 ns.
 The minimum external delays are zero. Every port path starts or ends at a flop
 of the top with no logic between it and the pin, except that ``ev_out_ready``
-and ``seg_out_ready`` may feed one skid-buffer select. ``tdo`` is the tightest
+and ``seg_out_ready`` may feed one skid-buffer select, and ``ev_out_ready``
+also the one gate in front of ``output_held`` (review R48). ``tdo`` is the tightest
 port, so its flop is placed at the pin.
 
 Partition

@@ -1,0 +1,81 @@
+Functional ECO of review R39 on release 1.2's top
+=================================================
+
+Review R39 stops the time base's count while ``ev_out`` is held
+(``runs/r39_case.rst`` records the failing case). The change is carried into
+release 1.2's routed top (eco4) as a second functional ECO: the partition
+and every start cell of the top stay as released.
+
+The change
+----------
+
+``eco/r39/rtl.patch`` adds one flip-flop to ``adige_ingress`` and one input
+to the count's stop condition:
+
+=============================== ==================================================
+register                        role
+=============================== ==================================================
+``output_held``                 ``ev_out_valid`` high and ``ev_out_ready`` low in
+                                the cycle before: the count stops
+=============================== ==================================================
+
+How the ECO is built
+--------------------
+
+The ECO is in the form that the specification gives for one. ``rtl/`` holds
+the frozen RTL of release 1.1, and make rebuilds the partition and the top
+up to eco2 from it. ``make check-release`` holds them to release 1.1's
+checksums, and eco4, rebuilt from them with review R18's patches, to
+release 1.2's (``runs/release-1.2.sha256``, written from r18-e6's build).
+Make then applies both reviews' patches to the tree ``build/eco/r39`` and
+runs the stages of ``runs/eco_r18.rst`` again from eco4:
+
+1. The variant ``fixed_r39``: synthesis of the tree's RTL (sign-off's
+   ``files.synth`` in ``signoff/adige_top_eco.toml``).
+2. ``scripts/eco/functional_patch.py`` compares it with eco4's netlist and
+   proves the patch on every sink that it reaches and every sink of the
+   ingress (``--scope u_ingress/``). The spoiled copy leaves the moved pin
+   of the R18 gate in the ingress behind and must fail its proof.
+3. ``flow/adige_top/eco_function.tcl`` (variant eco5, names beginning with
+   ``eco5_``) places and routes the patch.
+4. Sign-off extracts eco5, and ``flow/adige_top/eco_timing.tcl`` (variant
+   eco6) repairs it on those parasitics.
+
+Two changes to the patch generator were needed for a start that is itself
+an ECO, and neither changes release 1.2's eco4:
+
+- The last register of chain 15 is one of R18's, and eco4's timing round
+  upsized it to ``sg13g2_sdfrbpq_2``. The chain's end is now found through a
+  scan flop of any drive.
+- R18's ECO put a buffer (``eco3_long_5``) between that register and the
+  port buffer, and the buffer drives functional loads too. Stitching the new
+  register in before the first buffer moved those loads to ``output_held``,
+  and the proof found it (``u_segment/marking_data`` read ``output_held``
+  instead of ``marking_issued``, 30 counterexamples). New registers now go in
+  before the buffer that drives the port.
+
+The patch
+---------
+
+Run in r39w (a build of ``721af51`` that starts from r18-e6's eco4, which
+equals release 1.2's checksums)::
+
+   proof: 750 sinks equal to the new netlist's (z3), after 0 counterexamples
+   sinks compared 8746, changed 21
+   rectification points 1, sinks left to whole cones 0
+     eco3_repeater_5/X: 21 sinks, by sg13g2_or2_1 with the old net
+   new registers 1
+     register u_ingress/output_held$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 3943.2 1088.6, clock from clkbuf_leaf_213_clk_head_east
+   chain scan_out[15]: new registers after u_segment/marking_issued$_DFFE_PN0P_, before scan_out_buffer_15/A
+   new gates 1
+        1 sg13g2_or2_1
+
+The 21 changed sinks are the time base's prescaler and the low bits of the
+base register, whose enables take the count's stop condition. The one
+rectification point is the end of R18's repeater chain that carries
+``stalled`` across the central channel to the ingress, so the OR gate sits
+at the ingress and ``output_held`` sits at the east end beside the merge's
+existing gate of ``ev_out_valid`` and not ``ev_out_ready`` (``u_merge/_618_``),
+which drives its D input. ``eco_function.tcl`` added five repeaters in the
+central channel for the new net from the east strip to the ingress, one
+buffer beside the flop, and 14 antenna diodes.
