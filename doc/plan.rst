@@ -469,10 +469,10 @@ its timing round (``runs/eco_r39.rst``). It makes release 1.3.
 This plan describes release 1.3. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which
 make rebuilds the layout that both ECOs start from. Each review's changes to
-them are a patch in ``eco/`` (``r18.patch``, then ``r39.patch``), and make
-applies the patches to a copy in the build folder, the ECO tree, whose RTL
-the ECOs synthesise and whose model, bench and cases the release is
-verified with. So the model in the repository keeps the rules of release
+them are two patches in ``eco/``, one of the RTL and one of the model, bench
+and cases (``r18/`` then ``r39/``), and make applies them in order to a copy
+in the build folder, the ECO tree. The ECOs synthesise the tree's RTL, and
+the release is verified with its model, bench and cases. So the model in the repository keeps the rules of release
 1.1, and the patched model those of this plan.
 
 A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can

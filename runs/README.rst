@@ -87,6 +87,7 @@ r18-e6   ``d166cc3``        part, make signoff, SIGNOFF PASS        +0.016   0.0
 r18-e6   ``d166cc3``        top, make signoff, SIGNOFF PASS         +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
 r18-e6   ``d166cc3``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
 r18-e6   ``d166cc3``        top, --release, SIGNOFF PASS            +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
+r39w     ``721af51``        top, eco6, sign-off (21 checks)         +0.149   0.00     +0.050    n/a      0      478,280               ``eco_r39.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -142,7 +143,8 @@ release 1.1) ended::
     make signoff: PASS
 
 with our own strict antenna check passing (``top_closure.rst``).
-``route_top.png`` shows that top (partitions green, segment macros blue,
-supply taps purple, cell density yellow). From top-3 on, hold is the worst hold slack
+``route_top.png`` shows the top of release 1.3, eco6 of r39-e1 (partitions
+green, segment macros blue, supply taps purple, cell density yellow), and
+``eco_r39.png`` marks that ECO's cells (``eco_r39.rst``). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

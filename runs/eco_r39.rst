@@ -79,3 +79,42 @@ existing gate of ``ev_out_valid`` and not ``ev_out_ready`` (``u_merge/_618_``),
 which drives its D input. ``eco_function.tcl`` added five repeaters in the
 central channel for the new net from the east strip to the ingress, one
 buffer beside the flop, and 14 antenna diodes.
+
+Runs
+----
+
+r39w is a working build of ``721af51``: a copy of r18-e6's build folder,
+whose eco4 equals release 1.2's checksums, with the stamps of every stage up
+to eco4 written anew so that make ran only the R39 stages (synthesis of
+``fixed_r39``, the patch, eco5, its extraction and eco6). Beside it, the
+working build of the checkout rebuilt the top from the frozen ``rtl/`` and
+review R18's patches: its eco2 equals release 1.1's checksums and its eco4
+release 1.2's, and ``make check-release`` passed there with both bad cases
+failing.
+
+- eco5 on placement parasitics read -0.603 ns of setup, and eco6 started on
+  sign-off's parasitics of eco5 at +0.161 ns setup and +0.056 ns hold. Its
+  setup round towards a margin of 0.25 ns stopped without a move
+  (``RSZ-0074``), and eco6 ends at +0.161 ns and +0.050 ns with no cell
+  changed.
+- ``signoff run signoff/adige_top_eco.toml`` on r39w's eco6, with every
+  check but the function group, ``size``, ``structure``, ``crossings`` and
+  ``record`` (those four ran apart and passed): 21 checks pass. ``frozen``
+  passes with cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0
+  and nets_rerouted 43 (the 14 antenna diodes are not counted), ``equiv``
+  and ``rtl`` pass with both ``points.txt`` empty, and ``slack`` reads setup
+  +0.149 ns and hold +0.050 ns, 0.012 ns below eco6's own setup figure.
+  ``drc`` (with the kit's extra rules), ``lvs``, ``ir`` and ``power``
+  (115.52 mW) pass. ``goals`` passes the ECO's seven goals and fails the
+  two locked goals on the bench's figures, which a run without the bench
+  does not measure.
+
+.. image:: eco_r39.png
+
+The top's eco6 (``scripts/layout_png.py`` with eco5's ``eco_cells.txt`` as
+its fourth argument): partitions green, segment macros blue, cell density
+yellow, and the ECO's 22 instances as magenta squares (14 of them antenna
+diodes). The flop and its buffer stand in the east strip beside the merge,
+the five repeaters in the central channel, and the OR gate at the ingress
+in the west strip. r39-e1's eco6 equals r39w's in netlist, DEF and
+database, so the picture serves both.
