@@ -36,3 +36,22 @@ adige_top,setup_slack_ns,0.154562
 adige_top,synth_cells,16041
 adige_top,timed_endpoints,40500
 adige_top,wire_length_um,2.67057e+06
+adige_top_eco,bench_bist_end_ns,772006
+adige_top_eco,bench_bist_start_ns,592360
+adige_top_eco,bench_interval_cycles,5.963
+adige_top_eco,bench_latency_cycles,16
+adige_top_eco,bench_load_end_ns,72350
+adige_top_eco,bench_load_start_ns,27146
+adige_top_eco,cell_area_um2,478283
+adige_top_eco,core_area_um2,9.14359e+06
+adige_top_eco,die_area_um2,9.28267e+06
+adige_top_eco,excepted_endpoints,856
+adige_top_eco,exceptions,20
+adige_top_eco,hold_slack_ns,0.050251
+adige_top_eco,max_delays_ns,120
+adige_top_eco,period_ns,10
+adige_top_eco,power_mw,115.518
+adige_top_eco,setup_slack_ns,0.148614
+adige_top_eco,synth_cells,16035
+adige_top_eco,timed_endpoints,40512
+adige_top_eco,wire_length_um,2.67537e+06
