@@ -462,9 +462,11 @@ The change of review R18 adds five flip-flops (``marking_issued``,
 into release 1.1's routed top as a functional ECO of 122 cells, with no start
 cell moved, resized or removed (``runs/eco_r18.rst``), and made release 1.2.
 The change of review R39 adds the flip-flop ``output_held`` and one more input
-to the count's stop condition. We estimate it at about ten cells as a
+to the count's stop condition. We estimated it at about ten cells as a
 functional ECO on release 1.2's routed top, and at most 40 with the buffers of
-its timing round (``runs/eco_r39.rst``). It makes release 1.3.
+its timing round, which is the ECO's goal. It went in as 8 cells and 14
+antenna diodes, with no start cell moved, resized or removed
+(``runs/eco_r39.rst``), and makes release 1.3.
 
 This plan describes release 1.3. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which

@@ -87,7 +87,10 @@ r18-e6   ``d166cc3``        part, make signoff, SIGNOFF PASS        +0.016   0.0
 r18-e6   ``d166cc3``        top, make signoff, SIGNOFF PASS         +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
 r18-e6   ``d166cc3``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r18.rst``
 r18-e6   ``d166cc3``        top, --release, SIGNOFF PASS            +0.155   0.00     +0.050    0        0      478,036 (24,366)      ``eco_r18.rst``
-r39w     ``721af51``        top, eco6, sign-off (21 checks)         +0.149   0.00     +0.050    n/a      0      478,280               ``eco_r39.rst``
+r39w     ``721af51``        top, eco6, sign-off (21 checks)         +0.149   0.00     +0.050    n/a      0      478,283               ``eco_r39.rst``
+r39-e1   ``0ae7a67``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r39.rst``
+r39-e1   ``0ae7a67``        top, make signoff, SIGNOFF PASS         +0.149   0.00     +0.050    0        0      478,283 (24,388)      ``eco_r39.rst``
+r39-e1   ``0ae7a67``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r39.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

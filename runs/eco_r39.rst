@@ -118,3 +118,42 @@ diodes). The flop and its buffer stand in the east strip beside the merge,
 the five repeaters in the central channel, and the OR gate at the ingress
 in the west strip. r39-e1's eco6 equals r39w's in netlist, DEF and
 database, so the picture serves both.
+
+r39-e1 is one ``make signoff`` from a clean clone of ``0ae7a67`` with build/
+linked to an empty folder, started at 14:04 and ended after 4 h 3 min
+(``exit 0 after 243 min``), with the working builds and a local run of CI
+beside it for the first hours.
+
+- ``check-release`` read 13 of 13 checksums as OK: release 1.1's partition
+  (database, DEF, netlist, abstract and three timing views) and top (eco2),
+  both rebuilt from ``rtl/`` with no read of git history, and release 1.2's
+  eco4, rebuilt with review R18's patches. Each file's bad case, one sum
+  changed, failed.
+- The R18 patch came out as before (2,922 sinks after one counterexample),
+  and the R39 patch as in r39w (750 sinks, the spoiled copy failing). The
+  rebuilt eco6 equals r39w's in netlist, DEF and database.
+- Sign-off of the partition and of the released top::
+
+     SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     SIGNOFF PASS adige_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+  ``frozen``: cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0,
+  nets_rerouted 43, and every kept item 0 changes. ``equiv``: 3,822 of
+  3,822 registers and 207 of 207 outputs equal to the synthesis of the
+  tree ``r39``; ``rtl``: 3,836 registers and 207 outputs equal to its RTL;
+  both ``points.txt`` are empty. ``goals``: 9 of 9, the ECO's seven among
+  them. ``slack``: setup +0.149 ns, hold +0.050 ns. ``gatesim`` ran every
+  bench run, ``aging_output_hold`` and the review's cases among them, on
+  the synthesis and on the final netlist from three random starts and all
+  ones (24 of 24). ``power`` 115.52 mW, workload IR drop 0.134% (VDD) and
+  0.131% (VSS), DRC with the kit's extra rules, LVS and antennas clean.
+- Own checks: chains 564 to 572 flops (1.42%), scan shift of 28,536 bits,
+  BIST through the TAP in three runs, the four-state reset on both final
+  netlists, flat timing, clock skew 0.658 ns at the slow corner, hold
+  buffers 1.44%, utilisation 51.16%, channels 30.24 to 39.90 um, TM2.bR,
+  BIST IR drop 0.644% (VDD) and 0.605% (VSS), supply currents and the
+  strict antenna deck, each with its bad case failing. The hand-off views
+  of both levels pass their checker, and the run ended ``make signoff:
+  PASS``.
+- ``signoff run signoff/adige_part.toml --release`` on that build, from a
+  second clone of ``0ae7a67``: ``SIGNOFF PASS adige_part: 30 passed``.
