@@ -91,6 +91,7 @@ r39w     ``721af51``        top, eco6, sign-off (21 checks)         +0.149   0.0
 r39-e1   ``0ae7a67``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r39.rst``
 r39-e1   ``0ae7a67``        top, make signoff, SIGNOFF PASS         +0.149   0.00     +0.050    0        0      478,283 (24,388)      ``eco_r39.rst``
 r39-e1   ``0ae7a67``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r39.rst``
+r39-e1   ``3c24cbb``        top, --release, SIGNOFF PASS            +0.149   0.00     +0.050    0        0      478,283 (24,388)      ``eco_r39.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

@@ -28,7 +28,11 @@ register                        role
 How the ECO is built
 --------------------
 
-``make top-eco`` (``flow/flow.mk``) runs these stages from committed files:
+``make top-eco`` (``flow/flow.mk``) ran these stages from committed files.
+Since release 1.3 they run as ``make top-eco-r18``, with the top up to eco2
+built from the frozen RTL in ``rtl/`` and review R18's change applied from
+``eco/r18/`` to the tree ``build/eco/r18`` (``eco_r39.rst``); eco4 still
+equals release 1.2's checksums.
 
 1. The top up to eco2 from the RTL of ``20415a6``, read out of git. ``make
    check-release`` compares it, and the partition, with release 1.1's

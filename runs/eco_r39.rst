@@ -155,5 +155,13 @@ beside it for the first hours.
   strict antenna deck, each with its bad case failing. The hand-off views
   of both levels pass their checker, and the run ended ``make signoff:
   PASS``.
-- ``signoff run signoff/adige_part.toml --release`` on that build, from a
-  second clone of ``0ae7a67``: ``SIGNOFF PASS adige_part: 30 passed``.
+- ``signoff run --release`` on that build, from a second clone (the
+  partition at ``0ae7a67``, the top at ``3c24cbb``, which adds only the
+  figures that r39-e1 wrote to ``runs/signoff.csv``)::
+
+     SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     SIGNOFF PASS adige_top_eco: 32 passed; not applicable: rebuilt, faults
+
+  The top's ``record`` compared 21 of 21 figures. The ``--release`` runs
+  leave out the kit's extra DRC rules for a design of over 10,000 cells;
+  the plain runs of r39-e1 ran them and passed.

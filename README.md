@@ -10,9 +10,9 @@ tag. The top (`adige_top`) also grows line segments from the corners in two
 an IEEE 1149.1 TAP, full scan and March C- BIST on all 18 SRAMs complete the
 block.
 
-![routed top level of release 1.2 (eco4 of r18-e6): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
+![routed top level of release 1.3 (eco6 of r39-e1): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.2, below, is the current release. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+Release 1.3, below, is the current release. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
 `runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
 git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
@@ -81,9 +81,73 @@ those runs.
 | BIST IR drop at 1.25 x power (own check) | 0.644% (VDD), 0.605% (VSS) | 0.644% (VDD), 0.605% (VSS) |
 | scan chains | 564 to 566 flops | 564 to 571 flops (1.24%) |
 
+Release 1.3 is the design of `0ae7a67` (records in the commits after it).
+It stops the time base's count while `ev_out` is held (review R39), so that
+aging no longer needs `ev_out` holds shorter than 8,192 - `SEG_AGE` ticks.
+The bench case `aging_output_hold` fails on release 1.2's RTL with the merge
+that R39 describes and passes now (`runs/r39_case.rst`). The change is a
+second functional ECO, on release 1.2's routed top (`runs/eco_r39.rst`):
+one register and one OR gate, proved before they are placed, with no start
+cell moved, resized or removed. A review of the change found one more way
+for the segment time to jump, through events taken during a hold or a
+backlog that arrives as a burst (review R40, open): aging is exact only
+while `SEG_AGE` plus 64 stored ticks plus one aging pass stays below 8,192
+(up to 7,900 at SLICE 2 and a 1 us tick), and the plan and the integration
+notes state that limit of use. Its three failing cases stay as listed
+misses (`make bench-misses`). One uninterrupted `make signoff` from a clean
+clone of `0ae7a67` with an empty build folder (r39-e1) rebuilt the frozen
+design from `rtl/`, checked release 1.1's and 1.2's checksums (13 of 13
+equal, both bad cases failing), ran both ECOs and ended
+**SIGNOFF PASS adige_part: 29 passed** and **SIGNOFF PASS adige_top_eco: 31
+passed** (`frozen`, `equiv`, `rtl` and the ECO's goals included, with no
+undecided point; gatesim ran every bench run, `aging_output_hold` among
+them, on the synthesis and the final netlist), with every own check
+passing, the hand-off views built and checked, and `make signoff: PASS`
+after 4 h 3 min. `signoff run --release` on that build passed at both
+levels: **SIGNOFF PASS adige_part: 30 passed** and **SIGNOFF PASS
+adige_top_eco: 32 passed** (`record` 21 of 21; `rebuilt` and `faults` not
+applicable, since the project lists neither).
+`.ci/run` on a clean clone of `0ae7a67`, as root with an empty HOME,
+passed in 63 min (top mutants 26 of 30 and the control draw, coverage 99.3%
+of lines and branches).
+
+| figure | release 1.2 (r18-e6, `d166cc3`) | release 1.3 (r39-e1, `0ae7a67`) |
+|---|---|---|
+| top cells added, resized, moved, removed by the ECO | 122, 0, 0, 0 (from release 1.1) | 8, 0, 0, 0 (from release 1.2), and 14 antenna diodes |
+| top nets rerouted by the ECO | 339 | 43 |
+| top setup, hold (sign-off) | +0.155 ns, +0.050 ns | +0.149 ns, +0.050 ns |
+| partition setup, hold (sign-off) | +0.016 ns, +0.033 ns | +0.016 ns, +0.033 ns (partition unchanged) |
+| top power, workload (sign-off) | 115.5 mW | 115.5 mW |
+| top IR drop, workload (sign-off) | 0.134% (VDD), 0.131% (VSS) | 0.134% (VDD), 0.131% (VSS) |
+| BIST IR drop at 1.25 x power (own check) | 0.644% (VDD), 0.605% (VSS) | 0.644% (VDD), 0.605% (VSS) |
+| scan chains | 564 to 571 flops (1.24%) | 564 to 572 flops (1.42%) |
+
+### ECOs, patches and sign-off configurations
+
+The frozen design stays in the repository as release 1.1 left it: `rtl/`,
+`model/`, `tb/`, `tests/cases/` and `design.json`, from which make rebuilds
+the partition and the top up to eco2, and `signoff/adige_top.toml`, which
+describes that frozen top (the flow's make rules also extract every variant
+with it).
+Each functional ECO keeps its changes in `eco/` as two patches, one of the
+RTL and one of the model, bench and cases. Make applies them in order to
+copies in `build/eco/`: the tree `r18` carries review R18's patches and the
+tree `r39` both reviews' patches, which is the design as released. The
+ECOs' synthesis reads a tree's RTL (variants `fixed` and `fixed_r39`), and
+each ECO is a script on its start's routed database: R18 takes eco2 through
+eco3 to eco4 (release 1.2), and R39 takes eco4 through eco5 to eco6 (release
+1.3). `signoff/adige_top_eco.toml` signs off release 1.3: it includes the
+same locked limits, names the tree `r39` as its design, holds `[frozen]`
+from eco4 and the ECO's goals (no start cell moved, removed or resized, at
+most 40 cells added, setup at least +0.1 ns and hold at least +0.03 ns).
+`make check-release` holds the rebuilt partition and eco2 to release 1.1's
+checksums and the rebuilt eco4 to release 1.2's, so the ECOs start from the
+released layouts. The bench, coverage and mutants of CI run on the tree
+`r39`.
+
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
-the review table or a failing test. Review R18 is the reason for the change
-above.
+the review table or a failing test. Reviews R18 and R39 are the reasons for
+the changes above.
 
 ## Targets
 
@@ -91,29 +155,29 @@ above.
 |---|---|---|---|
 | event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
 | cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
-| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | r18-e6, `d166cc3` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | r18-e6, `d166cc3` |
-| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | r18-e6, `d166cc3` |
-| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | r18-e6, `d166cc3` |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | r39-e1, `0ae7a67` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | r39-e1, `0ae7a67` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | r39-e1, `0ae7a67` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | r39-e1, `0ae7a67` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck (own check): no gate over 200 (eight at 216 to 236 on top-11) | top-12, `20415a6` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.155 ns (sign-off); flat over both levels passes | r18-e6, `d166cc3` |
-| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r18-e6, `d166cc3` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r18-e6, `d166cc3` |
-| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r18-e6, `d166cc3` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r18-e6, `d166cc3` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.353 ns at most (sign-off) | r18-e6, `d166cc3` |
-| chain lengths | within 2% | 564 to 571 flops (1.24%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r18-e6, `d166cc3` |
-| partition utilisation | 52% within two points | 51.16% after routing | r18-e6, `d166cc3` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | r18-e6, `d166cc3` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.610 early, 0.656 late at slow, 0.424 typical, 0.294 fast | r18-e6, `d166cc3` |
-| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | r18-e6, `d166cc3` |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | r18-e6, `d166cc3` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.8 mW on five taps per rail | r18-e6, `d166cc3` |
-| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | r18-e6, `d166cc3` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | r18-e6, `d166cc3` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r18-e6, `d166cc3` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top) | sign-off, r18-e6, `d166cc3` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles on both final netlists (the RTL's run is in `make ci`) | x-reset-netlist, r18-e6, `d166cc3` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.149 ns (sign-off); flat over both levels passes | r39-e1, `0ae7a67` |
+| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r39-e1, `0ae7a67` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r39-e1, `0ae7a67` |
+| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r39-e1, `0ae7a67` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r39-e1, `0ae7a67` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.355 ns at most (sign-off) | r39-e1, `0ae7a67` |
+| chain lengths | within 2% | 564 to 572 flops (1.42%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r39-e1, `0ae7a67` |
+| partition utilisation | 52% within two points | 51.16% after routing | r39-e1, `0ae7a67` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | r39-e1, `0ae7a67` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.613 early, 0.658 late at slow, 0.424 typical, 0.294 fast | r39-e1, `0ae7a67` |
+| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | r39-e1, `0ae7a67` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | r39-e1, `0ae7a67` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.9 mW on five taps per rail | r39-e1, `0ae7a67` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | r39-e1, `0ae7a67` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | r39-e1, `0ae7a67` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r39-e1, `0ae7a67` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top, tree `r39`) | sign-off in CI, `0ae7a67` |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles on both final netlists (the RTL's run is in `make ci`) | x-reset-netlist, r39-e1, `0ae7a67` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
@@ -123,6 +187,7 @@ Figures of the whole sign-off runs of both levels are in
 
 | folder | content |
 |---|---|
+| `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18 and R39 |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -139,7 +204,7 @@ Figures of the whole sign-off runs of both levels are in
 
 The flow needs the tools of this machine: Yosys (with `read_slang`),
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Python 3,
-z3 (the proof of the functional ECO's patch),
+GNU patch (the ECO trees), z3 (the proof of the functional ECO's patch),
 the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command `signoff`, which
 judges every level. Only a `signoff run` that prints SIGNOFF PASS counts as
 signed off.
@@ -147,14 +212,18 @@ signed off.
 ## Use
 
 - `make ci` is the test command, as `.ci/run` calls it: the bank-map check and
-  its bad case, the generated cases against their generator, the four-state
-  reset simulation (Icarus) and its bad case, `signoff run --only
-  lock,design,bench,coverage` and `--only mutants` on both levels, the partition's flow
-  through detailed placement with its checks, `signoff run --early` on that
-  database and on the top's synthesised netlist, and the floorplan and scan
-  check with its bad case, and the bad cases of our own checks that need no
-  layout.
-- `make bench` runs the twelve testbench runs (`tb/run.sh`).
+  its bad case, the generated cases of the repository and of both ECO trees
+  against their generators, the four-state reset simulation (Icarus) of the
+  released RTL and its bad case, `signoff run --only
+  lock,design,bench,coverage` and `--only mutants` on the partition and on
+  the released top (`signoff/adige_top_eco.toml`, tree `r39`), the
+  partition's flow through detailed placement with its checks, `signoff run
+  --early` on that database and on the released top's synthesised netlist,
+  and the floorplan and scan check with its bad case, and the bad cases of
+  our own checks that need no layout.
+- `make bench` runs the twelve testbench runs of the released design
+  (`tb/run.sh` of the tree `r39`), and `make bench-misses` the listed misses
+  of review R40, which fail.
 - `make part-place top-place` builds both levels through detailed placement,
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
@@ -164,19 +233,21 @@ signed off.
   one SDC per mode) and checks them against the netlists. `make signoff`
   runs it last.
 - `make signoff` builds both levels from RTL to GDS, the partition through
-  its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`) and the top
-  through release 1.1's layout (`make top-release`: the RTL of `20415a6`
-  read out of git, two rounds of `flow/adige_top/eco.tcl`) and the
-  functional ECO of the RTL in `rtl/` (`make top-eco`: eco3 and eco4, see
-  `runs/eco_r18.rst`), runs `signoff run` on each level, `make
-  check-release`, our own checks (`make netlist-checks measure-timing
-  measure-physical`) and the hand-off, and names every failure at the end.
-  The partition's sign-off run goes on beside the top's flow, and our own
-  checks beside the top's sign-off run. For release 1.1, from a clean
-  checkout, it took 3 hours 13 minutes on this machine and ended `make
-  signoff: PASS` (top-12 in `runs/top_closure.rst`).
-- `make check-release` compares the rebuilt partition and the ECO's start
-  (eco2) with release 1.1's checksums in `runs/release-1.1.sha256`.
+  its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`), the top
+  through release 1.1's layout (`make top-release`: the frozen RTL in
+  `rtl/`, two rounds of `flow/adige_top/eco.tcl`) and both functional ECOs
+  (`make top-eco-r18` to eco4, `make top-eco` to eco6, see
+  `runs/eco_r18.rst` and `runs/eco_r39.rst`). It runs `signoff run` on the
+  partition and on the released top, `make check-release`, our own checks
+  (`make netlist-checks measure-timing measure-physical`) and the hand-off,
+  and names every failure at the end. The partition's sign-off run goes on
+  beside the top's flow, and our own checks beside the top's sign-off run.
+  From a clean checkout it took 4 h 3 min on this machine (r39-e1 in
+  `runs/eco_r39.rst`).
+- `make check-release` compares the rebuilt partition and eco2 with release
+  1.1's checksums in `runs/release-1.1.sha256` and the rebuilt eco4 with
+  release 1.2's in `runs/release-1.2.sha256` (written from r18-e6's build by
+  `make release-sums-1.2`), each with a bad case.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
