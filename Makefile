@@ -17,14 +17,14 @@ RELEASE_TREE = $(ECO_TREES)/$(ECO_RELEASE)
 bench: $(RELEASE_TREE)/tree.done
 	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench
 
-# The listed misses: cases outside the limits of use that fail on the design
-# (review R40). They stay runnable here and out of the bench's twelve runs.
+# The listed misses: cases that fail on the design as released, kept out of
+# the bench's runs. Release 1.4 has none.
 bench-misses: $(RELEASE_TREE)/tree.done
 	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench misses
 
 # The committed cases, and each tree's, must be what its generator writes now.
 check-cases: eco-trees
-	for root in $(ROOT) $(ECO_TREES)/r18 $(ECO_TREES)/r39; do \
+	for root in $(ROOT) $(ECO_TREES)/r18 $(ECO_TREES)/r39 $(ECO_TREES)/r40; do \
 	  rm -rf $(BUILD)/cases && \
 	  python3 $$root/model/gen_cases.py --out $(BUILD)/cases > /dev/null && \
 	  diff -r -x floorplan_bad.mk -x physical -x scan_chains -x handoff $$root/tests/cases $(BUILD)/cases || exit 1; \
@@ -41,7 +41,7 @@ function-part:
 	$(SIGNOFF) signoff/adige_part.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/part_function
 
 function-top: $(RELEASE_TREE)/tree.done
-	$(SIGNOFF) signoff/adige_top_eco.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
+	$(SIGNOFF) signoff/adige_top_r40.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
 
 function: function-part function-top
 
@@ -49,7 +49,7 @@ function-parallel:
 	$(MAKE) -j 2 function-part function-top
 
 mutants: $(RELEASE_TREE)/tree.done
-	$(SIGNOFF) signoff/adige_top_eco.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
+	$(SIGNOFF) signoff/adige_top_r40.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
 # FOUR-STATE RESET SIMULATION
@@ -77,12 +77,12 @@ x-reset: $(RELEASE_TREE)/tree.done
 
 # EARLY CONSTRAINT CHECKS
 # CI places only the partition, so the top's constraints are judged on the
-# synthesis of the released RTL (the variant fixed_r39), built on the
+# synthesis of the released RTL (the variant fixed_r40), built on the
 # partition's placed views.
 early: part-early top-early
 
 top-early-synth: top-fixed
-	$(SIGNOFF) signoff/adige_top_eco.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
+	$(SIGNOFF) signoff/adige_top_r40.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # OWN MEASUREMENTS
 # Each group keeps its own make file and runs as a sub-make, so that its
@@ -104,8 +104,9 @@ handoff:
 	$(MAKE) -f scripts/handoff/handoff.mk handoff handoff-bad
 
 # Release 1.1's partition (database, netlist, abstract and timing views)
-# and top (eco2: database, netlist and DEF), and release 1.2's top (eco4),
-# rebuilt here from committed files, must equal the released ones. Each
+# and top (eco2: database, netlist and DEF), and the tops of release 1.2
+# (eco4) and 1.3 (eco6), rebuilt here from committed files, must equal the
+# released ones. Each
 # file of checksums is written by its target here, in the build folder of
 # the run that the README names, and each check has a bad case with one
 # checksum changed.
@@ -115,22 +116,26 @@ RELEASE_1_1_FILES = flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.o
                     $(addprefix flow/adige_part/views/,adige_part.lef adige_part_slow.lib adige_part_typ.lib adige_part_fast.lib) \
                     $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco2/,6_final.v 6_final.def 6_final.odb)
 RELEASE_1_2_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco4/,6_final.v 6_final.def 6_final.odb)
+RELEASE_1_3_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco6/,6_final.v 6_final.def 6_final.odb)
 
-.PHONY: release-sums-1.1 release-sums-1.2 check-release
+.PHONY: release-sums-1.1 release-sums-1.2 release-sums-1.3 check-release
 release-sums-1.1:
 	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(ROOT)/runs/release-1.1.sha256
 
 release-sums-1.2:
 	cd $(BUILD) && sha256sum $(RELEASE_1_2_FILES) > $(ROOT)/runs/release-1.2.sha256
 
+release-sums-1.3:
+	cd $(BUILD) && sha256sum $(RELEASE_1_3_FILES) > $(ROOT)/runs/release-1.3.sha256
+
 check-release:
-	for release in 1.1 1.2; do \
+	for release in 1.1 1.2 1.3; do \
 	  (cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-$$release.sha256) || exit 1; \
 	  sed -E '1{s/^0/1/;t;s/^./0/}' $(ROOT)/runs/release-$$release.sha256 > $(BUILD)/release-$$release-bad.sha256; \
 	  (cd $(BUILD) && ! sha256sum -c --quiet release-$$release-bad.sha256) || exit 1; \
 	  echo "check-release: release $$release's bad case fails as it should"; \
 	done
-	@echo "check-release: PASS, the partition and the tops of releases 1.1 and 1.2 equal the released ones (a changed sum fails)"
+	@echo "check-release: PASS, the partition and the tops of releases 1.1, 1.2 and 1.3 equal the released ones (a changed sum fails)"
 
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
@@ -141,7 +146,7 @@ own-checks-bad-cases:
 # SIGN-OFF
 # Every level from RTL to GDS (the top through release 1.1's layout and both
 # functional ECOs), the command on the partition and on the released top
-# (adige_top_eco.toml), then our own checks and the hand-off files. The
+# (adige_top_r40.toml), then our own checks and the hand-off files. The
 # partition's run goes on beside the top's flow, the top's run
 # starts once the partition's has ended (its levels check reads that run),
 # and our own checks go on beside the top's run; the hand-off files take
@@ -160,14 +165,14 @@ $(STEPS)/adige_part: part-final part-views
 
 $(STEPS)/adige_top: top-eco $(STEPS)/adige_part
 	@mkdir -p $(STEPS)
-	$(SIGNOFF) signoff/adige_top_eco.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
+	$(SIGNOFF) signoff/adige_top_r40.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
 	  echo $$? > $@
 
 $(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 $* > $(BUILD)/$*.log 2>&1; echo $$? > $@
 
-$(STEPS)/check-release: top-eco-r18 part-final part-views
+$(STEPS)/check-release: top-eco-r18 top-eco-r39 part-final part-views
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 check-release > $(BUILD)/check-release.log 2>&1; echo $$? > $@
 

@@ -452,14 +452,15 @@ instead.
        that arrives as a burst after any hold moves ``T`` the same way
        between two visits of the aging sweep.
      - high
-     - Open. Keeping ``T`` within one visit of every record needs the
-       segment unit to throttle bursts to the aging sweep, which is more
-       than an ECO. The plan states the limit of use instead: ``SEG_AGE``
-       plus 64 stored ticks plus one aging pass below 8,192 (7,900 at SLICE 2
-       and a 1 us tick, 3,750 at SLICE 6 and the shortest tick). The three
-       failing cases stay as listed misses, outside that limit.
-     - test=hold_input_time_bound; misses hold_input_time,
-       hold_input_time_slice3, hold_input_time_guard
+     - Ages are taken in 15 bits (release 1.4). The unit counts the wraps of
+       the segment time in ``aging_epoch``, every write stores the count in
+       bits 127:126 of the record, and the register ``wrapped`` takes the
+       age's upper bits a cycle early from the macro's output. Largest true
+       age read 18,433 against 32,768, so no limit of use on ``SEG_AGE``
+       remains. The three cases fail on release 1.3 (``r40_case.rst``) and
+       pass now.
+     - test=hold_input_time, hold_input_time_slice3, hold_input_time_guard,
+       aging_random; ``r40_case.rst``
    * - R41
      - Both outputs held with a corner waiting, either hold ending first, and
        ``TICK_CYCLES`` set. ``T`` must stay where the held events left it.

@@ -311,15 +311,28 @@ partition stay as they were.
   per hold.
 - With ``TICK_CYCLES`` set, tags now depend also on how long ``ev_out`` is
   held, as they already depended on the idle time at ``ev_in``.
-- ``SEG_AGE`` has a bound of its own (review R40, open, in every release so
-  far). Events still move ``T``, and a backlog that builds up during a hold
-  of either output arrives as a burst that can move ``T`` up to 64 stored
-  ticks between two visits of the aging sweep. Aging is exact for every
-  stream only while ``SEG_AGE`` plus 64 stored ticks plus one aging pass
-  (2,048 cycles in ticks) stays below 8,192: up to 7,900 at SLICE 2 and a
-  1 us tick, up to 3,750 at SLICE 6 and the shortest tick. With a higher
-  ``SEG_AGE``, a record can take a later corner of its tile after such a
-  burst instead of being released.
+- Release 1.3 also kept a bound on ``SEG_AGE`` (review R40), which release
+  1.4 removes.
+
+Changes for the chip's software in release 1.4
+-----------------------------------------------
+
+Release 1.4 changes the segment unit only (review R40), by a third
+functional ECO on release 1.3's routed top. Ports, pins, outline, registers,
+timing of the ports and the partition stay as they were.
+
+- The bound on ``SEG_AGE`` is gone. A backlog that builds up during a hold of
+  either output, or stamps that run ahead of real time, can move ``T`` by up
+  to 64 stored ticks between two visits of the aging sweep, and in release
+  1.3 that carried a record with a ``SEG_AGE`` above 7,900 (SLICE 2, 1 us
+  tick) or 3,750 (SLICE 6, shortest tick) past its 13-bit wrap. Ages are now
+  taken in 15 bits, so every value from 0 to 8,191 ages exactly, at every
+  ``SLICE`` and ``TICK_CYCLES``.
+- Nothing else that software sees changes. ``ev_in_ready`` is never lowered
+  by the change, the latency (16 cycles) and the partition's interval are as
+  before, and the segment word still carries zeros in bits 127:125. The
+  rules for writing ``SEG_AGE`` and ``SEG_MIN`` (only while no record is
+  held) stand as they were.
 
 Open items
 ----------

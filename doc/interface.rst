@@ -127,13 +127,11 @@ A record is released to ``seg_out`` in three cases:
 - Flush. Writing 1 to ``CTRL.FLUSH`` releases every record whose count is at
   least ``SEG_MIN`` and empties all tiles.
 
-Ages are kept in 13 bits, and the aging sweep visits every record once in
-2,048 cycles. Aging is specified while ``SEG_AGE`` plus 64 stored ticks plus
-the ticks of 2,048 cycles stays below 8,192. With a higher ``SEG_AGE``, a
-burst of events (a backlog after a hold, or stamps ahead of real time) can
-move ``T`` by up to 64 stored ticks between two visits and carry a record
-past its wrap, and whether that record is released or takes a later corner
-of its tile is not specified.
+Ages are exact for every value of ``SEG_AGE``, ``SLICE`` and
+``TICK_CYCLES``, whatever the holds of either output and however the stamps
+run ahead of real time within the sweep guard. The record keeps two more
+bits of its update time for that (bits 127:126 as stored), and the aging
+sweep visits every record once in 2,048 cycles.
 
 Released records queue behind a full ``seg_out``. No corner is ever lost: a
 full corner queue holds ``ev_out``, which in turn holds ``ev_in``. When the

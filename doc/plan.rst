@@ -235,6 +235,9 @@ base"). The derivations below rest on these properties:
 - ``T``'s own count also stops during a break, so the refill and the sweep that
   follows it run at the break event's own time. Otherwise, with the count
   running, the sweep could pass the break event before its test (review R9).
+- The segment time (see Aging) is ``T`` held behind every corner and event
+  not yet finished. Between breaks it never decreases, and in one cycle it
+  moves by less than 64 stored ticks, so the segment unit can count its wraps.
 
 Timestamp slice
 ~~~~~~~~~~~~~~~
@@ -376,12 +379,15 @@ field                               largest value            bits
 ``sum_uu``, ``sum_uv``, ``sum_vv``  127 x 19 x 19 = 45,847   16
 end points, four coordinates        19                       5
 ``start_t``, ``update_t``           8,191                    13
-total                                                        125
+``aged_mark`` (bit 125)             1                        1
+``update_epoch`` (bits 127:126)     3                        2
+total                                                        128
 =================================== ======================== ====
 
-That leaves three spare bits of 128. The sums are sized for the largest value
-of the 7-bit count, so a corner that brings the count to 127 releases the
-record, and no sum can overflow.
+The mark and the epoch fill the three bits that the fields of the segment
+word leave spare, and the released word holds them at zero (see Aging). The
+sums are sized for the largest value of the 7-bit count, so a corner that
+brings the count to 127 releases the record, and no sum can overflow.
 
 A corner reads its record, updates it and writes it back in a later cycle. The
 256 x 64 macro's clock-to-output is 5.22 ns at the slow corner, which leaves
@@ -395,13 +401,9 @@ Aging
 Reads and writes alternate on the two macros, and every fourth read turn
 belongs to the aging sweep. A visit reads one record and, when it has aged,
 writes the tile empty in the write turn that follows, so a pass over the 256
-records takes 256 x 8 = 2,048 cycles (20.5 us). At a 1 us tick that is 21
-ticks, against the 8,192 after which a 13-bit age wraps. A record is therefore
-found aged long before its age can wrap, provided that ``SEG_AGE`` plus one
-aging pass and one correction (64 ticks at SLICE 2) stays below 8,192. This
-first bound holds for a stream in real time without a backlog. A burst of
-events can move ``T`` further between two visits, and the bound for it is
-given below.
+records takes 256 x 8 = 2,048 cycles (20.5 us). Ages are taken in 15 bits
+(see Segment epoch), so a record is found aged long before its age can wrap,
+for every value of ``SEG_AGE``.
 
 The segment time is ``T``, held behind every corner not yet applied. Since no
 later corner has an earlier effective time, a record that the sweep finds aged
@@ -442,20 +444,85 @@ without a hold. When the hold ends ``T`` resumes from where it stopped, so
 it lags the sensor by the hold and the next event moves it forward or, after
 a long hold, is a break.
 
-Events still move ``T``, each by up to one correction, and the sweep guard
-lets them carry it up to 63 stored ticks past the guard time before a break,
-faster than one aging pass. That happens when the stamps run ahead of real
-time, and also in a stream that follows real time whenever a backlog builds
-up: the input takes events during a hold of ``ev_out`` while its queues have
-room, and after any hold the waiting events arrive as a burst. The segment
-time then jumps by up to 64 stored ticks between two visits of a record
-(review R40). Aging is therefore exact only while ``SEG_AGE`` plus 64 stored
-ticks plus the ticks of one aging pass (2,048 cycles) stays below 8,192. At
-SLICE 2 and a 1 us tick that is ``SEG_AGE`` up to 7,900, and at SLICE 6 and
-the shortest tick of 6 cycles ``SEG_AGE`` up to 3,750. A record with a
-higher ``SEG_AGE`` can take a later corner of its tile after such a burst.
-Without a backlog and with stamps in real time, the first bound above
-holds.
+Segment epoch
+~~~~~~~~~~~~~
+
+Events still move ``T`` while the segment time stands behind a hold, each by
+up to one correction, and the sweep guard lets them carry it up to 63 stored
+ticks past the guard time before a break. That happens when stamps run ahead
+of real time, and also in a stream that follows real time whenever a backlog
+builds up. The input takes events during a hold of ``ev_out`` while its queues
+have room, and after any hold the waiting events arrive as a burst. The
+segment time then jumps by up to 64 stored ticks between two visits of a
+record, 4,096 ticks at SLICE 6. With ages in 13 bits, as in releases 1.1 to
+1.3, a record with a ``SEG_AGE`` above about 3,750 could pass its wrap
+unvisited and take a later corner of its tile (review R40).
+
+We weighed three remedies:
+
+- Throttling the input, so that ``T`` moves by only a few stored ticks per
+  aging visit. This lowers ``ev_in_ready`` after every hold by an amount that
+  depends on the slice, and puts one more term on the port path, which has the
+  least slack of the ingress.
+- A mark set by the sweep once a record's age passes half the wrap, as R18's
+  mark uses bit 125. A visit that reads an age just below 4,096 leaves the mark
+  clear, and a jump of 4,096 ticks plus the ticks of one pass then carries the
+  record past 8,192 before the next visit. One bit does not close the case at
+  SLICE 6.
+- More bits of age. The two spare bits left hold bits 14:13 of the record's
+  update time, and the unit counts the wraps of the segment time. Nothing
+  outside the segment unit changes, the input is never held, and thousands of
+  ticks of margin remain. We chose this one.
+
+The unit keeps ``aging_epoch``, bits 14:13 of the segment time, as a 2-bit
+count that steps whenever the held segment time reads lower than in the cycle
+before. Between breaks the segment time never decreases and moves by less than
+64 stored ticks in a cycle (see Time base), so the count steps exactly when the
+13-bit time wraps. Every write of the data stage stores the count in bits
+127:126 of the record (``update_epoch``), where it matters only for a record
+that a corner leaves, and the age is ``{aging_epoch, segment time} -
+{update_epoch, update_t}`` modulo 32,768. A corner's own time is the held
+segment time when it reaches its data stage, because the segment time is taken
+from the issued corner until then, so corners and visits use the same count.
+A break releases and empties every record before it moves ``T``, and a reset
+or BIST clears them all, so a count that a jump of ``T`` has stepped meets no
+record written before it.
+
+The 13-bit compare of the data stage already takes the cycle, with 0.27 ns
+of slack left at the slow corner in release 1.3, so nothing can follow it.
+The two upper bits of the age are therefore taken a cycle early. The high
+macro's output is valid in the cycle before the data stage, when the segment
+time and the count that the data stage will use are also known, and the
+register ``wrapped`` holds whether bits 14:13 of that age are non-zero. The
+data stage ORs ``wrapped`` into the aged test beside the mark. A record taken
+from the write register instead of the macro was written two cycles earlier
+at the segment time then, so its age is below 128 stored ticks and it has no
+upper bits, and ``wrapped`` is ignored for it. The result equals the 15-bit
+compare on every record that the unit can hold.
+
+The age is exact while the true age stays below 32,768. A held record is read
+at least once per aging pass and leaves at the first read that finds it older
+than ``SEG_AGE``, so no read sees a true age above ``SEG_AGE`` plus the move of
+the segment time over one pass. That move has three parts, each taken at its
+largest:
+
+- The segment time stands behind ``T`` by less than 64 stored ticks. Outside a
+  stall every pending corner was in flight within the last 13,600 cycles, so
+  the guard time is no newer than the segment time, and every effective stamp
+  is below the guard time plus 64 stored ticks.
+- A corner that waits for a place stops ``T`` and the input, but the guard time
+  can meanwhile catch up with ``T``. After the stall a burst can carry ``T``
+  64 stored ticks further while the segment time still starts from the waiting
+  corner.
+- ``T``'s own count adds at most one tick per cycle, 2,051 over a pass and the
+  three cycles of the job pipeline.
+
+At SLICE 6 the move is therefore at most 4,095 + 4,096 + 2,051 = 10,242
+ticks, and the largest true age read is 8,191 + 10,242 = 18,433. A 14-bit age
+would wrap at 16,384, so two bits are needed. Aging is exact for every value of
+``SEG_AGE``, ``SLICE`` and ``TICK_CYCLES`` that the interface allows. A flush
+reads no age, and a marked record counts as aged whatever its age reads, so
+neither depends on the bound.
 
 The change of review R18 adds five flip-flops (``marking_issued``,
 ``marking_data``, ``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It went
@@ -466,13 +533,20 @@ to the count's stop condition. We estimated it at about ten cells as a
 functional ECO on release 1.2's routed top, and at most 40 with the buffers of
 its timing round, which is the ECO's goal. It went in as 8 cells and 14
 antenna diodes, with no start cell moved, resized or removed
-(``runs/eco_r39.rst``), and makes release 1.3.
+(``runs/eco_r39.rst``), and made release 1.3.
+The change of review R40 adds five flip-flops (the two of ``aging_epoch``,
+``wrapped``, and bits 127:126 of ``mem_din``) and, in the patch that the ECO
+generator proves against the new synthesis, 113 gates: the 15-bit subtract of
+the early age, the compare that steps the count, and the OR that joins the
+aged test. We estimate it at about 120 cells with the buffers of its
+placement, and at most 170 with the buffers of its timing round, which is the
+ECO's goal. It makes release 1.4 (``runs/eco_r40.rst``).
 
-This plan describes release 1.3. The RTL, the model, the bench and the cases
+This plan describes release 1.4. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which
-make rebuilds the layout that both ECOs start from. Each review's changes to
+make rebuilds the layout that the ECOs start from. Each review's changes to
 them are two patches in ``eco/``, one of the RTL and one of the model, bench
-and cases (``r18/`` then ``r39/``), and make applies them in order to a copy
+and cases (``r18/``, ``r39/`` then ``r40/``), and make applies them in order to a copy
 in the build folder, the ECO tree. The ECOs synthesise the tree's RTL, and
 the release is verified with its model, bench and cases. So the model in the repository keeps the rules of release
 1.1, and the patched model those of this plan.

@@ -45,20 +45,24 @@ $(STAMPS)/%.sum: FORCE
 # A functional ECO leaves the frozen design's RTL, model, bench and cases as
 # they are and keeps its changes as patches in eco/, one of the RTL and one
 # of the tests. Each tree is a copy of them in build/eco with the patches
-# applied in order, and the ECO's synthesis, bench and sign-off read it. r39
+# applied in order, and the ECO's synthesis, bench and sign-off read it. r40
 # holds the design as released.
 ECO_TREES = $(ADIGE_ROOT)/build/eco
-ECO_RELEASE = r39
+ECO_RELEASE = r40
 ECO_TREE_SOURCES = $(addprefix $(ADIGE_ROOT)/,design.json doc/plan.rst \
                      $(shell cd $(ADIGE_ROOT) && find rtl model tb tests/cases -type f -not -name '*.pyc' | sort))
 ECO_RTL_PATCHES_r18 = r18/rtl
 ECO_RTL_PATCHES_r39 = r18/rtl r39/rtl
+ECO_RTL_PATCHES_r40 = r18/rtl r39/rtl r40/rtl
 ECO_PATCHES_r18 = r18/rtl r18/tests
 ECO_PATCHES_r39 = r18/rtl r18/tests r39/rtl r39/tests
+ECO_PATCHES_r40 = r18/rtl r18/tests r39/rtl r39/tests r40/rtl r40/tests
 STAMP_FILES_eco-r18 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r18)))
 STAMP_FILES_eco-r39 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r39)))
+STAMP_FILES_eco-r40 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
+                      $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r40)))
 
 define eco_tree
 $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
@@ -70,10 +74,10 @@ $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
 	cd $(ADIGE_ROOT) && python3 scripts/eco/design_tree.py --tree build/eco/$(1) --design $$(@D)/design.json
 	touch $$@
 endef
-$(foreach tree,r18 r39,$(eval $(call eco_tree,$(tree))))
+$(foreach tree,r18 r39 r40,$(eval $(call eco_tree,$(tree))))
 
 .PHONY: eco-trees
-eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done
+eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done $(ECO_TREES)/r40/tree.done
 
 # PARTITION
 PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
@@ -208,8 +212,8 @@ check-floorplan-ci: part-ci
 
 # TOP
 # The top's layout up to eco2 is release 1.1's, built from the frozen RTL in
-# rtl/. The functional ECOs (eco3 to eco6) then take it to the RTL of the
-# trees r18 and r39.
+# rtl/. The functional ECOs (eco3 to eco8) then take it to the RTL of the
+# trees r18, r39 and r40.
 TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
 
@@ -291,25 +295,28 @@ $(eval $(call eco_round,1,base))
 $(eval $(call eco_round,2,eco1))
 
 # FUNCTIONAL ECOS
-# Each ECO's tree is synthesised on its own (variants fixed and fixed_r39).
+# Each ECO's tree is synthesised on its own (variants fixed, fixed_r39 and
+# fixed_r40).
 # scripts/eco/functional_patch.py compares that netlist with the start's
 # and writes the patch, which eco_function.tcl puts into the start: new
 # cells in free sites, start cells locked, touched nets routed again.
 # Sign-off extracts the patched layout, and eco_timing.tcl repairs it on
 # those parasitics, touching only the cells that the patch added. Review R18
-# takes eco2 through eco3 to eco4 (release 1.2), and review R39 takes eco4
-# through eco5 to eco6, the final layout (release 1.3).
+# takes eco2 through eco3 to eco4 (release 1.2), review R39 takes eco4
+# through eco5 to eco6 (release 1.3), and review R40 takes eco6 through eco7
+# to eco8, the final layout (release 1.4).
 STAMP_FILES_top-patch = $(ADIGE_ROOT)/scripts/eco/functional_patch.py
 STAMP_FILES_top-eco-patch = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
 STAMP_FILES_top-eco-timing = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
 ECO_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_BLOCK_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
-TOP_FIXED = $(TOP_VARIANTS)/fixed_r39
-TOP_FINAL = $(TOP_VARIANTS)/eco6
+TOP_FIXED = $(TOP_VARIANTS)/fixed_r40
+TOP_FINAL = $(TOP_VARIANTS)/eco8
 
-.PHONY: top-fixed top-eco top-eco-r18
+.PHONY: top-fixed top-eco top-eco-r18 top-eco-r39
 top-fixed: $(TOP_FIXED)/1_synth.odb
 top-eco-r18: $(TOP_VARIANTS)/eco4/6_final.gds
+top-eco-r39: $(TOP_VARIANTS)/eco6/6_final.gds
 top-eco: $(TOP_FINAL)/6_final.gds
 
 # functional_eco TREE, SYNTHESIS, START, PATCHED, REPAIRED, PATCH OPTIONS
@@ -355,15 +362,21 @@ $(TOP_VARIANTS)/$(5)/6_1_fill.odb: $(ADIGE_ROOT)/build/signoff/top_rc_$(4)/paras
                                    $(STAMPS)/top-eco-timing.sum
 	$$(call orfs,adige_top) FLOW_VARIANT=$(5) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_START_ODB=../$(4)/6_final.odb ECO_START_SDC=../$(4)/6_1_fill.sdc \
-	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_$(4)/parasitics ECO_NEW_CELLS=$(TOP_VARIANTS)/$(4)/eco_cells.txt run
+	  ECO_SPEF_DIR=$(ADIGE_ROOT)/build/signoff/top_rc_$(4)/parasitics ECO_NEW_CELLS=$(TOP_VARIANTS)/$(4)/eco_cells.txt \
+	  $$(ECO_TIMING_ARGS_$(5)) run
 	test -s $$@
 
 $(TOP_VARIANTS)/$(5)/6_final.gds: $(TOP_VARIANTS)/$(5)/6_1_fill.odb $(PART_FINAL)/6_final.gds
 	$$(call orfs,adige_top) FLOW_VARIANT=$(5) do-6_report do-gds
 	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
 endef
+# R40's patch stands beside the segment unit's slowest paths, so its timing
+# round moves new loads of their nets, and the weak start gates that drive
+# their long nets, behind buffers.
+ECO_TIMING_ARGS_eco8 = ECO_SPLIT_NEW_LOADS=1 ECO_BUFFER_SLOW_DRIVERS=1
 $(eval $(call functional_eco,r18,fixed,eco2,eco3,eco4))
 $(eval $(call functional_eco,r39,fixed_r39,eco4,eco5,eco6,--scope u_ingress/))
+$(eval $(call functional_eco,r40,fixed_r40,eco6,eco7,eco8,--scope u_segment/ u_seg_lo/ u_seg_hi/ --gate-places nets --rectify-at earliest --registers-per-chain 2))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

@@ -87,6 +87,75 @@ proc eco_repair {args} {
 # against +0.148 ns), and the top is held to +0.1 ns. So this round repairs
 # to a margin of 0.25 ns.
 set setup_margin 0.25
+
+# NEW LOADS ON START NETS
+# With ECO_SPLIT_NEW_LOADS set, the new cells' pins on a start net whose
+# driver lies on a path within the margin go behind a buffer beside that
+# driver, which then drives little more than before the ECO. The repairs
+# below cannot do it: they refuse to buffer a start driver's routed net
+# (RSZ-0075).
+if {[env_var_equals ECO_SPLIT_NEW_LOADS 1]} {
+  set loads [dict create]
+  foreach name [dict keys $new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict lappend loads [$net getId] "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  set split 0
+  dict for {id pins} $loads {
+    set net [odb::dbNet_getNet $block $id]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![dict exists $start_status [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $pin slack_max] >= $setup_margin} continue
+    set dbu [$block getDbUnitsPerMicron]
+    set name "eco_split_$id"
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins [get_pins $pins] \
+      -location [list [expr {[[$inst getBBox] xMax] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr split
+  }
+  utl::info FLW 336 "ECO: $split start nets give their new loads to a buffer beside the driver"
+  eco_report "after the new loads split"
+}
+
+# SLOW START DRIVERS
+# With ECO_BUFFER_SLOW_DRIVERS set, a start gate of drive 1 or 2 on a path
+# within the margin whose net holds more than 45 fF gets a buffer beside it
+# that takes all its loads. New wires beside a long start net add coupling
+# to it, and the gate may not be resized.
+if {[env_var_equals ECO_BUFFER_SLOW_DRIVERS 1]} {
+  set ::env(ECO_DRIVE_BUFFER) sg13g2_buf_8
+  set slow [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max $setup_margin -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set net [get_nets -of_objects $pin]
+      if {![dict exists $start_status [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {![regexp {_[12]$} [[$inst getMaster] getName]]} continue
+      if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+      if {[$net capacitance [sta::cmd_scene] max] <= 45e-15} continue
+      dict set slow [$inst getName] $pin
+    }
+  }
+  dict for {name pin} $slow {
+    buffer_beside [$block findInst $name] $pin
+  }
+  utl::info FLW 337 "ECO: [dict size $slow] slow start drivers get a buffer beside them"
+  eco_report "after the slow drivers"
+}
+
 set start_cells {}
 foreach cell [get_cells *] {
   if {[dict exists $start_status [[sta::sta_to_db_inst $cell] getName]]} { lappend start_cells $cell }
