@@ -18,7 +18,7 @@ bench: $(RELEASE_TREE)/tree.done
 	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench
 
 # The listed misses: cases that fail on the design as released, kept out of
-# the bench's runs. Release 1.4 has none.
+# the bench's runs (review R50's in release 1.4).
 bench-misses: $(RELEASE_TREE)/tree.done
 	bash $(RELEASE_TREE)/tb/run.sh $(BUILD)/bench misses
 

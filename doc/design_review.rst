@@ -16,7 +16,11 @@ R34 to R38 come from a review of the change for R18, by a reviewer who was
 given the specification and the changed Aging section and had no part in
 the change, and R39 from a reading of that change. Rows R40 to R48 come from
 a review of the change for R39 in the same way, each with a directed case
-run on the bench. Where a fix is marked
+run on the bench. Rows R49 to R61 come from a review of the change for R40
+by a reviewer who was given the specification and the whole Time base and
+Aging sections and had no part in the change. Each row names its directed
+case, and the reviewer ran every case on the changed RTL and, where it could
+show the old fault, on release 1.3's. Where a fix is marked
 open, the block does not carry it yet and the plan states the limit of use
 instead.
 
@@ -533,3 +537,212 @@ instead.
        the flop beside that gate. Sign-off times the path within the port
        budget. The plan names the exception.
      - sign-off ``slack`` and port budgets, ``eco_r39.rst``
+   * - R49
+     - A flush waits behind a held ``seg_out`` with both places taken, and a
+       corner taken meanwhile is held at the merge by ``merge_hold``. No event
+       waits at ``ev_in``, none is held at ``ev_out`` and no corner waits for
+       a place, so ``T`` counts (``TICK_CYCLES`` 8 for 73,600 cycles) while
+       the segment time stays at the held corner. When the flush ends, the
+       corner makes a new record at time 2,240, and the segment time then
+       jumps to ``T`` 9,203 ticks later in one cycle. The epoch steps at most
+       once per cycle, and here not at all, so every visit reads the age as
+       1,011 against ``SEG_AGE`` 2,048 (monitor: ``ref 3251 upd 2240 age
+       1011``). The record has aged but stays until the next event, a break
+       of the guard, releases it as a flush. With ``TICK_CYCLES`` back at 0
+       and no event, it never leaves. The model ages records only at events,
+       so the case releases the record in the model after the run, as the
+       interface note's rule for aging asks. Failing lines: ``missing segment
+       3: tile 6,6 count 1 ... times 2240 2240``, then ``drain timed out: 42
+       of 42 events back, 3 segments taken since the last reset, 4
+       expected``.
+       Release 1.3 fails the same way. R43 found the run of ``T`` but held
+       only plain events behind the flush. The plan's bound assumes that the
+       segment time stands behind ``T`` by less than 64 stored ticks outside
+       a stall, which does not hold here.
+     - medium
+     - The count also stops while a flush is pending (release 1.4): one more
+       input to ``count_hold``, from ``flushing``, as R39 added
+       ``output_held``. The interface note lists the flush among the stops.
+       The case now checks that ``T`` stays still through the flush and that
+       a second corner joins the record made behind it, and it fails on the
+       change without the stop (``r40_case.rst``). ``hold_flush`` passes
+       unchanged.
+     - test=review_flush_free_run
+   * - R50
+     - BIST is requested with records held and four events held at
+       ``ev_out``, so the drain waits. ``trst_n`` then withdraws the request
+       before the macros switch. STATUS shows BIST mode during the drain, and
+       the interface note says that leaving BIST mode by ``trst_n`` empties
+       every segment record. The sequencer only forces a break, so the
+       records stay, and the break's flush releases them. Failing lines:
+       ``seg_out word not expected: tile 3,3 count 1 ... times 128 128`` and
+       three more, then ``SEGMENTS reads 6, expected 2``. Release 1.3 fails
+       the same way. The two earlier phases of the case, a BIST with events
+       held and one left by ``trst_n`` after the switch, pass.
+     - low
+     - Open. Either the withdraw branch of ``CTRL_BIST_DRAIN`` also requests
+       the clear, or the interface note and the model say that a request
+       withdrawn before the switch leaves the records to the next break,
+       which releases them as a flush. The RTL freeze admits only R40's
+       change, and the fault is older, so the phase stands as its own case,
+       a listed miss (``make bench-misses``).
+     - test=review_bist_exit; miss review_bist_withdrawn
+   * - R51
+     - The plan's worst case. Two aged records take both places with
+       ``seg_out`` held, a corner waits for a place, and four events taken
+       before the stall closes ``ev_in`` carry ``T`` 63 stored ticks on. The
+       stall outlasts the guard samples, and a burst after the hold carries
+       ``T`` 63 stored ticks further, so the segment time moves 8,127 ticks
+       between two visits at SLICE 6. At ``SEG_AGE`` 8,191 with the young
+       record one tick inside it, and ``TICK_CYCLES`` 1 for 2,000 cycles
+       after the burst, the sweep read the record at 17,448 to 17,459 ticks
+       (seeds 40, 21, 7), against the bound of 18,433, and released it. No
+       fault found. The 14-bit intermediate loses the record at all six seeds
+       tried (``drain timed out: 61 of 61 events back, 3 segments taken ...,
+       4 expected``), so the second epoch bit is needed. Release 1.3 fails
+       with ``drain timed out: 61 of 61 events back, 0 segments taken ...``.
+     - none
+     - none needed
+     - test=review_stall_bound
+   * - R52
+     - The same stall and burst at the reset value of ``SEG_AGE``, 2,048.
+       The young record is 1,600 ticks old at the waiting corner and 9,727
+       after the burst. Release 1.4 reads 9,727 and releases it, and the
+       next corner of its tile starts a new record. Release 1.3 reads 1,535
+       and merges the corner: ``seg_out word not expected: tile 7,13 count 2
+       ... times 2752 4287``. 2,048 lies inside release 1.3's stated limit of
+       about 3,750 at SLICE 6, since a wait for a place lets the guard catch
+       up and doubles the move that the limit allows for. The plan's account
+       of releases 1.1 to 1.3 ("above about 3,750") understates the fault.
+     - low
+     - None in the design. The plan's account of R40 and the integration
+       note's changes for release 1.3 say that at SLICE 6 a record can pass
+       its wrap for any ``SEG_AGE`` above about 64 ticks when a corner waits
+       for a place until the guard catches up and a burst follows.
+     - test=review_stall_burst
+   * - R53
+     - Bursts after holds. After a hold of ``ev_out`` at ``SEG_AGE`` 8,191
+       (the record about 12,100 ticks old), after holds of both outputs with
+       ``ev_out`` let go first and the corner then waiting until the guard
+       caught up (13,887 ticks at ``SEG_AGE`` 6,000), and with stamps run 63
+       stored ticks ahead of the guard time and no hold (about 12,200 ticks,
+       with a sentinel 4,095 ticks old that must still join). No fault found.
+       Release 1.3 merges the next corner in each: ``tile 9,3 count 2 ...
+       times 2240 6144``, ``tile 7,13 count 2 ... times 2496 8191`` and
+       ``tile 9,3 count 2 ... times 2240 6207``.
+     - none
+     - none needed
+     - test=review_burst_ev_out, test=review_both_burst,
+       test=review_ahead_guard
+   * - R54
+     - ``SEG_AGE`` at 0, 1, 8,190 and 8,191, each record joined at an age of
+       ``SEG_AGE`` and left at ``SEG_AGE`` plus one, across the 13-bit wrap.
+       At 0 and 1 the two corners of a tile wait behind a short hold of
+       ``ev_out`` and leave the merge on consecutive cycles, so the second
+       takes the first one's record from the write register just as the
+       epoch steps (monitor: ``fwd 1 epoch 2 rec_epoch 1 age 1`` at seeds 21
+       and 41 for the pair that leaves, ``fwd 1`` at seeds 21, 41 and 7 for
+       the pair that joins, and once with the count going from 3 to 0). At
+       8,191 ``SEG_AGE`` is raised from 100 with the records held. No fault
+       found. Release 1.3 reads age 8,192 as 0: ``missing segment 17: tile
+       9,6 count 1 ... times 3000 3000``.
+     - none
+     - none needed
+     - test=review_age_limits
+   * - R55
+     - The epoch steps whenever the held segment time reads lower than in
+       the cycle before, so a segment time that ever stepped back between
+       breaks would age a young record by 8,192. We found no such step: the
+       segment time is the issued corner, else the head of the corner queue,
+       else ``time_oldest``, and each hand-over passes to a time no older,
+       because a corner enters its queue in the cycle after its event leaves
+       the order queue and ``time_oldest`` is one cycle late. A corner's own
+       time is the held segment time at its data stage, since the issued
+       corner holds the segment time for both cycles before it. Mixed
+       traffic at ``SEG_AGE`` 8,191 with late and invalid events, forward
+       corrections and both outputs held at random crossed the wrap three
+       times, and the monitor showed exactly three steps. No fault found.
+       Release 1.3 releases no aged record: ``drain timed out: 929 of 929
+       events back, 0 segments taken ..., 2 expected``.
+     - none
+     - none needed
+     - test=review_wrap_traffic
+   * - R56
+     - A break during a hold of ``ev_out`` with ``TICK_CYCLES`` set: one that
+       waits for the held events, to a 13-bit time above ``T``, and one whose
+       flush and refill run inside the hold, to a time below ``T``, which
+       steps the epoch there. ``T`` stays at the break's time in the hold. A
+       pair of records then joins and leaves at the limit of ``SEG_AGE``.
+       No fault found. Release 1.3 passes too.
+     - none
+     - none needed
+     - test=review_break_in_hold
+   * - R57
+     - Register writes with records held: ``TICK_CYCLES`` 8 for 2,400 cycles
+       150 ticks before the wrap, so that ``T``'s own count steps the epoch;
+       ``SEG_MIN`` raised from 1 to 3, then ``SEG_AGE`` lowered from 1,000 to
+       300, with young records held; ``SLICE`` changed from 6 to 3 and a pair
+       run across the wrap at SLICE 3. No fault found. We did not write
+       ``SEG_AGE`` or ``SEG_MIN`` during a hold with records held, since the
+       outcome is left free once a record has aged, and the model refuses
+       such a stimulus. ``hold_register_writes`` writes them during a hold
+       with no record held. Release 1.3 passes too.
+     - none
+     - none needed
+     - test=review_register_writes
+   * - R58
+     - Bits 127:125 of the released word. Three breaks to lower 13-bit times
+       step the epoch to 1, 2 and 3, and in each epoch records leave by
+       count, aging, a flush and a break. Records marked by R18's rule, whose
+       mark write rewrites bits 127:125 (monitor: a marked record read with
+       ``rec_epoch 0`` and ``age 8193``, which is harmless since a marked
+       record counts as aged), leave by the sweep and by a corner that waited
+       for a place. A record younger than ``SEG_AGE`` during the marks still
+       joins afterwards, and at ``SEG_AGE`` 0 every record is marked on the
+       wrap. No fault found. A mutant that keeps the epoch in the released
+       word fails both cases (``seg_out word not expected: tile 4,9 count
+       127 ...``), and so does the existing ``hold_bist``.
+     - none
+     - none needed
+     - test=review_released_bits, test=review_marks
+   * - R59
+     - Resets. Breaks take the epoch to 3, and ``reg_rst_n`` and then
+       ``trst_n`` come while a pair of records ages across the wrap, where
+       the count goes from 3 to 0. ``rst_n`` then comes in mid-stream with
+       records held, and a pair runs from the reset state across the next
+       wrap. No fault found. Release 1.3 passes too.
+     - none
+     - none needed
+     - test=review_resets
+   * - R60
+     - The two later steps of the change. The first forms bits 14:13 of the age in the
+       cycle before the data stage, from the high macro's ``A_DOUT``, the
+       next epoch and the segment time, into ``wrapped``, and the data stage
+       compares 13 bits. The inputs are those that the data stage uses: the
+       capture flop gives the data stage the ``A_DOUT`` of the cycle before,
+       the held segment time is that cycle's segment time, and an issued
+       corner holds the segment time for both cycles before its data stage.
+       ``wrapped`` is ignored for a record taken from the write register. Such
+       a record was written by the corner just before, and the next corner of
+       the same tile passed the guard, so the record is less than 65 stored
+       ticks old (4,160 ticks at SLICE 6), even behind a flush (R49), where a
+       longer run of ``T`` makes that next corner a break. The second also
+       stores the epoch in marks and empty records. A mark then rewrites bits
+       127:126 with the current epoch instead of 0, which is harmless since a
+       marked record counts as aged. No fault found: every case gives the
+       same outcome before and after both steps.
+     - none
+     - none needed
+     - all cases of this review, every bench run
+   * - R61
+     - The interface note still describes release 1.3: ages kept in 13
+       bits, and aging specified only while ``SEG_AGE`` plus 64 stored ticks
+       plus one pass stays below 8,192. ``tb/run.sh`` still lists
+       ``hold_input_time``, ``hold_input_time_slice3`` and
+       ``hold_input_time_guard`` as misses that fail on the design, and the
+       comment of ``input_time`` says the same, although they pass on
+       release 1.4 and also run as run 12.
+     - low
+     - The interface note takes the plan's 15-bit statement, the three
+       cases join the bench, and the misses list holds only R50's case.
+     - review

@@ -325,9 +325,16 @@ timing of the ports and the partition stay as they were.
   either output, or stamps that run ahead of real time, can move ``T`` by up
   to 64 stored ticks between two visits of the aging sweep, and in release
   1.3 that carried a record with a ``SEG_AGE`` above 7,900 (SLICE 2, 1 us
-  tick) or 3,750 (SLICE 6, shortest tick) past its 13-bit wrap. Ages are now
+  tick) or 3,750 (SLICE 6, shortest tick) past its 13-bit wrap. After a
+  corner had waited for ``seg_out`` long enough, the move doubled, and at
+  SLICE 6 any ``SEG_AGE`` above about 64 ticks was exposed. Ages are now
   taken in 15 bits, so every value from 0 to 8,191 ages exactly, at every
   ``SLICE`` and ``TICK_CYCLES``.
+- ``T``'s free-running count now also stops while a flush is in progress
+  (``STATUS`` bit 2), as it does while ``ev_out`` is held. A flush that waits
+  behind a held ``seg_out`` holds the events behind it, and the count
+  running on then could make the segment time jump past what the ages can
+  follow (review R49). ``TIME`` stands still during a flush.
 - Nothing else that software sees changes. ``ev_in_ready`` is never lowered
   by the change, the latency (16 cycles) and the partition's interval are as
   before, and the segment word still carries zeros in bits 127:125. The
@@ -336,6 +343,13 @@ timing of the ports and the partition stay as they were.
 
 Open items
 ----------
+
+One finding of the review of release 1.4 is open (review R50, low). A BIST
+request that ``trst_n`` withdraws while the block still drains held events,
+before the macros switch to BIST, leaves the segment records in place, and
+the next time break releases them as a flush does. The interface note says
+that leaving BIST mode empties them. Software that withdraws a BIST request
+should flush first if it needs the records gone.
 
 The item below stands in ``signoff/pending`` with what it means for the
 chip. The figures are from the final layouts (top-12 of

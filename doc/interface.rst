@@ -224,9 +224,10 @@ The top keeps the current time ``T``, 13 bits in sensor ticks. When
 ``TICK_CYCLES`` is not zero, ``T`` advances by one every ``TICK_CYCLES``
 cycles, except while an event waits at ``ev_in`` (valid high, not yet taken)
 or has been taken but not yet compared with ``T``, while a time break is in
-progress, while a corner waits for ``seg_out`` (see Segment records), and
-while ``ev_out`` is held: the count does not advance in a cycle that follows
-one with ``ev_out_valid`` high and ``ev_out_ready`` low. The count restarts whenever an event
+progress, while a corner waits for ``seg_out`` (see Segment records), while
+a flush is in progress (``STATUS`` bit 2), and while ``ev_out`` is held: the
+count does not advance in a cycle that follows one with ``ev_out_valid`` high
+and ``ev_out_ready`` low. The count restarts whenever an event
 moves ``T``. ``T`` never steps back outside a time break.
 
 Each event is compared with ``T`` in sensor ticks, ``D = t - T`` taken as a

@@ -223,7 +223,9 @@ base"). The derivations below rest on these properties:
 - ``T``'s own count stops while an event waits at ``ev_in``, so back-pressure
   at the outputs never moves ``T`` past a waiting event.
 - ``T``'s own count also stops while ``ev_out`` is held, so that it never
-  runs ahead of the events held in flight (see Aging).
+  runs ahead of the events held in flight (see Aging), and while a flush is
+  pending, since the flush holds the merge and the events behind it (review
+  R49).
 - When an event moves ``T``, the count of ``TICK_CYCLES`` restarts, so ``n``
   cycles later ``T`` is ``t + floor(n / TICK_CYCLES)`` until the next move. A
   late event changes neither.
@@ -456,7 +458,10 @@ have room, and after any hold the waiting events arrive as a burst. The
 segment time then jumps by up to 64 stored ticks between two visits of a
 record, 4,096 ticks at SLICE 6. With ages in 13 bits, as in releases 1.1 to
 1.3, a record with a ``SEG_AGE`` above about 3,750 could pass its wrap
-unvisited and take a later corner of its tile (review R40).
+unvisited and take a later corner of its tile (review R40). When a corner
+waited for a place until the guard time caught up with ``T``, the move
+doubled, and at SLICE 6 any ``SEG_AGE`` above about 64 ticks was exposed
+(review R52).
 
 We weighed three remedies:
 
@@ -509,7 +514,9 @@ largest:
 - The segment time stands behind ``T`` by less than 64 stored ticks. Outside a
   stall every pending corner was in flight within the last 13,600 cycles, so
   the guard time is no newer than the segment time, and every effective stamp
-  is below the guard time plus 64 stored ticks.
+  is below the guard time plus 64 stored ticks. ``T``'s own count stops while
+  anything holds the segment time back: a waiting corner, a hold of
+  ``ev_out``, or a flush, which holds the merge (review R49).
 - A corner that waits for a place stops ``T`` and the input, but the guard time
   can meanwhile catch up with ``T``. After the stall a burst can carry ``T``
   64 stored ticks further while the segment time still starts from the waiting
@@ -535,10 +542,11 @@ its timing round, which is the ECO's goal. It went in as 8 cells and 14
 antenna diodes, with no start cell moved, resized or removed
 (``runs/eco_r39.rst``), and made release 1.3.
 The change of review R40 adds five flip-flops (the two of ``aging_epoch``,
-``wrapped``, and bits 127:126 of ``mem_din``) and, in the patch that the ECO
-generator proves against the new synthesis, 113 gates: the 15-bit subtract of
-the early age, the compare that steps the count, and the OR that joins the
-aged test. We estimate it at about 120 cells with the buffers of its
+``wrapped``, and bits 127:126 of ``mem_din``) and one more input to the
+count's stop condition (``flushing``, review R49), and, in the patch that the
+ECO generator proves against the new synthesis, about 100 gates: the 15-bit
+subtract of the early age, the compare that steps the count, the OR that
+joins the aged test and the OR of the stop condition. We estimate it at about 120 cells with the buffers of its
 placement, and at most 170 with the buffers of its timing round, which is the
 ECO's goal. It makes release 1.4 (``runs/eco_r40.rst``).
 

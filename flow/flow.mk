@@ -376,7 +376,7 @@ endef
 ECO_TIMING_ARGS_eco8 = ECO_SPLIT_NEW_LOADS=1 ECO_BUFFER_SLOW_DRIVERS=1
 $(eval $(call functional_eco,r18,fixed,eco2,eco3,eco4))
 $(eval $(call functional_eco,r39,fixed_r39,eco4,eco5,eco6,--scope u_ingress/))
-$(eval $(call functional_eco,r40,fixed_r40,eco6,eco7,eco8,--scope u_segment/ u_seg_lo/ u_seg_hi/ --gate-places nets --rectify-at earliest --registers-per-chain 2))
+$(eval $(call functional_eco,r40,fixed_r40,eco6,eco7,eco8,--scope u_segment/ u_seg_lo/ u_seg_hi/ u_ingress/ --gate-places nets --rectify-at earliest --registers-per-chain 2))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

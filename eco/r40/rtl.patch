@@ -16,6 +16,37 @@ diff -ruN a/rtl/common/adige_sram_256x64.sv b/rtl/common/adige_sram_256x64.sv
 +  assign dout_early = macro_dout;
 +
  endmodule
+diff -ruN a/rtl/top/adige_ingress.sv b/rtl/top/adige_ingress.sv
+--- a/rtl/top/adige_ingress.sv
++++ b/rtl/top/adige_ingress.sv
+@@ -15,6 +15,7 @@
+   // CONTROL
+   input  logic               accept_enable,
+   input  logic               segment_stalled,
++  input  logic               segment_flushing,
+   input  logic               output_valid,
+   input  logic               output_ready,
+   input  logic [2:0]         slice_applied,
+@@ -336,7 +337,8 @@
+   // never makes a waiting event late. It also stops during a break, so the refill and the
+   // sweep after it run at the break event's own time, and while a corner waits for a place
+   // in the segment unit, whose time stays at that corner's meanwhile. For the same reason it
+-  // stops while ev_out is held, since the segment time then stays at the oldest event in flight.
++  // stops while ev_out is held, since the segment time then stays at the oldest event in flight,
++  // and during a flush, which holds the merge and so the events in flight behind it.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       output_held <= 1'b0;
+@@ -345,7 +347,8 @@
+     end
+   end
+ 
+-  assign count_hold = ev_in_valid || port_valid || skid_valid || break_waiting || segment_stalled || output_held;
++  assign count_hold = ev_in_valid || port_valid || skid_valid || break_waiting || segment_stalled || output_held
++                      || segment_flushing;
+   assign tick = (tick_cycles != 16'd0) && !count_hold && (prescale >= tick_cycles - 16'd1);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
 diff -ruN a/rtl/top/adige_segment.sv b/rtl/top/adige_segment.sv
 --- a/rtl/top/adige_segment.sv
 +++ b/rtl/top/adige_segment.sv
@@ -116,7 +147,15 @@ diff -ruN a/rtl/top/adige_top.sv b/rtl/top/adige_top.sv
  
    // PARTITION PORTS
    logic [3:0]      part_valid;
-@@ -381,6 +382,7 @@
+@@ -286,6 +287,7 @@
+     .ev_in_ready     (ev_in_ready),
+     .accept_enable   (accept_enable),
+     .segment_stalled (segment_stalled),
++    .segment_flushing(seg_flushing),
+     .output_valid    (ev_out_valid),
+     .output_ready    (ev_out_ready),
+     .slice_applied   (slice_applied),
+@@ -381,6 +383,7 @@
      .mem_din       (mem_din),
      .mem_mark      (mem_mark),
      .mem_dout      (mem_dout),
@@ -124,7 +163,7 @@ diff -ruN a/rtl/top/adige_top.sv b/rtl/top/adige_top.sv
      .seg_out_valid (seg_out_valid),
      .seg_out_data  (seg_out_data),
      .seg_out_ready (seg_out_ready),
-@@ -399,6 +401,9 @@
+@@ -399,6 +402,9 @@
      .din       (mem_din[63:0]),
      .bm        ({64{1'b1}}),
      .dout      (mem_dout[63:0]),
@@ -134,7 +173,7 @@ diff -ruN a/rtl/top/adige_top.sv b/rtl/top/adige_top.sv
      .bist_en   (march_bist_en),
      .bist_men  (march_men),
      .bist_wen  (march_wen),
-@@ -418,6 +423,7 @@
+@@ -418,6 +424,7 @@
      .din       (mem_din[127:64]),
      .bm        ({{3{1'b1}}, {61{~mem_mark}}}),
      .dout      (mem_dout[127:64]),

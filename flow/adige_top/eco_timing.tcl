@@ -91,9 +91,10 @@ set setup_margin 0.25
 # NEW LOADS ON START NETS
 # With ECO_SPLIT_NEW_LOADS set, the new cells' pins on a start net whose
 # driver lies on a path within the margin go behind a buffer beside that
-# driver, which then drives little more than before the ECO. The repairs
-# below cannot do it: they refuse to buffer a start driver's routed net
-# (RSZ-0075).
+# driver, which then drives little more than before the ECO. So do new pins
+# on a macro's output, whatever its slack, since the macro's pins allow only
+# 64 fF. The repairs below cannot do it: they refuse to buffer a start
+# driver's routed net (RSZ-0075), and the limits pass over blocks.
 if {[env_var_equals ECO_SPLIT_NEW_LOADS 1]} {
   set loads [dict create]
   foreach name [dict keys $new] {
@@ -114,13 +115,15 @@ if {[env_var_equals ECO_SPLIT_NEW_LOADS 1]} {
     }
     if {$driver eq ""} continue
     set inst [$driver getInst]
-    if {![dict exists $start_status [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {![dict exists $start_status [$inst getName]]} continue
     set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-    if {[get_property $pin slack_max] >= $setup_margin} continue
+    set macro [[$inst getMaster] isBlock]
+    if {!$macro && [get_property $pin slack_max] >= $setup_margin} continue
     set dbu [$block getDbUnitsPerMicron]
     set name "eco_split_$id"
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins [get_pins $pins] \
-      -location [list [expr {[[$inst getBBox] xMax] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]] \
+    set box [expr {$macro ? [$driver getBBox] : [$inst getBBox]}]
+    insert_buffer -buffer_cell [expr {$macro ? "sg13g2_buf_4" : "sg13g2_buf_2"}] -net [get_nets -of_objects $pin] \
+      -load_pins [get_pins $pins] -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net
     incr split
   }

@@ -1,0 +1,130 @@
+Functional ECO of review R40 on release 1.3's top
+=================================================
+
+Review R40 takes segment ages in 15 bits (plan, section Segment epoch), and
+``runs/r40_case.rst`` records the cases that fail on release 1.3. The change
+is carried into release 1.3's routed top (eco6) as a third functional ECO:
+the partition and every start cell of the top stay as released.
+
+The change
+----------
+
+``eco/r40/rtl.patch`` changes the segment unit, the record type and the
+segment macro's wrapper, which now also gives the macro's output before its
+capture register (``dout_early``):
+
+=============================== ==================================================
+register                        role
+=============================== ==================================================
+``aging_epoch[1:0]``            bits 14:13 of the segment time, stepped when the
+                                held segment time reads lower than the cycle before
+``wrapped``                     the record's age has bits 14:13 set, taken a cycle
+                                early from the high macro's output
+``mem_din[127:126]``            the epoch that every write stores in the record
+=============================== ==================================================
+
+A first version took the 15-bit age in the data stage. Its patch joined the
+old aged test behind the 13-bit compare, which leaves 0.27 ns at the slow
+corner in release 1.3, and eco7 of that version read -1.70 ns on sign-off's
+parasitics. Taking bits 14:13 a cycle early from the macro's output, where the
+capture register has 4.2 ns of slack, moves the new logic off that path. The
+next version still tapped the aged test for the epoch bits of ``mem_din``, and
+the tap slowed the start gate ``u_segment/_2839_`` (0.110 to 0.132 pF). Every
+write now stores the epoch, since it matters only in a record that a corner
+leaves, and the new bits no longer read the aged test.
+
+How the ECO is built
+--------------------
+
+The stages are R39's (``runs/eco_r39.rst``), from eco6:
+
+1. The variant ``fixed_r40``: synthesis of the tree ``r40`` (the frozen RTL
+   with the patches of R18, R39 and R40).
+2. ``scripts/eco/functional_patch.py`` compares it with eco6's netlist and
+   proves the patch on every sink that it reaches and every sink of the
+   segment unit and both segment macros. The spoiled copy leaves the high
+   macro's ``A_DIN[62]`` on its old net and must fail its proof.
+3. ``flow/adige_top/eco_function.tcl`` (variant eco7) places and routes the
+   patch, and sign-off extracts it.
+4. ``flow/adige_top/eco_timing.tcl`` (variant eco8) repairs it on those
+   parasitics.
+
+Three options of the patch generator and two of the timing round are new,
+each off unless the ECO's make rule sets it, so that R18's and R39's stages
+write what they wrote before (their patches and reports were compared byte
+for byte with the generator of this change):
+
+- ``--gate-places nets``: a rectification gate stands at the old net's
+  driver, and every other new gate at the mean place of all pins on its nets.
+  Placed at the mean of their loads, as before, the cone stood by the macro
+  1.1 mm from the old compare that feeds it, and eco7 read -9.9 ns before
+  routing.
+- ``--rectify-at earliest``: of the rectification points that fix equally
+  many sinks, the one of the lowest logic level. The early ``wrapped`` then
+  joins the aged test beside the mark (R18's ``eco3_gate_20``) instead of
+  behind the compare.
+- ``--registers-per-chain 2``: the five new registers go to the three
+  nearest chain ends, two at most each. All on chain 15, which already held
+  572 flops, the lengths would spread by 2.30% against the 2% limit.
+- ``ECO_SPLIT_NEW_LOADS``: new loads on a start net within the margin go
+  behind a buffer beside its driver. It found no such net in the final
+  version.
+- ``ECO_BUFFER_SLOW_DRIVERS``: a start gate of drive 1 or 2 on a path within
+  the margin whose net holds more than 45 fF gets a buffer beside it that
+  takes its loads. New wires beside the long start nets of the segment unit
+  add coupling to them, and ``repair_timing`` refuses to buffer a routed start
+  net (RSZ-0075).
+
+The patch
+---------
+
+Run in r40w, the working build of ``a4ee2bd`` (a copy of r39-e1's build
+folder, whose eco6 equals release 1.3's checksums)::
+
+   proof: 2871 sinks equal to the new netlist's (z3), after 0 counterexamples
+   sinks compared 8756, changed 123
+   rectification points 1, sinks left to whole cones 2
+     eco3_gate_20/Y: 121 sinks, by sg13g2_or2_1 with the old net
+   new registers 5
+   chain scan_out[15]: new registers after u_ingress/output_held$_DFF_PN0_, before scan_out_buffer_15/A
+   chain scan_out[14]: new registers after u_seg_lo/dout[51]$_DFF_P_, before scan_out_buffer_14/A
+   chain scan_out[13]: new registers after u_seg_lo/dout[45]$_DFF_P_, before scan_out_buffer_13/A
+   new gates 98
+
+Of the 123 changed sinks, 113 are data bits of ``mem_din``, whose write
+choice takes the aged test, and the rest the release and macro controls and
+the high macro's ``A_DIN[63:62]``. eco7 adds 4 buffers on new nets over
+300 um and 18 antenna diodes. eco8 adds 5 buffers beside the chain-end
+registers that now drive the new scan nets, 17 beside slow start drivers and
+2 beside the merge's drivers over their limits.
+
+Runs
+----
+
+r40w is a working build: a copy of r39-e1's build folder with every stage up
+to eco6 kept, so make ran only the R40 stages. The clean run of ``make
+signoff`` has not been made for this change yet.
+
+Each version was judged on the timing round's report and, from the third on,
+on an extraction of eco8 by sign-off (func mode, slow corner):
+
+=========================================================== =============== ==============
+version                                                     eco8 setup      read on
+=========================================================== =============== ==============
+15-bit age in the data stage, gates at their loads          -6.748 ns       eco7's parasitics
+the same, gates on their nets                               -1.588 ns       eco7's parasitics
+``wrapped`` a cycle early, earliest rectification point     +0.032 ns       eco7's parasitics
+every write stores the epoch                                +0.064 ns       eco8's extraction
+buffers beside 17 slow start drivers                        +0.284 ns       eco8's extraction
+=========================================================== =============== ==============
+
+The last version adds 131 cells and 18 antenna diodes, and the scan chains
+hold 564 to 574 flops (1.77%).
+
+.. image:: eco_r40.png
+
+The top's eco8 (``scripts/layout_png.py`` with eco8's ``eco_cells.txt`` as its
+fourth argument): partitions green, segment macros blue, cell density yellow,
+and the ECO's 149 instances as magenta squares (18 of them antenna diodes).
+The cone stands in the east strip between the old compare and the aged
+test's fanout.
