@@ -9,9 +9,10 @@ the partition and every start cell of the top stay as released.
 The change
 ----------
 
-``eco/r40/rtl.patch`` changes the segment unit, the record type and the
+``eco/r40/rtl.patch`` changes the segment unit, the record type, the
 segment macro's wrapper, which now also gives the macro's output before its
-capture register (``dout_early``):
+capture register (``dout_early``), and the ingress, whose count also stops
+while a flush is pending (review R49, found by the review of this change):
 
 =============================== ==================================================
 register                        role
@@ -22,6 +23,9 @@ register                        role
                                 early from the high macro's output
 ``mem_din[127:126]``            the epoch that every write stores in the record
 =============================== ==================================================
+
+The ingress gains no register: ``flushing`` joins the count's stop condition
+beside ``stalled`` and ``output_held``.
 
 A first version took the 15-bit age in the data stage. Its patch joined the
 old aged test behind the 13-bit compare, which leaves 0.27 ns at the slow
@@ -42,8 +46,9 @@ The stages are R39's (``runs/eco_r39.rst``), from eco6:
    with the patches of R18, R39 and R40).
 2. ``scripts/eco/functional_patch.py`` compares it with eco6's netlist and
    proves the patch on every sink that it reaches and every sink of the
-   segment unit and both segment macros. The spoiled copy leaves the high
-   macro's ``A_DIN[62]`` on its old net and must fail its proof.
+   segment unit, both segment macros and the ingress. The spoiled copy
+   leaves the high macro's ``A_DIN[62]`` on its old net and must fail its
+   proof.
 3. ``flow/adige_top/eco_function.tcl`` (variant eco7) places and routes the
    patch, and sign-off extracts it.
 4. ``flow/adige_top/eco_timing.tcl`` (variant eco8) repairs it on those
@@ -67,8 +72,10 @@ for byte with the generator of this change):
   nearest chain ends, two at most each. All on chain 15, which already held
   572 flops, the lengths would spread by 2.30% against the 2% limit.
 - ``ECO_SPLIT_NEW_LOADS``: new loads on a start net within the margin go
-  behind a buffer beside its driver. It found no such net in the final
-  version.
+  behind a buffer beside its driver, and new loads on a macro's output go
+  behind one beside the pin whatever the slack. The early age reads 15 pins
+  of the high macro, which allow 64 fF, and without the buffers sign-off's
+  ``electrical`` check found them at up to 157 fF.
 - ``ECO_BUFFER_SLOW_DRIVERS``: a start gate of drive 1 or 2 on a path within
   the margin whose net holds more than 45 fF gets a buffer beside it that
   takes its loads. New wires beside the long start nets of the segment unit
@@ -78,25 +85,30 @@ for byte with the generator of this change):
 The patch
 ---------
 
-Run in r40w, the working build of ``a4ee2bd`` (a copy of r39-e1's build
-folder, whose eco6 equals release 1.3's checksums)::
+Run in r40w, the working build of the commits after ``a4ee2bd`` (a copy of
+r39-e1's build folder, whose eco6 equals release 1.3's checksums)::
 
-   proof: 2871 sinks equal to the new netlist's (z3), after 0 counterexamples
-   sinks compared 8756, changed 123
-   rectification points 1, sinks left to whole cones 2
+   proof: 3621 sinks equal to the new netlist's (z3), after 0 counterexamples
+   sinks compared 8756, changed 142
+   rectification points 2, sinks left to whole cones 2
      eco3_gate_20/Y: 121 sinks, by sg13g2_or2_1 with the old net
+     eco3_repeater_1/X: 19 sinks, by sg13g2_or2_1 with the old net
    new registers 5
    chain scan_out[15]: new registers after u_ingress/output_held$_DFF_PN0_, before scan_out_buffer_15/A
    chain scan_out[14]: new registers after u_seg_lo/dout[51]$_DFF_P_, before scan_out_buffer_14/A
    chain scan_out[13]: new registers after u_seg_lo/dout[45]$_DFF_P_, before scan_out_buffer_13/A
-   new gates 98
+   new gates 99
 
-Of the 123 changed sinks, 113 are data bits of ``mem_din``, whose write
-choice takes the aged test, and the rest the release and macro controls and
-the high macro's ``A_DIN[63:62]``. eco7 adds 4 buffers on new nets over
-300 um and 18 antenna diodes. eco8 adds 5 buffers beside the chain-end
-registers that now drive the new scan nets, 17 beside slow start drivers and
-2 beside the merge's drivers over their limits.
+Of the 142 changed sinks, 120 are in the segment unit (most of them data bits
+of ``mem_din``, whose write choice takes the aged test), 19 in the ingress
+(the time base's prescaler and base register, whose enables take the stop
+condition), and two are the high macro's ``A_DIN[63:62]``. The first
+rectification point is R18's gate of the mark in the aged test, the second
+the end of R18's repeater chain that carries ``stalled`` to the ingress.
+eco7 adds 5 buffers on new nets over 300 um and 19 antenna diodes. eco8 adds
+5 buffers beside the chain-end registers that now drive the new scan nets, 15
+beside macro pins, 17 beside slow start drivers, 2 hold buffers and 2
+antenna diodes.
 
 Runs
 ----
@@ -118,13 +130,14 @@ every write stores the epoch                                +0.064 ns       eco8
 buffers beside 17 slow start drivers                        +0.284 ns       eco8's extraction
 =========================================================== =============== ==============
 
-The last version adds 131 cells and 18 antenna diodes, and the scan chains
-hold 564 to 574 flops (1.77%).
+The last version, with the stop of R49 and the buffers at the macro pins, reads
++0.289 ns on eco8's extraction. It adds 148 cells and 21 antenna diodes, and
+the scan chains hold 564 to 574 flops (1.77%).
 
 .. image:: eco_r40.png
 
 The top's eco8 (``scripts/layout_png.py`` with eco8's ``eco_cells.txt`` as its
 fourth argument): partitions green, segment macros blue, cell density yellow,
-and the ECO's 149 instances as magenta squares (18 of them antenna diodes).
+and the ECO's instances as magenta squares.
 The cone stands in the east strip between the old compare and the aged
 test's fanout.

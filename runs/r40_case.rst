@@ -54,12 +54,77 @@ In the bench's listed-misses run of release 1.3 (``make bench-misses``, the
 three cases in one run) the first two fail the same way, and the watchdog
 ends the run before the third starts (``BENCH FAIL (7 errors)``).
 
+The random draw
+---------------
+
+``aging_random`` draws episodes from a seeded generator: each sets ``SLICE``,
+``SEG_AGE`` (a tenth from 0, 1, 8,190 and 8,191, half near the top of the
+range where a burst can pass the wrap) and ``SEG_MIN``, places old records,
+moves ``T`` to just short of their age by jumps ahead of real time, paced
+jumps and free runs at the shortest tick, and then sends a burst after a hold
+of ``ev_out``, of ``seg_out`` or of both, or a chain of jumps, up to the sweep
+guard. Corners of every tile follow and must start new records on the old
+tiles and join the young ones. The short draw (seed 1, 10 episodes, 2,069
+events, about 1.04 million cycles) runs in bench run 7. Each ``SLICE``
+occurs once, and only SLICE 4 to 6 reach the wrap within the bench's time.
+The long draw has 100 files of the same size (1,000 episodes, 289,641 events,
+740 million cycles at release 1.4) with no cap on the age, written by
+``model/gen_cases.py --long-draw FOLDER`` and run by ``tb/run.sh BUILD long
+FOLDER``.
+
+Both draws were run once on the model (which writes them) and on the RTL of
+the tree ``r40`` as first changed, without the stop of R49, and the short
+draw again with it:
+
+=================================== ============================== =====================================
+draw                                release 1.3 (tree ``r39``)     release 1.4 (tree ``r40``)
+=================================== ============================== =====================================
+short, bench run 7                  fails                          passes, 16.0 s in run 7
+long, 100 files                     96 of 100 fail, 1,960 s        0 of 100 fail, 3,339 s
+=================================== ============================== =====================================
+
+The first failing lines on release 1.3::
+
+   short draw, run 7
+   ERROR at 7683790.0 ns, cycle 768379: seg_out word not expected: tile 11,2 count 2 sums 19 16 181 149 146 ends 9,11 10,5 times 7504 304
+
+   long draw, file 000
+   ERROR at 10160500.0 ns, cycle 1016050: seg_out word not expected: tile 0,2 count 5 sums 47 50 515 496 524 ends 6,8 15,10 times 5880 6256
+
+Four long-draw files (002, 023, 035 and 067) pass on release 1.3, since
+paced bursts and free runs move the segment time gradually and serve as
+controls. Short draws of seeds 1 to 8 were also run outside the bench: all
+pass on release 1.4 and all fail on release 1.3. The draw does not reach
+free runs of ``T`` with events in flight, register writes with records held,
+count releases, breaks inside an episode, BIST or resets; the review's
+directed cases cover those.
+
+A flush behind a held seg_out
+-----------------------------
+
+The review of the change found that a flush waiting behind a held
+``seg_out`` let ``T`` count while a corner stood behind it, so that the
+segment time jumped about 9,200 ticks in one cycle when the flush ended,
+further than the epoch can follow (review R49). On the change without the
+stop, ``review_flush_free_run`` as the review wrote it failed with::
+
+   missing segment 3: tile 6,6 count 1 sums 4 4 16 16 16 ends 4,4 4,4 times 2240 2240
+   ERROR ... drain timed out: 42 of 42 events back, 3 segments taken since the last reset, 4 expected
+
+With the count stopped during a flush, the case now checks that ``T`` stays
+still through the flush and that a second corner joins the record made
+behind it. It passes on release 1.4 and fails on the change without the stop
+(bench run 15 of the review's layout, seed 42)::
+
+   ERROR at 1918010.0 ns, cycle 191801: seg_out word not expected: tile 6,6 count 1 sums 4 4 16 16 16 ends 4,4 4,4 times 2240 2240
+   ERROR at 1932281.2 ns, cycle 193228: SEGMENTS reads 4 (00000004), expected 3 (00000003) at operation 66 of review_flush_free_run
+
 Release 1.4
 -----------
 
 The model ages records on the unwrapped time, so it needed no change, and it
-predicts all three cases as before. On the RTL of the tree ``r40`` the three
-cases pass in one bench run (``+test=hold_input_time,hold_input_time_slice3,
-hold_input_time_guard +seed=21``, 4.9 s), and the whole bench passes, 13 of
-13 runs in 27.0 s, with the workload run's latency at 16 cycles and its
-interval at 5.963 cycles as before.
+predicts every case above. On the RTL of the tree ``r40`` the three cases
+pass in bench run 3, the random draw in run 7, and the review's cases in runs
+0 and 6. The workload run reads a latency of 16 cycles and an interval of
+5.963 cycles as before, and ``ev_in_ready`` is never lowered by the change,
+which holds no input.

@@ -12,7 +12,9 @@ block.
 
 ![routed top level of release 1.3 (eco6 of r39-e1): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.3, below, is the current release. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+Release 1.3, below, is the current signed-off release, and release 1.4
+(review R40, further below) is built and checked on a working build but not
+yet through the clean `make signoff` that a release needs. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
 `runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
 git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
@@ -90,11 +92,11 @@ second functional ECO, on release 1.2's routed top (`runs/eco_r39.rst`):
 one register and one OR gate, proved before they are placed, with no start
 cell moved, resized or removed. A review of the change found one more way
 for the segment time to jump, through events taken during a hold or a
-backlog that arrives as a burst (review R40, open): aging is exact only
-while `SEG_AGE` plus 64 stored ticks plus one aging pass stays below 8,192
+backlog that arrives as a burst (review R40): aging was exact only
+while `SEG_AGE` plus 64 stored ticks plus one aging pass stayed below 8,192
 (up to 7,900 at SLICE 2 and a 1 us tick), and the plan and the integration
-notes state that limit of use. Its three failing cases stay as listed
-misses (`make bench-misses`). One uninterrupted `make signoff` from a clean
+notes stated that limit of use, and its three failing cases stayed as
+listed misses until the change of release 1.4. One uninterrupted `make signoff` from a clean
 clone of `0ae7a67` with an empty build folder (r39-e1) rebuilt the frozen
 design from `rtl/`, checked release 1.1's and 1.2's checksums (13 of 13
 equal, both bad cases failing), ran both ECOs and ended
@@ -122,6 +124,37 @@ of lines and branches).
 | BIST IR drop at 1.25 x power (own check) | 0.644% (VDD), 0.605% (VSS) | 0.644% (VDD), 0.605% (VSS) |
 | scan chains | 564 to 571 flops (1.24%) | 564 to 572 flops (1.42%) |
 
+Release 1.4 takes the segment unit's ages in 15 bits, so that aging is exact
+for every value of `SEG_AGE`, `SLICE` and `TICK_CYCLES` and no limit of use
+remains on `SEG_AGE` (review R40). The unit counts the segment time's wraps,
+every write stores the count in bits 127:126 of the record, and the age's
+upper bits are taken a cycle early from the macro's output, since the data
+stage's 13-bit compare leaves no time (plan, section Segment epoch). The
+review of the change (rows R49 to R61) found that a flush waiting behind a
+held `seg_out` let `T` run ahead (R49), so the count also stops during a
+flush, and one older fault of BIST withdrawal stays open (R50, low, a listed
+miss). `hold_input_time`, `hold_input_time_slice3` and `hold_input_time_guard`
+fail on release 1.3 and pass now, and so do a seeded random draw (bench run
+7; a long draw of 100 files passes where 96 fail on release 1.3) and the
+review's fourteen cases (`runs/r40_case.rst`). The change is a third
+functional ECO, on release 1.3's routed top (`runs/eco_r40.rst`): 5 registers
+and 99 gates, proved before they are placed, with no start cell moved,
+resized or removed. The figures below are from r40w, a working build of
+`6d099f6` and the commits after it that started from r39-e1's build folder;
+the clean `make signoff` of the release and `signoff run --release` on it
+have not been run yet.
+
+| figure | release 1.3 (r39-e1, `0ae7a67`) | release 1.4 (r40w, working build) |
+|---|---|---|
+| top cells added, resized, moved, removed by the ECO | 8, 0, 0, 0 (from release 1.2), and 14 antenna diodes | 148, 0, 0, 0 (from release 1.3), and 21 antenna diodes |
+| top nets rerouted by the ECO | 43 | see the sign-off record of the clean run |
+| top setup, hold (sign-off, func, slow) | +0.149 ns, +0.050 ns | +0.289 ns (eco8's extraction); sign-off's `slack` passes |
+| top power, workload (sign-off) | 115.5 mW | sign-off's `power` passes |
+| top IR drop, workload (sign-off) | 0.134% (VDD), 0.131% (VSS) | sign-off's `ir` passes |
+| scan chains | 564 to 572 flops (1.42%) | 564 to 574 flops (1.77%) |
+| hold buffers (own check) | 1.44% | 1.44% |
+| core-clock skew over the hierarchy, slow (own check) | 0.658 ns | 0.658 ns |
+
 ### ECOs, patches and sign-off configurations
 
 The frozen design stays in the repository as release 1.1 left it: `rtl/`,
@@ -131,23 +164,26 @@ describes that frozen top (the flow's make rules also extract every variant
 with it).
 Each functional ECO keeps its changes in `eco/` as two patches, one of the
 RTL and one of the model, bench and cases. Make applies them in order to
-copies in `build/eco/`: the tree `r18` carries review R18's patches and the
-tree `r39` both reviews' patches, which is the design as released. The
-ECOs' synthesis reads a tree's RTL (variants `fixed` and `fixed_r39`), and
-each ECO is a script on its start's routed database: R18 takes eco2 through
-eco3 to eco4 (release 1.2), and R39 takes eco4 through eco5 to eco6 (release
-1.3). `signoff/adige_top_eco.toml` signs off release 1.3: it includes the
-same locked limits, names the tree `r39` as its design, holds `[frozen]`
-from eco4 and the ECO's goals (no start cell moved, removed or resized, at
-most 40 cells added, setup at least +0.1 ns and hold at least +0.03 ns).
+copies in `build/eco/`: the tree `r18` carries review R18's patches, `r39`
+those of R18 and R39 (release 1.3), and `r40` all three (release 1.4). The
+ECOs' synthesis reads a tree's RTL (variants `fixed`, `fixed_r39` and
+`fixed_r40`), and each ECO is a script on its start's routed database: R18
+takes eco2 through eco3 to eco4 (release 1.2), R39 takes eco4 through eco5 to
+eco6 (release 1.3), and R40 takes eco6 through eco7 to eco8 (release 1.4).
+Each release's top has a sign-off configuration that includes the same
+locked limits and names its tree: `signoff/adige_top_eco.toml` for release
+1.3 (tree `r39`, `[frozen]` from eco4, at most 40 cells added) and
+`signoff/adige_top_r40.toml` for release 1.4 (tree `r40`, `[frozen]` from
+eco6, at most 170 cells added); both hold no start cell moved, removed or
+resized, setup at least +0.1 ns and hold at least +0.03 ns.
 `make check-release` holds the rebuilt partition and eco2 to release 1.1's
-checksums and the rebuilt eco4 to release 1.2's, so the ECOs start from the
-released layouts. The bench, coverage and mutants of CI run on the tree
-`r39`.
+checksums, the rebuilt eco4 to release 1.2's and the rebuilt eco6 to
+release 1.3's, so the ECOs start from the released layouts. The bench,
+coverage and mutants of CI run on the tree `r40`.
 
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
-the review table or a failing test. Reviews R18 and R39 are the reasons for
-the changes above.
+the review table or a failing test. Reviews R18, R39 and R40 (with R49, which
+the review of R40's change found) are the reasons for the changes above.
 
 ## Targets
 
@@ -187,7 +223,7 @@ Figures of the whole sign-off runs of both levels are in
 
 | folder | content |
 |---|---|
-| `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18 and R39 |
+| `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18, R39 and R40 |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -216,14 +252,16 @@ signed off.
   against their generators, the four-state reset simulation (Icarus) of the
   released RTL and its bad case, `signoff run --only
   lock,design,bench,coverage` and `--only mutants` on the partition and on
-  the released top (`signoff/adige_top_eco.toml`, tree `r39`), the
+  the released top (`signoff/adige_top_r40.toml`, tree `r40`), the
   partition's flow through detailed placement with its checks, `signoff run
   --early` on that database and on the released top's synthesised netlist,
   and the floorplan and scan check with its bad case, and the bad cases of
   our own checks that need no layout.
 - `make bench` runs the twelve testbench runs of the released design
-  (`tb/run.sh` of the tree `r39`), and `make bench-misses` the listed misses
-  of review R40, which fail.
+  (`tb/run.sh` of the tree `r40`), and `make bench-misses` the listed miss of
+  review R50, which fails. `bash build/eco/r40/tb/run.sh BUILD long FOLDER`
+  runs the long aging draw that `python3 build/eco/r40/model/gen_cases.py
+  --long-draw FOLDER` writes (about an hour at two simulations at a time).
 - `make part-place top-place` builds both levels through detailed placement,
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
@@ -235,9 +273,10 @@ signed off.
 - `make signoff` builds both levels from RTL to GDS, the partition through
   its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`), the top
   through release 1.1's layout (`make top-release`: the frozen RTL in
-  `rtl/`, two rounds of `flow/adige_top/eco.tcl`) and both functional ECOs
-  (`make top-eco-r18` to eco4, `make top-eco` to eco6, see
-  `runs/eco_r18.rst` and `runs/eco_r39.rst`). It runs `signoff run` on the
+  `rtl/`, two rounds of `flow/adige_top/eco.tcl`) and the three functional
+  ECOs (`make top-eco-r18` to eco4, `make top-eco-r39` to eco6, `make
+  top-eco` to eco8, see `runs/eco_r18.rst`, `runs/eco_r39.rst` and
+  `runs/eco_r40.rst`). It runs `signoff run` on the
   partition and on the released top, `make check-release`, our own checks
   (`make netlist-checks measure-timing measure-physical`) and the hand-off,
   and names every failure at the end. The partition's sign-off run goes on
@@ -245,9 +284,10 @@ signed off.
   From a clean checkout it took 4 h 3 min on this machine (r39-e1 in
   `runs/eco_r39.rst`).
 - `make check-release` compares the rebuilt partition and eco2 with release
-  1.1's checksums in `runs/release-1.1.sha256` and the rebuilt eco4 with
-  release 1.2's in `runs/release-1.2.sha256` (written from r18-e6's build by
-  `make release-sums-1.2`), each with a bad case.
+  1.1's checksums in `runs/release-1.1.sha256`, the rebuilt eco4 with
+  release 1.2's in `runs/release-1.2.sha256` (written from r18-e6's build)
+  and the rebuilt eco6 with release 1.3's in `runs/release-1.3.sha256`
+  (written from r39-e1's build), each with a bad case.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
