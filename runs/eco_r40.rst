@@ -117,6 +117,32 @@ r40w is a working build: a copy of r39-e1's build folder with every stage up
 to eco6 kept, so make ran only the R40 stages. The clean run of ``make
 signoff`` has not been made for this change yet.
 
+``signoff run signoff/adige_top_r40.toml`` on r40w's eco8 ran in three
+parts, each from the commit of its time (the layout and the tree's RTL
+equal throughout):
+
+- Every check but the function group, 25 passed: ``frozen`` with
+  cells_added 148, cells_removed 0, cells_resized 0, cells_moved 0 and
+  nets_rerouted 286 (the 21 antenna diodes are not counted); ``equiv`` and
+  ``rtl`` with no undecided point; ``slack`` setup +0.289 ns and hold
+  +0.053 ns; ``electrical`` 37 of 37; ``drc`` with the kit's extra rules
+  (5,088 s); ``lvs``; ``power`` 115.58 mW; ``ir`` 0.134% (VDD) and 0.132%
+  (VSS). ``goals`` passes the ECO's seven goals and names the two locked
+  goals of the bench's figures, which a run without the bench does not
+  measure (``SIGNOFF FAIL adige_top_r40 ... failed: goals``).
+- ``--only lock,design,bench,coverage``: 4 passed; the workload run reads a
+  latency of 16 cycles and an interval of 5.963 cycles, and coverage 99.343%
+  of lines and 99.278% of branches.
+- ``--only mutants``: 26 of 30 caught (86.667%, at least 85) and the control
+  draw 20 of 20, with release 1.3's four survivors; no mutant of the draw
+  falls in the changed lines. ``--only gatesim``: 24 of 24, every bench run
+  on the synthesis and the final netlist from three random starts and all
+  ones.
+
+Before the macro pins got their buffers, the first part failed
+``electrical`` (15 pins of the high macro at up to 157 fF against 64 fF), and
+that version was replaced.
+
 Each version was judged on the timing round's report and, from the third on,
 on an extraction of eco8 by sign-off (func mode, slow corner):
 

@@ -144,16 +144,35 @@ resized or removed. The figures below are from r40w, a working build of
 the clean `make signoff` of the release and `signoff run --release` on it
 have not been run yet.
 
-| figure | release 1.3 (r39-e1, `0ae7a67`) | release 1.4 (r40w, working build) |
+| figure | release 1.3 (r39-e1, `0ae7a67`) | release 1.4 (r40w, working build of `6d099f6`) |
 |---|---|---|
 | top cells added, resized, moved, removed by the ECO | 8, 0, 0, 0 (from release 1.2), and 14 antenna diodes | 148, 0, 0, 0 (from release 1.3), and 21 antenna diodes |
-| top nets rerouted by the ECO | 43 | see the sign-off record of the clean run |
-| top setup, hold (sign-off, func, slow) | +0.149 ns, +0.050 ns | +0.289 ns (eco8's extraction); sign-off's `slack` passes |
-| top power, workload (sign-off) | 115.5 mW | sign-off's `power` passes |
-| top IR drop, workload (sign-off) | 0.134% (VDD), 0.131% (VSS) | sign-off's `ir` passes |
+| top nets rerouted by the ECO | 43 | 286 |
+| top setup, hold (sign-off) | +0.149 ns, +0.050 ns | +0.289 ns, +0.053 ns |
+| top power, workload (sign-off) | 115.5 mW | 115.6 mW |
+| top IR drop, workload (sign-off) | 0.134% (VDD), 0.131% (VSS) | 0.134% (VDD), 0.132% (VSS) |
+| BIST IR drop at 1.25 x power (own check) | 0.644% (VDD), 0.605% (VSS) | 0.645% (VDD), 0.605% (VSS) |
 | scan chains | 564 to 572 flops (1.42%) | 564 to 574 flops (1.77%) |
 | hold buffers (own check) | 1.44% | 1.44% |
 | core-clock skew over the hierarchy, slow (own check) | 0.658 ns | 0.658 ns |
+| RTL coverage of the top, lines and branches | 99.3%, 99.3% (tree `r39`) | 99.3%, 99.3% (tree `r40`) |
+| top mutants (all, control) | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (the same four survivors, none in changed logic) |
+
+On r40w, `signoff run signoff/adige_top_r40.toml` ran in three parts, and
+every check passed: the layout and timing checks (25, with `drc` including
+the kit's extra rules, `frozen`, `equiv` and `rtl` with no undecided point,
+and the ECO's seven goals; the two locked goals of the bench's figures need
+the bench in the same run), then `lock, design, bench, coverage` (latency 16
+cycles, interval 5.963), then `mutants` and `gatesim` (every bench run, the
+R40 cases and the random draw among them, on the synthesis and the final
+netlist from four starts). Our own checks passed on eco8: chains, scan
+shift, BIST through the TAP, the four-state reset on the final netlists,
+flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR
+drop, supply currents and the strict antenna deck. `make check-release`
+passed there on files copied from r39-e1's build, and eco6, built again
+with this change's timing script, equals release 1.3's checksums. Not run
+yet: the hand-off views of release 1.4, one `make signoff` from a clean
+checkout, and `signoff run --release`.
 
 ### ECOs, patches and sign-off configurations
 
