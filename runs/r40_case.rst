@@ -72,15 +72,15 @@ The long draw has 100 files of the same size (1,000 episodes, 289,641 events,
 ``model/gen_cases.py --long-draw FOLDER`` and run by ``tb/run.sh BUILD long
 FOLDER``.
 
-Both draws were run once on the model (which writes them) and on the RTL of
-the tree ``r40`` as first changed, without the stop of R49, and the short
-draw again with it:
+Both draws were run on the model (which writes them), on release 1.3's RTL,
+and on the RTL of the tree ``r40`` both before R49's stop was added and with
+it, the design as released:
 
 =================================== ============================== =====================================
 draw                                release 1.3 (tree ``r39``)     release 1.4 (tree ``r40``)
 =================================== ============================== =====================================
-short, bench run 7                  fails                          passes, 16.0 s in run 7
-long, 100 files                     96 of 100 fail, 1,960 s        0 of 100 fail, 3,339 s
+short, bench run 7                  fails                          passes, 11.5 s in run 7
+long, 100 files                     96 of 100 fail, 1,960 s        0 of 100 fail, 3,136 s (3,339 s before R49's stop)
 =================================== ============================== =====================================
 
 The first failing lines on release 1.3::
