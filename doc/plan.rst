@@ -475,9 +475,9 @@ We weighed three remedies:
   record past 8,192 before the next visit. One bit does not close the case at
   SLICE 6.
 - More bits of age. The two spare bits left hold bits 14:13 of the record's
-  update time, and the unit counts the wraps of the segment time. Nothing
-  outside the segment unit changes, the input is never held, and thousands of
-  ticks of margin remain. We chose this one.
+  update time, and the unit counts the wraps of the segment time. Only the
+  segment unit and the port of its macro wrapper change, the input is never
+  held, and thousands of ticks of margin remain. We chose this one.
 
 The unit keeps ``aging_epoch``, bits 14:13 of the segment time, as a 2-bit
 count that steps whenever the held segment time reads lower than in the cycle
@@ -546,9 +546,11 @@ The change of review R40 adds five flip-flops (the two of ``aging_epoch``,
 count's stop condition (``flushing``, review R49), and, in the patch that the
 ECO generator proves against the new synthesis, about 100 gates: the 15-bit
 subtract of the early age, the compare that steps the count, the OR that
-joins the aged test and the OR of the stop condition. We estimate it at about 120 cells with the buffers of its
-placement, and at most 170 with the buffers of its timing round, which is the
-ECO's goal. It makes release 1.4 (``runs/eco_r40.rst``).
+joins the aged test and the OR of the stop condition. We estimate it at
+about 120 cells with the buffers of its placement, and at most 170 with the
+buffers of its timing round, which is the ECO's goal. On the working build
+r40w it went in as 148 cells and 21 antenna diodes, with no start cell moved,
+resized or removed (``runs/eco_r40.rst``), and it makes release 1.4.
 
 This plan describes release 1.4. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which
