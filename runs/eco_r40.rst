@@ -56,8 +56,10 @@ The stages are R39's (``runs/eco_r39.rst``), from eco6:
 
 Three options of the patch generator and two of the timing round are new,
 each off unless the ECO's make rule sets it, so that R18's and R39's stages
-write what they wrote before (their patches and reports were compared byte
-for byte with the generator of this change):
+write what they wrote before. On r40w, eco3's and eco5's patches and reports
+written by the generator of this change equal the ones in the build byte for
+byte, and eco4 and eco6, built again from eco3 and eco5 with this change's
+timing script, equal release 1.2's and release 1.3's checksums:
 
 - ``--gate-places nets``: a rectification gate stands at the old net's
   driver, and every other new gate at the mean place of all pins on its nets.
