@@ -267,7 +267,7 @@ signed off.
 ## Use
 
 - `make ci` is the test command, as `.ci/run` calls it: the bank-map check and
-  its bad case, the generated cases of the repository and of both ECO trees
+  its bad case, the generated cases of the repository and of the three ECO trees
   against their generators, the four-state reset simulation (Icarus) of the
   released RTL and its bad case, `signoff run --only
   lock,design,bench,coverage` and `--only mutants` on the partition and on
