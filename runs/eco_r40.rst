@@ -141,6 +141,11 @@ equal throughout):
   on the synthesis and the final netlist from three random starts and all
   ones.
 
+``make handoff`` with the first part's run as the top's sign-off writes the
+views but its checker refuses them, since that run's verdict is FAIL (the
+two goals of the bench's figures), so release 1.4's hand-off waits for one
+whole sign-off run.
+
 Before the macro pins got their buffers, the first part failed
 ``electrical`` (15 pins of the high macro at up to 157 fF against 64 fF), and
 that version was replaced.
