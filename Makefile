@@ -117,8 +117,9 @@ RELEASE_1_1_FILES = flow/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.o
                     $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco2/,6_final.v 6_final.def 6_final.odb)
 RELEASE_1_2_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco4/,6_final.v 6_final.def 6_final.odb)
 RELEASE_1_3_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco6/,6_final.v 6_final.def 6_final.odb)
+RELEASE_1_4_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco8/,6_final.v 6_final.def 6_final.odb)
 
-.PHONY: release-sums-1.1 release-sums-1.2 release-sums-1.3 check-release
+.PHONY: release-sums-1.1 release-sums-1.2 release-sums-1.3 release-sums-1.4 check-release
 release-sums-1.1:
 	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(ROOT)/runs/release-1.1.sha256
 
@@ -127,6 +128,11 @@ release-sums-1.2:
 
 release-sums-1.3:
 	cd $(BUILD) && sha256sum $(RELEASE_1_3_FILES) > $(ROOT)/runs/release-1.3.sha256
+
+# Release 1.4's top (eco8), for a later change to start from; check-release
+# does not read it yet, since make signoff of release 1.4 builds eco8 itself.
+release-sums-1.4:
+	cd $(BUILD) && sha256sum $(RELEASE_1_4_FILES) > $(ROOT)/runs/release-1.4.sha256
 
 check-release:
 	for release in 1.1 1.2 1.3; do \

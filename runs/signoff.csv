@@ -55,3 +55,22 @@ adige_top_eco,setup_slack_ns,0.148614
 adige_top_eco,synth_cells,16035
 adige_top_eco,timed_endpoints,40512
 adige_top_eco,wire_length_um,2.67537e+06
+adige_top_r40,bench_bist_end_ns,1.7499e+06
+adige_top_r40,bench_bist_start_ns,1.57033e+06
+adige_top_r40,bench_interval_cycles,5.963
+adige_top_r40,bench_latency_cycles,16
+adige_top_r40,bench_load_end_ns,72350
+adige_top_r40,bench_load_start_ns,27146
+adige_top_r40,cell_area_um2,480562
+adige_top_r40,core_area_um2,9.14359e+06
+adige_top_r40,die_area_um2,9.28267e+06
+adige_top_r40,excepted_endpoints,856
+adige_top_r40,exceptions,20
+adige_top_r40,hold_slack_ns,0.053116
+adige_top_r40,max_delays_ns,120
+adige_top_r40,period_ns,10
+adige_top_r40,power_mw,115.577
+adige_top_r40,setup_slack_ns,0.289363
+adige_top_r40,synth_cells,16164
+adige_top_r40,timed_endpoints,40576
+adige_top_r40,wire_length_um,2.71067e+06
