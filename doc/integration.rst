@@ -9,14 +9,12 @@ register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
 Figures below name the run they come from. The final layouts are the
-partition's eco1 of ``runs/top_closure.rst`` and the top's eco6 of
-``runs/eco_r39.rst`` (release 1.3, the second functional ECO on release 1.1's
-eco2, which keeps eco2's placement, clock tree, pins and supply), and the
-hand-off views are written from them by ``make handoff``. Release 1.4's top,
-eco8 of ``runs/eco_r40.rst``, keeps eco6's placement, clock tree, pins and
-supply in the same way; its hand-off views come with its clean sign-off run,
-which has not been made yet. Figures quoted
-from earlier layouts are marked so. What remains open is listed at the end
+partition's eco1 of ``runs/top_closure.rst`` and the top's eco8 of
+``runs/eco_r40.rst`` (release 1.4, the third functional ECO on release 1.1's
+eco2; each ECO keeps eco2's placement, clock tree, pins and supply), and the
+hand-off views are written from them by ``make handoff``, as in release 1.4's
+sign-off run r40-e1. Figures quoted from earlier layouts, such as release
+1.1's top-12, are marked so. What remains open is listed at the end
 of this note and in ``signoff/pending``.
 
 Hand-off files

@@ -550,7 +550,8 @@ joins the aged test and the OR of the stop condition. We estimate it at
 about 120 cells with the buffers of its placement, and at most 170 with the
 buffers of its timing round, which is the ECO's goal. On the working build
 r40w it went in as 148 cells and 21 antenna diodes, with no start cell moved,
-resized or removed (``runs/eco_r40.rst``), and it makes release 1.4.
+resized or removed, and release 1.4's clean sign-off run r40-e1 built the same
+layout (``runs/eco_r40.rst``).
 
 This plan describes release 1.4. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which

@@ -94,6 +94,9 @@ r39-e1   ``0ae7a67``        part, --release, SIGNOFF PASS           +0.016   0.0
 r39-e1   ``3c24cbb``        top, --release, SIGNOFF PASS            +0.149   0.00     +0.050    0        0      478,283 (24,388)      ``eco_r39.rst``
 r40w     ``a4ee2bd``        top, eco7 of the first R40 patch        -1.702   n/a      -0.139    n/a      n/a    n/a                   ``eco_r40.rst``
 r40w     ``6d099f6``        top, eco8, sign-off in three parts      +0.289   0.00     +0.053    n/a      0      480,560               ``eco_r40.rst``
+r40-e1   ``9dd62e7``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r40.rst``
+r40-e1   ``9dd62e7``        top, make signoff, SIGNOFF PASS         +0.289   0.00     +0.053    0        0      480,562 (24,557)      ``eco_r40.rst``
+r40-e1   ``9dd62e7``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r40.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -149,7 +152,7 @@ release 1.1) ended::
     make signoff: PASS
 
 with our own strict antenna check passing (``top_closure.rst``).
-``route_top.png`` shows the top of release 1.3, eco6 of r39-e1 (partitions
+``route_top.png`` shows the top of release 1.4, eco8 of r40-e1 (partitions
 green, segment macros blue, supply taps purple, cell density yellow), and
 ``eco_r39.png`` and ``eco_r40.png`` mark the cells of those ECOs (``eco_r39.rst``,
 ``eco_r40.rst``). From top-3 on, hold is the worst hold slack

@@ -115,9 +115,59 @@ antenna diodes.
 Runs
 ----
 
+r40-e1 is release 1.4's sign-off: one uninterrupted ``make signoff`` in a
+clean clone of ``9dd62e7`` (the design of ``6d099f6``; the commits between
+change only documents and records) with an empty build folder, 3 h 48 min on
+this machine, with the partition's ``--release`` run beside the top's
+sign-off. It rebuilt the frozen design from ``rtl/``, and ``make
+check-release`` found the partition and eco2 equal to release 1.1, eco4 to
+release 1.2 and eco6 to release 1.3 (every bad case failing). It then ran
+the three ECOs; eco8's netlist, DEF and database equal r40w's byte for byte,
+and ``runs/release-1.4.sha256`` (``make release-sums-1.4``) holds their
+checksums from this build. It ended::
+
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS adige_top_r40: 31 passed; not applicable: rebuilt, faults, record
+    check-release: PASS, the partition and the tops of releases 1.1, 1.2 and 1.3 equal the released ones (a changed sum fails)
+    handoff: PASS
+    make signoff: PASS
+
+- ``frozen``: cells_added 148, cells_removed 0, cells_resized 0, cells_moved
+  0, nets_rerouted 286; placement, clock tree, ports, pins, pin order and
+  outline unchanged but for the five new registers that ``except`` names.
+- ``equiv`` (final netlist against the synthesis of the tree ``r40``) and
+  ``rtl`` (against its RTL): every output, register, clock, reset and macro
+  input proved, and both ``points.txt`` empty.
+- ``goals`` 9 of 9: latency 16 cycles (at most 17), interval 5.963 cycles (at
+  most 6), die area, cells moved, removed and resized 0, cells added 148 (at
+  most 170), setup +0.289 ns (at least +0.1), hold +0.053 ns (at least
+  +0.03).
+- ``slack``: setup +0.289 ns (func and bist, slow), hold +0.053 ns (shift,
+  fast); port skew 0.355 ns at most; clock slew 78 ps at most;
+  ``electrical`` 37 of 37; ``drc`` with the kit's extra rules, 0 markers
+  (6,324 s); ``lvs``; ``power`` 115.58 mW on the workload; ``ir`` 0.134%
+  (VDD) and 0.132% (VSS).
+- ``bench`` 17 of 17, ``coverage`` 99.343% of lines and 99.278% of branches,
+  ``mutants`` 26 of 30 (the four survivors of release 1.3) and the control
+  draw 20 of 20, ``gatesim`` 24 of 24: every bench run, ``hold_input_time``,
+  ``_slice3``, ``_guard``, the review's cases and the random draw
+  ``aging_random`` among them, passes on the synthesis and on the final
+  netlist from three random starts and all ones.
+- Our own checks on eco8: chains 564 to 574 (1.77%), scan shift (28,713
+  bits), BIST through the TAP (3 runs), four-state reset on both final
+  netlists (5,024 cycles), flat timing, skew over the hierarchy 0.658 ns late
+  at slow, hold buffers 1.44%, utilisation 51.16%, channels 30.24 to 39.90
+  um, TM2.bR, BIST IR drop 0.645% (VDD) and 0.605% (VSS), supply currents,
+  the strict antenna deck (six gates at 200.5 at most): each PASS, each bad
+  case failing. The hand-off views of both levels were written and checked
+  (74 and 325 ports).
+
+``signoff run signoff/adige_part.toml --release`` on that build, in the
+clone at ``9dd62e7``, ended ``SIGNOFF PASS adige_part: 30 passed`` (record 20
+of 20).
+
 r40w is a working build: a copy of r39-e1's build folder with every stage up
-to eco6 kept, so make ran only the R40 stages. The clean run of ``make
-signoff`` has not been made for this change yet.
+to eco6 kept, so make ran only the R40 stages.
 
 ``signoff run signoff/adige_top_r40.toml`` on r40w's eco8 ran in three
 parts, each from the commit of its time (the layout and the tree's RTL
@@ -143,8 +193,8 @@ equal throughout):
 
 ``make handoff`` with the first part's run as the top's sign-off writes the
 views but its checker refuses them, since that run's verdict is FAIL (the
-two goals of the bench's figures), so release 1.4's hand-off waits for one
-whole sign-off run.
+two goals of the bench's figures), so release 1.4's hand-off views are the
+ones of r40-e1 above.
 
 Before the macro pins got their buffers, the first part failed
 ``electrical`` (15 pins of the high macro at up to 157 fF against 64 fF), and
