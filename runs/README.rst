@@ -97,6 +97,7 @@ r40w     ``6d099f6``        top, eco8, sign-off in three parts      +0.289   0.0
 r40-e1   ``9dd62e7``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r40.rst``
 r40-e1   ``9dd62e7``        top, make signoff, SIGNOFF PASS         +0.289   0.00     +0.053    0        0      480,562 (24,557)      ``eco_r40.rst``
 r40-e1   ``9dd62e7``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r40.rst``
+r40-e1   ``e278fdd``        top, --release, SIGNOFF PASS            +0.289   0.00     +0.053    0        0      480,562 (24,557)      ``eco_r40.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

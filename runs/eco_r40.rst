@@ -162,9 +162,14 @@ checksums from this build. It ended::
   case failing. The hand-off views of both levels were written and checked
   (74 and 325 ports).
 
-``signoff run signoff/adige_part.toml --release`` on that build, in the
-clone at ``9dd62e7``, ended ``SIGNOFF PASS adige_part: 30 passed`` (record 20
-of 20).
+``signoff run --release`` on that build passed at both levels: ``SIGNOFF PASS
+adige_part: 30 passed`` (clone at ``9dd62e7``, record 20 of 20, 41 min) and
+``SIGNOFF PASS adige_top_r40: 32 passed`` (clone at ``e278fdd``, which adds
+only r40-e1's rows of ``runs/signoff.csv`` and ``runs/release-1.4.sha256``;
+record 21 of 21, goals 9 of 9, 58 min; ``rebuilt`` and ``faults`` not
+applicable, since the project lists neither). The ``--release`` runs leave
+out the kit's extra DRC rules for over 10,000 cells; r40-e1's ``make
+signoff`` ran them and passed.
 
 r40w is a working build: a copy of r39-e1's build folder with every stage up
 to eco6 kept, so make ran only the R40 stages.

@@ -10,11 +10,11 @@ tag. The top (`adige_top`) also grows line segments from the corners in two
 an IEEE 1149.1 TAP, full scan and March C- BIST on all 18 SRAMs complete the
 block.
 
-![routed top level of release 1.3 (eco6 of r39-e1): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
+![routed top level of release 1.4 (eco8 of r40-e1): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.3, below, is the current signed-off release, and release 1.4
-(review R40, further below) is built and checked on a working build but not
-yet through the clean `make signoff` that a release needs. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+Release 1.4, the last section below, is the current signed-off release:
+the design of `6d099f6`, signed off by one clean `make signoff` (r40-e1)
+and `signoff run --release` at both levels. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
 `runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
 git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
@@ -139,12 +139,26 @@ fail on release 1.3 and pass now, and so do a seeded random draw (bench run
 review's fourteen cases (`runs/r40_case.rst`). The change is a third
 functional ECO, on release 1.3's routed top (`runs/eco_r40.rst`): 5 registers
 and 99 gates, proved before they are placed, with no start cell moved,
-resized or removed. The figures below are from r40w, a working build of
-`6d099f6` and the commits after it that started from r39-e1's build folder;
-the clean `make signoff` of the release and `signoff run --release` on it
-have not been run yet.
+resized or removed. One uninterrupted `make signoff` from a clean clone of
+`9dd62e7` (the design of `6d099f6`; the commits between change documents
+and records) with an empty build folder (r40-e1) rebuilt the frozen design
+from `rtl/`, checked release 1.1's, 1.2's and 1.3's checksums (every bad
+case failing), ran the three ECOs and ended **SIGNOFF PASS adige_part: 29
+passed** and **SIGNOFF PASS adige_top_r40: 31 passed** (`frozen`, `equiv`,
+`rtl` and the ECO's goals included, with no undecided point; gatesim ran
+every bench run, the R40 cases and the random draw among them, on the
+synthesis and the final netlist), with every own check passing, the
+hand-off views built and checked, and `make signoff: PASS` after 3 h 48
+min. eco8's netlist, DEF and database equal those of r40w, the working
+build on which the ECO was developed, and `runs/release-1.4.sha256` holds
+their checksums. `signoff run --release` on that build passed at both
+levels: **SIGNOFF PASS adige_part: 30 passed** and **SIGNOFF PASS
+adige_top_r40: 32 passed** (`record` 21 of 21, clone at `e278fdd`, which
+adds only r40-e1's figures and checksums; `rebuilt` and `faults` not
+applicable, since the project lists neither). The figures below are from
+r40-e1.
 
-| figure | release 1.3 (r39-e1, `0ae7a67`) | release 1.4 (r40w, working build of `6d099f6`) |
+| figure | release 1.3 (r39-e1, `0ae7a67`) | release 1.4 (r40-e1, `9dd62e7`, design of `6d099f6`) |
 |---|---|---|
 | top cells added, resized, moved, removed by the ECO | 8, 0, 0, 0 (from release 1.2), and 14 antenna diodes | 148, 0, 0, 0 (from release 1.3), and 21 antenna diodes |
 | top nets rerouted by the ECO | 43 | 286 |
@@ -158,21 +172,15 @@ have not been run yet.
 | RTL coverage of the top, lines and branches | 99.3%, 99.3% (tree `r39`) | 99.3%, 99.3% (tree `r40`) |
 | top mutants (all, control) | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (the same four survivors, none in changed logic) |
 
-On r40w, `signoff run signoff/adige_top_r40.toml` ran in three parts, and
-every check passed: the layout and timing checks (25, with `drc` including
-the kit's extra rules, `frozen`, `equiv` and `rtl` with no undecided point,
-and the ECO's seven goals; the two locked goals of the bench's figures need
-the bench in the same run), then `lock, design, bench, coverage` (latency 16
-cycles, interval 5.963), then `mutants` and `gatesim` (every bench run, the
-R40 cases and the random draw among them, on the synthesis and the final
-netlist from four starts). Our own checks passed on eco8: chains, scan
-shift, BIST through the TAP, the four-state reset on the final netlists,
-flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR
-drop, supply currents and the strict antenna deck. `make check-release`
-passed there on files copied from r39-e1's build, and eco6, built again
-with this change's timing script, equals release 1.3's checksums. Not run
-yet: the hand-off views of release 1.4, one `make signoff` from a clean
-checkout, and `signoff run --release`.
+The ECO was developed on r40w, a working build that started from r39-e1's
+build folder, where `signoff run signoff/adige_top_r40.toml` passed every
+check in three parts (`runs/eco_r40.rst`). `.ci/run` on a clean clone of
+`7001229`, as root with an empty HOME, passed in about 65 min (top mutants
+26 of 30 and the control draw on the tree `r40`, bench 17 of 17 items,
+coverage passing). Open: review R50 (low, older than this change; its case
+`review_bist_withdrawn` is the listed miss of `make bench-misses`), the
+bench's 44.2 s against the sign-off command's guidance of 40 s, and the
+placed utilisation row of `signoff/pending`.
 
 ### ECOs, patches and sign-off configurations
 
@@ -208,31 +216,31 @@ the review of R40's change found) are the reasons for the changes above.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909` |
-| cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909` |
-| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | r39-e1, `0ae7a67` |
-| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | r39-e1, `0ae7a67` |
-| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | r39-e1, `0ae7a67` |
-| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | r39-e1, `0ae7a67` |
+| event in to tagged event out, uncontended | 17 cycles | 16 | bench workload, `1c89909`; again in r40-e1's sign-off, `9dd62e7` |
+| cycles between events, one saturated partition | 6 | 5.963 | bench workload, `1c89909`; again in r40-e1's sign-off, `9dd62e7` |
+| partition outline (die area) | 1,660,000 um2 | 1,654,762 um2, 1609.44 x 1028.16 um (sign-off goal passes) | r40-e1, `9dd62e7` |
+| top outline (die area) | 9,320,000 um2 | 9,282,672 um2, 4324.32 x 2146.62 um, aspect 2.01 (sign-off goal passes) | r40-e1, `9dd62e7` |
+| partition setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.016 ns (sign-off) | r40-e1, `9dd62e7` |
+| partition hold, all modes and corners | 0 ns | +0.033 ns (sign-off) | r40-e1, `9dd62e7` |
 | partition slew, capacitance, DRC, LVS, antennas | none | none (sign-off); strict antenna deck (own check): no gate over 200 (eight at 216 to 236 on top-11) | top-12, `20415a6` |
-| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.149 ns (sign-off); flat over both levels passes | r39-e1, `0ae7a67` |
-| top hold, all modes and corners | 0 ns | +0.050 ns (sign-off) | r39-e1, `0ae7a67` |
-| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r39-e1, `0ae7a67` |
-| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r39-e1, `0ae7a67` |
-| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r39-e1, `0ae7a67` |
-| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.355 ns at most (sign-off) | r39-e1, `0ae7a67` |
-| chain lengths | within 2% | 564 to 572 flops (1.42%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r39-e1, `0ae7a67` |
-| partition utilisation | 52% within two points | 51.16% after routing | r39-e1, `0ae7a67` |
-| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | r39-e1, `0ae7a67` |
-| core-clock skew over the hierarchy | 0.8 ns | 0.613 early, 0.658 late at slow, 0.424 typical, 0.294 fast | r39-e1, `0ae7a67` |
-| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | r39-e1, `0ae7a67` |
-| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | r39-e1, `0ae7a67` |
-| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.644% (VDD) and 0.605% (VSS) at 1.25 x its 432.9 mW on five taps per rail | r39-e1, `0ae7a67` |
-| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | r39-e1, `0ae7a67` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | r39-e1, `0ae7a67` |
-| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r39-e1, `0ae7a67` |
-| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top, tree `r39`) | sign-off in CI, `0ae7a67` |
-| no control output unknown after reset (Icarus) | none | none in 5,024 cycles on both final netlists (the RTL's run is in `make ci`) | x-reset-netlist, r39-e1, `0ae7a67` |
+| top setup, all modes and corners, with OCV, Liberty 0.1.4 | 0 ns | +0.289 ns (sign-off); flat over both levels passes | r40-e1, `9dd62e7` |
+| top hold, all modes and corners | 0 ns | +0.053 ns (sign-off) | r40-e1, `9dd62e7` |
+| top LVS, routing, DRC | none | clean (sign-off), with the supply's TopMetal2 drawn as slotted bars | r40-e1, `9dd62e7` |
+| top antennas | none | none (sign-off); strict antenna deck (own check): six gate polygons of the top at 200.5 at most, within the 220 that may stand | r40-e1, `9dd62e7` |
+| top slew, capacitance, fanout, port buffers | none over | none over (sign-off, 37 of 37) | r40-e1, `9dd62e7` |
+| port skew at the top | 1.2 ns shift, 0.6 ns capture | 0.355 ns at most (sign-off) | r40-e1, `9dd62e7` |
+| chain lengths | within 2% | 564 to 574 flops (1.77%); scan shift, BIST through the TAP and four-state reset pass on the final netlists | r40-e1, `9dd62e7` |
+| partition utilisation | 52% within two points | 51.16% after routing | r40-e1, `9dd62e7` |
+| channels between partitions | at most 40 um | 39.90 (central), 30.24 (vertical) | r40-e1, `9dd62e7` |
+| core-clock skew over the hierarchy | 0.8 ns | 0.613 early, 0.658 late at slow, 0.424 typical, 0.294 fast | r40-e1, `9dd62e7` |
+| hold buffers | 10% of cell area | 1.44% over both levels (partition 1.82%, top 0.56%) | r40-e1, `9dd62e7` |
+| static IR drop, partition share | 0.8% | sign-off's workload run passes; BIST 0.578% (VSS) at 1.25 x its power | r40-e1, `9dd62e7` |
+| static IR drop, top share | 0.8% | sign-off's workload run passes; BIST 0.645% (VDD) and 0.605% (VSS) at 1.25 x its 433.4 mW on five taps per rail | r40-e1, `9dd62e7` |
+| supply current density at taps, straps and vias | kit limits | within them (taps at most 162 mA, TopVia2 arrays at most 8%) | r40-e1, `9dd62e7` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | passes, 20 merged shapes, 10 wider than 5 um | r40-e1, `9dd62e7` |
+| clock-tree slew | no SDC limit | the SDCs set no clock slew limit, so no own check runs; sign-off's clock check reads 78 ps at most | r40-e1, `9dd62e7` |
+| RTL coverage, lines and branches | 90% | 98.9% and 98.8% (partition), 99.3% and 99.3% (top, tree `r40`) | r40-e1, `9dd62e7` (sign-off) |
+| no control output unknown after reset (Icarus) | none | none in 5,024 cycles on both final netlists (the RTL's run is in `make ci`) | x-reset-netlist, r40-e1, `9dd62e7` |
 | cells, partition | 34,000 | 18,709 at synthesis | part-5, `b09e4c4` |
 
 Figures of the whole sign-off runs of both levels are in
@@ -300,13 +308,16 @@ signed off.
   (`make netlist-checks measure-timing measure-physical`) and the hand-off,
   and names every failure at the end. The partition's sign-off run goes on
   beside the top's flow, and our own checks beside the top's sign-off run.
-  From a clean checkout it took 4 h 3 min on this machine (r39-e1 in
-  `runs/eco_r39.rst`).
+  From a clean checkout it took 3 h 48 min on this machine (r40-e1 in
+  `runs/eco_r40.rst`).
 - `make check-release` compares the rebuilt partition and eco2 with release
   1.1's checksums in `runs/release-1.1.sha256`, the rebuilt eco4 with
   release 1.2's in `runs/release-1.2.sha256` (written from r18-e6's build)
   and the rebuilt eco6 with release 1.3's in `runs/release-1.3.sha256`
-  (written from r39-e1's build), each with a bad case.
+  (written from r39-e1's build), each with a bad case. `make
+  release-sums-1.4` wrote release 1.4's eco8 checksums into
+  `runs/release-1.4.sha256` from r40-e1's build, for a later change to start
+  from; `make check-release` does not read them yet.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
