@@ -3,8 +3,8 @@ Adige-CLD integration
 
 ``adige_top`` is delivered as a hard block for a chip in IHP SG13G2. It has a
 single 1.2 V supply (``VDD``, ``VSS``), three asynchronous clocks (``clk``
-100 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz) and signal pins on all four
-edges. Every output comes from a flop of the block. The function, the
+100 MHz, ``reg_clk`` up to 25 MHz, ``tck`` up to 20 MHz) and signal pins on
+all four edges. Every output comes from a flop of the block. The function, the
 register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
@@ -244,10 +244,15 @@ March C- runs on all 18 SRAMs at once. The procedure is as follows.
 6. Play ``leave_bist``. The result stays readable until the next BIST or
    ``rst_n``.
 
-On the eco2 netlist, with the status read back to back, done was first read
-11,330 ``clk`` cycles after ``start_bist`` and was still 0 at 11,210 (about
-113 us at 100 MHz, ``tap_registers.json``, ``37b6f2f``). Each macro's bit
-was found by injecting a stuck bit into that macro alone.
+Played once the block runs, with the status read back to back, done reads 1
+within about 10,500 ``clk`` cycles of ``start_bist`` (105 us at 100 MHz).
+The figures in ``tap_registers.json`` are longer. The netlist bench that
+measured them plays ``start_bist`` about 80 ``clk`` cycles after releasing
+``rst_n``, inside the surface fill that BIST waits for, and reads the status
+back to back, one read every 120 ``clk`` cycles. Done read 0 at 11,210
+cycles after the end of ``start_bist`` and 1 at 11,330, in the clean run and
+in every run with a faulty macro (eco2 netlist, ``37b6f2f``). Each macro's
+bit was found by injecting a stuck bit into that macro alone.
 
 === ===================================== === =====================================
 bit macro                                 bit macro

@@ -6,11 +6,12 @@ partition ``adige_part``: signals, words, registers, the TAP, and the outcome
 wherever two requests meet on one address or resource. The reasons behind the
 numbers are in the plan (``doc/plan.rst``).
 
-All three clocks (``clk`` 100 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz) are
-asynchronous to each other. Every reset is active low, asserted asynchronously
-and released synchronously inside the block, except ``trst_n``, which acts on
-the TAP directly both ways as IEEE 1149.1 asks. The first rising edge of
-``tck`` after ``trst_n`` is released already samples ``tms``. Every output of the top comes
+All three clocks are asynchronous to each other. ``clk`` runs at 100 MHz.
+``reg_clk`` runs at up to 25 MHz and ``tck`` at up to 20 MHz, and either can
+be slower. Every reset is active low, asserted asynchronously and released
+synchronously inside the block, except ``trst_n``, which acts on the TAP
+directly both ways as IEEE 1149.1 asks. The first rising edge of ``tck`` after
+``trst_n`` is released already samples ``tms``. Every output of the top comes
 from a flop of the top.
 
 Top ports
@@ -148,10 +149,11 @@ Register port
 A transfer is a four-phase handshake on ``reg_clk``. The host sets ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until it
 sees ``reg_ack`` high. The block then lowers nothing until the host lowers
-``reg_req``, after which ``reg_ack`` falls. ``reg_rdata`` is valid while
-``reg_ack`` is high and zero otherwise. A new request may be raised once
-``reg_ack`` is low. The registers live in the ``clk`` domain, so a transfer
-takes about ten ``reg_clk`` cycles.
+``reg_req``, after which ``reg_ack`` falls. After a read, ``reg_rdata`` holds
+the value while ``reg_ack`` is high. It reads zero after a write and while
+``reg_ack`` is low. A new request may be raised once ``reg_ack`` is low. The
+registers live in the ``clk`` domain, so a transfer takes about ten
+``reg_clk`` cycles.
 
 ========= =============== ====== ============ ===============================================
 number    name            access reset        content
@@ -164,18 +166,19 @@ number    name            access reset        content
 0x05      ``SEG_AGE``     RW     2048         bits 12:0, aging threshold in sensor ticks
 0x06      ``SEG_MIN``     RW     2            bits 6:0, smallest count released by aging or flush
 0x07      ``TIME``        RO                  bits 12:0, the time base's current time
-0x08      ``EVENTS``      RO     0            events returned on ``ev_out``, wrapping
-0x09      ``CORNERS``     RO     0            events returned with the corner tag, wrapping
-0x0A      ``SEGMENTS``    RO     0            records released on ``seg_out``, wrapping
-0x0B      ``BREAKS``      RO     0            time breaks, wrapping
-0x0C      ``STATUS``      RO                  bit 0 surface fill in progress, bit 1 BIST mode, bit 2 flush in progress
+0x08      ``EVENTS``      RO     0            bits 31:0, events returned on ``ev_out``, wrapping
+0x09      ``CORNERS``     RO     0            bits 31:0, events returned with the corner tag, wrapping
+0x0A      ``SEGMENTS``    RO     0            bits 31:0, records released on ``seg_out``, wrapping
+0x0B      ``BREAKS``      RO     0            bits 31:0, time breaks, wrapping
+0x0C      ``STATUS``      RO                  bit 0 surface fill in progress, bit 1 BIST mode, bit 2 flush in progress, a time break's release included
 ========= =============== ====== ============ ===============================================
 
 Other numbers read zero, and writes to them or to read-only registers are
 ignored. Unused bits read zero. The arc bounds take effect for events accepted
 after the write. A write to ``SLICE`` that changes its value makes the next
 event a time break, so the stored surface is never read with two slices. A
-flush starts after every corner of the events returned so far has been applied.
+flush takes in the corners of every event returned before ``reg_ack`` rises
+for its write and of at most the next two events, and no later corner.
 ``SEG_AGE`` and ``SEG_MIN`` are written only while no record is held: after a
 flush, with no event sent since. Written otherwise, they can change whether a
 record that has already aged is released.
@@ -197,7 +200,7 @@ reset           minimum what it does alone
                 clk     asserted; the registers keep their values
 ``trst_n``      1 tck   puts the TAP in Test-Logic-Reset, clears ``SCAN_SEL`` and ``BIST_SEL``;
                         a BIST in progress is abandoned and the block leaves BIST mode;
-                        ``BIST_STATUS`` keeps the last result
+                        ``BIST_STATUS`` is not cleared
 =============== ======= =====================================================================
 
 A minimum length is the shortest assertion for which the outcome above is
@@ -206,9 +209,11 @@ other clocks must run through each reset.
 
 - A ``reg_req`` raised while ``rst_n`` is asserted waits. The transfer is made
   once ``rst_n`` is released, on the register file after reset, and only then
-  is it acknowledged. A transfer in flight when ``rst_n`` is asserted is made
-  again after the release, so a write lands in the reset register file and a
-  read returns the value after reset.
+  is it acknowledged. A transfer whose ``reg_ack`` has not risen two
+  ``reg_clk`` cycles after ``rst_n`` is asserted is made again after the
+  release and acknowledged once, so a write lands in the reset register file
+  and a read returns the value after reset. One acknowledged earlier was made
+  before the reset, which then clears what it wrote.
 - ``reg_rst_n`` during a transfer ends it without an acknowledge. A write in
   flight may or may not have been applied. The host repeats it.
 - An event accepted before ``rst_n`` is asserted is lost, and so is a segment
@@ -345,21 +350,30 @@ The fail bits of ``BIST_STATUS`` are, from bit 1: ``u_part0`` banks 0 to 3,
 BIST
 ~~~~
 
-BIST starts when ``BIST_SEL`` changes from 0 to 1. It stops taking events. Events already accepted
-finish and are returned, pending corners are applied, and then every engine
-switches its macros to the BIST port, with both ports idle for a cycle before
-and after the change, and runs March C- on every word:
-up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), with all-zero and
-all-one words. ``done`` rises when all 18 macros have finished, and a fail
-bit is set for every macro that returned a wrong word. The result stays in
-``BIST_STATUS`` until the next BIST starts or ``rst_n`` clears it.
+BIST starts when ``BIST_SEL`` changes from 0 to 1. It stops taking events.
+Events already accepted finish and are returned, and pending corners are
+applied. Records already released and queued behind ``seg_out`` leave on
+``seg_out`` before the macros switch. Once this drain and any surface fill in
+progress have ended, every engine switches its macros to the BIST port, with
+both ports idle for a cycle before and after the change, and runs March C- on
+every word: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), with
+all-zero and all-one words. ``done`` rises when all 18 macros have finished,
+about 10,250 ``clk`` cycles after the macros switch, and a fail bit is set for
+every macro that returned a wrong word.
+
+The result stays in ``BIST_STATUS`` until the next BIST or ``rst_n`` clears
+it. The next BIST clears it when ``BIST_SEL`` changes from 0 to 1, and done
+then reads 0 until the new run has finished, so a done read after the change
+always belongs to the new run. A BIST abandoned before done leaves done at 0
+and the fail bits found so far.
 
 Leaving BIST mode (``BIST_SEL`` set to 0, ``trst_n``, or ``rst_n``) switches
 the macros back with the same idle cycles, refills every surface, empties
 every segment record, and only then takes events again. The first event after
-BIST mode is a time break. After ``rst_n`` the block stays in functional mode
-even if ``BIST_SEL`` is still 1, and BIST runs again only after ``BIST_SEL``
-has been set to 0 and then to 1.
+BIST mode is a time break. A request withdrawn before ``STATUS`` bit 1 rises
+has no effect. After ``rst_n`` the block stays in functional mode even if
+``BIST_SEL`` is still 1, and BIST runs again only after ``BIST_SEL`` has been
+set to 0 and then to 1.
 
 Scan
 ~~~~
@@ -386,12 +400,12 @@ port                    dir   width function
 ``ev_in_stamp``         in    7     stored effective timestamp
 ``ev_in_copy``          in    1     write-only copy of a neighbour's event, no result
 ``ev_in_credit``        out   1     one input queue entry freed
-``ev_in_idle``          out   1     input queue and slot pipeline empty
+``ev_in_idle``          out   1     input queue and slot pipeline empty, and a result can follow up to four cycles later
 ``res_out_valid``       out   1     result of the oldest owned event
 ``res_out_corner``      out   1     its corner flag
 ``res_out_credit``      in    1     one result buffer entry freed in the top
 ``cfg_arc``             in    16    arc bounds, as register ``ARC``
-``time_now``            in    7     sweep time, stored ticks
+``time_now``            in    7     sweep time in stored ticks, carrying the fill's time from the cycle of ``time_fill`` until ``time_fill_busy`` falls
 ``time_fill``           in    1     one-cycle request to refill the surface
 ``time_fill_busy``      out   1     refill in progress
 ``bist_en``             in    1     BIST mode
@@ -407,4 +421,5 @@ The partition holds four input queue entries and four result credits after
 reset. The top sends an event only with a credit for it, and a partition
 starts an owned event only with a result credit. Results come in the order of
 the owned events. ``time_fill`` and the change of ``bist_en`` are given only
-while ``ev_in_idle`` is high.
+while ``ev_in_idle`` is high. After ``rst_n`` the partition takes its first
+event only after a ``time_fill`` has ended.

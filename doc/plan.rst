@@ -344,10 +344,10 @@ A break occurs on the first event after reset, the first after a change of
 ``SLICE``, the first after BIST mode, on any event outside the correction
 window, and on the sweep guard. The time base then withholds ``ev_in`` credits and waits until every
 earlier event has finished in every partition (``ev_in_idle`` high in all
-four). Only then does it set ``T`` to ``t``, pulse ``time_fill`` and wait for
-``time_fill_busy`` to fall everywhere before it takes the event. The fill writes
-all 960 addresses of the four banks in parallel with bytes expired against the
-new ``T``.
+four and every result returned). Only then does it set ``T`` to ``t``, pulse
+``time_fill`` and wait for ``time_fill_busy`` to fall everywhere before it
+takes the event. The fill writes all 960 addresses of the four banks in
+parallel with bytes expired against the new ``T``.
 
 A break costs the drain, at most about 40 cycles (four queued events per
 partition and the pipeline) while ``ev_out`` is not held, plus the 960 fill
@@ -630,8 +630,8 @@ synchroniser, and a BIST starts when the ``clk`` side sees it change from 0 to
 previous value, so a ``BIST_SEL`` left at 1 does not start another test. The
 host writes 0 and then 1 to run again (review R20).
 
-The result stays in ``BIST_STATUS`` until the next BIST starts, and a core
-reset must not clear it.
+The result stays in ``BIST_STATUS`` until the next BIST starts or ``rst_n``
+clears it.
 
 BIST
 ~~~~

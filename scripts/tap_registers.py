@@ -177,7 +177,7 @@ def build(arguments):
         "netlists": {"adige_part": os.path.basename(arguments.part), "adige_top": os.path.basename(arguments.top)},
         "standard": "IEEE 1149.1 TAP controller, no boundary scan register",
         "pins": {
-            "tck": "TAP clock, 20 MHz (50 ns), asynchronous to clk and reg_clk",
+            "tck": "TAP clock, up to 20 MHz (50 ns), asynchronous to clk and reg_clk",
             "tms": "sampled on the rising edge of tck",
             "tdi": "sampled on the rising edge of tck",
             "tdo": "changes on the falling edge of tck, driven low outside Shift-IR and Shift-DR",
@@ -213,7 +213,7 @@ def build(arguments):
         ],
         "reset": {
             "trst_n": "every TAP flop resets at once: Test-Logic-Reset, instruction IDCODE, SCAN_SEL 0, BIST_SEL 0; "
-                      "a BIST in progress is abandoned and BIST_STATUS keeps the last result",
+                      "a BIST in progress is abandoned, leaving done 0 and the fail bits found so far in BIST_STATUS",
             "test_logic_reset_state": "five tck cycles with tms at 1 also clear SCAN_SEL and BIST_SEL, so a scan or "
                                       "BIST session must not pass through Test-Logic-Reset",
             "rst_n": "does not reset the TAP; it clears BIST_STATUS, ends BIST mode, and BIST runs again only after "
@@ -240,8 +240,12 @@ def build(arguments):
         "bist": {
             "algorithm": "March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), all-zero and all-one words",
             "clean_status": f"0x{clean:0{(status_length + 3) // 4}X}",
+            # The conditions are those of the bench's test bist_probe.
             "done_clk_cycles": {"last_read_without_done": done_not_seen, "first_read_with_done": done_seen,
-                                "counted_from": "the end of start_bist, clk at 100 MHz, status read back to back"},
+                                "counted_from": "the end of start_bist to the end of the read, clk at 100 MHz",
+                                "conditions": "start_bist played about 80 clk cycles after rst_n is released, inside "
+                                              "the surface fill that BIST waits for, and the status read back to "
+                                              "back, one read every 120 clk cycles"},
             "macros": macro_bits,
         },
     }
