@@ -350,13 +350,6 @@ timing of the ports and the partition stay as they were.
 Open items
 ----------
 
-One finding of the review of release 1.4 is open (review R50, low). A BIST
-request that ``trst_n`` withdraws while the block still drains held events,
-before the macros switch to BIST, leaves the segment records in place, and
-the next time break releases them as a flush does. The interface note says
-that leaving BIST mode empties them. Software that withdraws a BIST request
-should flush first if it needs the records gone.
-
 The item below stands in ``signoff/pending`` with what it means for the
 chip. The figures are from the final layouts (top-12 of
 ``runs/top_closure.rst``).
