@@ -364,8 +364,8 @@ every macro that returned a wrong word.
 The result stays in ``BIST_STATUS`` until the next BIST or ``rst_n`` clears
 it. The next BIST clears it when ``BIST_SEL`` changes from 0 to 1, and done
 then reads 0 until the new run has finished, so a done read after the change
-always belongs to the new run. A BIST abandoned before done leaves done at 0
-and the fail bits found so far.
+always belongs to the new run. A BIST abandoned before done by ``trst_n`` or
+``BIST_SEL`` 0 leaves done at 0 and the fail bits found so far.
 
 Leaving BIST mode (``BIST_SEL`` set to 0, ``trst_n``, or ``rst_n``) switches
 the macros back with the same idle cycles, refills every surface, empties
