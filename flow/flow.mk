@@ -45,24 +45,28 @@ $(STAMPS)/%.sum: FORCE
 # A functional ECO leaves the frozen design's RTL, model, bench and cases as
 # they are and keeps its changes as patches in eco/, one of the RTL and one
 # of the tests. Each tree is a copy of them in build/eco with the patches
-# applied in order, and the ECO's synthesis, bench and sign-off read it. r40
+# applied in order, and the ECO's synthesis, bench and sign-off read it. r50
 # holds the design as released.
 ECO_TREES = $(ADIGE_ROOT)/build/eco
-ECO_RELEASE = r40
+ECO_RELEASE = r50
 ECO_TREE_SOURCES = $(addprefix $(ADIGE_ROOT)/,design.json doc/plan.rst \
                      $(shell cd $(ADIGE_ROOT) && find rtl model tb tests/cases -type f -not -name '*.pyc' | sort))
 ECO_RTL_PATCHES_r18 = r18/rtl
 ECO_RTL_PATCHES_r39 = r18/rtl r39/rtl
 ECO_RTL_PATCHES_r40 = r18/rtl r39/rtl r40/rtl
+ECO_RTL_PATCHES_r50 = r18/rtl r39/rtl r40/rtl r50/rtl
 ECO_PATCHES_r18 = r18/rtl r18/tests
 ECO_PATCHES_r39 = r18/rtl r18/tests r39/rtl r39/tests
 ECO_PATCHES_r40 = r18/rtl r18/tests r39/rtl r39/tests r40/rtl r40/tests
+ECO_PATCHES_r50 = $(ECO_PATCHES_r40) r50/rtl r50/tests
 STAMP_FILES_eco-r18 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r18)))
 STAMP_FILES_eco-r39 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r39)))
 STAMP_FILES_eco-r40 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r40)))
+STAMP_FILES_eco-r50 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
+                      $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r50)))
 
 define eco_tree
 $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
@@ -74,10 +78,10 @@ $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
 	cd $(ADIGE_ROOT) && python3 scripts/eco/design_tree.py --tree build/eco/$(1) --design $$(@D)/design.json
 	touch $$@
 endef
-$(foreach tree,r18 r39 r40,$(eval $(call eco_tree,$(tree))))
+$(foreach tree,r18 r39 r40 r50,$(eval $(call eco_tree,$(tree))))
 
 .PHONY: eco-trees
-eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done $(ECO_TREES)/r40/tree.done
+eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done $(ECO_TREES)/r40/tree.done $(ECO_TREES)/r50/tree.done
 
 # PARTITION
 PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
@@ -212,8 +216,8 @@ check-floorplan-ci: part-ci
 
 # TOP
 # The top's layout up to eco2 is release 1.1's, built from the frozen RTL in
-# rtl/. The functional ECOs (eco3 to eco8) then take it to the RTL of the
-# trees r18, r39 and r40.
+# rtl/. The functional ECOs (eco3 to eco10) then take it to the RTL of the
+# trees r18, r39, r40 and r50.
 TOP_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(ADIGE_ROOT)/flow/adige_top/config.mk $(ADIGE_ROOT)/constraints/adige_top.sdc
 
@@ -295,28 +299,30 @@ $(eval $(call eco_round,1,base))
 $(eval $(call eco_round,2,eco1))
 
 # FUNCTIONAL ECOS
-# Each ECO's tree is synthesised on its own (variants fixed, fixed_r39 and
-# fixed_r40).
+# Each ECO's tree is synthesised on its own (variants fixed, fixed_r39,
+# fixed_r40 and fixed_r50).
 # scripts/eco/functional_patch.py compares that netlist with the start's
 # and writes the patch, which eco_function.tcl puts into the start: new
 # cells in free sites, start cells locked, touched nets routed again.
 # Sign-off extracts the patched layout, and eco_timing.tcl repairs it on
 # those parasitics, touching only the cells that the patch added. Review R18
 # takes eco2 through eco3 to eco4 (release 1.2), review R39 takes eco4
-# through eco5 to eco6 (release 1.3), and review R40 takes eco6 through eco7
-# to eco8, the final layout (release 1.4).
+# through eco5 to eco6 (release 1.3), review R40 takes eco6 through eco7 to
+# eco8 (release 1.4), and review R50 with the register port's reset crossings
+# takes eco8 through eco9 to eco10, the final layout (release 1.5).
 STAMP_FILES_top-patch = $(ADIGE_ROOT)/scripts/eco/functional_patch.py
 STAMP_FILES_top-eco-patch = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIGE_ROOT)/flow/common/eco_procs.tcl
 STAMP_FILES_top-eco-timing = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
 ECO_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_BLOCK_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
-TOP_FIXED = $(TOP_VARIANTS)/fixed_r40
-TOP_FINAL = $(TOP_VARIANTS)/eco8
+TOP_FIXED = $(TOP_VARIANTS)/fixed_r50
+TOP_FINAL = $(TOP_VARIANTS)/eco10
 
-.PHONY: top-fixed top-eco top-eco-r18 top-eco-r39
+.PHONY: top-fixed top-eco top-eco-r18 top-eco-r39 top-eco-r40
 top-fixed: $(TOP_FIXED)/1_synth.odb
 top-eco-r18: $(TOP_VARIANTS)/eco4/6_final.gds
 top-eco-r39: $(TOP_VARIANTS)/eco6/6_final.gds
+top-eco-r40: $(TOP_VARIANTS)/eco8/6_final.gds
 top-eco: $(TOP_FINAL)/6_final.gds
 
 # functional_eco TREE, SYNTHESIS, START, PATCHED, REPAIRED, PATCH OPTIONS
@@ -332,10 +338,12 @@ $(TOP_VARIANTS)/$(2)/1_synth.odb: $(STAMPS)/top-$(2).sum $(PART_VIEWS)/adige_par
 	$$(call orfs,adige_top) FLOW_VARIANT=$(2) TOP_RTL_ROOT=$(ECO_TREES)/$(1) clean_synth synth
 
 PATCH_ARGS_$(4) = --old $(TOP_VARIANTS)/$(3)/6_final.v --old-def $(TOP_VARIANTS)/$(3)/6_final.def \
-                  --new $(TOP_VARIANTS)/$(2)/1_2_yosys.v --liberty $(ECO_LIBS) --lib-blocks $(ECO_BLOCK_LIBS) \
+                  --new $$(or $$(PATCH_NEW_$(4)),$(TOP_VARIANTS)/$(2)/1_2_yosys.v) --liberty $(ECO_LIBS) \
+                  --lib-blocks $(ECO_BLOCK_LIBS) \
                   --top adige_top --prefix $(4) $(6)
 
-$(TOP_VARIANTS)/$(4)/patch.tcl: $(TOP_VARIANTS)/$(3)/6_final.gds $(TOP_VARIANTS)/$(2)/1_synth.odb $(STAMPS)/top-patch.sum
+$(TOP_VARIANTS)/$(4)/patch.tcl: $(TOP_VARIANTS)/$(3)/6_final.gds $(TOP_VARIANTS)/$(2)/1_synth.odb $(STAMPS)/top-patch.sum \
+                                $$(PATCH_NEW_$(4))
 	mkdir -p $$(@D)/spoiled
 	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --tcl $$@.new --report $$(@D)/patch.txt
 	! python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --spoil --tcl $$(@D)/spoiled/patch.tcl \
@@ -377,6 +385,24 @@ ECO_TIMING_ARGS_eco8 = ECO_SPLIT_NEW_LOADS=1 ECO_BUFFER_SLOW_DRIVERS=1
 $(eval $(call functional_eco,r18,fixed,eco2,eco3,eco4))
 $(eval $(call functional_eco,r39,fixed_r39,eco4,eco5,eco6,--scope u_ingress/))
 $(eval $(call functional_eco,r40,fixed_r40,eco6,eco7,eco8,--scope u_segment/ u_seg_lo/ u_seg_hi/ u_ingress/ --gate-places nets --rectify-at earliest --registers-per-chain 2))
+
+# The mends of R50's ECO drop the reset of the register port's command fields
+# and of the register file's read data, and the enable of BIST_STATUS.
+# Synthesis names a register by its net and cell type, so those registers
+# take their names in the start before the patch, which then rewires their
+# reset and data pins instead of adding new registers.
+STAMP_FILES_top-names = $(ADIGE_ROOT)/scripts/eco/register_names.py
+PATCH_NEW_eco9 = $(TOP_VARIANTS)/fixed_r50/1_2_yosys_named.v
+
+$(TOP_VARIANTS)/fixed_r50/1_2_yosys_named.v: $(TOP_VARIANTS)/eco8/6_final.gds $(TOP_VARIANTS)/fixed_r50/1_synth.odb \
+                                            $(STAMPS)/top-names.sum
+	python3 $(ADIGE_ROOT)/scripts/eco/register_names.py --old $(TOP_VARIANTS)/eco8/6_final.v \
+	  --new $(TOP_VARIANTS)/fixed_r50/1_2_yosys.v --liberty $(ECO_LIBS) $(ECO_BLOCK_LIBS) \
+	  --scope u_control/ u_reg_port/ u_reg_file/ --out $@.new \
+	  --report $(TOP_VARIANTS)/fixed_r50/register_names.txt
+	mv $@.new $@
+
+$(eval $(call functional_eco,r50,fixed_r50,eco8,eco9,eco10,--scope u_control/ u_reg_port/ u_reg_file/ --gate-places nets --rectify-at earliest))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \
