@@ -580,13 +580,12 @@ instead.
        the same way. The two earlier phases of the case, a BIST with events
        held and one left by ``trst_n`` after the switch, pass.
      - low
-     - Open. Either the withdraw branch of ``CTRL_BIST_DRAIN`` also requests
-       the clear, or the interface note and the model say that a request
-       withdrawn before the switch leaves the records to the next break,
-       which releases them as a flush. The RTL freeze admits only R40's
-       change, and the fault is older, so the phase stands as its own case,
-       a listed miss (``make bench-misses``).
-     - test=review_bist_exit; miss review_bist_withdrawn
+     - Fixed in release 1.5. When the request is withdrawn during the drain,
+       by ``trst_n`` or by ``BIST_SEL`` 0, the sequencer lets the drain end
+       and then requests the clear with the forced break, as on any exit
+       from BIST mode. Both cases fail on release 1.4 and pass now.
+     - test=review_bist_exit, review_bist_withdrawn,
+       review_bist_withdrawn_leave
    * - R51
      - The plan's worst case. Two aged records take both places with
        ``seg_out`` held, a corner waits for a place, and four events taken
@@ -744,5 +743,6 @@ instead.
        release 1.4 and also run as run 12.
      - low
      - The interface note takes the plan's 15-bit statement, the three
-       cases join the bench, and the misses list holds only R50's case.
+       cases join the bench, and the misses list kept only R50's case, which
+       release 1.5 fixes.
      - review

@@ -13,8 +13,12 @@ partition's eco1 of ``runs/top_closure.rst`` and the top's eco8 of
 ``runs/eco_r40.rst`` (release 1.4, the third functional ECO on release 1.1's
 eco2; each ECO keeps eco2's placement, clock tree, pins and supply), and the
 hand-off views are written from them by ``make handoff``, as in release 1.4's
-sign-off run r40-e1. Figures quoted from earlier layouts, such as release
-1.1's top-12, are marked so. What remains open is listed at the end
+sign-off run r40-e1. This note describes release 1.5, whose top is eco10 of
+``runs/eco_r50.rst``, a fourth functional ECO on eco8. Its layout is built
+and its timing part of sign-off passes, but its whole sign-off and its
+hand-off views have not run yet, so release 1.4 stays the signed-off one.
+Figures quoted from earlier layouts, such as release 1.1's top-12, are
+marked so. What remains open is listed at the end
 of this note and in ``signoff/pending``.
 
 Hand-off files
@@ -347,6 +351,31 @@ timing of the ports and the partition stay as they were.
   rules for writing ``SEG_AGE`` and ``SEG_MIN`` (only while no record is
   held) stand as they were.
 
+Changes for the chip's software in release 1.5
+-----------------------------------------------
+
+Release 1.5 changes the sequencer and the register port, by a fourth
+functional ECO on release 1.4's routed top. Ports, pins, outline, the
+register map, the timing of the ports and the partition stay as they were.
+
+- A BIST request withdrawn while the block still drains (``STATUS`` bit 1
+  already 1), by ``trst_n`` or by ``BIST_SEL`` 0, now ends BIST mode as any
+  exit does. The block lets the drain finish, empties every segment record,
+  refills the surface and takes the next event as a time break. Records held
+  before the request never reach ``seg_out``, and ``STATUS`` bit 1 stays 1
+  until the drain has ended.
+- ``BIST_STATUS`` reads 0 from the change of ``BIST_SEL`` to 1, so a done
+  read after ``start_bist`` always belongs to the new run. Before, the last
+  result stayed readable until the macros switched.
+- ``reg_rst_n`` no longer clears the command that the register file may
+  still take, so a write in flight is applied whole or not at all, and no
+  other register changes.
+- The register port sees ``rst_n`` only through its acknowledge
+  synchroniser. A transfer acknowledged by the third rising edge of
+  ``reg_clk`` after ``rst_n`` is asserted was made before the reset, and a
+  later one is made again after the release. The port no longer locks up
+  when ``rst_n`` meets a transfer near its acknowledge.
+
 Open items
 ----------
 
@@ -358,6 +387,14 @@ chip. The figures are from the final layouts (top-12 of
   placed partition to 52% within three points and reads 46.9%. The routed
   partition reaches 51.16%, within the target, so nothing follows for the
   chip.
+
+One weakness found by reading the TAP's status path stands open. Each bit of
+``BIST_STATUS`` passes its own synchroniser into ``tck``, and done one flop
+more, so a capture in the two ``tck`` cycles after the status is cleared can
+read done 1 with the fail bits already 0. The clear that ``start_bist``
+causes comes earlier than any capture of the integration procedure can, so
+only a read of ``BIST_STATUS`` that ``rst_n`` meets is exposed. Software
+must not trust a status read while ``rst_n`` is asserted.
 
 The kit's antenna deck without credit for diodes of 0.16 um2 or less, read
 on the block's final GDS by our own check ``antenna-strict`` (a step of

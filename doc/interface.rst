@@ -4,7 +4,7 @@ Adige-CLD interface
 This note gives everything that is seen at the ports of ``adige_top`` and of the
 partition ``adige_part``: signals, words, registers, the TAP, and the outcome
 wherever two requests meet on one address or resource. The reasons behind the
-numbers are in the plan (``doc/plan.rst``).
+numbers are in the plan.
 
 All three clocks are asynchronous to each other. ``clk`` runs at 100 MHz.
 ``reg_clk`` runs at up to 25 MHz and ``tck`` at up to 20 MHz, and either can
@@ -209,11 +209,13 @@ other clocks must run through each reset.
 
 - A ``reg_req`` raised while ``rst_n`` is asserted waits. The transfer is made
   once ``rst_n`` is released, on the register file after reset, and only then
-  is it acknowledged. A transfer whose ``reg_ack`` has not risen two
-  ``reg_clk`` cycles after ``rst_n`` is asserted is made again after the
-  release and acknowledged once, so a write lands in the reset register file
+  is it acknowledged. A transfer whose ``reg_ack`` has not risen by the third
+  rising edge of ``reg_clk`` after ``rst_n`` is asserted is made again after
+  the release and acknowledged once, so a write lands in the reset register file
   and a read returns the value after reset. One acknowledged earlier was made
-  before the reset, which then clears what it wrote.
+  before the reset, which then clears what it wrote. If ``rst_n`` is released
+  before that acknowledge, the register file may make the transfer once more
+  after the release.
 - ``reg_rst_n`` during a transfer ends it without an acknowledge. A write in
   flight may or may not have been applied. The host repeats it.
 - An event accepted before ``rst_n`` is asserted is lost, and so is a segment
@@ -371,7 +373,7 @@ Leaving BIST mode (``BIST_SEL`` set to 0, ``trst_n``, or ``rst_n``) switches
 the macros back with the same idle cycles, refills every surface, empties
 every segment record, and only then takes events again. The first event after
 BIST mode is a time break. A request withdrawn before ``STATUS`` bit 1 rises
-has no effect. After ``rst_n`` the block stays in functional mode even if
+has no effect beyond the clear of ``BIST_STATUS``. After ``rst_n`` the block stays in functional mode even if
 ``BIST_SEL`` is still 1, and BIST runs again only after ``BIST_SEL`` has been
 set to 0 and then to 1.
 

@@ -11,9 +11,8 @@ file, the TAP and its own BIST engine. The kit is IHP SG13G2 and the core clock
 runs at 100 MHz.
 
 Ports, words, registers, resets, the TAP and the outcome wherever two requests
-meet are specified in the interface note (``doc/interface.rst``). This plan
-does not repeat its tables. Rows of the design review
-(``doc/design_review.rst``) are cited as R1, R2 and so on.
+meet are specified in the interface note. This plan does not repeat its
+tables. Rows of the design review are cited as R1, R2 and so on.
 
 Names
 -----
@@ -552,12 +551,22 @@ buffers of its timing round, which is the ECO's goal. On the working build
 r40w it went in as 148 cells and 21 antenna diodes, with no start cell moved,
 resized or removed, and release 1.4's clean sign-off run r40-e1 built the same
 layout (``runs/eco_r40.rst``).
+The change of review R50 and of the register port's two reset crossings adds
+no flip-flop. The command fields and the read data lose their resets by ties
+on their reset pins, and the register port's acknowledge synchroniser keeps
+its cells and takes the port's reset alone, so ``u_port_core_reset`` and the
+gate that joined the two resets are left without loads in the layout. We first
+estimated the change at about 60 cells, with at most 80 as the ECO's goal.
+The proved patch came out at 100 gates, because the generator builds the
+data input of each of the 19 ``BIST_STATUS`` flops anew from the clear, the
+state and the old result (about four gates each) rather than gating the old
+net. The goal is now at most 140 cells with the buffers of the timing round.
 
-This plan describes release 1.4. The RTL, the model, the bench and the cases
+This plan describes release 1.5. The RTL, the model, the bench and the cases
 in the repository are those of the frozen design of release 1.1, from which
 make rebuilds the layout that the ECOs start from. Each review's changes to
 them are two patches in ``eco/``, one of the RTL and one of the model, bench
-and cases (``r18/``, ``r39/`` then ``r40/``), and make applies them in order to a copy
+and cases (``r18/``, ``r39/``, ``r40/`` then ``r50/``), and make applies them in order to a copy
 in the build folder, the ECO tree. The ECOs synthesise the tree's RTL, and
 the release is verified with its model, bench and cases. So the model in the repository keeps the rules of release
 1.1, and the patched model those of this plan.
@@ -586,7 +595,10 @@ Register port and resets
 
 The register-port interface runs on ``reg_clk`` and the registers on ``clk``.
 A transfer crosses as a four-phase handshake, with the request and the
-acknowledge each passing a two-flop synchroniser.
+acknowledge each passing a two-flop synchroniser. The command fields of the
+port and the read data of the register file have no reset, so that a reset
+on one side never changes a word that the other side may still take. The
+port sees ``rst_n`` only as the acknowledge that the core reset clears.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. The minimum lengths of the interface note come
@@ -631,7 +643,9 @@ previous value, so a ``BIST_SEL`` left at 1 does not start another test. The
 host writes 0 and then 1 to run again (review R20).
 
 The result stays in ``BIST_STATUS`` until the next BIST starts or ``rst_n``
-clears it.
+clears it. The sequencer clears it as soon as the ``clk`` side sees the new
+request, before the drain, so a done read after the request belongs to the
+new run.
 
 BIST
 ~~~~
@@ -652,6 +666,10 @@ its macros through a sequencer:
    back with the same idle edges as in step 2, refill the surface (960
    cycles), empty every segment record (256 cycles, in parallel with the fill)
    and only then take events.
+
+A request withdrawn during step 1 also ends BIST mode, once step 1 is over.
+The macros have not switched, so the sequencer empties every segment record
+and makes the next event a time break, whose fill refills the surface.
 
 March C- makes ten accesses per word: up(w0) and up(r0) one each, and the four
 read-write elements two each. All 18 macros run at once.

@@ -98,6 +98,9 @@ r40-e1   ``9dd62e7``        part, make signoff, SIGNOFF PASS        +0.016   0.0
 r40-e1   ``9dd62e7``        top, make signoff, SIGNOFF PASS         +0.289   0.00     +0.053    0        0      480,562 (24,557)      ``eco_r40.rst``
 r40-e1   ``9dd62e7``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r40.rst``
 r40-e1   ``e278fdd``        top, --release, SIGNOFF PASS            +0.289   0.00     +0.053    0        0      480,562 (24,557)      ``eco_r40.rst``
+r50w     ``25cbbb6``        part, sign-off, SIGNOFF PASS            +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r50.rst``
+r50w     ``7647355``        top, eco9, flow report before timing    -2.143   -39.44   +0.043    n/a      n/a    n/a                   ``eco_r50.rst``
+r50w     ``7647355``        top, eco10, sign-off timing part        +0.307   0.00     +0.056    n/a      n/a    n/a                   ``eco_r50.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -155,7 +158,7 @@ release 1.1) ended::
 with our own strict antenna check passing (``top_closure.rst``).
 ``route_top.png`` shows the top of release 1.4, eco8 of r40-e1 (partitions
 green, segment macros blue, supply taps purple, cell density yellow), and
-``eco_r39.png`` and ``eco_r40.png`` mark the cells of those ECOs (``eco_r39.rst``,
-``eco_r40.rst``). From top-3 on, hold is the worst hold slack
+``eco_r39.png``, ``eco_r40.png`` and ``eco_r50.png`` mark the cells of those ECOs
+(``eco_r39.rst``, ``eco_r40.rst``, ``eco_r50.rst``). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

@@ -12,9 +12,12 @@ block.
 
 ![routed top level of release 1.4 (eco8 of r40-e1): four partitions (green), segment macros (blue), logic (yellow)](runs/route_top.png)
 
-Release 1.4, the last section below, is the current signed-off release:
-the design of `6d099f6`, signed off by one clean `make signoff` (r40-e1)
-and `signoff run --release` at both levels. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
+Release 1.4 is the current signed-off release: the design of `6d099f6`,
+signed off by one clean `make signoff` (r40-e1) and `signoff run
+--release` at both levels. Release 1.5, the last section below, mends four
+faults of the top as a fourth functional ECO. Its layout is built and
+passes the checks that its section lists, but its whole sign-off has not
+run yet, so it is not signed off. Release 1.1 is the design of `20415a6`, on which one `make signoff` ran
 from a clean checkout with an empty build folder (top-12 in
 `runs/top_closure.rst`); commit `e1a2104` adds that run's records, and no
 git tags are kept. It differs from release 1.0 (`e19937f`, top-11) by 32 antenna diodes in the
@@ -177,10 +180,46 @@ build folder, where `signoff run signoff/adige_top_r40.toml` passed every
 check in three parts (`runs/eco_r40.rst`). `.ci/run` on a clean clone of
 `7001229`, as root with an empty HOME, passed in about 65 min (top mutants
 26 of 30 and the control draw on the tree `r40`, bench 17 of 17 items,
-coverage passing). Open: review R50 (low, older than this change; its case
-`review_bist_withdrawn` is the listed miss of `make bench-misses`), the
-bench's 44.2 s against the sign-off command's guidance of 40 s, and the
-placed utilisation row of `signoff/pending`.
+coverage passing). Open in release 1.4: review R50 (low, older than this
+change; release 1.5 mends it), the bench's 44.2 s against the sign-off
+command's guidance of 40 s, and the placed utilisation row of
+`signoff/pending`.
+
+Release 1.5 mends four faults of the top, in the sequencer and the register
+port (`runs/eco_r50.rst`). A BIST request withdrawn during the drain, by
+`trst_n` or by `BIST_SEL` 0, now empties the segment records as any exit
+from BIST mode does (review R50). `BIST_STATUS` reads 0 from the change of
+`BIST_SEL`, so a done read after `start_bist` belongs to the new run.
+`reg_rst_n` no longer changes the command that the register file may still
+take, and `rst_n` reaches `reg_clk` only through the acknowledge
+synchroniser, so the port can no longer lock up or write a register that the
+host did not address. Each fault has a test that fails on release 1.4 and
+passes now: `review_bist_withdrawn`, `review_bist_withdrawn_leave` and
+`review_bist_status` in run 0 of the bench, and `make crossings`, which
+sweeps both resets across the handshake with unequal net delays (16 of 16
+sweeps fail on release 1.4 and pass now). The bench passes 12 of 12 runs
+(67.0 s). The change is a functional ECO on release 1.4's routed top: 100
+gates and no register, proved before they are placed, with no start cell
+moved, resized or removed. It was built on r50w, a working build of this
+session in which release 1.4's stages were rebuilt from committed files and
+matched every checksum of releases 1.1 to 1.4.
+
+| figure | release 1.4 (r40-e1, `9dd62e7`) | release 1.5 (r50w, `7647355`, not signed off) |
+|---|---|---|
+| top cells added, resized, moved, removed by the ECO | 148, 0, 0, 0 (from release 1.3) | 137, 0, 0, 0 (from release 1.4; sign-off's `frozen` passes) |
+| top nets rerouted by the ECO | 286 | 325 |
+| top setup, hold (sign-off's `slack`) | +0.289 ns, +0.053 ns | +0.307 ns, +0.056 ns |
+| port skew, clock slew (sign-off) | 0.355 ns, 78 ps | 0.359 ns, 78 ps |
+| electrical (sign-off) | 37 of 37 | 37 of 37 |
+| scan chains (own check) | 564 to 574 flops (1.77%) | 564 to 574 flops (1.77%) |
+| scan shift, BIST through the TAP, four-state reset on the netlists | pass | pass |
+| partition sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (partition unchanged) |
+
+Not run yet for release 1.5: the top's whole `signoff run` (function group,
+equivalence, DRC with the kit's extra rules, LVS, power and IR), our timing
+and physical checks and the hand-off views on eco10, and one `make
+signoff` from a clean clone. Those are the next work, and release 1.5 is
+not signed off until they pass.
 
 ### ECOs, patches and sign-off configurations
 
@@ -192,27 +231,35 @@ with it).
 Each functional ECO keeps its changes in `eco/` as two patches, one of the
 RTL and one of the model, bench and cases. Make applies them in order to
 copies in `build/eco/`: the tree `r18` carries review R18's patches, `r39`
-those of R18 and R39 (release 1.3), and `r40` all three (release 1.4). The
-ECOs' synthesis reads a tree's RTL (variants `fixed`, `fixed_r39` and
-`fixed_r40`), and each ECO is a script on its start's routed database: R18
-takes eco2 through eco3 to eco4 (release 1.2), R39 takes eco4 through eco5 to
-eco6 (release 1.3), and R40 takes eco6 through eco7 to eco8 (release 1.4).
+those of R18 and R39 (release 1.3), `r40` those three (release 1.4) and
+`r50` all four (release 1.5). The ECOs' synthesis reads a tree's RTL
+(variants `fixed`, `fixed_r39`, `fixed_r40` and `fixed_r50`), and each ECO is
+a script on its start's routed database: R18 takes eco2 through eco3 to eco4
+(release 1.2), R39 takes eco4 through eco5 to eco6 (release 1.3), R40 takes
+eco6 through eco7 to eco8 (release 1.4), and R50's ECO takes eco8 through
+eco9 to eco10 (release 1.5).
 Each release's top has a sign-off configuration that includes the same
 locked limits and names its tree: `signoff/adige_top_eco.toml` for release
 1.3 (tree `r39`, `[frozen]` from eco4, at most 40 cells added) and
 `signoff/adige_top_r40.toml` for release 1.4 (tree `r40`, `[frozen]` from
-eco6, at most 170 cells added); both hold no start cell moved, removed or
-resized, setup at least +0.1 ns and hold at least +0.03 ns.
+eco6, at most 170 cells added) and `signoff/adige_top_r50.toml` for release
+1.5 (tree `r50`, `[frozen]` from eco8, at most 140 cells added); each holds
+no start cell moved, removed or resized, setup at least +0.1 ns and hold at
+least +0.03 ns.
 `make check-release` holds the rebuilt partition and eco2 to release 1.1's
-checksums, the rebuilt eco4 to release 1.2's and the rebuilt eco6 to
-release 1.3's, so the ECOs start from the released layouts. The bench,
-coverage and mutants of CI run on the tree `r40`.
+checksums, the rebuilt eco4 to release 1.2's, eco6 to release 1.3's and
+eco8 to release 1.4's, so the ECOs start from the released layouts. The
+bench, coverage and mutants of CI run on the tree `r50`.
 
 The RTL is frozen at `209af8a`: later changes need a reason from a report,
-the review table or a failing test. Reviews R18, R39 and R40 (with R49, which
-the review of R40's change found) are the reasons for the changes above.
+the review table or a failing test. Reviews R18, R39, R40 (with R49, which
+the review of R40's change found) and R50, with the register port's two
+reset crossings, are the reasons for the changes above.
 
 ## Targets
+
+The table gives release 1.4, the signed-off release. Release 1.5's figures
+so far are in its section above.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -250,14 +297,14 @@ Figures of the whole sign-off runs of both levels are in
 
 | folder | content |
 |---|---|
-| `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18, R39 and R40 |
+| `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18, R39, R40 and R50 |
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
 | `constraints/` | one SDC per level for the modes func, shift, capture and bist |
 | `flow/` | ORFS configurations and hooks for both levels |
-| `scripts/` | the functional ECO's patch generator (`eco/`), our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop, supply currents and the kit's antenna deck without credit for small diodes; the layout picture |
+| `scripts/` | the functional ECO's patch generator and register names (`eco/`), our own checks: bank map, floorplan and scan targets, scan chains, and in `measure/` flat timing, skew, hold buffers, utilisation, channels, TM2.bR, BIST IR drop, supply currents and the kit's antenna deck without credit for small diodes; the layout picture |
 | `tb/netlist/` | scan shift, BIST through the TAP and four-state reset on the final netlists |
 | `handoff/` | TAP definition and scan chains for integration, generated from the final netlists (`scripts/tap_registers.py`, `scripts/scan_chains.py`) |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -275,20 +322,23 @@ signed off.
 ## Use
 
 - `make ci` is the test command, as `.ci/run` calls it: the bank-map check and
-  its bad case, the generated cases of the repository and of the three ECO trees
+  its bad case, the generated cases of the repository and of the four ECO trees
   against their generators, the four-state reset simulation (Icarus) of the
-  released RTL and its bad case, `signoff run --only
+  released RTL and its bad case, `make crossings`, `signoff run --only
   lock,design,bench,coverage` and `--only mutants` on the partition and on
-  the released top (`signoff/adige_top_r40.toml`, tree `r40`), the
+  the released top (`signoff/adige_top_r50.toml`, tree `r50`), the
   partition's flow through detailed placement with its checks, `signoff run
   --early` on that database and on the released top's synthesised netlist,
   and the floorplan and scan check with its bad case, and the bad cases of
   our own checks that need no layout.
 - `make bench` runs the twelve testbench runs of the released design
-  (`tb/run.sh` of the tree `r40`), and `make bench-misses` the listed miss of
-  review R50, which fails. `bash build/eco/r40/tb/run.sh BUILD long FOLDER`
-  runs the long aging draw that `python3 build/eco/r40/model/gen_cases.py
+  (`tb/run.sh` of the tree `r50`). No case is a listed miss.
+  `bash build/eco/r50/tb/run.sh BUILD long FOLDER`
+  runs the long aging draw that `python3 build/eco/r50/model/gen_cases.py
   --long-draw FOLDER` writes (about an hour at two simulations at a time).
+- `make crossings` runs the register port's reset crossings with unequal net
+  delays (`tb/crossing/run.sh` of the tree `r50`, Icarus and a Yosys netlist
+  of the port), 16 sweeps in about ten seconds.
 - `make part-place top-place` builds both levels through detailed placement,
   `make part-timing top-timing` reports placed timing and `make
   check-floorplan` checks both placed levels.
@@ -300,24 +350,24 @@ signed off.
 - `make signoff` builds both levels from RTL to GDS, the partition through
   its ECO round (`make part-eco`, `flow/adige_part/eco.tcl`), the top
   through release 1.1's layout (`make top-release`: the frozen RTL in
-  `rtl/`, two rounds of `flow/adige_top/eco.tcl`) and the three functional
+  `rtl/`, two rounds of `flow/adige_top/eco.tcl`) and the four functional
   ECOs (`make top-eco-r18` to eco4, `make top-eco-r39` to eco6, `make
-  top-eco` to eco8, see `runs/eco_r18.rst`, `runs/eco_r39.rst` and
-  `runs/eco_r40.rst`). It runs `signoff run` on the
+  top-eco-r40` to eco8, `make top-eco` to eco10, see `runs/eco_r18.rst`,
+  `runs/eco_r39.rst`, `runs/eco_r40.rst` and `runs/eco_r50.rst`). It runs `signoff run` on the
   partition and on the released top, `make check-release`, our own checks
   (`make netlist-checks measure-timing measure-physical`) and the hand-off,
   and names every failure at the end. The partition's sign-off run goes on
   beside the top's flow, and our own checks beside the top's sign-off run.
-  From a clean checkout it took 3 h 48 min on this machine (r40-e1 in
-  `runs/eco_r40.rst`).
+  From a clean checkout it took 3 h 48 min on this machine for release 1.4
+  (r40-e1 in `runs/eco_r40.rst`); it has not run for release 1.5.
 - `make check-release` compares the rebuilt partition and eco2 with release
   1.1's checksums in `runs/release-1.1.sha256`, the rebuilt eco4 with
   release 1.2's in `runs/release-1.2.sha256` (written from r18-e6's build)
-  and the rebuilt eco6 with release 1.3's in `runs/release-1.3.sha256`
-  (written from r39-e1's build), each with a bad case. `make
-  release-sums-1.4` wrote release 1.4's eco8 checksums into
-  `runs/release-1.4.sha256` from r40-e1's build, for a later change to start
-  from; `make check-release` does not read them yet.
+  the rebuilt eco6 with release 1.3's in `runs/release-1.3.sha256`
+  (written from r39-e1's build) and the rebuilt eco8 with release 1.4's in
+  `runs/release-1.4.sha256` (written from r40-e1's build), each with a bad
+  case. `make release-sums-1.5` writes eco10's checksums, once release 1.5
+  is signed off.
 
 `build/` is made on first use. Stages depend on content checksums of their
 inputs, so a kept build folder is reused after a fresh checkout.
