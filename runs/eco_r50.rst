@@ -122,10 +122,36 @@ through the TAP (3 runs, done after about 10,920 cycles), the four-state
 reset (5,024 cycles), and ``handoff-current``, which finds both hand-off
 files equal to what the generators write from eco10.
 
-Not done in this session: the top's whole ``signoff run`` (with the
-function group, equivalence, DRC with the kit's extra rules and LVS), our
-timing and physical checks on eco10, the hand-off views, and a ``make
-signoff`` from a clean clone. Release 1.5 is therefore not signed off.
+The whole ``signoff run signoff/adige_top_r50.toml`` on r50w's eco10 was
+started next and had not ended when this record was written. Every check
+that had ended passed: lock, design, size, structure, antenna, placement,
+frozen, crossings (13 of 13), lvs (11 of 11), grid, routing, coverage,
+equiv and rtl (both ``points.txt`` empty, so every point proved), bench (17
+of 17), parasitics, electrical, slack, corners, constrained, clocks,
+exceptions, sdc, macros, gatesim (24 of 24), power, ir and mutants. The
+mutants check passed its two items, with 27 of 30 caught in the whole draw
+(one set aside) and 19 of 20 in the control draw (one equivalent). Still
+running then: drc with the kit's extra rules, levels, goals and record.
+
+Survivors: three in the whole draw are release 1.4's (the start state's fill
+constant of ``fill_for_break``, the clk copy of the reset synchroniser
+released early, and the sweep's empty byte mask, ``mutants.rst``). The
+control draw's survivor is new: ``write`` stuck at 1 as the condition of
+the register file's write case, in the logic of ``arc``. A read of ``ARC``
+would then write the read command's data into ``ARC``. The bench reads
+``ARC`` only with data that leaves it unchanged, so no run sees it. It needs
+a better test, which this session did not write.
+
+Our timing checks on eco10 pass: flat timing (setup +0.016 ns, hold +0.039
+ns), clock skew over the hierarchy (0.662 ns late at slow), hold buffers
+(1.44%). Our physical checks pass: utilisation 51.16%, channels 30.24 to
+39.90 um, TM2.bR, BIST IR drop 0.647% (VDD) and 0.607% (VSS) at 1.25x of
+434.0 mW, supply currents, and the strict antenna deck (six gates of the top
+at 200.5 at most). Each bad case fails.
+
+Not done in this session: the end of the top's whole run (DRC above all),
+the hand-off views, and a ``make signoff`` from a clean clone. Release 1.5
+is therefore not signed off.
 
 .. image:: eco_r50.png
 

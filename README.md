@@ -214,12 +214,21 @@ matched every checksum of releases 1.1 to 1.4.
 | scan chains (own check) | 564 to 574 flops (1.77%) | 564 to 574 flops (1.77%) |
 | scan shift, BIST through the TAP, four-state reset on the netlists | pass | pass |
 | partition sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (partition unchanged) |
+| core-clock skew over the hierarchy, slow (own check) | 0.658 ns | 0.662 ns |
+| BIST IR drop at 1.25 x power (own check) | 0.645% (VDD), 0.605% (VSS) | 0.647% (VDD), 0.607% (VSS) |
+| top mutants (all, control) | 26 of 30, 20 of 20 | 27 of 30, 19 of 20 (one new survivor, `ARC`) |
 
-Not run yet for release 1.5: the top's whole `signoff run` (function group,
-equivalence, DRC with the kit's extra rules, LVS, power and IR), our timing
-and physical checks and the hand-off views on eco10, and one `make
-signoff` from a clean clone. Those are the next work, and release 1.5 is
-not signed off until they pass.
+In the top's whole `signoff run` on r50w's eco10, every check that had
+ended when this was written passed, `equiv`, `rtl`, `lvs`, `crossings`,
+`bench` (17 of 17), `gatesim` (24 of 24), `coverage`, `power`, `ir` and
+`mutants` among them; DRC with the kit's extra rules, `levels`, `goals` and
+`record` were still running. Our timing, physical and netlist checks all
+pass on eco10 (skew 0.662 ns late at slow, hold buffers 1.44%, BIST IR drop
+0.647% and 0.607%, chains 1.77%). The control draw of the mutants has a new
+survivor, in the logic of `ARC`, that needs a better test. Not run yet: the
+end of that run, the hand-off views, and one `make signoff` from a clean
+clone. Those are the next work, and release 1.5 is not signed off until
+they pass (`runs/eco_r50.rst`).
 
 ### ECOs, patches and sign-off configurations
 
