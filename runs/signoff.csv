@@ -74,3 +74,22 @@ adige_top_r40,setup_slack_ns,0.289363
 adige_top_r40,synth_cells,16164
 adige_top_r40,timed_endpoints,40576
 adige_top_r40,wire_length_um,2.71067e+06
+adige_top_r50,bench_bist_end_ns,1.7499e+06
+adige_top_r50,bench_bist_start_ns,1.57033e+06
+adige_top_r50,bench_interval_cycles,5.963
+adige_top_r50,bench_latency_cycles,16
+adige_top_r50,bench_load_end_ns,72350
+adige_top_r50,bench_load_start_ns,27146
+adige_top_r50,cell_area_um2,482293
+adige_top_r50,core_area_um2,9.14359e+06
+adige_top_r50,die_area_um2,9.28267e+06
+adige_top_r50,excepted_endpoints,856
+adige_top_r50,exceptions,20
+adige_top_r50,hold_slack_ns,0.056435
+adige_top_r50,max_delays_ns,120
+adige_top_r50,period_ns,10
+adige_top_r50,power_mw,115.597
+adige_top_r50,setup_slack_ns,0.307494
+adige_top_r50,synth_cells,16132
+adige_top_r50,timed_endpoints,40348
+adige_top_r50,wire_length_um,2.74351e+06
