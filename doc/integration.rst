@@ -9,15 +9,13 @@ register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
 Figures below name the run they come from. The final layouts are the
-partition's eco1 of ``runs/top_closure.rst`` and the top's eco8 of
-``runs/eco_r40.rst`` (release 1.4, the third functional ECO on release 1.1's
-eco2; each ECO keeps eco2's placement, clock tree, pins and supply), and the
-hand-off views are written from them by ``make handoff``, as in release 1.4's
-sign-off run r40-e1. This note describes release 1.5, whose top is eco10 of
-``runs/eco_r50.rst``, a fourth functional ECO on eco8. Its layout is built
-and its timing part of sign-off passes, but its whole sign-off and its
-hand-off views have not run yet, so release 1.4 stays the signed-off one.
-Figures quoted from earlier layouts, such as release 1.1's top-12, are
+partition's eco1 of ``runs/top_closure.rst`` and the top's eco10 of
+``runs/eco_r50.rst`` (release 1.5, the fourth functional ECO on release
+1.1's eco2; each ECO keeps eco2's placement, clock tree, pins and supply),
+and the hand-off views are written from them by ``make handoff``, as in
+release 1.5's sign-off run r50-s1. Figures of release 1.4 (eco8 of
+``runs/eco_r40.rst``, run r40-e1) are marked so where they were not measured
+again. Figures quoted from earlier layouts, such as release 1.1's top-12, are
 marked so. What remains open is listed at the end
 of this note and in ``signoff/pending``.
 
@@ -107,18 +105,18 @@ VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
 ===== ====== ====== ============================================= ============
 
 In BIST on all 18 macros at 1.25 times its power our own current check
-(``supply-em`` on top-12) gives the ten taps 14 to 162 mA on ``VDD`` and 9
-to 156 mA on ``VSS``, within the kit's current density at every tap, strap
+(``supply-em`` on release 1.5's eco10 in r50-s1) gives the ten taps 14 to
+162 mA on ``VDD`` and 9 to 157 mA on ``VSS``, within the kit's current density at every tap, strap
 and via array (a 400 um tap takes 6.4 A).
 
 The specification allows 2% static drop per rail at 1.25 times the heaviest
 workload's power. The block keeps 0.8% for the partitions and 0.8% for the
 top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 (4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
-On the final layouts our own IR run gives the top 432.8 mW in BIST. The
-drops inside the block at 1.25 times that power are 0.393% (``VDD``) and
-0.578% (``VSS``) in the partitions and 0.644% and 0.605% in the top
-(top-12), each within its share, 1.04% and 1.18% in all. In the sustained
+On the final layouts (r50-s1) our own IR run gives the top 434.0 mW in
+BIST. The drops inside the block at 1.25 times that power are 0.393%
+(``VDD``) and 0.578% (``VSS``) in the partitions and 0.647% and 0.607% in
+the top, each within its share, 1.04% and 1.19% in all. In the sustained
 event run the sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes

@@ -101,6 +101,10 @@ r40-e1   ``e278fdd``        top, --release, SIGNOFF PASS            +0.289   0.0
 r50w     ``25cbbb6``        part, sign-off, SIGNOFF PASS            +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r50.rst``
 r50w     ``7647355``        top, eco9, flow report before timing    -2.143   -39.44   +0.043    n/a      n/a    n/a                   ``eco_r50.rst``
 r50w     ``7647355``        top, eco10, sign-off timing part        +0.307   0.00     +0.056    n/a      n/a    n/a                   ``eco_r50.rst``
+r50-s1   ``12c0764``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r50.rst``
+r50-s1   ``12c0764``        top, make signoff, SIGNOFF PASS         +0.307   0.00     +0.056    0        0      482,293 (24,708)      ``eco_r50.rst``
+r50-s1   ``12c0764``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r50.rst``
+r50-s1   ``dbe969e``        top, --release, SIGNOFF PASS            +0.307   0.00     +0.056    0        0      482,293 (24,708)      ``eco_r50.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

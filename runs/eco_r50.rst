@@ -43,7 +43,10 @@ and ``rst_n`` across the handshake with unequal net delays. Two existing
 checks followed the changed rules: the resets case admits an acknowledge by
 the third ``reg_clk`` edge after ``rst_n`` as made before the reset, and
 ``bist_abort`` checks that BIST mode lasts until the drain has ended
-(``STATUS`` 2 with ``ev_out`` held) before it releases ``ev_out``.
+(``STATUS`` 2 with ``ev_out`` held) before it releases ``ev_out``. A later
+commit of the tests patch adds a check to the ports test, after the first
+whole run's mutants (below): each writable register is read twice with the
+complement of its value on ``reg_wdata`` and must read its value both times.
 
 =================================== ======================= =======================
 run                                 release 1.4's RTL        the mended tree r50
@@ -122,36 +125,75 @@ through the TAP (3 runs, done after about 10,920 cycles), the four-state
 reset (5,024 cycles), and ``handoff-current``, which finds both hand-off
 files equal to what the generators write from eco10.
 
-The whole ``signoff run signoff/adige_top_r50.toml`` on r50w's eco10 was
-started next and had not ended when this record was written. Every check
-that had ended passed: lock, design, size, structure, antenna, placement,
-frozen, crossings (13 of 13), lvs (11 of 11), grid, routing, coverage,
-equiv and rtl (both ``points.txt`` empty, so every point proved), bench (17
-of 17), parasitics, electrical, slack, corners, constrained, clocks,
-exceptions, sdc, macros, gatesim (24 of 24), power, ir and mutants. The
-mutants check passed its two items, with 27 of 30 caught in the whole draw
-(one set aside) and 19 of 20 in the control draw (one equivalent). Still
-running then: drc with the kit's extra rules, levels, goals and record.
+The first whole ``signoff run signoff/adige_top_r50.toml`` on r50w's eco10
+(at ``7647355``) ended with the session before DRC with the kit's extra
+rules, ``levels``, ``goals`` and ``record`` had ended; every check that had
+ended passed. Its mutants check passed its two items with 27 of 30 caught
+in the whole draw (one set aside) and 19 of 20 in the control draw (one
+equivalent). Three survivors of the whole draw are release 1.4's (the start
+state's fill constant of ``fill_for_break``, the clk copy of the reset
+synchroniser released early, and the sweep's empty byte mask,
+``mutants.rst``). The control draw's survivor was new: ``write`` stuck at 1
+as the condition of the register file's write case, in the logic of
+``arc``, which turns a read of ``ARC`` into a write of the read command's
+data. The bench read ``ARC`` only with 0 on ``reg_wdata`` and wrote it again
+before any use, so no run saw it. Commit ``12c0764`` adds the check named
+above to the ports test (bench run 2). It fails on that mutant written by
+hand into the tree's RTL (``ARC reads 00000000 during reads with ffff7b9c on
+reg_wdata``) and passes on tree r50 (run 2, 2.1 s). The change touches only
+the tests patch, so no stage of the layout was built again.
 
-Survivors: three in the whole draw are release 1.4's (the start state's fill
-constant of ``fill_for_break``, the clk copy of the reset synchroniser
-released early, and the sweep's empty byte mask, ``mutants.rst``). The
-control draw's survivor is new: ``write`` stuck at 1 as the condition of
-the register file's write case, in the logic of ``arc``. A read of ``ARC``
-would then write the read command's data into ``ARC``. The bench reads
-``ARC`` only with data that leaves it unchanged, so no run sees it. It needs
-a better test, which this session did not write.
+r50-s1: one ``make signoff`` at ``12c0764`` in r50w, from 03:45 to 07:06
+(3 h 21 min). Every stage of r50w was found current, since the content
+checksums of all 25 stages equal those of the committed inputs, so it built
+only the tree r50 again and ran every sign-off step::
 
-Our timing checks on eco10 pass: flat timing (setup +0.016 ns, hold +0.039
-ns), clock skew over the hierarchy (0.662 ns late at slow), hold buffers
-(1.44%). Our physical checks pass: utilisation 51.16%, channels 30.24 to
-39.90 um, TM2.bR, BIST IR drop 0.647% (VDD) and 0.607% (VSS) at 1.25x of
-434.0 mW, supply currents, and the strict antenna deck (six gates of the top
-at 200.5 at most). Each bad case fails.
+    SIGNOFF PASS adige_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS adige_top_r50: 31 passed; not applicable: rebuilt, faults, record
+    check-release: PASS, the partition and the tops of releases 1.1, 1.2, 1.3 and 1.4 equal the released ones (a changed sum fails)
+    handoff: PASS
+    make signoff: PASS
 
-Not done in this session: the end of the top's whole run (DRC above all),
-the hand-off views, and a ``make signoff`` from a clean clone. Release 1.5
-is therefore not signed off.
+- Top: frozen (cells added 137, removed, resized and moved 0, nets
+  rerouted 325), goals 9 of 9, setup +0.307 ns, hold +0.056 ns, port skew
+  0.359 ns at most, clock slew 77.8 ps, power 115.6 mW (workload, typical),
+  IR drop 0.134% (VDD) and 0.132% (VSS), coverage 99.3% of lines and
+  branches, bench 17 of 17 (42 s in the command's own count), gatesim 24 of
+  24, DRC with the kit's extra rules (3 of 3), LVS, antennas, ``equiv`` and
+  ``rtl`` with no undecided point, ``levels``.
+- Mutants: 27 of 30 in the whole draw (26 caught and one, ``push`` of
+  ``u_part1``'s queue stuck at 0, that hung the workload run), one set
+  aside, and the same three survivors as release 1.4. The control draw
+  caught 20 of 20 (one equivalent); the survivor in ``arc``'s logic is now
+  caught by the ports test.
+- Partition: setup +0.016 ns, hold +0.033 ns, unchanged.
+- Our own checks on eco10: chains 564 to 574 flops (1.77%), scan shift
+  (28,713 bits), BIST through the TAP (3 runs), four-state reset (5,024
+  cycles), flat timing (setup +0.016 ns, hold +0.039 ns), clock skew over
+  the hierarchy (0.662 ns late at slow, 0.417 typical, 0.289 fast), hold
+  buffers 1.44%, utilisation 51.16%, channels 30.24 to 39.90 um, TM2.bR,
+  BIST IR drop 0.647% (VDD) and 0.607% (VSS) at 1.25x of 434.0 mW, supply
+  currents, the strict antenna deck (six gates at 200.5 at most), the
+  hand-off files of both levels; each bad case fails.
+
+``runs/release-1.5.sha256`` holds eco10's netlist, DEF and database from
+r50w. Then ``signoff run --release`` ran on that build from a clean clone
+(the partition at ``12c0764``, the top at ``dbe969e``, which adds only
+r50-s1's figures to ``runs/signoff.csv``)::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF PASS adige_top_r50: 32 passed; not applicable: rebuilt, faults
+
+The top's ``--release`` run passed ``record`` (21 of 21) and ``levels``. It
+leaves out the kit's extra DRC rules for a release of over 10,000 cells;
+r50-s1's plain run ran them and passed.
+
+Not done: a ``make signoff`` from a clean clone with an empty build folder,
+which takes about five hours with eco9 and eco10 and did not fit the
+session beside the runs above. r50w's stages were rebuilt from committed
+files in the previous session (eco2, eco4, eco6 and eco8 equal releases 1.1
+to 1.4 checksum for checksum), and r50-s1 found every stage current.
 
 .. image:: eco_r50.png
 

@@ -125,3 +125,16 @@ of them was worked on here.
 The case's times hold for this stream alone. A change to the fill, the break
 or the dispatch moves them, and the case then passes without reaching the
 window, which only the mutation check shows.
+
+Release 1.5 (tree ``r50``, ``runs/eco_r50.rst``). The first whole top run on
+``7647355`` left a new survivor in the control draw: ``write`` stuck at 1 as
+the condition of the register file's write case, in the logic of ``arc``,
+which turns a read of ``ARC`` into a write. The bench read ``ARC`` only with
+0 on ``reg_wdata`` and wrote it again before any use. ``12c0764`` adds a check
+to the ports test that reads each writable register twice with the
+complement of its value on ``reg_wdata``. In r50-s1 (``make signoff`` at
+``12c0764``) the top's mutants check caught 27 of 30 in the whole draw (one
+of them by a hung workload run) and 20 of 20 in the control draw (one
+equivalent). The three survivors of the whole draw are three of release 1.4's four:
+the start state's fill constant of ``fill_for_break``, the clk copy of the
+reset synchroniser released early, and the sweep's empty byte mask.
