@@ -23,7 +23,7 @@ crossings: $(RELEASE_TREE)/tree.done
 
 # The committed cases, and each tree's, must be what its generator writes now.
 check-cases: eco-trees
-	for root in $(ROOT) $(ECO_TREES)/r18 $(ECO_TREES)/r39 $(ECO_TREES)/r40 $(ECO_TREES)/r50; do \
+	for root in $(ROOT) $(ECO_TREES)/r18 $(ECO_TREES)/r39 $(ECO_TREES)/r40 $(ECO_TREES)/r50 $(ECO_TREES)/r62; do \
 	  rm -rf $(BUILD)/cases && \
 	  python3 $$root/model/gen_cases.py --out $(BUILD)/cases > /dev/null && \
 	  diff -r -x floorplan_bad.mk -x physical -x scan_chains -x handoff $$root/tests/cases $(BUILD)/cases || exit 1; \
@@ -40,7 +40,7 @@ function-part:
 	$(SIGNOFF) signoff/adige_part.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/part_function
 
 function-top: $(RELEASE_TREE)/tree.done
-	$(SIGNOFF) signoff/adige_top_r50.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
+	$(SIGNOFF) signoff/adige_top_r62.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/top_function
 
 function: function-part function-top
 
@@ -48,7 +48,7 @@ function-parallel:
 	$(MAKE) -j 2 function-part function-top
 
 mutants: $(RELEASE_TREE)/tree.done
-	$(SIGNOFF) signoff/adige_top_r50.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
+	$(SIGNOFF) signoff/adige_top_r62.toml --only mutants -j 8 --out $(BUILD)/signoff/top_mutants
 	$(SIGNOFF) signoff/adige_part.toml --only mutants -j 8 --out $(BUILD)/signoff/part_mutants
 
 # FOUR-STATE RESET SIMULATION
@@ -76,12 +76,12 @@ x-reset: $(RELEASE_TREE)/tree.done
 
 # EARLY CONSTRAINT CHECKS
 # CI places only the partition, so the top's constraints are judged on the
-# synthesis of the released RTL (the variant fixed_r50), built on the
+# synthesis of the released RTL (the variant fixed_r62), built on the
 # partition's placed views.
 early: part-early top-early
 
 top-early-synth: top-fixed
-	$(SIGNOFF) signoff/adige_top_r50.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
+	$(SIGNOFF) signoff/adige_top_r62.toml --early $(TOP_FIXED)/1_2_yosys.v --out $(BUILD)/signoff/adige_top.early
 
 # OWN MEASUREMENTS
 # Each group keeps its own make file and runs as a sub-make, so that its
@@ -104,7 +104,7 @@ handoff:
 
 # Release 1.1's partition (database, netlist, abstract and timing views)
 # and top (eco2: database, netlist and DEF), and the tops of release 1.2
-# (eco4), 1.3 (eco6) and 1.4 (eco8), rebuilt here from committed files, must
+# (eco4), 1.3 (eco6), 1.4 (eco8) and 1.5 (eco10), rebuilt here from committed files, must
 # equal the released ones. Each file of checksums is written by its target here, in the build folder of
 # the run that the README names, and each check has a bad case with one
 # checksum changed.
@@ -117,8 +117,9 @@ RELEASE_1_2_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco4
 RELEASE_1_3_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco6/,6_final.v 6_final.def 6_final.odb)
 RELEASE_1_4_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco8/,6_final.v 6_final.def 6_final.odb)
 RELEASE_1_5_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco10/,6_final.v 6_final.def 6_final.odb)
+RELEASE_1_6_FILES = $(addprefix flow/adige_top/results/ihp-sg13g2/adige_top/eco12/,6_final.v 6_final.def 6_final.odb)
 
-.PHONY: release-sums-1.1 release-sums-1.2 release-sums-1.3 release-sums-1.4 release-sums-1.5 check-release
+.PHONY: release-sums-1.1 release-sums-1.2 release-sums-1.3 release-sums-1.4 release-sums-1.5 release-sums-1.6 check-release
 release-sums-1.1:
 	cd $(BUILD) && sha256sum $(RELEASE_1_1_FILES) > $(ROOT)/runs/release-1.1.sha256
 
@@ -131,19 +132,22 @@ release-sums-1.3:
 release-sums-1.4:
 	cd $(BUILD) && sha256sum $(RELEASE_1_4_FILES) > $(ROOT)/runs/release-1.4.sha256
 
-# Release 1.5's top (eco10), for a later change to start from; check-release
-# does not read it, since make signoff of release 1.5 builds eco10 itself.
 release-sums-1.5:
 	cd $(BUILD) && sha256sum $(RELEASE_1_5_FILES) > $(ROOT)/runs/release-1.5.sha256
 
+# Release 1.6's top (eco12), for a later change to start from; check-release
+# does not read it, since make signoff of release 1.6 builds eco12 itself.
+release-sums-1.6:
+	cd $(BUILD) && sha256sum $(RELEASE_1_6_FILES) > $(ROOT)/runs/release-1.6.sha256
+
 check-release:
-	for release in 1.1 1.2 1.3 1.4; do \
+	for release in 1.1 1.2 1.3 1.4 1.5; do \
 	  (cd $(BUILD) && sha256sum -c $(ROOT)/runs/release-$$release.sha256) || exit 1; \
 	  sed -E '1{s/^0/1/;t;s/^./0/}' $(ROOT)/runs/release-$$release.sha256 > $(BUILD)/release-$$release-bad.sha256; \
 	  (cd $(BUILD) && ! sha256sum -c --quiet release-$$release-bad.sha256) || exit 1; \
 	  echo "check-release: release $$release's bad case fails as it should"; \
 	done
-	@echo "check-release: PASS, the partition and the tops of releases 1.1, 1.2, 1.3 and 1.4 equal the released ones (a changed sum fails)"
+	@echo "check-release: PASS, the partition and the tops of releases 1.1 to 1.5 equal the released ones (a changed sum fails)"
 
 # The bad cases that need no layout, for CI.
 own-checks-bad-cases:
@@ -154,7 +158,7 @@ own-checks-bad-cases:
 # SIGN-OFF
 # Every level from RTL to GDS (the top through release 1.1's layout and its
 # functional ECOs), the command on the partition and on the released top
-# (adige_top_r50.toml), then our own checks and the hand-off files. The
+# (adige_top_r62.toml), then our own checks and the hand-off files. The
 # partition's run goes on beside the top's flow, the top's run
 # starts once the partition's has ended (its levels check reads that run),
 # and our own checks go on beside the top's run; the hand-off files take
@@ -173,14 +177,14 @@ $(STEPS)/adige_part: part-final part-views
 
 $(STEPS)/adige_top: top-eco $(STEPS)/adige_part
 	@mkdir -p $(STEPS)
-	$(SIGNOFF) signoff/adige_top_r50.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
+	$(SIGNOFF) signoff/adige_top_r62.toml -j 8 --record --out $(BUILD)/signoff/adige_top > $(BUILD)/signoff_adige_top.log 2>&1; \
 	  echo $$? > $@
 
 $(addprefix $(STEPS)/,$(OWN_CHECKS)): $(STEPS)/%: top-eco part-final
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 $* > $(BUILD)/$*.log 2>&1; echo $$? > $@
 
-$(STEPS)/check-release: top-eco-r18 top-eco-r39 top-eco-r40 part-final part-views
+$(STEPS)/check-release: top-eco-r18 top-eco-r39 top-eco-r40 top-eco-r50 part-final part-views
 	@mkdir -p $(STEPS)
 	$(MAKE) --no-print-directory -j1 check-release > $(BUILD)/check-release.log 2>&1; echo $$? > $@
 

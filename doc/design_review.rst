@@ -20,7 +20,9 @@ run on the bench. Rows R49 to R61 come from a review of the change for R40
 by a reviewer who was given the specification and the whole Time base and
 Aging sections and had no part in the change. Each row names its directed
 case, and the reviewer ran every case on the changed RTL and, where it could
-show the old fault, on release 1.3's. Where a fix is marked
+show the old fault, on release 1.3's. Rows R62 and R63 come from a report on
+release 1.5's register port and TAP, each with the input that shows the
+fault. Where a fix is marked
 open, the block does not carry it yet and the plan states the limit of use
 instead.
 
@@ -746,3 +748,31 @@ instead.
        cases join the bench, and the misses list kept only R50's case, which
        release 1.5 fixes.
      - review
+   * - R62
+     - A read acknowledged soon after a short ``rst_n`` can return a value
+       that no register held (0x52FB for ``ARC`` written 0x7BDE, reset value
+       0x8463) at ``reg_clk`` slower than about 17 MHz. ``rst_n`` clears the
+       register file's acknowledge while the port still holds the request,
+       so after the release the file makes the read again and rewrites the
+       read data at the ``reg_clk`` edge at which the port, on the
+       acknowledge that it had synchronised before the reset, takes it.
+     - high
+     - After ``rst_n`` the register file makes no transfer until the port
+       has counted four rising edges of ``reg_clk`` from the release
+       (``xfer_open``, through ``u_open_sync``), by which time the port has
+       taken any acknowledge from before the reset and dropped its request.
+       A read acknowledged by the third edge after ``rst_n`` returns the
+       value before the reset, any later one the value after it.
+     - ``make crossings``, sweep ``read_reset_slow``
+   * - R63
+     - A capture of ``BIST_STATUS`` in the ``tck`` cycle after ``rst_n``
+       clears a failed result can read done 1 with no fail bit (0x00001 for
+       0x00401), which reads as a passed BIST. The fail bits reach the TAP
+       through two flops and done through three, so the cleared fail bits
+       arrive one ``tck`` cycle before done falls.
+     - high
+     - Every clear reaches the TAP as done falling first: the sequencer
+       clears the fail bits two ``clk`` cycles after done, for ``rst_n``
+       through two flops that sample it, and the TAP captures 0 while done
+       falls between its last two stages.
+     - ``make crossings``, sweep ``status_reset``

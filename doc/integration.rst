@@ -368,11 +368,33 @@ register map, the timing of the ports and the partition stay as they were.
 - ``reg_rst_n`` no longer clears the command that the register file may
   still take, so a write in flight is applied whole or not at all, and no
   other register changes.
-- The register port sees ``rst_n`` only through its acknowledge
-  synchroniser. A transfer acknowledged by the third rising edge of
+- ``rst_n`` no longer clears the register port's transfer sequence, so the
+  port no longer locks up when ``rst_n`` meets a transfer near its
+  acknowledge.
+
+Changes for the chip's software in release 1.6
+-----------------------------------------------
+
+Release 1.6 changes the register file's handshake and the BIST status
+crossing, by a fifth functional ECO on release 1.5's routed top. Ports,
+pins, outline, the register map, the timing of the ports and the partition
+stay as they were.
+
+- After ``rst_n`` the register file takes its first transfer once
+  ``reg_clk`` has risen four times since the release, up to four
+  ``reg_clk`` periods later than before. A transfer acknowledged by the third rising edge of
   ``reg_clk`` after ``rst_n`` is asserted was made before the reset, and a
-  later one is made again after the release. The port no longer locks up
-  when ``rst_n`` meets a transfer near its acknowledge.
+  read returns the value before it. Any other is made once after the release,
+  and a read returns the value after it. At every ``reg_clk`` that the
+  interface allows, a read returns one value of the register.
+- A capture of ``BIST_STATUS`` made while ``rst_n`` or a new request clears
+  it reads the result or 0, never done with fewer fail bits. Software may
+  therefore trust a status read whenever it is made.
+- One weakness stays, found by reading the change. After a BIST abandoned
+  with two or more fail bits set (done 0), the clear of those bits reaches
+  the TAP bit by bit, so a capture in the ``tck`` cycle of the clear can show
+  some of them. Done reads 0 in every such capture, so no capture reads as a
+  passed BIST.
 
 Open items
 ----------
@@ -385,14 +407,6 @@ chip. The figures are from the final layouts (top-12 of
   placed partition to 52% within three points and reads 46.9%. The routed
   partition reaches 51.16%, within the target, so nothing follows for the
   chip.
-
-One weakness found by reading the TAP's status path stands open. Each bit of
-``BIST_STATUS`` passes its own synchroniser into ``tck``, and done one flop
-more, so a capture in the two ``tck`` cycles after the status is cleared can
-read done 1 with the fail bits already 0. The clear that ``start_bist``
-causes comes earlier than any capture of the integration procedure can, so
-only a read of ``BIST_STATUS`` that ``rst_n`` meets is exposed. Software
-must not trust a status read while ``rst_n`` is asserted.
 
 The kit's antenna deck without credit for diodes of 0.16 um2 or less, read
 on the block's final GDS by our own check ``antenna-strict`` (a step of

@@ -208,14 +208,15 @@ guaranteed. It counts cycles of the clock named while that clock runs. The
 other clocks must run through each reset.
 
 - A ``reg_req`` raised while ``rst_n`` is asserted waits. The transfer is made
-  once ``rst_n`` is released, on the register file after reset, and only then
-  is it acknowledged. A transfer whose ``reg_ack`` has not risen by the third
-  rising edge of ``reg_clk`` after ``rst_n`` is asserted is made again after
-  the release and acknowledged once, so a write lands in the reset register file
-  and a read returns the value after reset. One acknowledged earlier was made
-  before the reset, which then clears what it wrote. If ``rst_n`` is released
-  before that acknowledge, the register file may make the transfer once more
-  after the release.
+  on the register file after reset, once ``rst_n`` is released and ``reg_clk``
+  has risen four times since, and only then is it acknowledged. A transfer
+  whose ``reg_ack`` has not risen by the third rising edge of ``reg_clk`` after
+  ``rst_n`` is asserted is made in the same way after the release and
+  acknowledged once, so a write lands in the reset register file and a read
+  returns the value after reset. One acknowledged by that edge was made before
+  the reset, which then clears what it wrote, and a read returns the value
+  before the reset. Either way the transfer is made once after the release at
+  most.
 - ``reg_rst_n`` during a transfer ends it without an acknowledge. A write in
   flight may or may not have been applied. The host repeats it.
 - An event accepted before ``rst_n`` is asserted is lost, and so is a segment
@@ -364,7 +365,7 @@ about 10,250 ``clk`` cycles after the macros switch, and a fail bit is set for
 every macro that returned a wrong word.
 
 The result stays in ``BIST_STATUS`` until the next BIST or ``rst_n`` clears
-it. The next BIST clears it when ``BIST_SEL`` changes from 0 to 1, and done
+it, and a capture made while it is cleared reads either the result or 0. The next BIST clears it when ``BIST_SEL`` changes from 0 to 1, and done
 then reads 0 until the new run has finished, so a done read after the change
 always belongs to the new run. A BIST abandoned before done by ``trst_n`` or
 ``BIST_SEL`` 0 leaves done at 0 and the fail bits found so far.

@@ -45,20 +45,22 @@ $(STAMPS)/%.sum: FORCE
 # A functional ECO leaves the frozen design's RTL, model, bench and cases as
 # they are and keeps its changes as patches in eco/, one of the RTL and one
 # of the tests. Each tree is a copy of them in build/eco with the patches
-# applied in order, and the ECO's synthesis, bench and sign-off read it. r50
+# applied in order, and the ECO's synthesis, bench and sign-off read it. r62
 # holds the design as released.
 ECO_TREES = $(ADIGE_ROOT)/build/eco
-ECO_RELEASE = r50
+ECO_RELEASE = r62
 ECO_TREE_SOURCES = $(addprefix $(ADIGE_ROOT)/,design.json doc/plan.rst \
                      $(shell cd $(ADIGE_ROOT) && find rtl model tb tests/cases -type f -not -name '*.pyc' | sort))
 ECO_RTL_PATCHES_r18 = r18/rtl
 ECO_RTL_PATCHES_r39 = r18/rtl r39/rtl
 ECO_RTL_PATCHES_r40 = r18/rtl r39/rtl r40/rtl
 ECO_RTL_PATCHES_r50 = r18/rtl r39/rtl r40/rtl r50/rtl
+ECO_RTL_PATCHES_r62 = $(ECO_RTL_PATCHES_r50) r62/rtl
 ECO_PATCHES_r18 = r18/rtl r18/tests
 ECO_PATCHES_r39 = r18/rtl r18/tests r39/rtl r39/tests
 ECO_PATCHES_r40 = r18/rtl r18/tests r39/rtl r39/tests r40/rtl r40/tests
 ECO_PATCHES_r50 = $(ECO_PATCHES_r40) r50/rtl r50/tests
+ECO_PATCHES_r62 = $(ECO_PATCHES_r50) r62/rtl r62/tests
 STAMP_FILES_eco-r18 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r18)))
 STAMP_FILES_eco-r39 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
@@ -67,6 +69,8 @@ STAMP_FILES_eco-r40 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r40)))
 STAMP_FILES_eco-r50 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
                       $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r50)))
+STAMP_FILES_eco-r62 = $(ECO_TREE_SOURCES) $(ADIGE_ROOT)/scripts/eco/design_tree.py \
+                      $(addprefix $(ADIGE_ROOT)/eco/,$(addsuffix .patch,$(ECO_PATCHES_r62)))
 
 define eco_tree
 $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
@@ -78,10 +82,10 @@ $(ECO_TREES)/$(1)/tree.done: $(STAMPS)/eco-$(1).sum
 	cd $(ADIGE_ROOT) && python3 scripts/eco/design_tree.py --tree build/eco/$(1) --design $$(@D)/design.json
 	touch $$@
 endef
-$(foreach tree,r18 r39 r40 r50,$(eval $(call eco_tree,$(tree))))
+$(foreach tree,r18 r39 r40 r50 r62,$(eval $(call eco_tree,$(tree))))
 
 .PHONY: eco-trees
-eco-trees: $(ECO_TREES)/r18/tree.done $(ECO_TREES)/r39/tree.done $(ECO_TREES)/r40/tree.done $(ECO_TREES)/r50/tree.done
+eco-trees: $(addprefix $(ECO_TREES)/,$(addsuffix /tree.done,r18 r39 r40 r50 r62))
 
 # PARTITION
 PART_RTL = $(wildcard $(ADIGE_ROOT)/rtl/common/*.sv $(ADIGE_ROOT)/rtl/part/*.sv)
@@ -315,14 +319,15 @@ STAMP_FILES_top-eco-patch = $(ADIGE_ROOT)/flow/adige_top/eco_function.tcl $(ADIG
 STAMP_FILES_top-eco-timing = $(ADIGE_ROOT)/flow/adige_top/eco_timing.tcl
 ECO_LIBS = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_BLOCK_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(PART_VIEWS)/adige_part_typ.lib
-TOP_FIXED = $(TOP_VARIANTS)/fixed_r50
-TOP_FINAL = $(TOP_VARIANTS)/eco10
+TOP_FIXED = $(TOP_VARIANTS)/fixed_r62
+TOP_FINAL = $(TOP_VARIANTS)/eco12
 
-.PHONY: top-fixed top-eco top-eco-r18 top-eco-r39 top-eco-r40
+.PHONY: top-fixed top-eco top-eco-r18 top-eco-r39 top-eco-r40 top-eco-r50
 top-fixed: $(TOP_FIXED)/1_synth.odb
 top-eco-r18: $(TOP_VARIANTS)/eco4/6_final.gds
 top-eco-r39: $(TOP_VARIANTS)/eco6/6_final.gds
 top-eco-r40: $(TOP_VARIANTS)/eco8/6_final.gds
+top-eco-r50: $(TOP_VARIANTS)/eco10/6_final.gds
 top-eco: $(TOP_FINAL)/6_final.gds
 
 # functional_eco TREE, SYNTHESIS, START, PATCHED, REPAIRED, PATCH OPTIONS
@@ -342,15 +347,21 @@ PATCH_ARGS_$(4) = --old $(TOP_VARIANTS)/$(3)/6_final.v --old-def $(TOP_VARIANTS)
                   --lib-blocks $(ECO_BLOCK_LIBS) \
                   --top adige_top --prefix $(4) $(6)
 
-$(TOP_VARIANTS)/$(4)/patch.tcl: $(TOP_VARIANTS)/$(3)/6_final.gds $(TOP_VARIANTS)/$(2)/1_synth.odb $(STAMPS)/top-patch.sum \
-                                $$(PATCH_NEW_$(4))
+# The patch replaces patch.tcl only when its content changes, so that a change of the
+# generator that leaves an earlier ECO's patch as it was does not lay that ECO out again.
+$(TOP_VARIANTS)/$(4)/patch.done: $(TOP_VARIANTS)/$(3)/6_final.gds $(TOP_VARIANTS)/$(2)/1_synth.odb $(STAMPS)/top-patch.sum \
+                                 $$(PATCH_NEW_$(4))
 	mkdir -p $$(@D)/spoiled
-	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --tcl $$@.new --report $$(@D)/patch.txt
+	python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --tcl $$(@D)/patch.tcl.new \
+	  --report $$(@D)/patch.txt
 	! python3 $(ADIGE_ROOT)/scripts/eco/functional_patch.py $$(PATCH_ARGS_$(4)) --spoil --tcl $$(@D)/spoiled/patch.tcl \
 	  --report $$(@D)/spoiled/patch.txt 2> $$(@D)/spoiled/error.txt
 	grep -q "counterexample, as it should" $$(@D)/spoiled/error.txt
 	@echo "functional patch $(4): proved, and the spoiled patch fails its proof"
-	mv $$@.new $$@
+	cmp -s $$(@D)/patch.tcl.new $$(@D)/patch.tcl && rm $$(@D)/patch.tcl.new || mv $$(@D)/patch.tcl.new $$(@D)/patch.tcl
+	touch $$@
+
+$(TOP_VARIANTS)/$(4)/patch.tcl: $(TOP_VARIANTS)/$(4)/patch.done ;
 
 $(TOP_VARIANTS)/$(4)/6_1_fill.odb: $(TOP_VARIANTS)/$(4)/patch.tcl $(STAMPS)/top-eco-patch.sum
 	$$(call orfs,adige_top) FLOW_VARIANT=$(4) RUN_SCRIPT=$(ADIGE_ROOT)/flow/adige_top/eco_function.tcl \
@@ -387,22 +398,47 @@ $(eval $(call functional_eco,r39,fixed_r39,eco4,eco5,eco6,--scope u_ingress/))
 $(eval $(call functional_eco,r40,fixed_r40,eco6,eco7,eco8,--scope u_segment/ u_seg_lo/ u_seg_hi/ u_ingress/ --gate-places nets --rectify-at earliest --registers-per-chain 2))
 
 # The mends of R50's ECO drop the reset of the register port's command fields
-# and of the register file's read data, and the enable of BIST_STATUS.
-# Synthesis names a register by its net and cell type, so those registers
-# take their names in the start before the patch, which then rewires their
-# reset and data pins instead of adding new registers.
+# and of the register file's read data, and the enable of BIST_STATUS, and
+# those of R62 and R63 the reset of BIST_STATUS's fail bits. Synthesis names
+# a register by its net and cell type, so those registers take their names
+# in the start before the patch, which then rewires their reset and data pins
+# instead of adding new registers.
 STAMP_FILES_top-names = $(ADIGE_ROOT)/scripts/eco/register_names.py
+
+# register_names SYNTHESIS, START, SCOPE[, NETLIST]
+define register_names
+$(TOP_VARIANTS)/$(1)/1_2_yosys_named.v: $(TOP_VARIANTS)/$(2)/6_final.gds $(TOP_VARIANTS)/$(1)/$(or $(4),1_2_yosys.v) \
+                                        $(TOP_VARIANTS)/$(1)/1_synth.odb $(STAMPS)/top-names.sum
+	python3 $(ADIGE_ROOT)/scripts/eco/register_names.py --old $(TOP_VARIANTS)/$(2)/6_final.v \
+	  --new $(TOP_VARIANTS)/$(1)/$(or $(4),1_2_yosys.v) --liberty $(ECO_LIBS) $(ECO_BLOCK_LIBS) \
+	  --scope $(3) --out $$@.new --report $(TOP_VARIANTS)/$(1)/register_names.txt
+	mv $$@.new $$@
+endef
+$(eval $(call register_names,fixed_r50,eco8,u_control/ u_reg_port/ u_reg_file/))
 PATCH_NEW_eco9 = $(TOP_VARIANTS)/fixed_r50/1_2_yosys_named.v
 
-$(TOP_VARIANTS)/fixed_r50/1_2_yosys_named.v: $(TOP_VARIANTS)/eco8/6_final.gds $(TOP_VARIANTS)/fixed_r50/1_synth.odb \
-                                            $(STAMPS)/top-names.sum
-	python3 $(ADIGE_ROOT)/scripts/eco/register_names.py --old $(TOP_VARIANTS)/eco8/6_final.v \
-	  --new $(TOP_VARIANTS)/fixed_r50/1_2_yosys.v --liberty $(ECO_LIBS) $(ECO_BLOCK_LIBS) \
-	  --scope u_control/ u_reg_port/ u_reg_file/ --out $@.new \
-	  --report $(TOP_VARIANTS)/fixed_r50/register_names.txt
+$(eval $(call functional_eco,r50,fixed_r50,eco8,eco9,eco10,--scope u_control/ u_reg_port/ u_reg_file/ --gate-places nets --rectify-at earliest))
+
+# R62's ECO holds the register file after rst_n until the port has counted
+# four reg_clk edges, with two new reg_clk registers behind the port's core
+# reset synchroniser, which the start keeps from release 1.1. R63's clears
+# BIST_STATUS's fail bits two cycles after done and changes the TAP's capture.
+# Its six clk registers join three chains, two each, but not the longest
+# chain (574 flops), so that the lengths stay within 2%.
+# With R63's change the sequencer falls below the size whose hierarchy
+# synthesis keeps, so its cells come out at the top as u_control.NAME, where
+# the start has them in the module u_control. The patch matches registers by
+# name, so the sequencer's names are first written as the start's hierarchy
+# gives them.
+$(TOP_VARIANTS)/fixed_r62/1_2_yosys_control.v: $(TOP_VARIANTS)/fixed_r62/1_synth.odb
+	sed -e 's/\\u_control\./\\u_control\//g' $(@D)/1_2_yosys.v > $@.new
+	! grep -q 'u_control\.' $@.new
 	mv $@.new $@
 
-$(eval $(call functional_eco,r50,fixed_r50,eco8,eco9,eco10,--scope u_control/ u_reg_port/ u_reg_file/ --gate-places nets --rectify-at earliest))
+$(eval $(call register_names,fixed_r62,eco10,u_control/ u_reg_port/ u_reg_file/,1_2_yosys_control.v))
+PATCH_NEW_eco11 = $(TOP_VARIANTS)/fixed_r62/1_2_yosys_named.v
+
+$(eval $(call functional_eco,r62,fixed_r62,eco10,eco11,eco12,--scope u_control/ u_reg_port/ u_reg_file/ u_tap/ u_port_core_reset/ --gate-places nets --rectify-at earliest --registers-per-chain 2 --full-chains 'scan_out[15]'))
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	for mode in func bist; do \

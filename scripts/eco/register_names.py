@@ -77,13 +77,17 @@ def main():
         renames.append((name, candidates[0]))
 
     # RENAME
-    # Each name is an escaped identifier, local to its module, and must occur exactly once.
+    # Each name is an escaped identifier, local to its module, and must occur exactly once. A
+    # register of a module that synthesis flattened into the top carries its whole name there.
     for name, start_name in renames:
         local = name.rsplit("/", 1)[-1]
         start_local = start_name.rsplit("/", 1)[-1]
         if name.rsplit("/", 1)[0:-1] != start_name.rsplit("/", 1)[0:-1]:
             raise NamesError(f"{name} and {start_name} sit in different modules")
         pattern = re.compile(re.escape("\\" + local) + r"(?=\s)")
+        if len(pattern.findall(text)) != 1:
+            local, start_local = name, start_name
+            pattern = re.compile(re.escape("\\" + local) + r"(?=\s)")
         if len(pattern.findall(text)) != 1:
             raise NamesError(f"{local} does not occur exactly once in {arguments.new}")
         text = pattern.sub(lambda _: "\\" + start_local, text)

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 # database that the views and SDCs come from and the names they use.
 HANDOFF_BUILD ?= $(HANDOFF_ROOT)/build/handoff
 PART_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
-TOP_VARIANT ?= eco10
+TOP_VARIANT ?= eco12
 TOP_RESULTS ?= $(HANDOFF_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 PART_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/adige_part
 TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/adige_top

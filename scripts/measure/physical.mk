@@ -13,7 +13,7 @@ PHYSICAL_LEFS = $(PHYSICAL_KIT)/lef/sg13g2_tech.lef $(PHYSICAL_KIT)/lef/sg13g2_s
 # SPEF variables empty so that parasitics are estimated.
 PHYSICAL_PART ?= $(PHYSICAL_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/eco1
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco10
+TOP_VARIANT ?= eco12
 PHYSICAL_TOP ?= $(PHYSICAL_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)
 UTILISATION_DB ?= $(PHYSICAL_PART)/6_final.odb
 CHANNELS_DB ?= $(PHYSICAL_TOP)/6_final.odb
@@ -90,7 +90,7 @@ tm2-spacing-bad: | $(PHYSICAL_BUILD)
 # SRAM enables.
 PHYSICAL_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # The design as released is the ECO tree (flow/flow.mk, ECO TREES).
-PHYSICAL_DESIGN ?= $(PHYSICAL_ROOT)/build/eco/r50
+PHYSICAL_DESIGN ?= $(PHYSICAL_ROOT)/build/eco/r62
 PHYSICAL_RTL = $(PHYSICAL_DESIGN)/rtl/top/adige_top_pkg.sv \
               $(filter-out %/adige_top_pkg.sv,$(sort $(wildcard $(PHYSICAL_DESIGN)/rtl/common/*.sv $(PHYSICAL_DESIGN)/rtl/part/*.sv $(PHYSICAL_DESIGN)/rtl/top/*.sv)))
 PHYSICAL_BENCH = $(PHYSICAL_CELLS)/sg13g2_udp.v $(PHYSICAL_CELLS)/sg13g2_stdcell.v $(sort $(wildcard $(PHYSICAL_DESIGN)/tb/models/*.v)) \

@@ -23,7 +23,7 @@ MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure/$(STAGE)
 PART_VARIANT ?= eco1
 PART_ODB ?= $(MEASURE_ROOT)/build/flow/adige_part/results/ihp-sg13g2/adige_part/$(PART_VARIANT)/$(STAGE).odb
 # The top's final layout is the ECO variant; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco10
+TOP_VARIANT ?= eco12
 TOP_ODB ?= $(MEASURE_ROOT)/build/flow/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/$(STAGE).odb
 TOP_SDC ?= $(MEASURE_ROOT)/constraints/adige_top.sdc
 # The cells' Liberty is the kit's own release (revision 0.1.4), as in the

@@ -3,7 +3,7 @@ NETSIM_BUILD ?= $(NETLIST_ROOT)/build/netsim
 NETLIST_FLOW = $(NETLIST_ROOT)/build/flow
 PART_NETLIST ?= $(NETLIST_FLOW)/adige_part/results/ihp-sg13g2/adige_part/eco1/6_final.v
 # The top's final netlist is the ECO variant's; TOP_VARIANT=base reads the flow's.
-TOP_VARIANT ?= eco10
+TOP_VARIANT ?= eco12
 TOP_NETLIST ?= $(NETLIST_FLOW)/adige_top/results/ihp-sg13g2/adige_top/$(TOP_VARIANT)/6_final.v
 
 SCAN_CHAINS = python3 $(NETLIST_ROOT)/scripts/scan_chains.py
