@@ -33,6 +33,11 @@ gds = "build/flow/adige_top/results/ihp-sg13g2/adige_top/$variant/6_final.gds"
 [frozen]
 start = "build/flow/adige_top/results/ihp-sg13g2/adige_top/eco10/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["u_control.clear_seen[0]$_DFF_PN0_", "u_control.clear_seen[1]$_DFF_PN0_",
+          "u_control.reset_seen[0]$_DFF_P_", "u_control.reset_seen[1]$_DFF_P_",
+          "u_reg_file.u_open_sync.meta$_DFF_PN0_", "u_reg_file.u_open_sync.q$_DFF_PN0_",
+          "u_reg_port.open_wait$_DFF_PN0_", "u_reg_port.xfer_open$_DFF_PN0_"]
+reason = "reviews R62 and R63 go into release 1.5's routed layout as new cells in free sites with every start cell in place; the eight flip-flops that they add (the port's opening count in reg_clk, its synchroniser in the register file, and the sequencer's two flops that see rst_n and two that delay the clear of BIST_STATUS) are new sinks of the clock trees, each on a leaf buffer of its clock beside it"
 
 # ECO TARGETS
 # No start cell moves, goes or changes size. The proved patch adds 40 cells,

@@ -64,7 +64,7 @@ index ad1e0e7..f08980d 100644
  BIST
  ~~~~
 diff --git a/tb/crossing/crossing_tb.sv b/tb/crossing/crossing_tb.sv
-index eb2963c..9150353 100644
+index eb2963c..5157920 100644
 --- a/tb/crossing/crossing_tb.sv
 +++ b/tb/crossing/crossing_tb.sv
 @@ -16,8 +16,7 @@ module crossing_tb;
@@ -248,7 +248,7 @@ index eb2963c..9150353 100644
                          late++;
                          if (value !== new_value)
                              failure = $sformatf("acknowledged %.2f ns after rst_n, %s %h, expected %h",
-@@ -523,6 +567,110 @@ module crossing_tb;
+@@ -523,6 +567,124 @@ module crossing_tb;
                                           points, early, middle, late, locked, wrong));
      endtask
  
@@ -258,7 +258,7 @@ index eb2963c..9150353 100644
 +    // asserted, and the reset value if later, with one acknowledge. The acknowledge latency after
 +    // the release is not checked.
 +    // Offsets carry a quarter nanosecond to keep rst_n off the edges of both clocks.
-+    task automatic sweep_read_reset(input real period, input int phases);
++    task automatic sweep_read_reset(input bit write, input real period, input int phases);
 +        string name;
 +        string failure;
 +        string problem;
@@ -272,8 +272,12 @@ index eb2963c..9150353 100644
 +        int points;
 +        int kept;
 +        int cleared;
++        int acks;
++        int ack_edges;
++        realtime ack_rise;
 +
-+        name = $sformatf("rst_n across a read of ARC, reg_clk %.0f ns, %0d phases against clk", period, phases);
++        name = $sformatf("rst_n across a %0s of ARC, reg_clk %.0f ns, %0d phases against clk",
++                         write ? "write" : "read", period, phases);
 +        failed = 0;
 +        points = 0;
 +        kept = 0;
@@ -308,10 +312,11 @@ index eb2963c..9150353 100644
 +            foreach (offsets[i]) begin
 +                failure = "";
 +                restart();
-+                write_register(R_ARC, ARC_WRITTEN, failure);
++                if (!write)
++                    write_register(R_ARC, ARC_WRITTEN, failure);
 +                ack_rises = 0;
 +                fork
-+                    transfer(0, R_ARC, 0, value, outcome, ack_time, problem);
++                    transfer(write, R_ARC, ARC_WRITTEN, value, outcome, ack_time, problem);
 +                    begin
 +                        @(launched);
 +                        #(offsets[i]);
@@ -323,23 +328,32 @@ index eb2963c..9150353 100644
 +                    end
 +                join
 +                repeat (6) @(posedge reg_clk);
++                acks = ack_rises;
++                ack_edges = ack_reset_edges;
++                ack_rise = ack_rise_time;
++                if (write && outcome == DONE)
++                    read_register(R_ARC, value, failure);
 +
 +                // CHECKS
 +                if (failure == "" && outcome != DONE)
 +                    failure = $sformatf("port locked: %s", problem);
-+                if (failure == "" && ack_rises != 1)
-+                    failure = $sformatf("reg_ack rose %0d times for one read", ack_rises);
++                if (failure == "" && acks != 1)
++                    failure = $sformatf("reg_ack rose %0d times for one transfer", acks);
 +                if (failure == "" && value !== ARC_WRITTEN && value !== ARC_RESET)
-+                    failure = $sformatf("the read returned %h, neither %h nor %h, acknowledged %.2f ns after rst_n",
++                    failure = $sformatf("ARC read %h, neither %h nor %h, acknowledged %.2f ns after rst_n",
 +                                        value, ARC_WRITTEN, ARC_RESET, ack_time - reset_time);
 +                if (failure == "" && protocol_problem != "")
 +                    failure = protocol_problem;
-+                if (failure == "" && (ack_rise_time < reset_time || ack_reset_edges <= 3) && value !== ARC_WRITTEN)
-+                    failure = $sformatf("the read acknowledged on reg_clk edge %0d after rst_n returned %h, not the value before the reset",
-+                                        ack_rise_time < reset_time ? 0 : ack_reset_edges, value);
-+                if (failure == "" && ack_rise_time > reset_time && ack_reset_edges > 3 && value !== ARC_RESET)
-+                    failure = $sformatf("the read acknowledged on reg_clk edge %0d after rst_n returned %h, not the reset value",
-+                                        ack_reset_edges, value);
++                // A write made before the reset is cleared by it, and one made after the release
++                // lands, so a write reads back the other way round from a read.
++                if (failure == "" && (ack_rise < reset_time || ack_edges <= 3)
++                    && value !== (write ? ARC_RESET : ARC_WRITTEN))
++                    failure = $sformatf("the %s acknowledged on reg_clk edge %0d after rst_n left %h, not the value of a transfer made before the reset",
++                                        write ? "write" : "read", ack_rise < reset_time ? 0 : ack_edges, value);
++                if (failure == "" && ack_rise > reset_time && ack_edges > 3
++                    && value !== (write ? ARC_WRITTEN : ARC_RESET))
++                    failure = $sformatf("the %s acknowledged on reg_clk edge %0d after rst_n left %h, not the value of a transfer made after the release",
++                                        write ? "write" : "read", ack_edges, value);
 +                if (failure == "" && value === ARC_WRITTEN)
 +                    kept++;
 +                else if (failure == "")
@@ -353,26 +367,27 @@ index eb2963c..9150353 100644
 +                end
 +            end
 +        end
-+        verdict(name, failed, $sformatf("%0d points, old value at %0d, reset value at %0d", points, kept, cleared));
++        verdict(name, failed, $sformatf("%0d points, ARC %h at %0d, %h at %0d", points, ARC_WRITTEN, kept, ARC_RESET, cleared));
 +    endtask
 +
      // MAIN
      initial begin
          #(WATCHDOG_NS);
-@@ -553,8 +701,12 @@ module crossing_tb;
+@@ -553,7 +715,13 @@ module crossing_tb;
                  sweep_core_reset(write, 0.2, 0.9, 1, -1.6, 0.3, 0.1);
                  sweep_core_reset(write, 0.1, 0.5, 1, -1.0, 0.2, 0.1);
                  sweep_core_reset(write, 0.4, 1.6, 1, -2.2, 0.2, 0.2);
 -                sweep_core_reset(write, 0.2, 0.9, 0, -3 * REG_PERIOD, REG_PERIOD, 0.5);
 +                sweep_core_reset(write, 0.2, 0.9, 0, -3 * reg_period, reg_period, 0.5);
-             end
++            end
 +        end else if (test == "read_reset_slow") begin
-+            sweep_read_reset(100.0, 17);
-+            sweep_read_reset(60.0, 17);
-+            sweep_read_reset(40.0, 17);
++            for (int write = 0; write < 2; write++) begin
++                sweep_read_reset(write, 100.0, 17);
++                sweep_read_reset(write, 60.0, 17);
++                sweep_read_reset(write, 40.0, 17);
+             end
          end else begin
              sweeps_failed++;
-             $display("FAIL unknown test '%s'", test);
 diff --git a/tb/crossing/crossing_wrapper.sv b/tb/crossing/crossing_wrapper.sv
 index 70588e4..cf36700 100644
 --- a/tb/crossing/crossing_wrapper.sv
