@@ -105,6 +105,10 @@ r50-s1   ``12c0764``        part, make signoff, SIGNOFF PASS        +0.016   0.0
 r50-s1   ``12c0764``        top, make signoff, SIGNOFF PASS         +0.307   0.00     +0.056    0        0      482,293 (24,708)      ``eco_r50.rst``
 r50-s1   ``12c0764``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r50.rst``
 r50-s1   ``dbe969e``        top, --release, SIGNOFF PASS            +0.307   0.00     +0.056    0        0      482,293 (24,708)      ``eco_r50.rst``
+r62w     ``a27ec76``        top, eco11, flow report before timing   -0.554   n/a      +0.043    n/a      n/a    n/a                   ``eco_r62.rst``
+r62w     ``a27ec76``        top, eco12, timing round's start        +0.307   0.00     +0.056    n/a      n/a    n/a                   ``eco_r62.rst``
+r62-s1   ``a27ec76``        part, make signoff, SIGNOFF PASS        +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r62.rst``
+r62-s1   ``a27ec76``        top, make signoff, frozen failed        n/a      n/a      n/a       n/a      n/a    n/a                   ``eco_r62.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures
@@ -162,7 +166,8 @@ release 1.1) ended::
 with our own strict antenna check passing (``top_closure.rst``).
 ``route_top.png`` shows the top of release 1.4, eco8 of r40-e1 (partitions
 green, segment macros blue, supply taps purple, cell density yellow), and
-``eco_r39.png``, ``eco_r40.png`` and ``eco_r50.png`` mark the cells of those ECOs
-(``eco_r39.rst``, ``eco_r40.rst``, ``eco_r50.rst``). From top-3 on, hold is the worst hold slack
+``eco_r39.png``, ``eco_r40.png``, ``eco_r50.png`` and ``eco_r62.png`` mark the
+cells of those ECOs (``eco_r39.rst``, ``eco_r40.rst``, ``eco_r50.rst``,
+``eco_r62.rst``). From top-3 on, hold is the worst hold slack
 of sign-off over every mode and corner; top-3's -0.058 ns is func, and the
 scan modes missed by up to 2.67 ns.

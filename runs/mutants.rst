@@ -138,3 +138,20 @@ of them by a hung workload run) and 20 of 20 in the control draw (one
 equivalent). The three survivors of the whole draw are three of release 1.4's four:
 the start state's fill constant of ``fill_for_break``, the clk copy of the
 reset synchroniser released early, and the sweep's empty byte mask.
+
+Release 1.6 (tree ``r62``, ``runs/eco_r62.rst``). CI's run on ``a27ec76``
+(``.ci/run`` on a clean clone) caught 27 of 30 in the whole draw (one set
+aside) and 20 of 20 in the control draw (one equivalent). Two survivors are
+release 1.5's (the fill constant of ``fill_for_break`` and the sweep's empty
+byte mask). The third is new: ``u_port_core_reset.meta`` stuck at 1, which
+makes ``xfer_open`` rise on the third ``reg_clk`` edge after the release
+instead of the fourth. The bench never asserts ``rst_n`` during a transfer
+at a slow ``reg_clk``, and the crossing sweeps (``read_reset_slow`` with
+reads and writes, on that mutant written by hand into the tree) pass too.
+By reading: a capture of a stale acknowledge on the third edge after
+``rst_n`` needs the acknowledge to fall within one ``clk`` period (the bound
+of the crossing's delays) before the first edge, and ``rst_n`` lasts at
+least four ``clk`` periods, so the release comes after the first edge and
+three edges from it already fall after the third. The fourth edge is
+margin, and no transfer within the interface's limits tells the two apart.
+This rests on that reading, not on a proof, and the survivor stays listed.
