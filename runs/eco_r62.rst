@@ -189,9 +189,23 @@ frozen.except allows 8 changes``).
 r62-s2: the top's whole ``signoff run signoff/adige_top_r62.toml -j 8
 --record`` at ``4d9af8e``, from 20:03::
 
-    (running: the 25 checks that had ended by 21:05 passed, frozen 7 of 7,
-    crossings 13 of 13, equiv, lvs, antenna, routing, slack, clocks,
-    electrical, bench 17 of 17, coverage and power among them)
+    PASS  frozen       7 of 7 items passed (clock_tree: frozen.except allows 8 changes)
+    PASS  crossings    13 of 13 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed (27 of 30 and 20 of 20)
+
+At 22:20 every one of its 30 checks that had ended had passed (lock, design,
+size, structure, equiv, antenna, frozen, crossings, placement, grid, lvs,
+parasitics, electrical, slack, corners, routing, constrained, clocks,
+exceptions, sdc, bench, macros, coverage, power, gatesim, rtl, ir and
+mutants, with rebuilt not applicable). DRC with the kit's extra rules, which
+took about 1 h 45 min for release 1.5, was still running, and levels, goals
+and record come after it. The session ended before the run, so release 1.6
+has no whole top run that printed SIGNOFF PASS, and ``--release`` did not
+run at either level.
 
 .. image:: eco_r62.png
 
