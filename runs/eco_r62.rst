@@ -197,15 +197,18 @@ r62-s2: the top's whole ``signoff run signoff/adige_top_r62.toml -j 8
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed (27 of 30 and 20 of 20)
 
-At 22:20 every one of its 30 checks that had ended had passed (lock, design,
-size, structure, equiv, antenna, frozen, crossings, placement, grid, lvs,
-parasitics, electrical, slack, corners, routing, constrained, clocks,
-exceptions, sdc, bench, macros, coverage, power, gatesim, rtl, ir and
-mutants, with rebuilt not applicable). DRC with the kit's extra rules, which
-took about 1 h 45 min for release 1.5, was still running, and levels, goals
-and record come after it. The session ended before the run, so release 1.6
-has no whole top run that printed SIGNOFF PASS, and ``--release`` did not
-run at either level.
+It ended at 22:30 (DRC with the kit's extra rules took 2 h 26 min)::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS adige_top_r62: 31 passed; not applicable: rebuilt, faults, record
+
+Figures: setup +0.307 ns, hold +0.056 ns, port skew 0.360 ns, clock slew
+78 ps, power 115.6 mW, IR drop 0.134%, coverage 99.4% of lines and 99.1% of
+branches, mutants 27 of 30 and 20 of 20, cells added 47 (none moved,
+resized or removed), nets rerouted 129. The hand-off views, ``--release`` at
+either level and ``release-sums-1.6`` did not run in this session.
 
 .. image:: eco_r62.png
 

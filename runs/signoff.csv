@@ -93,3 +93,22 @@ adige_top_r50,setup_slack_ns,0.307494
 adige_top_r50,synth_cells,16132
 adige_top_r50,timed_endpoints,40348
 adige_top_r50,wire_length_um,2.74351e+06
+adige_top_r62,bench_bist_end_ns,1.7499e+06
+adige_top_r62,bench_bist_start_ns,1.57033e+06
+adige_top_r62,bench_interval_cycles,5.963
+adige_top_r62,bench_latency_cycles,16
+adige_top_r62,bench_load_end_ns,72350
+adige_top_r62,bench_load_start_ns,27146
+adige_top_r62,cell_area_um2,483236
+adige_top_r62,core_area_um2,9.14359e+06
+adige_top_r62,die_area_um2,9.28267e+06
+adige_top_r62,excepted_endpoints,860
+adige_top_r62,exceptions,20
+adige_top_r62,hold_slack_ns,0.056435
+adige_top_r62,max_delays_ns,120
+adige_top_r62,period_ns,10
+adige_top_r62,power_mw,115.635
+adige_top_r62,setup_slack_ns,0.307375
+adige_top_r62,synth_cells,16187
+adige_top_r62,timed_endpoints,40360
+adige_top_r62,wire_length_um,2.75392e+06
