@@ -388,13 +388,9 @@ stay as they were.
   and a read returns the value after it. At every ``reg_clk`` that the
   interface allows, a read returns one value of the register.
 - A capture of ``BIST_STATUS`` made while ``rst_n`` or a new request clears
-  it reads the result or 0, never done with fewer fail bits. Software may
-  therefore trust a status read whenever it is made.
-- One weakness stays, found by reading the change. After a BIST abandoned
-  with two or more fail bits set (done 0), the clear of those bits reaches
-  the TAP bit by bit, so a capture in the ``tck`` cycle of the clear can show
-  some of them. Done reads 0 in every such capture, so no capture reads as a
-  passed BIST.
+  it never reads done with fewer fail bits than the result, so a read with
+  done 1 can be trusted whenever it is made. The interface note (BIST) gives
+  what such a capture reads.
 
 Open items
 ----------

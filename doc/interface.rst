@@ -365,9 +365,11 @@ about 10,250 ``clk`` cycles after the macros switch, and a fail bit is set for
 every macro that returned a wrong word.
 
 The result stays in ``BIST_STATUS`` until the next BIST or ``rst_n`` clears
-it, and a capture made while it is cleared reads either the result or 0. The next BIST clears it when ``BIST_SEL`` changes from 0 to 1, and done
-then reads 0 until the new run has finished, so a done read after the change
-always belongs to the new run. A BIST abandoned before done by ``trst_n`` or
+it, and a capture made while it is cleared reads either the result or 0,
+except after a BIST abandoned with fail bits set, where it can read part of
+them, with done 0. The next BIST clears it when ``BIST_SEL`` changes from 0
+to 1, and done then reads 0 until the new run has finished, so a done read
+after the change always belongs to the new run. A BIST abandoned before done by ``trst_n`` or
 ``BIST_SEL`` 0 leaves done at 0 and the fail bits found so far.
 
 Leaving BIST mode (``BIST_SEL`` set to 0, ``trst_n``, or ``rst_n``) switches

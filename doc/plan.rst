@@ -14,6 +14,16 @@ Ports, words, registers, resets, the TAP and the outcome wherever two requests
 meet are specified in the interface note. This plan does not repeat its
 tables. Rows of the design review are cited as R1, R2 and so on.
 
+This plan describes release 1.6. The RTL, the model, the bench and the cases
+in the repository are those of the frozen design of release 1.1, from which
+make rebuilds the layout that the functional ECOs start from. Each review's
+changes to them are two patches in ``eco/``, one of the RTL and one of the
+model, bench and cases (``r18/``, ``r39/``, ``r40/``, ``r50/`` then
+``r62/``), and make applies them in order to a copy in the build folder, the
+ECO tree. The ECOs synthesise the tree's RTL, and the release is verified
+with its model, bench and cases. So the model in the repository keeps the
+rules of release 1.1, and the patched model those of this plan.
+
 Names
 -----
 
@@ -530,47 +540,6 @@ would wrap at 16,384, so two bits are needed. Aging is exact for every value of
 reads no age, and a marked record counts as aged whatever its age reads, so
 neither depends on the bound.
 
-The change of review R18 adds five flip-flops (``marking_issued``,
-``marking_data``, ``mem_mark``, ``stalled`` and bit 125 of ``mem_din``). It went
-into release 1.1's routed top as a functional ECO of 122 cells, with no start
-cell moved, resized or removed (``runs/eco_r18.rst``), and made release 1.2.
-The change of review R39 adds the flip-flop ``output_held`` and one more input
-to the count's stop condition. We estimated it at about ten cells as a
-functional ECO on release 1.2's routed top, and at most 40 with the buffers of
-its timing round, which is the ECO's goal. It went in as 8 cells and 14
-antenna diodes, with no start cell moved, resized or removed
-(``runs/eco_r39.rst``), and made release 1.3.
-The change of review R40 adds five flip-flops (the two of ``aging_epoch``,
-``wrapped``, and bits 127:126 of ``mem_din``) and one more input to the
-count's stop condition (``flushing``, review R49), and, in the patch that the
-ECO generator proves against the new synthesis, about 100 gates: the 15-bit
-subtract of the early age, the compare that steps the count, the OR that
-joins the aged test and the OR of the stop condition. We estimate it at
-about 120 cells with the buffers of its placement, and at most 170 with the
-buffers of its timing round, which is the ECO's goal. On the working build
-r40w it went in as 148 cells and 21 antenna diodes, with no start cell moved,
-resized or removed, and release 1.4's clean sign-off run r40-e1 built the same
-layout (``runs/eco_r40.rst``).
-The change of review R50 and of the register port's two reset crossings adds
-no flip-flop. The command fields and the read data lose their resets by ties
-on their reset pins, and the register port's acknowledge synchroniser keeps
-its cells and takes the port's reset alone, so ``u_port_core_reset`` and the
-gate that joined the two resets are left without loads in the layout. We first
-estimated the change at about 60 cells, with at most 80 as the ECO's goal.
-The proved patch came out at 100 gates, because the generator builds the
-data input of each of the 19 ``BIST_STATUS`` flops anew from the clear, the
-state and the old result (about four gates each) rather than gating the old
-net. The goal is now at most 140 cells with the buffers of the timing round.
-
-This plan describes release 1.5. The RTL, the model, the bench and the cases
-in the repository are those of the frozen design of release 1.1, from which
-make rebuilds the layout that the ECOs start from. Each review's changes to
-them are two patches in ``eco/``, one of the RTL and one of the model, bench
-and cases (``r18/``, ``r39/``, ``r40/`` then ``r50/``), and make applies them in order to a copy
-in the build folder, the ECO tree. The ECOs synthesise the tree's RTL, and
-the release is verified with its model, bench and cases. So the model in the repository keeps the rules of release
-1.1, and the patched model those of this plan.
-
 A write to ``SEG_AGE`` or ``SEG_MIN``, or a break that moves ``T`` back, can
 change the fate of an aged record that the sweep has not reached yet. A record
 marked under the old ``SEG_AGE`` stays aged, and one marked under a lower
@@ -598,7 +567,14 @@ A transfer crosses as a four-phase handshake, with the request and the
 acknowledge each passing a two-flop synchroniser. The command fields of the
 port and the read data of the register file have no reset, so that a reset
 on one side never changes a word that the other side may still take. The
-port sees ``rst_n`` only as the acknowledge that the core reset clears.
+port's transfer sequence sees ``rst_n`` only as the acknowledge that the core
+reset clears, which it may still hold from before the reset until the third
+rising edge of ``reg_clk``. The port therefore counts four edges of
+``reg_clk`` after the release through ``u_port_core_reset`` and two more
+flops (``xfer_open``), and the register file makes no transfer until it has
+seen that count end, so it never rewrites the read data while the port may
+take it and never makes a transfer that the port has already taken
+(review R62).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. The minimum lengths of the interface note come
@@ -613,8 +589,8 @@ reset           minimum   reason
                           ports idle for the edge after it. Four cycles give
                           those three edges under reset wherever in a cycle the
                           reset arrives. The register port needs nothing, since
-                          the ``clk`` side repeats a transfer that it finds
-                          requested after the release.
+                          the ``clk`` side waits for ``xfer_open`` and then
+                          makes a transfer that it finds requested.
 ``reg_rst_n``   4 reg_clk The ``clk`` side must see the request fall through
                           its synchroniser and lower its acknowledge, up to
                           about six ``clk`` cycles (60 ns). The acknowledge must
@@ -645,7 +621,13 @@ host writes 0 and then 1 to run again (review R20).
 The result stays in ``BIST_STATUS`` until the next BIST starts or ``rst_n``
 clears it. The sequencer clears it as soon as the ``clk`` side sees the new
 request, before the drain, so a done read after the request belongs to the
-new run.
+new run. Each bit reaches the TAP through a synchroniser of its own, so a
+clear must not let a capture see done from before it with fail bits from
+after it. The sequencer clears the fail bits two ``clk`` cycles after done,
+which exceeds the spread of the crossing's delays (one ``clk`` period), and
+takes ``rst_n`` for them through two flops instead of their reset. The TAP
+captures 0 while done has fallen at its second stage but not yet at its third
+(review R63).
 
 BIST
 ~~~~
@@ -1118,6 +1100,39 @@ after the antenna repair has its farthest loads moved to new buffers. Round 1
 also puts a diode beside every gate of a partition net or an input port's
 net that has none, since sign-off gives a port and a partition pin no
 antenna credit.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+Releases 1.2 to 1.6 each take a review's change into the previous release's
+routed top as a functional ECO. The patch generator proves a patch of new
+registers and gates against the synthesis of the changed RTL and places it
+in free sites beside its loads. A timing round on sign-off's parasitics
+buffers it, and no start cell moves, changes size or goes. Each new
+flip-flop is a sink of its clock tree on a leaf buffer beside it and joins a
+scan chain. The cells added are those that sign-off's frozen check counts
+against the previous release's top.
+
+- Release 1.2, review R18: five flip-flops (``marking_issued``,
+  ``marking_data``, ``mem_mark``, ``stalled`` and bit 125 of ``mem_din``);
+  122 cells added (run r18-e6).
+- Release 1.3, review R39: the flip-flop ``output_held`` and one more input
+  to the count's stop condition; 8 cells added (run r39-e1).
+- Release 1.4, review R40: five flip-flops (the two of ``aging_epoch``,
+  ``wrapped``, and bits 127:126 of ``mem_din``), the stop of the count during
+  a flush (review R49), and the 15-bit subtract and compare of the early
+  age; 148 cells added (run r40-e1).
+- Release 1.5, review R50 and the register port's two reset crossings: no
+  flip-flop. The command fields and the read data lose their resets by ties
+  on their reset pins, and the 19 ``BIST_STATUS`` flops take new data inputs
+  built from the clear; 137 cells added (run r50-s1).
+- Release 1.6, reviews R62 and R63: eight flip-flops, two in ``reg_clk``
+  (``open_wait`` and ``xfer_open``) behind ``u_port_core_reset``, whose
+  flops release 1.5's layout still held, and six in ``clk`` (the
+  synchroniser of ``xfer_open``, and the sequencer's two flops that see
+  ``rst_n`` and two that delay the clear). The fail bits of ``BIST_STATUS``
+  lose their resets by ties on their reset pins; 47 cells added (run
+  r62-s2).
 
 Budgets
 -------

@@ -1,68 +1,3 @@
-diff --git a/doc/plan.rst b/doc/plan.rst
-index ad1e0e7..f08980d 100644
---- a/doc/plan.rst
-+++ b/doc/plan.rst
-@@ -561,12 +561,16 @@ The proved patch came out at 100 gates, because the generator builds the
- data input of each of the 19 ``BIST_STATUS`` flops anew from the clear, the
- state and the old result (about four gates each) rather than gating the old
- net. The goal is now at most 140 cells with the buffers of the timing round.
-+The change of reviews R62 and R63 adds eight flip-flops: two in ``reg_clk``
-+behind ``u_port_core_reset``, which the layout still holds and the change
-+uses again, and six in ``clk``. The fail bits of ``BIST_STATUS`` lose their
-+resets by ties on their reset pins.
- 
--This plan describes release 1.5. The RTL, the model, the bench and the cases
-+This plan describes release 1.6. The RTL, the model, the bench and the cases
- in the repository are those of the frozen design of release 1.1, from which
- make rebuilds the layout that the ECOs start from. Each review's changes to
- them are two patches in ``eco/``, one of the RTL and one of the model, bench
--and cases (``r18/``, ``r39/``, ``r40/`` then ``r50/``), and make applies them in order to a copy
-+and cases (``r18/``, ``r39/``, ``r40/``, ``r50/`` then ``r62/``), and make applies them in order to a copy
- in the build folder, the ECO tree. The ECOs synthesise the tree's RTL, and
- the release is verified with its model, bench and cases. So the model in the repository keeps the rules of release
- 1.1, and the patched model those of this plan.
-@@ -598,7 +602,14 @@ A transfer crosses as a four-phase handshake, with the request and the
- acknowledge each passing a two-flop synchroniser. The command fields of the
- port and the read data of the register file have no reset, so that a reset
- on one side never changes a word that the other side may still take. The
--port sees ``rst_n`` only as the acknowledge that the core reset clears.
-+port's transfer sequence sees ``rst_n`` only as the acknowledge that the core
-+reset clears, which it may still hold from before the reset until the third
-+rising edge of ``reg_clk``. The port therefore counts four edges of
-+``reg_clk`` after the release through ``u_port_core_reset`` and two more
-+flops (``xfer_open``), and the register file makes no transfer until it has
-+seen that count end, so it never rewrites the read data while the port may
-+take it and never makes a transfer that the port has already taken
-+(review R62).
- 
- Each reset is asserted asynchronously and released through a two-flop
- synchroniser in its own domain. The minimum lengths of the interface note come
-@@ -613,8 +624,8 @@ reset           minimum   reason
-                           ports idle for the edge after it. Four cycles give
-                           those three edges under reset wherever in a cycle the
-                           reset arrives. The register port needs nothing, since
--                          the ``clk`` side repeats a transfer that it finds
--                          requested after the release.
-+                          the ``clk`` side waits for ``xfer_open`` and then
-+                          makes a transfer that it finds requested.
- ``reg_rst_n``   4 reg_clk The ``clk`` side must see the request fall through
-                           its synchroniser and lower its acknowledge, up to
-                           about six ``clk`` cycles (60 ns). The acknowledge must
-@@ -645,7 +656,13 @@ host writes 0 and then 1 to run again (review R20).
- The result stays in ``BIST_STATUS`` until the next BIST starts or ``rst_n``
- clears it. The sequencer clears it as soon as the ``clk`` side sees the new
- request, before the drain, so a done read after the request belongs to the
--new run.
-+new run. Each bit reaches the TAP through a synchroniser of its own, so a
-+clear must not let a capture see done from before it with fail bits from
-+after it. The sequencer clears the fail bits two ``clk`` cycles after done,
-+which exceeds the spread of the crossing's delays (one ``clk`` period), and
-+takes ``rst_n`` for them through two flops instead of their reset. The TAP
-+captures 0 while done has fallen at its second stage but not yet at its third
-+(review R63).
- 
- BIST
- ~~~~
 diff --git a/tb/crossing/crossing_tb.sv b/tb/crossing/crossing_tb.sv
 index eb2963c..5157920 100644
 --- a/tb/crossing/crossing_tb.sv

@@ -54,7 +54,9 @@ Release 1.6 mends two faults of release 1.5's top (review rows R62 and R63,
   before the reset and any later one the value after it.
 - A capture of `BIST_STATUS` just after `rst_n` could read done with its fail
   bits already cleared, that is a passed BIST. Every clear now reaches the
-  TAP as done falling first, and a capture reads the result or 0.
+  TAP as done falling first, so no capture reads done with fewer fail bits
+  than the result (the interface note, BIST, gives what a capture during a
+  clear reads).
 
 `make crossings` sweeps both: `read_reset_slow` (rst_n across a read of
 `ARC` at `reg_clk` 100, 60 and 40 ns, 17 phases against `clk`, unequal net
@@ -133,17 +135,13 @@ Figures of the whole sign-off runs of both levels are in
   closed for three `reg_clk` edges after `rst_n` instead of four. By our
   reading the fourth edge is margin that no transfer within the interface's
   limits can tell apart, which is not proved.
-- After a BIST abandoned with two or more fail bits set (done 0), the clear
-  of those bits reaches the TAP bit by bit, so a capture in the `tck` cycle
-  of the clear can show some of them (`doc/integration.rst`). Done reads 0
-  in every such capture.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `eco/` | the functional ECOs' patches to the frozen RTL (`rtl.patch`) and tests (`tests.patch`), for reviews R18, R39, R40, R50 and R62 |
-| `doc/` | `plan.rst` (the specification of release 1.1; each tree holds its patched copy), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
+| `doc/` | `plan.rst` (the specification of release 1.6, the released design; make copies it into each ECO tree), `interface.rst` (ports, registers, outcomes), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog of the frozen design: `common/` wrappers, `part/` the partition, `top/` the top |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | testbench, SRAM simulation models with fault injection, `run.sh` |
