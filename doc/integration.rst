@@ -9,15 +9,14 @@ register map and the TAP are described in the interface note, and this note
 covers what the chip must provide around the block.
 
 Figures below name the run they come from. The final layouts are the
-partition's eco1 of ``runs/top_closure.rst`` and the top's eco10 of
-``runs/eco_r50.rst`` (release 1.5, the fourth functional ECO on release
-1.1's eco2; each ECO keeps eco2's placement, clock tree, pins and supply),
-and the hand-off views are written from them by ``make handoff``, as in
-release 1.5's sign-off run r50-s1. Figures of release 1.4 (eco8 of
-``runs/eco_r40.rst``, run r40-e1) are marked so where they were not measured
-again. Figures quoted from earlier layouts, such as release 1.1's top-12, are
-marked so. What remains open is listed at the end
-of this note and in ``signoff/pending``.
+partition's eco1 of ``runs/top_closure.rst`` and the top's eco12 of
+``runs/eco_r62.rst`` (release 1.6, the fifth functional ECO on release
+1.1's eco2; each ECO keeps eco2's placement, clock tree, pins and supply).
+The hand-off views are written from them by ``make handoff``, from the
+partition's sign-off run in r62-s1 and the top's in r62-s2 (run r62-h1).
+Figures quoted from earlier layouts, such as release 1.1's top-12, are
+marked so. What remains open is listed at the end of this note and in
+``signoff/pending``.
 
 Hand-off files
 --------------
@@ -50,9 +49,9 @@ register nearest the mean clock arrival at all three corners.
 A checker (``scripts/handoff/check_handoff.py``) fails unless every file
 exists, is not empty and names the level and every port of the netlist,
 unless every pin that an SDC names belongs to an instance of the netlist,
-and unless the GDS is the one in sign-off's report. In the ``make signoff`` run
-of release 1.0 (top-11) both levels pass (74 ports of ``adige_part``, 325
-of ``adige_top``), and six broken copies of a small case fail.
+and unless the GDS is the one in sign-off's report. On the views of release
+1.6 (r62-h1) both levels pass (74 ports of ``adige_part``, 325 of
+``adige_top``), and six broken copies of a small case fail.
 
 Outline and pins
 ----------------
@@ -92,8 +91,9 @@ supplies joined to ``VDD`` inside. It is fed through five taps per rail on
 TopMetal2, which are its only supply pins, the two rails alternating along
 the north and south edges. Each tap is a TopMetal2 pin of 400 x 18 um at
 the die edge (77 um for the two at the west corners), from which slotted
-bars of the same rail run to a bus along the edge. On the final top layout
-(top-12 of ``runs/top_closure.rst``, release 1.1) the taps are:
+bars of the same rail run to a bus along the edge. On release 1.1's top
+(top-12 of ``runs/top_closure.rst``), whose supply every ECO keeps, the taps
+are:
 
 ===== ====== ====== ============================================= ============
 rail  edge   count  x ranges (um)                                 height (um)
@@ -105,18 +105,18 @@ VSS   south  3      5.0 - 82.0, 1471.5 - 1871.5, 3590.1 - 3990.1  18.0
 ===== ====== ====== ============================================= ============
 
 In BIST on all 18 macros at 1.25 times its power our own current check
-(``supply-em`` on release 1.5's eco10 in r50-s1) gives the ten taps 14 to
-162 mA on ``VDD`` and 9 to 157 mA on ``VSS``, within the kit's current density at every tap, strap
-and via array (a 400 um tap takes 6.4 A).
+(``supply-em`` on eco12 in r62-s1) gives the ten taps 14 to 162 mA on
+``VDD`` and 9 to 156 mA on ``VSS``, within the kit's current density at
+every tap, strap and via array (a 400 um tap takes 6.4 A).
 
 The specification allows 2% static drop per rail at 1.25 times the heaviest
 workload's power. The block keeps 0.8% for the partitions and 0.8% for the
 top, so the chip's grid, from its pads to the taps, must keep to 0.4%
 (4.8 mV) at the same power. BIST on all 18 macros is the heaviest workload.
-On the final layouts (r50-s1) our own IR run gives the top 434.0 mW in
+On the final layouts (r62-s1) our own IR run gives the top 432.6 mW in
 BIST. The drops inside the block at 1.25 times that power are 0.393%
-(``VDD``) and 0.578% (``VSS``) in the partitions and 0.647% and 0.607% in
-the top, each within its share, 1.04% and 1.19% in all. In the sustained
+(``VDD``) and 0.578% (``VSS``) in the partitions and 0.572% and 0.608% in
+the top, each within its share, 0.97% and 1.19% in all. In the sustained
 event run the sign-off command's static drop passes at both levels.
 
 Clocks, resets and modes
@@ -125,17 +125,18 @@ Clocks, resets and modes
 =========== ======= ============================= ==================================
 clock       period  modes                         insertion at slow, typ, fast
 =========== ======= ============================= ==================================
-``clk``     10 ns   ``func``, ``bist``            3.60, 2.30, 1.59 ns
+``clk``     10 ns   ``func``, ``bist``            3.55, 2.26, 1.56 ns
 ``clk``     20 ns   ``capture``                   as above
 ``clk``     40 ns   ``shift``                     as above
-``reg_clk`` 40 ns   ``func``, ``bist``, ``shift`` 4.20, 2.68, 1.87 ns
+``reg_clk`` 40 ns   ``func``, ``bist``, ``shift`` 4.04, 2.57, 1.79 ns
 ``reg_clk`` 20 ns   ``capture``                   as above
-``tck``     50 ns   every mode                    0.71, 0.45, 0.30 ns
+``tck``     50 ns   every mode                    0.78, 0.49, 0.32 ns
 =========== ======= ============================= ==================================
 
-The insertion is the mean clock arrival at the top's registers in sign-off's
-run on the earlier eco2 (``31e22e1``). Port budgets count from that arrival, so the
-chip's tree must allow for it (the timing models carry it in their arcs). The setup
+The insertion is the mean clock arrival at the top's registers that
+sign-off's clock check reads on eco12 (r62-s2). Port budgets count from that
+arrival, so the chip's tree must allow for it (the timing models carry it in
+their arcs). The setup
 uncertainty is 3% of each period and the hold uncertainty 50 ps. In
 ``shift`` and ``capture`` the tester drives ``clk`` and ``reg_clk`` in
 phase. ``tck`` is asynchronous in every mode.
@@ -202,16 +203,16 @@ Scan
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each passes one
 segment of a partition, leaves it through a lockup latch and ends on a top
-flop beside its pin. No chain inverts. On the eco2 and route-4 netlists
-(``handoff/scan_chains.json``, traced at ``37b6f2f``):
+flop beside its pin. No chain inverts. On the final netlists, the top's
+eco12 and the partition's eco1 (``handoff/scan_chains.json``, which r62-s1
+found equal to what its generator writes from them):
 
 ======== ============ ================================= ===============
 chains   length       clock domains                     lockup latches
 ======== ============ ================================= ===============
-0        564          529 ``clk``, 35 ``reg_clk``       3
-1        565          536 ``clk``, 29 ``reg_clk``       3
-2        566          562 ``clk``, 4 ``reg_clk``        3
-3 to 15  564 to 566   ``clk`` only                      1
+0        566          521 ``clk``, 45 ``reg_clk``       3
+1        565          540 ``clk``, 25 ``reg_clk``       3
+2 to 15  564 to 574   ``clk`` only                      1
 ======== ============ ================================= ===============
 
 The procedure is as follows.
@@ -223,14 +224,14 @@ The procedure is as follows.
 3. Set ``scan_en`` to 1 at a falling edge of ``clk``, with ``clk`` and
    ``reg_clk`` in phase at 40 ns.
 4. A bit applied at ``scan_in[k]`` appears at ``scan_out[k]`` after exactly
-   the chain's length in ``clk`` cycles. A full load takes 566 cycles
-   (22.64 us at 40 ns).
+   the chain's length in ``clk`` cycles. A full load takes 574 cycles
+   (22.96 us at 40 ns).
 5. For capture, set ``scan_en`` to 0 and run ``clk`` and ``reg_clk`` in
    phase at 20 ns.
 
 The netlist bench runs steps 1 to 4 from the two hand-off files with an
-alternating, a walking-one and a random pattern (27,978 output bits, all
-correct on eco2 at ``37b6f2f``).
+alternating, a walking-one and a random pattern (28,689 output bits, all
+correct on eco12 in r62-s1).
 
 BIST
 ----
@@ -253,7 +254,7 @@ measured them plays ``start_bist`` about 80 ``clk`` cycles after releasing
 ``rst_n``, inside the surface fill that BIST waits for, and reads the status
 back to back, one read every 120 ``clk`` cycles. Done read 0 at 11,210
 cycles after the end of ``start_bist`` and 1 at 11,330, in the clean run and
-in every run with a faulty macro (eco2 netlist, ``37b6f2f``). Each macro's
+in every run with a faulty macro (eco12 netlist, r62-s1). Each macro's
 bit was found by injecting a stuck bit into that macro alone.
 
 === ===================================== === =====================================
@@ -396,8 +397,7 @@ Open items
 ----------
 
 The item below stands in ``signoff/pending`` with what it means for the
-chip. The figures are from the final layouts (top-12 of
-``runs/top_closure.rst``).
+chip. The figures are from the final layouts (r62-s1).
 
 - **Placed utilisation of the partition.** Our floorplan check holds the
   placed partition to 52% within three points and reads 46.9%. The routed
@@ -406,6 +406,6 @@ chip. The figures are from the final layouts (top-12 of
 
 The kit's antenna deck without credit for diodes of 0.16 um2 or less, read
 on the block's final GDS by our own check ``antenna-strict`` (a step of
-``make signoff``), finds no gate of the partitions over 200 and three gates
-of the top at 200.4 to 200.5 (top-12), within the 220 that may stand. A
-chip-level run of the same deck can expect those three inside the block.
+``make signoff``), finds six gate polygons over 200, the worst at 200.5
+(eco12, r62-s1), within the 220 that may stand. A chip-level run of the
+same deck can expect those six inside the block.
