@@ -212,7 +212,32 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 ci: check-bank-map check-cases x-reset crossings function-parallel mutants part-ci part-ci-early check-floorplan-ci top-early-synth \
-    own-checks-bad-cases
+    own-checks-bad-cases check-rebuild-graph
+
+# REBUILD GRAPH
+# make must rebuild every layout from committed files. In a copy of the
+# committed files with an empty build folder, make -n must find a rule for
+# every file on the way to the final partition, its views, the released top
+# and the tops that check-release holds to their checksums. The bad case is
+# the same copy without the rule that names the netlist written by an ECO's
+# synthesis, and must fail for want of a rule.
+GRAPH = $(BUILD)/graph
+GRAPH_TARGETS = part-final part-views top-eco top-eco-r18 top-eco-r39 top-eco-r40 top-eco-r50
+GRAPH_BAD_RULE = ^$$(TOP_VARIANTS)/$$(2)/1_2_yosys.v: 
+
+.PHONY: check-rebuild-graph
+check-rebuild-graph:
+	rm -rf $(GRAPH) && mkdir -p $(GRAPH)
+	for copy in good bad; do \
+	  mkdir -p $(GRAPH)/$$copy/build && git ls-files -z | rsync -a --from0 --files-from=- ./ $(GRAPH)/$$copy/ || exit 1; \
+	done
+	grep -v -e '$(GRAPH_BAD_RULE)' flow/flow.mk > $(GRAPH)/bad/flow/flow.mk
+	! cmp -s flow/flow.mk $(GRAPH)/bad/flow/flow.mk
+	$(MAKE) --no-print-directory -n -C $(GRAPH)/good $(GRAPH_TARGETS) > $(GRAPH)/good.log 2>&1 \
+	  || { grep -m3 -e '\*\*\*' $(GRAPH)/good.log; echo "check-rebuild-graph: FAIL"; exit 1; }
+	! $(MAKE) --no-print-directory -n -C $(GRAPH)/bad $(GRAPH_TARGETS) > $(GRAPH)/bad.log 2>&1
+	grep -q "No rule to make target" $(GRAPH)/bad.log
+	@echo "check-rebuild-graph: PASS, make finds a rule for every file from an empty build folder ($(GRAPH_TARGETS)), and the copy without the rule of the ECOs' synthesis netlist fails"
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff

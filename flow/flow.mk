@@ -342,6 +342,9 @@ STAMP_FILES_top-$(2) = $$(TOP_RTL) $$(TOP_SETTINGS) $$(addprefix $(ADIGE_ROOT)/e
 $(TOP_VARIANTS)/$(2)/1_synth.odb: $(STAMPS)/top-$(2).sum $(PART_VIEWS)/adige_part.lef | $(ECO_TREES)/$(1)/tree.done
 	$$(call orfs,adige_top) FLOW_VARIANT=$(2) TOP_RTL_ROOT=$(ECO_TREES)/$(1) clean_synth synth
 
+# The synthesis writes the netlist that the patch and the register names read.
+$(TOP_VARIANTS)/$(2)/1_2_yosys.v: $(TOP_VARIANTS)/$(2)/1_synth.odb ;
+
 PATCH_ARGS_$(4) = --old $(TOP_VARIANTS)/$(3)/6_final.v --old-def $(TOP_VARIANTS)/$(3)/6_final.def \
                   --new $$(or $$(PATCH_NEW_$(4)),$(TOP_VARIANTS)/$(2)/1_2_yosys.v) --liberty $(ECO_LIBS) \
                   --lib-blocks $(ECO_BLOCK_LIBS) \

@@ -172,8 +172,12 @@ prints SIGNOFF PASS counts as signed off.
   the released top (`signoff/adige_top_r62.toml`, tree `r62`), the
   partition's flow through detailed placement with its checks, `signoff run
   --early` on that database and on the released top's synthesised netlist,
-  the floorplan and scan check with its bad case, and the bad cases of our
-  own checks that need no layout.
+  the floorplan and scan check with its bad case, the bad cases of our
+  own checks that need no layout, and `make check-rebuild-graph`: in a copy
+  of the committed files with an empty build folder, `make -n` must find a
+  rule for every file on the way to the partition, its views and every
+  released top (a copy without the rule of the ECOs' synthesis netlist
+  fails).
 - `make bench` runs the twelve testbench runs of the released design
   (`tb/run.sh` of the tree `r62`). No case is a listed miss.
   `bash build/eco/r62/tb/run.sh BUILD long FOLDER` runs the long aging draw
