@@ -675,7 +675,9 @@ partition through that segment's lockup latch, continues through a sixteenth of
 the top's flops and ends on a top flop placed next to ``scan_out[k]``.
 
 - The four segments of a partition are equal within one flop, and so are the
-  sixteen shares of the top, so the chains are equal within two flops, far
+  sixteen shares of the top, so the chains of release 1.1 are equal within
+  two flops. The flip-flops that the functional ECOs add join chains near
+  them, and release 1.6's chains hold 564 to 574 flops (1.77%, run r62-s1),
   inside the 2% target.
 - The partition's latch is transparent while ``clk`` is low. It hands its bit to
   a top flop across the two clock trees with half a period of hold margin, and

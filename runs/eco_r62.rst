@@ -42,8 +42,9 @@ wherever the TAP's second stage still holds done, the fail bits are the
 result's. The TAP captures 0 while done has fallen at its second stage but
 not at its third.
 
-``eco/r62/tests.patch`` adds two sweeps to ``tb/crossing`` and the plan's
-text:
+``eco/r62/tests.patch`` adds two sweeps to ``tb/crossing``. Up to
+``d8ae998`` it also carried the plan's text of R62 and R63, which
+``9269e7e`` moved into ``doc/plan.rst`` itself:
 
 - ``read_reset_slow``: ``rst_n`` (4 ``clk`` cycles) across a read of ``ARC``
   written 0x7BDE, and across a write of 0x7BDE, at ``reg_clk`` 100, 60 and
@@ -208,10 +209,66 @@ Figures: setup +0.307 ns, hold +0.056 ns, port skew 0.360 ns, clock slew
 78 ps, power 115.6 mW, IR drop 0.134%, coverage 99.4% of lines and 99.1% of
 branches, mutants 27 of 30 and 20 of 20, cells added 47 (none moved,
 resized or removed), nets rerouted 129. The hand-off views, ``--release`` at
-either level and ``release-sums-1.6`` did not run in this session.
+either level and ``release-sums-1.6`` ran in the next session (below).
 
 .. image:: eco_r62.png
 
 The top's eco12 (``scripts/layout_png.py`` with eco12's ``eco_cells.txt``
 marked magenta): the new cells stand by the sequencer, the register file and
 the port in the east strip.
+
+Hand-off, checksums and release runs
+------------------------------------
+
+These ran in the session after r62-s2, on the same build r62w.
+
+r62-h1: ``make handoff TOP_SIGNOFF=build/signoff/adige_top_b`` at
+``d8ae998``, from r62-s1's partition run and r62-s2's top run (4 min 45 s)::
+
+    handoff adige_part: PASS, 14 files, 74 ports in every view, GDS as sign-off read it
+    handoff adige_top: PASS, 14 files, 325 ports in every view, GDS as sign-off read it
+    handoff-bad: PASS, the good case passes and each of 6 broken copies fails
+
+``make release-sums-1.6`` at ``d8ae998`` wrote ``runs/release-1.6.sha256``
+(eco12's netlist, DEF and database) from r62w.
+
+r62-r1: ``signoff run --release`` on r62w from a clean clone of ``9269e7e``
+in ``/work``, each with its own ``--out``. ``9269e7e`` changes only
+documents and the crossing bench's patch, which no longer carries the
+plan's text, so the tree r62 built from it holds the RTL, model, benches
+and cases of ``4d9af8e``::
+
+    SIGNOFF PASS adige_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS adige_top_r62: 32 passed; not applicable: rebuilt, faults
+
+The partition's run took 46 min, the top's 75 min. The top passed
+``record`` (21 of 21), ``lock``, ``levels`` and its nine goals, with setup
++0.307 ns, hold +0.056 ns, power 115.63 mW, coverage 99.35% of lines and
+99.12% of branches, mutants 27 of 30 (the three survivors of r62-s2) and
+20 of 20, and ``frozen`` with 47 cells added and none moved, resized or
+removed. Its bench note read 53 s in all, against 41 s in r62-s2, with the
+partition's run and a layout rebuild on the machine beside it. The
+``--release`` runs leave out the kit's extra DRC rules for a release of
+over 10,000 cells; r62-s2 ran them and passed.
+
+A first pair of ``--release`` runs, from a clone outside ``/work``, passed
+every other check but read ``lock`` as not applicable, since the locked
+limits were not where the command looks for them from that clone; the pair
+above replaces it.
+
+A ``make signoff`` of ``9269e7e`` in a clean clone with an empty build
+folder (r62-c1) built the partition, its ECO round and its views, and then
+stopped before the top::
+
+    make[1]: *** No rule to make target '.../adige_top/fixed_r50/1_2_yosys.v',
+    needed by '.../adige_top/fixed_r50/1_2_yosys_named.v'.  Stop.
+
+The register names of releases 1.5 and 1.6 read the netlist that an ECO's
+synthesis writes beside ``1_synth.odb``, and no rule named that file. The
+working builds r50w and r62w held it from earlier runs, so neither r50-s1
+nor r62-s1 met the fault, and no ``make signoff`` from an empty build had
+run since release 1.4's r40-e1. ``3e613b2`` gives each ECO's synthesis a
+rule for that netlist and adds ``make check-rebuild-graph`` to ``make ci``:
+``make -n`` for the partition, its views and every released top in a copy
+of the committed files with an empty build folder, which fails on the copy
+without the new rule.

@@ -26,7 +26,7 @@ outline of the locked limits (partition 1609.44 x 1028.16 um, top 4324.32 x
 2146.62 um), on the kit's own cell Liberty (release 0.1.4) at every corner,
 with the supply entering the top through five TopMetal2 taps per rail.
 
-Its sign-off, in the working build of this session (r62w), whose stages up
+Its sign-off, in the working build r62w, whose stages up
 to eco10 are release 1.5's (every content checksum equal to the committed
 inputs, eco10 equal to `runs/release-1.5.sha256`):
 
@@ -38,10 +38,22 @@ inputs, eco10 equal to `runs/release-1.5.sha256`):
   signoff: FAIL: adige_top handoff`.
 - r62-s2, the top's whole `signoff run signoff/adige_top_r62.toml -j 8
   --record` at `4d9af8e`, which adds that list: **SIGNOFF PASS adige_top_r62: 31 passed** (`frozen` with 47 cells added and none moved, resized or removed, 129 nets rerouted; `equiv`, `rtl`, `crossings`, DRC with the kit's extra rules, LVS, antennas, `levels` and the ECO's nine goals included), so release 1.6 is the signed-off release.
-- Not run for release 1.6: `signoff run --release` at either level, and a
-  `make signoff` from a clean clone with an empty build folder (about five
-  and a half hours with five ECOs). `.ci/run` passed on a clean clone of
-  `a27ec76` (root, empty HOME).
+- r62-h1, `make handoff` at `d8ae998` from r62-s1's partition run and
+  r62-s2's top run: the hand-off views of both levels pass their checker
+  (74 and 325 ports), and its six broken copies fail.
+- r62-r1, `signoff run --release` on the same build from a clean clone of
+  `9269e7e`, which changes only documents and moves the plan's text out of
+  the crossing bench's patch: **SIGNOFF PASS adige_part: 30 passed** and
+  **SIGNOFF PASS adige_top_r62: 32 passed** (`lock`, `record` 21 of 21,
+  `levels` and the nine goals included). The `--release` runs leave out the
+  kit's extra DRC rules for a release of over 10,000 cells; r62-s2 ran them
+  and passed.
+- r62-c1, a `make signoff` of `9269e7e` from a clean clone with an empty
+  build folder, built the partition and its views and then stopped: make
+  had no rule for the netlist that an ECO's synthesis writes, which the
+  working builds held from earlier runs. `3e613b2` adds the rule, and `make
+  ci` now checks that make finds a rule for every file from an empty build
+  folder (`make check-rebuild-graph`).
 
 Release 1.6 mends two faults of release 1.5's top (review rows R62 and R63,
 `runs/eco_r62.rst`):
@@ -121,10 +133,9 @@ Figures of the whole sign-off runs of both levels are in
 
 ## Open items
 
-- The top's sign-off of release 1.6 rests on r62-s2 (SIGNOFF PASS) in the working build, with the
-  partition's from r62-s1. Neither level's `signoff run --release` has run
-  for release 1.6, and no `make signoff` from a clean clone (the last was
-  release 1.4's r40-e1).
+- No `make signoff` of release 1.6 has ended from a clean clone with an
+  empty build folder (the last that ended was release 1.4's r40-e1). Its
+  sign-off rests on r62-s1, r62-s2 and r62-r1 in the working build r62w.
 - `signoff/pending` keeps the placed utilisation of the partition: our
   floorplan check reads the placed partition at 46.9% against 52% within
   three points, while the routed partition reaches 51.16%.
