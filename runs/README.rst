@@ -114,6 +114,7 @@ r62-h1   ``d8ae998``        both, hand-off views, PASS              n/a      n/a
 r62-r1   ``9269e7e``        part, --release, SIGNOFF PASS           +0.016   0.00     +0.033    0        0      277,371 (21,416)      ``eco_r62.rst``
 r62-r1   ``9269e7e``        top, --release, SIGNOFF PASS            +0.307   0.00     +0.056    0        0      483,236 (24,758)      ``eco_r62.rst``
 r62-c1   ``9269e7e``        both, make signoff stopped: no rule     n/a      n/a      n/a       n/a      n/a    n/a                   ``eco_r62.rst``
+r62-c2   ``3e613b2``        both, rebuilt, eco12 equal to release   n/a      n/a      n/a       n/a      n/a    n/a                   ``eco_r62.rst``
 ======== ================== ======================================= ======== ======== ========= ======== ====== ===================== =======================
 
 Cell counts in parentheses leave out buffers from ABC, and the placed figures

@@ -272,3 +272,25 @@ rule for that netlist and adds ``make check-rebuild-graph`` to ``make ci``:
 ``make -n`` for the partition, its views and every released top in a copy
 of the committed files with an empty build folder, which fails on the copy
 without the new rule.
+
+r62-c2: the same clone brought to ``3e613b2`` and the same build folder,
+``make part-final part-views``, then ``make top-eco top-eco-r18 top-eco-r39
+top-eco-r40 top-eco-r50`` and ``make check-release`` (2 h 53 min in all,
+beside CI's run). The partition's stages, built in r62-c1 from the same
+files, were current; the top was built from release 1.1's synthesis through
+eco2 and the five functional ECOs to eco12::
+
+    check-release: PASS, the partition and the tops of releases 1.1 to 1.5 equal the released ones (a changed sum fails)
+
+    flow/adige_top/results/ihp-sg13g2/adige_top/eco12/6_final.v: OK
+    flow/adige_top/results/ihp-sg13g2/adige_top/eco12/6_final.def: OK
+    flow/adige_top/results/ihp-sg13g2/adige_top/eco12/6_final.odb: OK
+
+So make rebuilds release 1.6's top from committed files, equal checksum
+for checksum to the eco12 that r62-s1, r62-s2 and r62-r1 judged
+(``runs/release-1.6.sha256``). The sign-off runs, our own checks and the
+hand-off did not run on this build.
+
+``.ci/run`` on a clean clone of ``3e613b2`` (root, empty HOME) passed in
+79 min, ``make check-rebuild-graph`` included, with top mutants 27 of 30
+(the three survivors above) and control 20 of 20.

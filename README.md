@@ -54,6 +54,12 @@ inputs, eco10 equal to `runs/release-1.5.sha256`):
   working builds held from earlier runs. `3e613b2` adds the rule, and `make
   ci` now checks that make finds a rule for every file from an empty build
   folder (`make check-rebuild-graph`).
+- r62-c2, the same clone and folder at `3e613b2`: make built the top from
+  release 1.1's synthesis through the five ECOs, `check-release` passed
+  (releases 1.1 to 1.5), and eco12's netlist, DEF and database equal
+  `runs/release-1.6.sha256`, the layout that r62-s1, r62-s2 and r62-r1
+  judged. `.ci/run` passed on a clean clone of `3e613b2` (root, empty
+  HOME).
 
 Release 1.6 mends two faults of release 1.5's top (review rows R62 and R63,
 `runs/eco_r62.rst`):
@@ -134,8 +140,9 @@ Figures of the whole sign-off runs of both levels are in
 ## Open items
 
 - No `make signoff` of release 1.6 has ended from a clean clone with an
-  empty build folder (the last that ended was release 1.4's r40-e1). Its
-  sign-off rests on r62-s1, r62-s2 and r62-r1 in the working build r62w.
+  empty build folder (the last that ended was release 1.4's r40-e1). The
+  layout rebuilt from an empty folder (r62-c2) equals the one signed off in
+  r62w, but sign-off, our own checks and the hand-off ran only in r62w.
 - `signoff/pending` keeps the placed utilisation of the partition: our
   floorplan check reads the placed partition at 46.9% against 52% within
   three points, while the routed partition reaches 51.16%.
